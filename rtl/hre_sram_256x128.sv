@@ -1,0 +1,29 @@
+// SRAM wrapper, 256x128
+
+module hre_sram_256x128 (
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]  addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata
+);
+
+  // Block every access while scan data shifts through the chains
+  logic ce_gated;
+  logic we_gated;
+
+  assign ce_gated = ce & ~scan_en;
+  assign we_gated = we & ~scan_en;
+
+  fakeram_256x128 u_macro (
+    .clk    (clk),
+    .ce_in  (ce_gated),
+    .we_in  (we_gated),
+    .addr_in(addr),
+    .wd_in  (wdata),
+    .rd_out (rdata)
+  );
+
+endmodule

@@ -1,0 +1,19 @@
+// Two-flop synchronizer
+
+module hre_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage1;
+
+  // Sample each bit on its own, with no reset, so both stages stay plain flops
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    q <= stage1;
+  end
+
+endmodule

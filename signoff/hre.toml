@@ -1,0 +1,19 @@
+include = "signoff/hre.limits.toml"
+design = "designs/hre.json"
+
+[files]
+synth = "build/flow/hre/synth.v"
+odb = "build/flow/hre/final.odb"
+gds = "build/flow/hre/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
