@@ -1,0 +1,512 @@
+# Reference model tests
+
+import os
+import random
+import sys
+
+import pytest
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "model"))
+
+import hre_model as model  # noqa: E402
+import make_cases  # noqa: E402
+
+HOST_MAC = 0x0200_0000_0105
+PEER_MAC = bytes.fromhex("02aa00000001")
+LINK_LOCAL = model.LINK_LOCAL_PREFIX
+
+
+def naive_hash(key):
+    """Bit-serial H3 from the written rule, without the model's functions."""
+    state = 0x9E3779B97F4A7C15
+    masks = []
+    for _ in range(52):
+        draws = []
+        for _ in range(2):
+            state ^= state << 13 & (1 << 64) - 1
+            state ^= state >> 7
+            state ^= state << 17 & (1 << 64) - 1
+            draws.append(state)
+        masks.append((draws[0] & 0x3FFF) << 64 | draws[1])
+    bits = []
+    for mask in masks:
+        total = 0
+        for position in range(78):
+            total ^= (key >> position & 1) & (mask >> position & 1)
+        bits.append(total)
+    indices = [sum(bits[8 * bank + bit] << bit for bit in range(8)) for bank in range(4)]
+    tag = sum(bits[32 + bit] << bit for bit in range(20))
+    return indices, tag
+
+
+# Hash
+def test_first_mask_matches_the_constant():
+    assert model.HASH_MASKS[0] == 0x0DAD64F0EEB9026E6076
+    assert all(mask >> 78 == 0 for mask in model.HASH_MASKS)
+    assert len(set(model.HASH_MASKS)) == 52
+
+
+@pytest.mark.parametrize("key, indices, tag", [
+    (model.make_key(100, model.KEY_IPV4, 0x0A00_0005), [88, 94, 165, 94], 228235),
+    (model.make_key(0xFFF, model.KEY_IPV6, 0x0123_4567_89AB_CDEF), [233, 96, 152, 130], 591573),
+    (model.make_key(1, model.KEY_MAC, 0x0200_0000_0005), [3, 35, 166, 230], 364940),
+])
+def test_hash_vectors(key, indices, tag):
+    assert model.hash_key(key) == (indices, tag)
+    assert naive_hash(key) == (indices, tag)
+
+
+def test_hash_matches_bit_serial_rule_on_random_keys():
+    rng = random.Random(7)
+    for _ in range(40):
+        key = model.make_key(rng.getrandbits(12), rng.randrange(3), rng.getrandbits(64))
+        assert model.hash_key(key) == naive_hash(key)
+
+
+def test_key_layout():
+    key = model.make_key(0xABC, model.KEY_MAC, 0x0200_0000_0005)
+    assert model.split_key(key) == (0xABC, model.KEY_MAC, 0x0200_0000_0005)
+    assert key >> 66 == 0xABC
+
+
+# Solver
+def test_alias_solver_shares_bank0_index_and_tag():
+    rng = random.Random(3)
+    key = model.make_key(620, model.KEY_IPV4, 0x0A00_0005)
+    aliases = model.solve_alias(key, list(range(32)), banks=(0,), count=3, rng=rng)
+    indices, tag = model.hash_key(key)
+    for alias in aliases:
+        alias_indices, alias_tag = model.hash_key(alias)
+        assert alias != key
+        assert alias >> 32 == key >> 32
+        assert alias_indices[0] == indices[0]
+        assert alias_tag == tag
+
+
+def test_alias_solver_all_banks():
+    key = model.solve_key(5, model.KEY_IPV6, 0x0200_0000_0000_0000, list(range(56)),
+                          indices={0: 1, 1: 2, 2: 3, 3: 4}, tag=0x12345, rng=random.Random(1))
+    assert model.hash_key(key) == ([1, 2, 3, 4], 0x12345)
+    for alias in model.solve_alias(key, list(range(56)), banks=(0, 1, 2, 3), count=2, rng=random.Random(2)):
+        assert model.hash_key(alias) == ([1, 2, 3, 4], 0x12345)
+
+
+def test_solver_reports_inconsistent_system():
+    assert model.solve_gf2([0b11, 0b11], [0, 1], 2) is None
+    with pytest.raises(ValueError):
+        model.solve_key(5, model.KEY_IPV4, 0, list(range(4)), indices={0: 0x5A, 1: 0xA5})
+
+
+# Checksums
+def full_icmpv4_checksum(frame):
+    message = bytearray(frame[38:])
+    message[2:4] = b"\x00\x00"
+    return model.internet_checksum(message)
+
+
+def full_icmpv6_checksum(frame):
+    message = bytearray(frame[58:18 + 40 + model.be16(frame, 22)])
+    message[2:4] = b"\x00\x00"
+    return model.icmpv6_checksum(frame[26:42], frame[42:58], message)
+
+
+def test_rfc1624_example():
+    assert model.incremental_checksum(0xDD2F, 0x5555, 0x3285) == 0x0000
+
+
+def test_echo4_incremental_checksum_equals_full_recomputation():
+    rng = random.Random(11)
+    for number in range(300):
+        request = model.echo4_request(PEER_MAC, model.mac_bytes(HOST_MAC), rng.getrandbits(32), rng.getrandbits(32),
+                                      rng.getrandbits(12), rng.randrange(64, 257), ident=rng.getrandbits(16),
+                                      sequence=number, seed=rng.getrandbits(8))
+        reply = model.build_reply(model.KIND_ECHO4, request, HOST_MAC)
+        assert model.be16(reply, 40) == full_icmpv4_checksum(reply)
+        assert model.ones_sum(reply[38:]) == 0xFFFF
+
+
+def test_echo6_incremental_checksum_equals_full_recomputation():
+    rng = random.Random(12)
+    for number in range(300):
+        source = rng.getrandbits(128).to_bytes(16, "big")
+        destination = model.ipv6_address(LINK_LOCAL, rng.getrandbits(64))
+        request = model.echo6_request(PEER_MAC, model.mac_bytes(HOST_MAC), source, destination, 7,
+                                      rng.randrange(66, 257), ident=rng.getrandbits(16), sequence=number,
+                                      seed=rng.getrandbits(8))
+        reply = model.build_reply(model.KIND_ECHO6, request, HOST_MAC)
+        assert model.be16(reply, 60) == full_icmpv6_checksum(reply)
+
+
+def test_na_checksum_verifies():
+    target = model.ipv6_address(LINK_LOCAL, 0x0200_00FF_FE00_0105)
+    for source in (model.ipv6_address(LINK_LOCAL, 0x99), bytes(16)):
+        request = model.ns_request(PEER_MAC, source, target, 12)
+        reply = model.build_reply(model.KIND_NS, request, HOST_MAC, dad=source == bytes(16))
+        pseudo = model.pseudo_header_v6(reply[26:42], reply[42:58], 32)
+        assert model.ones_sum(pseudo + reply[58:90]) == 0xFFFF
+        assert model.be16(reply, 60) == full_icmpv6_checksum(reply)
+
+
+# Replies
+def test_arp_reply_bytes():
+    request = model.arp_request(PEER_MAC, 0x0A00_0001, 0x0A00_0105, 100)
+    reply = model.build_reply(model.KIND_ARP, request, HOST_MAC)
+    assert len(reply) == 64
+    assert reply[0:6] == PEER_MAC
+    assert reply[6:12] == model.mac_bytes(HOST_MAC)
+    assert reply[12:24] == request[12:24]
+    assert model.be16(reply, 24) == 2
+    assert reply[26:32] == model.mac_bytes(HOST_MAC)
+    assert reply[32:36] == bytes([10, 0, 1, 5])
+    assert reply[36:42] == PEER_MAC
+    assert reply[42:46] == bytes([10, 0, 0, 1])
+    assert reply[46:] == request[46:]
+
+
+def test_echo4_reply_bytes():
+    request = model.echo4_request(PEER_MAC, model.mac_bytes(HOST_MAC), 0x0A00_0001, 0x0A00_0105, 100, 64, ttl=17)
+    reply = model.build_reply(model.KIND_ECHO4, request, HOST_MAC)
+    assert len(reply) == len(request)
+    assert reply[0:6] == PEER_MAC and reply[6:12] == model.mac_bytes(HOST_MAC)
+    assert reply[12:30] == request[12:30]
+    assert reply[30:34] == request[34:38] and reply[34:38] == request[30:34]
+    assert reply[38] == 0 and reply[39] == 0
+    assert reply[42:] == request[42:]
+    changed = [position for position in range(len(reply)) if reply[position] != request[position]]
+    assert all(position < 12 or 30 <= position < 42 for position in changed)
+
+
+def test_echo6_reply_bytes():
+    source = model.ipv6_address(LINK_LOCAL, 0x99)
+    destination = model.ipv6_address(LINK_LOCAL, 0x0105)
+    request = model.echo6_request(PEER_MAC, model.mac_bytes(HOST_MAC), source, destination, 5, 80, hop_limit=3)
+    reply = model.build_reply(model.KIND_ECHO6, request, HOST_MAC)
+    assert len(reply) == 80
+    assert reply[26:42] == destination and reply[42:58] == source
+    assert reply[58] == 129 and reply[25] == 3
+    assert reply[62:] == request[62:]
+
+
+def test_na_reply_bytes():
+    source = model.ipv6_address(LINK_LOCAL, 0x99)
+    target = model.ipv6_address(LINK_LOCAL, 0x0105)
+    request = model.ns_request(PEER_MAC, source, target, 9, trailing=bytes(24))
+    reply = model.build_reply(model.KIND_NS, request, HOST_MAC)
+    assert len(reply) == model.NA_LENGTH
+    assert reply[0:6] == PEER_MAC and reply[6:12] == model.mac_bytes(HOST_MAC)
+    assert reply[12:22] == request[12:22]
+    assert model.be16(reply, 22) == 32 and reply[24] == 58 and reply[25] == 255
+    assert reply[26:42] == target and reply[42:58] == source
+    assert reply[58:60] == bytes([136, 0])
+    assert reply[62:66] == bytes([0x60, 0, 0, 0])
+    assert reply[66:82] == target
+    assert reply[82:90] == bytes([2, 1]) + model.mac_bytes(HOST_MAC)
+
+
+def test_na_reply_to_dad_probe():
+    target = model.ipv6_address(LINK_LOCAL, 0x0105)
+    request = model.ns_request(PEER_MAC, bytes(16), target, 9)
+    assert len(request) == 82
+    parsed = model.classify(request)
+    assert parsed.kind == model.KIND_NS and parsed.dad
+    reply = model.build_reply(model.KIND_NS, request, HOST_MAC, dad=True)
+    assert reply[0:6] == bytes.fromhex("333300000001")
+    assert reply[42:58] == bytes.fromhex("ff020000000000000000000000000001")
+    assert reply[62] == 0x20
+    assert reply[26:42] == target
+
+
+# Classification and DHCP
+def test_classification_drops():
+    request = model.arp_request(PEER_MAC, 1, 2, 3)
+    assert model.classify(request).kind == model.KIND_ARP
+    assert model.classify(request, tuser=True).drop == "error"
+    untagged = bytearray(request)
+    untagged[12:14] = b"\x88\xa8"
+    assert model.classify(untagged).drop == "other"
+    long_echo = model.echo4_request(PEER_MAC, model.mac_bytes(HOST_MAC), 1, 2, 3, 300)
+    assert model.classify(long_echo).drop == "error"
+    assert model.classify(model.echo4_request(PEER_MAC, PEER_MAC, 1, 2, 3, flags_offset=0x2000)).drop == "other"
+    hop = model.ns_request(PEER_MAC, bytes(16), model.ipv6_address(LINK_LOCAL, 5), 3, hop_limit=64)
+    assert model.classify(hop).drop == "other"
+
+
+def dhcp(options, **extra):
+    return model.dhcp_frame(0x02DD_0000_00FE, HOST_MAC, 0x0A00_00FE, 0x0A00_0105, 12, options, **extra)
+
+
+def test_dhcp_options_after_200_pads():
+    options = bytes(200) + model.dhcp_option(53, [5]) + model.dhcp_option(51, (3600).to_bytes(4, "big")) + b"\xff"
+    frame = dhcp(options)
+    assert model.decode_dhcp_options(frame) == (5, 3600)
+    parsed = model.classify(frame)
+    assert parsed.kind == model.KIND_DHCP and parsed.dhcp_ack and parsed.lease_time == 3600
+    assert parsed.address == HOST_MAC and parsed.lease_addr == 0x0A00_0105
+
+
+def test_dhcp_options_any_order_and_last_wins():
+    late = model.dhcp_option(1, [255, 255, 255, 0]) + model.dhcp_option(3, [10, 0, 0, 1])
+    late += model.dhcp_option(6, bytes(8)) + model.dhcp_option(15, b"example") + model.dhcp_option(28, bytes(4))
+    late += model.dhcp_option(42, bytes(4)) + model.dhcp_option(51, (86400).to_bytes(4, "big"))
+    late += model.dhcp_option(53, [2]) + b"\xff"
+    assert model.decode_dhcp_options(dhcp(late)) == (2, 86400)
+    repeated = model.dhcp_option(53, [2]) + model.dhcp_option(51, (10).to_bytes(4, "big"))
+    repeated += model.dhcp_option(51, (20).to_bytes(4, "big")) + model.dhcp_option(53, [5])
+    assert model.decode_dhcp_options(dhcp(repeated + b"\xff" + model.dhcp_option(51, (30).to_bytes(4, "big")))) == (5, 20)
+    assert model.decode_dhcp_options(dhcp(repeated + bytes([51, 4, 0]))) == (5, 20)
+
+
+def test_dhcp_without_lease_time_is_other():
+    assert model.classify(dhcp(model.dhcp_option(53, [5]) + b"\xff")).drop == "other"
+    assert model.classify(dhcp(model.dhcp_option(53, [3]) + model.dhcp_option(51, bytes(4)))).drop == "other"
+
+
+# Host records and the slice
+def configured_slice():
+    item = model.Slice()
+    item.access(True, model.REG_REC_INDEX, 5)
+    item.access(True, model.REG_REC_MAC_LO, HOST_MAC & 0xFFFFFFFF)
+    item.access(True, model.REG_REC_MAC_HI, HOST_MAC >> 32)
+    item.access(True, model.REG_REC_IPV4, 0x0A00_0105)
+    item.access(True, model.REG_REC_IPV6_LO, 0x0105)
+    item.access(True, model.REG_REC_VLAN, 12)
+    return item
+
+
+def test_record_write_refused_under_live_key():
+    item = configured_slice()
+    assert item.access(True, model.REG_TABLE_CMD, model.table_command(model.CMD_INSERT, model.KEY_IPV4, 5)) == (False, 0)
+    assert item.access(True, model.REG_REC_IPV4, 0x0A00_0106) == (True, 0)
+    assert item.access(True, model.REG_REC_VLAN, 13) == (True, 0)
+    assert item.access(False, model.REG_REC_IPV4) == (False, 0x0A00_0105)
+    assert item.access(True, model.REG_REC_IPV6_LO, 0x0106) == (False, 0)
+    assert item.access(True, model.REG_REC_MAC_LO, 0x1234) == (False, 0)
+    assert item.access(False, model.REG_REC_FLAGS) == (False, 1)
+    assert item.access(True, model.REG_TABLE_CMD, model.table_command(model.CMD_DELETE, model.KEY_IPV4, 5)) == (False, 0)
+    assert item.access(True, model.REG_REC_IPV4, 0x0A00_0106) == (False, 0)
+    assert item.access(True, model.REG_TABLE_CMD, model.table_command(model.CMD_INSERT, model.KEY_IPV4, 5)) == (False, 0)
+    request = model.arp_request(PEER_MAC, 1, 0x0A00_0106, 12)
+    assert item.receive(request) is not None
+    assert item.receive(model.arp_request(PEER_MAC, 1, 0x0A00_0105, 12)) is None
+    assert item.counters["drop_no_match"] == 1
+
+
+def test_table_command_statuses():
+    item = configured_slice()
+    insert = model.table_command(model.CMD_INSERT, model.KEY_IPV4, 5)
+    assert item.table_command(insert) == model.STATUS_OK
+    assert item.table_command(insert) == model.STATUS_DUPLICATE
+    assert item.table_command(model.table_command(model.CMD_DELETE, model.KEY_MAC, 5)) == model.STATUS_NOT_PRESENT
+    assert item.table_command(model.table_command(3, model.KEY_MAC, 5)) == model.STATUS_BAD_COMMAND
+    assert item.table_command(model.table_command(model.CMD_INSERT, 3, 5)) == model.STATUS_BAD_COMMAND
+    item.access(True, model.REG_REC_INDEX, 6)
+    item.access(True, model.REG_REC_IPV4, 0x0A00_0105)
+    item.access(True, model.REG_REC_VLAN, 12)
+    assert item.table_command(model.table_command(model.CMD_INSERT, model.KEY_IPV4, 6)) == model.STATUS_DUPLICATE
+    assert item.table.entries == 1
+
+
+def test_reply_count_and_lease_update():
+    item = configured_slice()
+    item.table_command(model.table_command(model.CMD_INSERT, model.KEY_IPV4, 5))
+    item.table_command(model.table_command(model.CMD_INSERT, model.KEY_MAC, 5))
+    item.access(True, model.REG_REC_REPLY_COUNT, 0xFFFF)
+    echo = model.echo4_request(PEER_MAC, model.mac_bytes(HOST_MAC), 1, 0x0A00_0105, 12)
+    assert item.receive(echo) is not None
+    options = model.dhcp_option(53, [5]) + model.dhcp_option(51, (77).to_bytes(4, "big")) + b"\xff"
+    item.receive(dhcp(options))
+    record = item.records[5]
+    assert (record.reply_count, record.lease_time, record.lease_addr, record.lease_state) == (0, 77, 0x0A00_0105, 2)
+    assert item.counters["dhcp_updates"] == 1 and item.counters["replies"] == 1
+
+
+def test_unicast_request_to_other_mac_is_no_match():
+    item = configured_slice()
+    item.table_command(model.table_command(model.CMD_INSERT, model.KEY_IPV4, 5))
+    echo = model.echo4_request(PEER_MAC, PEER_MAC, 1, 0x0A00_0105, 12)
+    assert item.receive(echo) is None
+    assert item.counters["drop_no_match"] == 1
+
+
+def test_alias_in_preferred_slot_is_retried():
+    item = model.Slice()
+    rng = random.Random(5)
+    first = model.solve_key(12, model.KEY_IPV6, 0x0200_0000_0000_0000, list(range(56)),
+                            indices={0: 9, 1: 9, 2: 9, 3: 9}, rng=rng)
+    second = model.solve_alias(first, list(range(56)), banks=(0, 1, 2, 3), rng=rng)[0]
+    for host, key in ((1, first), (2, second)):
+        record = item.records[host]
+        record.vlan, record.ipv6, record.mac = 12, key & model.MASK64, HOST_MAC
+        assert item.table_command(model.table_command(model.CMD_INSERT, model.KEY_IPV6, host)) == model.STATUS_OK
+    for key in (first, second):
+        request = model.echo6_request(PEER_MAC, model.mac_bytes(HOST_MAC), bytes(16),
+                                      model.ipv6_address(LINK_LOCAL, key & model.MASK64), 12)
+        assert item.receive(request) is not None
+    assert item.counters["alias_retries"] == 1
+    assert item.records[1].reply_count == 1 and item.records[2].reply_count == 1
+
+
+# Cuckoo table
+def test_cuckoo_invariant_over_random_inserts_and_deletes():
+    rng = random.Random(21)
+    table = model.CuckooTable()
+    keys = {}
+    present = set()
+    free = [(host, key_type) for key_type in range(3) for host in range(512)]
+    rng.shuffle(free)
+
+    def key_of(host, key_type):
+        return keys[(host, key_type)]
+
+    def every_key_findable(current):
+        for host, key_type in present:
+            assert current.locate(keys[(host, key_type)], host), "host %d type %d lost" % (host, key_type)
+
+    full = moves = 0
+    for step in range(5000):
+        if len(present) >= 1530 or (step > 2000 and rng.random() < 0.45):
+            entry = rng.choice(sorted(present))
+            assert table.delete(keys[entry], entry[0])
+            present.discard(entry)
+            free.append(entry)
+            continue
+        entry = free.pop(rng.randrange(len(free)))
+        keys[entry] = model.make_key(rng.randrange(4), entry[1], rng.getrandbits(64 if entry[1] == 1 else 32))
+        observer = every_key_findable if step % 25 == 0 else None
+        status, count = table.insert(keys[entry], entry[0], key_of, observer)
+        if status == model.STATUS_OK:
+            present.add(entry)
+            moves += count
+        else:
+            full += 1
+            free.append(entry)
+        assert table.entries == len(present)
+    every_key_findable(table)
+    for host, key_type in present:
+        assert len(table.locate(keys[(host, key_type)], host)) == 1
+    print("moves made: %d, entries: %d" % (moves, len(present)))
+    assert moves > 20 and full == 0
+
+
+def test_two_move_path_and_full_table():
+    table = model.CuckooTable()
+    keys = {}
+    rng = random.Random(4)
+    sets = [{bank: base + bank for bank in range(4)} for base in (0x10, 0x50, 0x90)]
+
+    def solve(constraints):
+        return model.solve_key(3, model.KEY_IPV6, 0, list(range(60)), indices=constraints, rng=rng)
+
+    def add(host, key, expected_status=model.STATUS_OK):
+        keys[host] = key
+        status, moves = table.insert(key, host, lambda number, _: keys[number])
+        assert status == expected_status
+        return moves
+
+    for host in range(8):
+        add(host, solve(sets[0]))
+    assert add(8, solve(sets[0]), model.STATUS_TABLE_FULL) == 0
+    for host in range(8):
+        bank = host // 2
+        add(10 + host, solve({other: (sets[1] if other == bank else sets[0])[other] for other in range(4)}))
+    for host in range(8):
+        bank = host // 2
+        add(20 + host, solve({other: (sets[2] if other == bank else sets[1])[other] for other in range(4)}))
+    for host in range(8):
+        table.delete(keys[host], host)
+    assert add(30, solve(sets[2])) == 2
+    for host, key in keys.items():
+        if host >= 10:
+            assert table.locate(key, host)
+
+
+# Beat comparison
+def test_comparison_rejects_a_corrupted_reply():
+    request = model.echo4_request(PEER_MAC, model.mac_bytes(HOST_MAC), 1, 0x0A00_0105, 12, 100)
+    reply = model.build_reply(model.KIND_ECHO4, request, HOST_MAC)
+    expected = model.frame_to_beats(reply)
+    assert model.compare_beats(expected, model.frame_to_beats(reply)) == []
+    corrupted = bytearray(reply)
+    corrupted[41] ^= 0x01
+    problems = model.compare_beats(expected, model.frame_to_beats(bytes(corrupted)))
+    assert len(problems) == 1 and problems[0].startswith("beat 2")
+    assert model.compare_beats(expected, model.frame_to_beats(reply[:-1]))
+    assert model.compare_beats(expected, model.frame_to_beats(reply)[:-1])
+
+
+def test_beats_round_trip():
+    frame = bytes(range(90))
+    beats = model.frame_to_beats(frame)
+    assert len(beats) == 6 and beats[-1].keep == 0x3FF and beats[-1].last
+    assert not any(beat.last for beat in beats[:-1])
+    assert beats[0].data & 0xFF == 0 and beats[0].data >> 120 == 15
+    assert model.beats_to_frames(beats) == [frame]
+
+
+# Top register map
+def test_top_registers_and_write_count():
+    top = model.Top()
+    assert top.access(False, model.REG_TOP_ID) == (False, model.TOP_ID_VALUE)
+    assert top.access(True, model.REG_SCRATCH, 0x1234) == (False, 0)
+    assert top.access(False, model.REG_SCRATCH) == (False, 0x1234)
+    assert top.access(True, model.slice_address(2, model.REG_ID), 1) == (True, 0)
+    assert top.access(False, model.slice_address(2, model.REG_ID)) == (False, model.SLICE_ID_VALUE)
+    assert top.access(False, 0x1000) == (True, 0)
+    assert top.access(False, model.REG_WRITE_COUNT) == (False, 2)
+
+
+# Case files
+def test_case_files_have_the_stated_format(tmp_path):
+    case = make_cases.case_dr14()
+    case.write_files(str(tmp_path))
+    folder = tmp_path / "dr14"
+    widths = {"rx": 43, "tx": 40, "regs": 32}
+    for name in ["rx0", "rx1", "rx2", "rx3", "tx0", "tx1", "tx2", "tx3", "regs"]:
+        lines = (folder / (name + ".hex")).read_text().split()
+        width = widths[name.rstrip("0123")]
+        assert all(len(line) == width for line in lines)
+        assert int(lines[-1], 16) == 0
+        assert all(int(line, 16) != 0 for line in lines[:-1])
+    rx = [int(line, 16) for line in (folder / "rx2.hex").read_text().split()[:-1]]
+    assert all(word >> 168 == 1 for word in rx)
+    assert sum(word >> 150 & 1 for word in rx) == 12
+    tx = [int(line, 16) for line in (folder / "tx2.hex").read_text().split()[:-1]]
+    assert sum(word >> 155 & 1 for word in tx) == 10
+
+
+def test_generator_is_deterministic():
+    first = make_cases.case_alias()
+    second = make_cases.case_alias()
+    assert first.script == second.script
+    assert [stream.words for stream in first.streams] == [stream.words for stream in second.streams]
+
+
+@pytest.mark.parametrize("make", make_cases.CASES, ids=lambda make: make.__name__[5:])
+def test_case_segments_agree(make, tmp_path):
+    case = make()
+    case.write_files(str(tmp_path))
+    folder = tmp_path / case.name
+    starts = sum(1 for word in case.script if word >> 124 == make_cases.OP_START)
+    for name in ["rx0", "rx1", "rx2", "rx3", "tx0", "tx1", "tx2", "tx3"]:
+        lines = (folder / (name + ".hex")).read_text().split()
+        markers = sum(1 for line in lines if line[0] == "2")
+        assert markers + 1 == max(starts, 1), name
+    for port in range(4):
+        frames = model.beats_to_frames(item[0] for item in case.expected[port] if item)
+        assert all(len(frame) >= 64 for frame in frames)
+
+
+def test_record_layout():
+    record = model.HostRecord(mac=0x0200_0000_0105, ipv4=0x0A00_0105, ipv6=0x0123_4567_89AB_CDEF, vlan=0xABC,
+                              present=[True, False, True], lease_time=3600, lease_addr=0x0A00_0199,
+                              lease_state=2, reply_count=0xBEEF)
+    bits = record.to_bits()
+    assert bits & (1 << 48) - 1 == 0x0200_0000_0105
+    assert bits >> 48 & 0xFFFFFFFF == 0x0A00_0105
+    assert bits >> 80 & model.MASK64 == 0x0123_4567_89AB_CDEF
+    assert bits >> 144 & 0xFFF == 0xABC
+    assert bits >> 156 & 0xF == 0b0101
+    assert bits >> 160 & 0xFFFFFFFF == 3600
+    assert bits >> 192 & 0xFFFFFFFF == 0x0A00_0199
+    assert bits >> 224 & 0xFFFF == 2
+    assert bits >> 240 == 0xBEEF
