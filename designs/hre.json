@@ -31,24 +31,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.94118, "target_ns": 0.94118},
-    {"port": "clk_reg", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.94118,
+      "target_ns": 0.94118
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "hre_tb",
-    "files": ["tb/hre_tb_pkg.sv", "tb/hre_tb_reg_port.sv", "tb/hre_tb_rx_driver.sv", "tb/hre_tb_tx_monitor.sv", "tb/hre_tb.sv"],
+    "files": [
+      "tb/hre_tb_pkg.sv",
+      "tb/hre_tb_reg_port.sv",
+      "tb/hre_tb_rx_driver.sv",
+      "tb/hre_tb_tx_monitor.sv",
+      "tb/hre_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=tready_late +seed=3",
+      "+test=reset_core +seed=4",
+      "+test=reset_reg +seed=5",
+      "+test=table",
+      "+test=alias",
+      "+test=dhcp",
+      "+test=frames"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/hre_model.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/hre_func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_reply", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/hre.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_reply",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -59,7 +59,16 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=tready_late +seed=3",
+      "+test=reset_core +seed=4",
+      "+test=reset_reg +seed=5",
+      "+test=table",
+      "+test=alias",
+      "+test=dhcp",
+      "+test=frames"
     ]
   },
   "spec": "doc/spec.rst",
@@ -73,7 +82,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/hre_slice_func.sdc"
+      "constraints/hre_slice.sdc"
     ]
   },
   "goal": {
