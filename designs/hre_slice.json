@@ -64,7 +64,9 @@
       "+test=stalls +seed=2",
       "+test=tready_late +seed=3",
       "+test=reset_core +seed=4",
+      "+test=reset_core +seed=6",
       "+test=reset_reg +seed=5",
+      "+test=reset_reg +seed=7",
       "+test=table",
       "+test=alias",
       "+test=dhcp",
