@@ -3,7 +3,7 @@
 module hre_slice
   import hre_pkg::*;
 #(
-  parameter int LOOKUP_CONTEXTS = 8
+  parameter int LOOKUP_CONTEXTS = 4
 ) (
   input  logic                         clk_core,
   input  logic                         rst_core_n,
@@ -44,9 +44,7 @@ module hre_slice
   // The flow stitches the chains and drives these pins
   assign scan_out = '0;
 
-  //--------------------------------------------------------------------------
   // Input port registers
-  //--------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
     rst <= ~rst_core_n;
@@ -104,9 +102,7 @@ module hre_slice
     mgmt_wdata <= mgmt_req_wdata;
   end
 
-  //--------------------------------------------------------------------------
   // Nets between the units
-  //--------------------------------------------------------------------------
 
   // Parser and reply rewrite
   logic                    slot_free;
@@ -241,9 +237,7 @@ module hre_slice
   logic [KEY_W-1:0]             eng_rsp_key;
   logic [2:0]                   eng_rsp_flags;
 
-  //--------------------------------------------------------------------------
   // Units
-  //--------------------------------------------------------------------------
 
   rx_parser u_rx_parser (
     .clk            (clk),
@@ -531,9 +525,7 @@ module hre_slice
     .ipv6_prefix     (ipv6_prefix)
   );
 
-  //--------------------------------------------------------------------------
   // Output port registers
-  //--------------------------------------------------------------------------
 
   logic tx_clk;
   logic mgmt_out_clk;

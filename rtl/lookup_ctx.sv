@@ -3,7 +3,7 @@
 module lookup_ctx
   import hre_pkg::*;
 #(
-  parameter int LOOKUP_CONTEXTS = 8
+  parameter int LOOKUP_CONTEXTS = 4
 ) (
   input  logic                         clk,
   input  logic                         rst,
