@@ -611,9 +611,9 @@ def decode_dhcp_options(frame, start=DHCP_OPTIONS_START):
         if position + 2 + length > len(frame):
             break
         value = frame[position + 2:position + 2 + length]
-        if option == 53 and length >= 1:
+        if option == 53 and length == 1:
             message_type = value[0]
-        elif option == 51 and length >= 4:
+        elif option == 51 and length == 4:
             lease_time = be(value, 0, 4)
         position += 2 + length
     return message_type, lease_time

@@ -56,9 +56,7 @@ module mgmt_regs
 
   localparam int COUNTERS = 12;
 
-  //--------------------------------------------------------------------------
   // Counters, in register order from RX_FRAMES
-  //--------------------------------------------------------------------------
 
   logic [COUNTERS-1:0] counter_event;
   logic [31:0]         counter [COUNTERS];
@@ -98,9 +96,7 @@ module mgmt_regs
     assign counter[c] = {count_high, count_low};
   end
 
-  //--------------------------------------------------------------------------
   // Access decode
-  //--------------------------------------------------------------------------
 
   typedef enum logic [1:0] {
     STATE_IDLE,

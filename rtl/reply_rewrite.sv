@@ -60,9 +60,7 @@ module reply_rewrite
     return value[15:0] + {15'd0, value[16]};
   endfunction
 
-  //--------------------------------------------------------------------------
   // Slots
-  //--------------------------------------------------------------------------
 
   logic [7:0] slot_busy;
   logic [7:0] slot_clear;
@@ -108,9 +106,7 @@ module reply_rewrite
     end
   end
 
-  //--------------------------------------------------------------------------
   // Frame buffer port: writes never wait, reads take the free cycles
-  //--------------------------------------------------------------------------
 
   logic [127:0] write_low;
   logic         write_pending;
@@ -162,9 +158,7 @@ module reply_rewrite
     .rdata  (sram_rdata)
   );
 
-  //--------------------------------------------------------------------------
   // Task queue
-  //--------------------------------------------------------------------------
 
   logic [1:0]              queue_kind [QUEUE_DEPTH];
   logic [FRAME_SLOT_W-1:0] queue_slot [QUEUE_DEPTH];
@@ -213,9 +207,7 @@ module reply_rewrite
     assign queue_dad[e] = dad;
   end
 
-  //--------------------------------------------------------------------------
   // Read side: one task at a time, words in reply order, up to two words ahead
-  //--------------------------------------------------------------------------
 
   logic [1:0] read_kind;
   logic [7:0] read_length;
@@ -312,9 +304,7 @@ module reply_rewrite
   assign head_word = fifo_word[fifo_head];
   assign next_word = fifo_word[~fifo_head];
 
-  //--------------------------------------------------------------------------
   // Emitter
-  //--------------------------------------------------------------------------
 
   logic        emit_valid;
   logic [1:0]  emit_kind;
@@ -351,8 +341,9 @@ module reply_rewrite
   assign target_load = emit_valid & emit_target_wait & (fifo_count != 2'd0);
   assign fifo_pop = target_load | (emit_fire & emit_from_fifo & (emit_beat[0] | emit_beat == emit_last_beat));
 
-  // Take the next task when idle or in the cycle the current one ends
-  assign load_pointer = emit_finish ? queue_emit_pointer + 4'd1 : queue_emit_pointer;
+  // Take the next task when idle or in the cycle the current one ends. A busy emitter can
+  // only load at its end, so the entry after its own is selected without waiting for the end.
+  assign load_pointer = emit_valid ? queue_emit_pointer + 4'd1 : queue_emit_pointer;
   assign load_kind = queue_kind[load_pointer[2:0]];
   assign load_length_less_one = queue_length[load_pointer[2:0]] - 8'd1;
   assign emit_load = (~emit_valid | emit_finish) & (load_pointer != queue_write_pointer);
@@ -448,9 +439,7 @@ module reply_rewrite
     end
   end
 
-  //--------------------------------------------------------------------------
   // Byte rewrites
-  //--------------------------------------------------------------------------
 
   logic [7:0] head_byte [32];
   logic [7:0] next_byte [16];

@@ -73,8 +73,14 @@ module rx_parser
 
   localparam int WINDOW_BYTES = 21;
   localparam int VALUE_BYTES = 19;
+  // Advertisement checksum words that do not come from the request, summed: length 32, next
+  // header 58, type 136, flags (0x60, or 0x20 for DAD) and the option header 0x0201. For DAD
+  // the destination ff02::1 is added too, since the request source is then zero.
   localparam logic [15:0] NA_CONST = 16'hEA5B;
   localparam logic [15:0] NA_CONST_DAD = 16'hA95F;
+
+  // Complement of the old type word plus the new one (RFC 1624 eq. 3): 0x0800 to 0x0000 for
+  // IPv4, and 0x8000 to 0x8100 for IPv6, already folded
   localparam logic [15:0] ECHO4_CONST = 16'hF7FF;
   localparam logic [15:0] ECHO6_CONST = 16'h0100;
 
@@ -113,9 +119,7 @@ module rx_parser
     return value[15:0] + {15'd0, value[16]};
   endfunction
 
-  //--------------------------------------------------------------------------
   // Frame tracking
-  //--------------------------------------------------------------------------
 
   logic [4:0] beat_index;
   logic       frame_busy;
@@ -125,14 +129,13 @@ module rx_parser
   logic       busy_now;
   logic       has_slot_now;
   logic [FRAME_SLOT_W-1:0] slot_now;
+  logic [4:0] beat_index_next;
+  logic [6:0] index_is;
 
   assign first_beat = index_is[0];
   assign busy_now = first_beat ? clear_busy : (frame_busy | clear_busy);
   assign has_slot_now = first_beat ? (slot_free & ~clear_busy) : frame_has_slot;
   assign slot_now = first_beat ? slot_free_index : frame_slot;
-
-  logic [4:0] beat_index_next;
-  logic [6:0] index_is;
 
   always_comb begin
     beat_index_next = beat_index;
@@ -175,9 +178,7 @@ module rx_parser
   assign bw_last = beat_last;
   assign bw_data = beat_data;
 
-  //--------------------------------------------------------------------------
   // Header fields
-  //--------------------------------------------------------------------------
 
   logic at0;
   logic at1;
@@ -392,17 +393,14 @@ module rx_parser
     end
   end
 
-  //--------------------------------------------------------------------------
-  // Neighbor advertisement checksum: a masked sum of the words of each beat
-  //--------------------------------------------------------------------------
+  // Advertisement checksum from masked word sums
 
   logic [7:0]  sum_mask;
   logic [15:0] sum_word [8];
   logic        sum_beat;
   logic        sum_a_valid;
   logic        sum_a_first;
-  logic        sum_a_double;
-  logic [16:0] sum_a_pair [4];
+  logic [17:0] sum_a_pair [4];
   logic        sum_b_valid;
   logic        sum_b_first;
   logic [19:0] sum_b_value;
@@ -441,15 +439,19 @@ module rx_parser
     .gated_clk  (sum_a_clk)
   );
 
+  // Double the target words, which appear twice in the sum
   always_ff @(posedge sum_a_clk) begin
     for (int k = 0; k < 4; k++) begin
-      sum_a_pair[k] <= {1'b0, sum_word[2*k]} + {1'b0, sum_word[2*k+1]};
+      if (at4 || at5) begin
+        sum_a_pair[k] <= {1'b0, sum_word[2*k], 1'b0} + {1'b0, sum_word[2*k+1], 1'b0};
+      end else begin
+        sum_a_pair[k] <= {2'b0, sum_word[2*k]} + {2'b0, sum_word[2*k+1]};
+      end
     end
     sum_a_first <= at1;
-    sum_a_double <= at4 | at5;
   end
 
-  // Add the pairs, doubling the target words, which appear twice in the sum
+  // Add the pairs, accumulate and fold
   always_ff @(posedge clk) begin
     if (rst) begin
       sum_a_valid <= 1'b0;
@@ -463,11 +465,7 @@ module rx_parser
       sum_a_valid <= sum_beat;
       sum_b_valid <= sum_a_valid;
       sum_b_first <= sum_a_first;
-      if (sum_a_double) begin
-        sum_b_value <= ({3'd0, sum_a_pair[0]} + {3'd0, sum_a_pair[1]} + {3'd0, sum_a_pair[2]} + {3'd0, sum_a_pair[3]}) << 1;
-      end else begin
-        sum_b_value <= {3'd0, sum_a_pair[0]} + {3'd0, sum_a_pair[1]} + {3'd0, sum_a_pair[2]} + {3'd0, sum_a_pair[3]};
-      end
+      sum_b_value <= {2'd0, sum_a_pair[0]} + {2'd0, sum_a_pair[1]} + {2'd0, sum_a_pair[2]} + {2'd0, sum_a_pair[3]};
       if (sum_b_valid) begin
         if (sum_b_first) begin
           sum_accumulator <= {2'd0, sum_b_value};
@@ -484,9 +482,7 @@ module rx_parser
     end
   end
 
-  //--------------------------------------------------------------------------
   // DHCP options, decoded as the beats arrive
-  //--------------------------------------------------------------------------
 
   logic options_on_now;
   logic window_valid;
@@ -565,9 +561,9 @@ module rx_parser
       length_valid = window_byte_valid[i+1];
       pad = kind == 8'd0;
       stop = ~kind_valid | (kind == 8'd255) | (~pad & ~length_valid);
-      short_option = i < 14 ? length < 8'(14 - i) : 1'b0;
       // Compare the length with the room left in the beat, which keeps the adder off the select path
-      if (pad) begin
+      short_option = i < 14 ? length < 8'(14 - i) : 1'b0;
+          if (pad) begin
         entry.inbeat = i < 15 ? ~stop : 1'b0;
         entry.value = i < 15 ? 9'(i + 1) : 9'd0;
       end else begin
@@ -824,9 +820,7 @@ module rx_parser
     lease_time <= lease_value;
   end
 
-  //--------------------------------------------------------------------------
-  // Frame end: take a copy of the fields, then decide once the late results are in
-  //--------------------------------------------------------------------------
+  // Frame end decision
 
   logic [4:1] frame_end;
 
@@ -918,7 +912,7 @@ module rx_parser
     held_lease_addr <= lease_addr;
   end
 
-  // Decide in the fourth cycle after the last beat, when the option and checksum results are in
+  // Decide in the fourth cycle after the last beat, once the option and checksum results are in
   logic decide;
   logic dhcp_ok;
   logic take_request;
