@@ -1,6 +1,14 @@
 include = "signoff/hre.limits.toml"
 design = "designs/hre.json"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/hre.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hre.sdc"]
+
 [files]
 synth = "build/flow/hre/synth.v"
 odb = "build/flow/hre/final.odb"
@@ -17,3 +25,8 @@ model = ["sim/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.v"]
+
+[[macro]]
+name = "hre_slice"
+lef = "build/flow/hre_slice/hre_slice.lef"
+lib = { slow = "build/flow/hre_slice/hre_slice_SS.lib", fast = "build/flow/hre_slice/hre_slice_FF.lib" }

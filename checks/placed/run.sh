@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# Placed design gate for one level: LEVEL=hre_slice ODB=... bash checks/placed/run.sh
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+level=${LEVEL:-hre_slice}
+odb=${ODB:-build/flow/$level/place.odb}
+out=build/checks/placed/$level
+mkdir -p "$out"
+if [ ! -f "$odb" ]; then
+  echo "placed-check: FAIL $odb does not exist"
+  exit 1
+fi
+case $level in
+  hre_slice) macros="fakeram_256x64 fakeram_256x128 fakeram7_64x256" ;;
+  hre) macros="" ;;
+  *) echo "placed-check: FAIL unknown level $level"; exit 1 ;;
+esac
+
+# Run each mode and read the log for constraints that match nothing
+status=0
+for mode in func shift; do
+  echo "placed-check: $level $mode on $odb"
+  log=$out/$mode.log
+  if ! env FLOW_DIR=flow PLATFORM_DIR=$FLOW_HOME/platforms/asap7 VT_LIST="LVT RVT SLVT" NUM_THREADS=4 \
+      MACROS="$macros" ODB="$odb" SDC=constraints/$level.sdc MODE=$mode REPORT_DIR=$out \
+      openroad -no_init -no_splash -exit checks/placed/placed_design.tcl > "$log" 2>&1; then
+    status=1
+  fi
+  grep -E '^placed-check:' "$log" || true
+  if grep -nE 'Warning: .*(not found|matched no|no objects|is not a|ignored)|STA-0(3[0-9][0-9]|4[0-9][0-9])|^Error' "$log" | head -10 | grep -q .; then
+    echo "placed-check: FAIL constraints in $mode: unmatched or rejected lines:"
+    grep -nE 'Warning: .*(not found|matched no|no objects|is not a|ignored)|STA-0(3[0-9][0-9]|4[0-9][0-9])|^Error' "$log" | head -10
+    status=1
+  else
+    echo "placed-check: pass constraints in $mode: every SDC line matched"
+  fi
+done
+exit $status
