@@ -183,8 +183,9 @@ every request also needs one of the eight slots. The default is therefore
 chosen after the first synthesis from ceil(D/7) to 8, as the value that brings a
 slice nearest 25,000 cells. The top never overrides it. If the slice is still
 off that size, the planned size is corrected, and no logic is added or removed
-to reach it. The requirements accept 4 to 12 contexts, and the default starts at
-8 until the figures below exist.
+to reach it. The requirements accept 4 to 12 contexts. With D at 8 cycles the rule allows 4
+to 8, and the default is 4, the count nearest the planned size (see the figures
+below).
 
 
 Memories
@@ -1003,8 +1004,10 @@ command and the scripts above. It runs outside CI.
 Figures from the first synthesis
 ================================
 
-These figures decide the context count and correct the estimates above. None
-has been measured yet.
+These figures set the context count and correct the estimates above. Cell
+counts come from the flow's synthesis (``make slice-synth top-synth``, ASAP7 at
+SS, LVT, RVT and SLVT). The pin-to-pin figures come from the testbench's
+workload run.
 
 .. list-table::
    :header-rows: 1
@@ -1013,24 +1016,27 @@ has been measured yet.
    * - figure
      - planned
      - measured
-   * - cells of a slice
+   * - cells of a slice, 4 contexts
      - 25,000
-     - from the first synthesis
+     - 34,283 (37,232 at 8 contexts)
    * - cells of the top, own
      - 14,000
-     - from the first synthesis
+     - 22,007
    * - flops of a slice (chains of 250 at most)
      - 8,000 at most
-     - from the first synthesis
+     - 7,410, or 232 a chain over 32 chains
+   * - flops of the top, own (40 chains)
+     - 10,000 at most
+     - 8,307
    * - D, context lifetime in cycles
      - 56 at most with 8 contexts
-     - from the first workload run
-   * - S, slot lifetime in cycles
-     - 56 at most
-     - from the first workload run
+     - 8 for a first-candidate hit, plus 4 for each alias retry, counted from the lookup pipeline's stages
+   * - request to reply, first beat in to first beat out at the top pins
+     - none
+     - 26 to 30 cycles, 8 of them in the spine
    * - ``LOOKUP_CONTEXTS`` default
      - 8
-     - set after both
+     - 4
    * - setup slack of the tag compare
      - about 380 ps (estimate)
      - from the first layout
