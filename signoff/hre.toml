@@ -29,4 +29,4 @@ model = ["sim/fakeram7_64x256.v"]
 [[macro]]
 name = "hre_slice"
 lef = "build/flow/hre_slice/hre_slice.lef"
-lib = { slow = "build/flow/hre_slice/hre_slice_SS.lib", fast = "build/flow/hre_slice/hre_slice_FF.lib" }
+lib = { slow = "build/flow/hre_slice/hre_slice_SS.lib", typical = "build/flow/hre_slice/hre_slice_TT.lib", fast = "build/flow/hre_slice/hre_slice_FF.lib" }

@@ -1,0 +1,102 @@
+# Top constraints
+
+source /opt/signoff/sdc.tcl
+
+# Pick the mode
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  error "hre.sdc: set SIGNOFF_MODE to func or shift"
+}
+switch -- $mode {
+  func {
+    set core_period 941.18
+    set reg_period 5000.0
+    set test_value 0
+  }
+  shift {
+    set core_period 10000.0
+    set reg_period 10000.0
+    set test_value 1
+  }
+  default {
+    error "hre.sdc: unknown mode $mode"
+  }
+}
+
+# Core clock
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# Register clock
+create_clock -name clk_reg -period $reg_period [get_ports clk_reg]
+set_clock_uncertainty -setup 30 [get_clocks clk_reg]
+set_clock_uncertainty -hold 8 [get_clocks clk_reg]
+
+# Test controls
+# Hold the scan enable at the mode's value: 0 selects the functional data and opens the clock gates by
+# their enables, 1 shifts the chains and opens every gate.
+set_case_analysis $test_value [get_ports scan_en]
+# Hold test_mode with the scan enable: 0 gives the flops the synchronized resets, 1 hands the resets to
+# the pins as the tester drives them in shift.
+set_case_analysis $test_value [get_ports test_mode]
+
+# Port environment
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Stream and core port budgets
+# The chain with the highest index holds the register clock's flops, so its scan ports are timed
+# against clk_reg below.
+set core_outside [at_mean_arrival clk_core]
+set core_budget [expr {0.4 * $core_period}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 167} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_inputs [get_ports [concat {rx*_t* tx*_tready rst_core_n scan_en test_mode} $core_scan_in]]
+set core_outputs [get_ports [concat {tx*_tdata[*] tx*_tkeep[*] tx*_tlast tx*_tvalid} $core_scan_out]]
+set_input_delay {*}$core_outside -max $core_budget $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max $core_budget $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# Register port budgets
+set reg_outside [at_mean_arrival clk_reg]
+set reg_budget [expr {0.5 * $reg_period}]
+set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] rst_reg_n scan_in[167]}]
+set reg_outputs [get_ports {reg_ack reg_err reg_rdata[*] scan_out[167]}]
+set_input_delay {*}$reg_outside -max $reg_budget $reg_inputs
+set_input_delay {*}$reg_outside -min 0 $reg_inputs
+set_output_delay {*}$reg_outside -max $reg_budget $reg_outputs
+set_output_delay {*}$reg_outside -min 0 $reg_outputs
+
+# Register port crossing
+set crossing_bound 941.18
+# Bound every path from the register side to the core to one core period. The request, flush and reset
+# acknowledge levels leave flops straight into two-flop synchronizers, and the command word is held while
+# the synchronized request that qualifies it can be high, so one period lets it settle first. Hold means
+# nothing between the unrelated clocks.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# Skip hold on the same paths, which end at synchronizers or at held data.
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# Bound the acknowledge, reset flag and flush acknowledge levels and the held result word from the core
+# to the register side the same way.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+# Skip hold on the same paths, as above.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Design rules
+set_max_transition 250 [current_design]
+set_max_fanout 32 [current_design]

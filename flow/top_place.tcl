@@ -1,0 +1,71 @@
+# Top placement
+
+source $::env(FLOW_DIR)/platform.tcl
+set out_dir $::env(OUT_DIR)
+file mkdir $out_dir/reports
+set views $::env(SLICE_VIEWS)
+read_lef $views/hre_slice.lef
+read_liberty -corner SS $views/hre_slice_SS.lib
+read_db $out_dir/floorplan.odb
+
+# Read the constraints
+# Leave scan_en and test_mode free, so that the shift paths are timed and repaired with the functional ones.
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+# Time nothing from them for setup here, because they are constants in func and shift runs at 10 ns.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_dont_use $dont_use
+
+# Place the spine globally
+global_placement -timing_driven -routability_driven -density 0.60
+puts "place: global placement done"
+
+# Release the stage anchors to legalization and repair
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Stitch the top's own chains
+# The register clock's flops take the last chain, so that each chain stays in one clock domain.
+set scan_first_chain 128
+set scan_chain_count 40
+set scan_max_length 250
+set scan_domain_chains {clk_reg 167}
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# Buffer the ports
+buffer_ports
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+# Repair at the slow corner
+repair_design
+puts "place: design repaired"
+report_worst_slack -max -digits 1
+repair_timing -setup
+puts "place: timing repaired"
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Connect the supplies of the repair buffers
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# Report as in the functional mode
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+source $::env(FLOW_DIR)/report.tcl
+write_db $out_dir/place.odb
+puts "place: wrote $out_dir/place.odb"
