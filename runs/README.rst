@@ -1,0 +1,84 @@
+Runs
+====
+
+One row for each run of the flow that reached a stage. Slack is at SS with 5%
+derates and 30 ps of setup uncertainty, from the flow's own report at that stage
+(placement parasitics and ideal clocks before the clock tree). Area is the
+standard-cell area. A record of each run that decided something is beside this
+table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - worst hold (ps)
+     - overflow
+     - DRC
+     - cells, area (um2)
+     - record
+   * - S1
+     - hre_slice
+     - placement, stopped in timing repair
+     - -558.8
+     - -1,686,540
+     - not reached
+     - not reached
+     - not reached
+     - 38,522 after synthesis
+     - `First placements`_
+   * - S2
+     - hre_slice
+     - placement
+     - +9.5
+     - 0
+     - +11.6
+     - not reached
+     - not reached
+     - 38,587
+     - `First placements`_
+   * - S3
+     - hre_slice
+     - placement, views
+     - +74.4
+     - 0
+     - +11.6
+     - not reached
+     - not reached
+     - 34,999, 5,471.8
+     - `First placements`_
+   * - T2
+     - hre
+     - placement
+     - -1.9
+     - -3.1
+     - +15.4
+     - not reached
+     - not reached
+     - 26,089
+     - `First placements`_
+   * - T3
+     - hre
+     - placement
+     - +55.7
+     - 0
+     - +15.5
+     - not reached
+     - not reached
+     - 26,015
+     - `First placements`_
+   * - T6
+     - hre
+     - placement, with the S3 slice views
+     - +48.8
+     - 0
+     - +16.1
+     - not reached
+     - not reached
+     - 26,067, 4,383.9
+     - `First placements`_
+
+.. _First placements: 2026-12-22-first-placements.rst
