@@ -281,7 +281,7 @@ if {$level eq "hre_slice"} {
   # Check the channels between the north and south slices
   foreach {north south} {u_slice0 u_slice1 u_slice3 u_slice2} {
     if {[dict exists $slices $north] && [dict exists $slices $south]} {
-      set gap [um [expr {[[dict get $slices $north] getBBox] yMin] - [[[dict get $slices $south] getBBox] yMax]]}]
+      set gap [um [expr {[[[dict get $slices $north] getBBox] yMin] - [[[dict get $slices $south] getBBox] yMax]}]]
       check channel_${north}_$south [expr {$gap >= 0 && $gap <= 12.0}] [format "%.2f um" $gap]
     }
   }
@@ -292,14 +292,14 @@ if {$level eq "hre_slice"} {
   set placement_ok 0
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    if {[um [$box dx]] >= 20.0 - 1e-3 && [um [$box dy]] >= 20.0 - 1e-3 && abs([um [$box xMin]] + [um [$box dx]] / 2 - $center_x) < 1.0} {
+    if {[um [$box getDX]] >= 20.0 - 1e-3 && [um [$box getDY]] >= 20.0 - 1e-3 && abs([um [$box xMin]] + [um [$box getDX]] / 2 - $center_x) < 1.0 && abs([um [$box yMin]] + [um [$box getDY]] / 2 - $center_y) < 15.0} {
       set placement_ok 1
     }
   }
   set layers {}
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[um [$box dx]] >= 20.0 - 1e-3 && [um [$box dy]] >= 20.0 - 1e-3 && abs([um [$box xMin]] + [um [$box dx]] / 2 - $center_x) < 1.0} {
+    if {[um [$box getDX]] >= 20.0 - 1e-3 && [um [$box getDY]] >= 20.0 - 1e-3 && abs([um [$box xMin]] + [um [$box getDX]] / 2 - $center_x) < 1.0 && abs([um [$box yMin]] + [um [$box getDY]] / 2 - $center_y) < 15.0} {
       lappend layers [[$box getTechLayer] getName]
     }
   }
