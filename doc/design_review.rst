@@ -11,7 +11,11 @@ the lanes beside the keep-out, the register-port channel, the tag compare and th
 four-cycle spine. A second review of the refined plan found six more cases
 (SR-1 to SR-6).
 
-Bench runs are named by their plusargs, as in ``signoff`` reports.
+The last column names the bench run, with the case of ``tests/cases/`` that
+carries the test in parentheses, or the project's own check or model that
+covers the finding. Bench runs are named by their plusargs, as in ``signoff``
+reports, and each run loads the cases listed for it in the testbench. Where no
+run covers a finding yet, the column says so and names the step that adds it.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +25,7 @@ Bench runs are named by their plusargs, as in ``signoff`` reports.
      - failing case
      - severity
      - fix or reason for none
-     - covered by
+     - test or run
    * - DR-1
      - A port replies at line rate and its ``tready`` drops for a few cycles.
        Three registers in the ready loop against a two-entry skid stage lose one
@@ -30,8 +34,10 @@ Bench runs are named by their plusargs, as in ``signoff`` reports.
      - The slice's reply port has a ready latency of two cycles, and the spine
        stage facing each slice has four entries. The top output stage moves a
        beat only when ``tx{p}_tready`` is high at the pin.
-     - bench runs test=stalls (random stalls of 1 to 20 cycles, 256-byte echo
-       requests at line rate) and test=tready_late
+     - test=stalls with seeds 1 and 2 (echo256: echo requests of up to 256
+       bytes at 100 Gb/s under random stalls of 1 to 20 cycles on every port) and
+       test=tready_late (tready_late: a sink that raises ``tready`` only after
+       ``tvalid``)
    * - DR-2
      - A core reset alone clears the core's toggle state after a completed
        write. The register side then takes a false acknowledge, and the core
@@ -40,8 +46,12 @@ Bench runs are named by their plusargs, as in ``signoff`` reports.
      - Level request and acknowledge, each domain's reset state synchronized
        into the other, a request run only when seen low since reset, and
        ``reg_err`` while the core is in reset.
-     - bench runs test=reset_core and test=reset_reg (each reset alone around
-       an access, an access in the first cycle after release, ``WRITE_COUNT``)
+     - test=reset_core with seeds 4 and 6 (reset_core: a core reset in
+       mid-traffic and a short one, each during a pending write, a read in the
+       first ``clk_reg`` cycle after release, ``WRITE_COUNT`` exact) and
+       test=reset_reg with seeds 5 and 7 (reset_reg: register resets at five
+       phases of an access, a write in the first cycle after release,
+       ``WRITE_COUNT``)
    * - DR-3
      - At power-up about half the slots read valid, a reset in mid-chain
        leaves two copies of a key, and shifting writes random words into every
@@ -50,9 +60,14 @@ Bench runs are named by their plusargs, as in ``signoff`` reports.
      - A 256-cycle clear of the table after every core reset, with frames
        dropped and accesses refused meanwhile. The SRAM wrappers hold ``ce_in``
        and ``we_in`` low while ``scan_en`` is high.
-     - four-state reset simulation with the SRAM models unknown (added with the
-       first netlist), bench runs test=table and test=reset_core, ``signoff``
-       gate simulation from random and all-ones memories
+     - ``checks/fourstate`` on the RTL and on the synthesized netlists of both
+       levels, with the SRAM models unknown, and its fault run without the
+       clear; ``checks/scanshift`` (``ce_in`` and ``we_in`` of all 36 macros
+       stay low while every chain shifts); test=table (after_reset) and
+       test=reset_core (reset_core). No run yet inserts 1,536 keys right after
+       a reset or resets the core in the middle of a move chain; both need a
+       new case of test=table. The ``signoff`` gate simulation from random and
+       all-ones memories runs with the full sign-off, after routing.
    * - DR-4
      - The context count was set by area alone. A frame slot lives from the
        first beat to the last reply beat, so at D = 56 eight slots carry 95% of
@@ -60,24 +75,27 @@ Bench runs are named by their plusargs, as in ``signoff`` reports.
      - high
      - 7 x ``LOOKUP_CONTEXTS`` at least D, slot lifetime S at most 56 cycles, and
        the count chosen from ceil(D/7) to 8.
-     - bench run test=workload (prints D, S, high-water marks and drops) and
-       test=tready_late
+     - test=workload (workload: ``cycles_per_reply`` 7.0, no drop, the most
+       requests in flight on a port). D and S lie inside the slice and no run
+       prints them, so their figures come from simulation of the slice RTL. No
+       run measures the throughput with ``tready`` throttled; test=stalls and
+       test=tready_late check every reply but print no such figure.
    * - DR-5
      - The linear hash lets two keys share a bucket and the tag. If the alias
        wins the slot select, its verify fails and the real host is dropped.
      - medium
      - The 8-slot hit mask is registered, and further hits are verified in
        spare record cycles.
-     - bench run test=alias (keys solved from the hash constants, alias in the
-       preferred slot)
+     - test=alias (alias: keys solved from the hash constants, the alias in
+       the preferred slot, ``ALIAS_RETRIES`` exact)
    * - DR-6
      - A DHCP ack and echo requests to the same host each read and rewrite the
        record, and one loses the other's lease or count.
      - medium
      - One read-modify-write stage for every record write, forwarding the write
        in flight.
-     - bench run test=dhcp (echo requests back to back with DHCP acks, then
-       lease and count read back)
+     - test=dhcp (rmw: echo requests back to back with DHCP offers and acks
+       and record writes on one host, then lease and count read back)
    * - DR-7
      - Registered ``scan_en`` and ``test_mode`` pins drive the slice's scan
        enable with chain data in shift and stop the case analysis in
@@ -85,30 +103,34 @@ Bench runs are named by their plusargs, as in ``signoff`` reports.
      - medium
      - ``clk_core``, ``scan_en``, ``test_mode`` and the scan ports of a slice are
        buffered only.
-     - scan shift simulation (added with the first layout), ``signoff run
-       --early`` at both levels
+     - ``checks/scanshift`` on the placed netlists (32 slice chains, 168 top
+       chains), ``signoff run --early`` at both levels
    * - DR-8
      - Gated context registers keep their busy state through a reset while the
        ungated retire pointer clears, so replies go out for frames from before
        the reset.
      - medium
      - The reset is ORed into every clock gate's enable.
-     - four-state reset simulation of the netlist (added with the first
-       netlist), bench run test=reset_core
+     - ``checks/fourstate`` on the synthesized netlists, test=reset_core
+       (reset_core: no reply after a mid-traffic core reset for a frame from
+       before it)
    * - DR-9
      - An ack whose options 51 and 53 follow several others lies beyond a
        64-byte option window, so the lease is never updated.
      - medium
      - Superseded by SR-3. The options are decoded as the beats arrive, in any
        order and with no window.
-     - bench run test=dhcp
+     - test=dhcp (dhcp: the ack with options 1, 3, 6, 15, 28 and 42 ahead of 51
+       and 53; dhcp_sweep: options 53 and 51 at every position of a beat)
    * - DR-10
      - A throughput figure counted from the first to the last reply reads
        above 7.0 with nothing lost.
      - medium
      - X = 7 x (N - 1) / (replies - 1) of the slowest port, exactly 7.0 when
        nothing is dropped.
-     - bench run test=workload
+     - test=workload (workload: ARP, NS and both echo requests, 7.0). No run
+       yet forces a drop to show a figure above 7.0; that needs a second
+       workload case in the testbench.
    * - DR-11
      - A management write changes a host's IPv4 address under its live IPv4
        key. A later move recomputes the entry's buckets from the new address,
@@ -116,36 +138,44 @@ Bench runs are named by their plusargs, as in ``signoff`` reports.
      - medium
      - Present flags per key type, and a write to a field that backs a present
        key is refused.
-     - bench run test=table (refused writes, then delete, write and insert
-       under forced moves)
+     - test=table (dr11: refused writes under live keys, then delete, write
+       and insert of one host's IPv4 key under load, with an insert that moves
+       one of the attacked hosts' keys)
    * - DR-12
      - Back-to-back 5-beat requests while a reply streams need more than one
        frame-buffer access a cycle, and the write backlog grows.
      - medium
-     - Stated feed limits, writes ahead of reply reads, a two-word write path
-       and a reply path that reads one word ahead.
-     - bench run test=frames (bursts at the feed limit while replies stream)
+     - Stated feed limits and writes ahead of reply reads. A frame write never
+       waits, so the write path holds one 128-bit half word rather than the
+       two words planned, and the reply path reads up to two words ahead.
+     - test=frames (dr12: bursts of three back-to-back 5-beat requests at the
+       long-run limit, and bursts of four 64-byte requests, 16 cycles of
+       ``tvalid``, on every port)
    * - DR-13
      - A 1,518-byte frame arrives while later slots hold pending requests, and
        its word counter runs into them.
      - low
      - Writes stop at the end of the slot.
-     - bench run test=frames (maximum-length frames between pending requests)
+     - test=frames (dr13: 1,518-byte frames between pending requests while
+       ``tready`` is held)
    * - DR-14
      - With ``tready`` low until every slot holds a reply, a DHCP ack finds no
        slot for its options and its lease update is lost.
      - low
      - Superseded by SR-3. A DHCP frame needs only a context, and one with no
        free context is dropped and counted.
-     - bench run test=dhcp (an ack while all eight slots hold replies)
+     - test=dhcp (dr14: an ack while all eight slots hold replies, and a
+       ninth request dropped)
    * - SR-1
      - The present flags are never cleared, so after power-up a record reads
        random flags and refuses the writes that set up its host.
      - high
      - The clear after every core reset also writes zeros into the four record
        macros.
-     - bench run test=table (records written and keys inserted right after
-       reset), ``signoff`` gate simulation from random and all-ones memories
+     - test=table (after_reset: records read zero right after a reset, then
+       written and inserted), test=reset_core, ``checks/fourstate`` (records
+       read back known after the clear). The ``signoff`` gate simulation from
+       random and all-ones memories runs with the full sign-off, after routing.
    * - SR-2
      - The top output register raised ``tx{p}_tvalid`` only while
        ``tx{p}_tready`` was high. AXI4-Stream forbids this, and a transmit mux
@@ -153,7 +183,7 @@ Bench runs are named by their plusargs, as in ``signoff`` reports.
      - high
      - The output register loads a beat when empty or when ``tready`` is high,
        and holds ``tvalid`` with the beat until ``tready`` is high.
-     - bench runs test=stalls and test=tready_late
+     - test=tready_late (tready_late) and test=stalls (echo256)
    * - SR-3
      - Walking the DHCP options after the frame, one a cycle, held the frame's
        context past its turn and stalled the in-order retirement of the
@@ -161,25 +191,76 @@ Bench runs are named by their plusargs, as in ``signoff`` reports.
      - medium
      - The options are decoded as the beats arrive. The last complete
        occurrence wins, and a value cut off by the frame end is ignored.
-     - bench run test=dhcp
+     - test=dhcp (dhcp: 200 pads and then options 53 and 51, followed at once
+       by 30 requests at line rate; dhcp_sweep)
    * - SR-4
      - After a tag alias failed its verify, the second hit's host index was
        read from the bank again and could be gone after a move.
      - medium
      - All eight host indices are registered with the hit mask, and the banks
        are never read twice for one lookup.
-     - bench run test=alias, Murphi bank pipeline model (``make model``)
+     - test=alias (move_race: an alias retry while the real key moves, at
+       seven phases on every slice), the bank pipeline model and its broken
+       variant that reads the banks again (``make model``)
    * - SR-5
      - A core reset of a few cycles during a register access was never seen by
        the register side, so the access waited for ever.
      - high
      - The core side holds a reset flag until the register side acknowledges
        it, and an access pending under the flag ends with ``reg_err``.
-     - bench run test=reset_core (short core resets while a write is pending)
+     - test=reset_core (reset_core: a core reset of 2 to 4 cycles while a
+       write is pending)
    * - SR-6
      - A solicitation from the unspecified address (DAD) got an advertisement
        sent to ::, with the solicited flag set.
      - medium
      - A DAD probe is answered to ff02::1 and 33:33:00:00:00:01 with only the
        override flag.
-     - bench run test=frames (DAD and ordinary solicitations)
+     - test=frames (nd: DAD and ordinary solicitations to link-local and
+       global targets)
+
+Counterexamples of the protocol model check
+-------------------------------------------
+
+Each broken variant of the Murphi models gave a counterexample, described in
+*Model check of the cuckoo table* (section Tests from the counterexamples). The
+table gives the run that covers each one at the top's pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - counterexample
+     - what the test needs
+     - test or run
+   * - forward moves
+     - requests for the keys that an insert moves, while it moves them
+     - test=table (moves: a chain of two moves; dr11: one move) and test=alias
+       (long_path: eight moves), with requests for every victim during the
+       insert
+   * - early response
+     - a request at once after the response of an insert or a delete
+     - test=table (insert_race: requests from the first core cycle after
+       ``reg_ack``). At the pins the earliest such request comes about ten
+       core cycles after the slice's ``mgmt_rsp_valid``, because of the
+       register crossing, so the first cycle after the slice's response is not
+       reached. That needs a slice-level bench, which the project does not
+       have yet.
+   * - delete during verify
+     - a request whose verify overlaps the delete of its key
+     - test=table (delete_race: the replies to the requests around the delete
+       must form a prefix in order, and the key gets no reply afterwards). The
+       counters are read but not compared, so no run checks that a request is
+       never both answered and counted as a miss.
+   * - bank read again
+     - an alias retry while the real key moves
+     - test=alias (move_race)
+   * - write lost to a lookup
+     - an insert at every phase of a request stream
+     - partly: test=table (moves: nine table commands under requests at line
+       rate, phase not swept) and test=alias (move_race: seven phases of
+       requests in bursts against an insert). No run yet starts an insert at
+       each phase of a 7-cycle stream.
+   * - late merge
+     - a slot merge while lookups of other buckets of the same bank run
+     - test=alias (move_race)

@@ -238,9 +238,11 @@ The feed obeys two rules, which follow from the MAC's line rate:
    room for one 256-byte frame more.
 
 Within these rules, and while ``tx{p}_tready`` stays high, the slice answers
-every request that a host verifies, whatever the mix of frames. It also
-sustains one 64-byte request every 7 cycles for as long as the feed carries
-them, which is 7% above the second rule and is the rate of the throughput run.
+every request that a host verifies, whatever the mix of frames, as long as its
+lookups meet no long run of tag aliases (each alias costs a lookup one more
+record read). It also sustains one 64-byte request every 7 cycles for as long as
+the feed carries them, which is 7% above the second rule and is the rate of the
+throughput run.
 
 
 Requests
@@ -306,7 +308,8 @@ Each answered request gets exactly one reply on the same port's ``tx`` feed.
 Replies leave in the arrival order of their requests, and a dropped request does
 not hold back the ones behind it. Every byte that the tables below do not name
 is copied from the request, the tag and any padding included. The host MAC is
-the MAC of the host that verified.
+the MAC of the host that verified. On the last beat of a reply, the bytes whose
+``tkeep`` bit is 0 are 0.
 
 .. list-table:: ARP reply, the length of the request
    :header-rows: 1
@@ -437,11 +440,12 @@ number or place of the options. Three rules decide the values:
 The frame is a DHCP offer or ack when, after these rules, option 53 holds 2 or 5
 and option 51 was found. Any other DHCP frame is other traffic (``DROP_OTHER``).
 An offer or ack is matched by its client hardware address as a MAC key and
-verified as a request is. For the host that verifies, the record's lease time
-becomes the value of option 51, the lease address becomes ``yiaddr`` (bytes 62
-to 65), and the lease state becomes 1 for an offer or 2 for an ack. It is counted
-in ``DHCP_UPDATES``. An offer or ack that no host verifies is counted in
-``DHCP_NO_MATCH``. It never gets a reply.
+verified as a request is, the destination-MAC rule included, so an ack sent to
+another unicast MAC than the host's updates nothing. For the host that
+verifies, the record's lease time becomes the value of option 51, the lease
+address becomes ``yiaddr`` (bytes 62 to 65), and the lease state becomes 1 for
+an offer or 2 for an ack. It is counted in ``DHCP_UPDATES``. An offer or ack
+that no host verifies is counted in ``DHCP_NO_MATCH``. It never gets a reply.
 
 
 Reply port
@@ -576,16 +580,21 @@ Register reset
    * - place
      - what you see during and after ``rst_reg_n`` low
    * - register port
-     - ``reg_ack``, ``reg_err`` and ``reg_rdata`` are 0 during the reset and no
-       access starts.
+     - The register side's synchronized reset is asserted within three
+       ``clk_reg`` cycles after ``rst_reg_n`` falls and released within three
+       cycles after it rises. While it is asserted, ``reg_ack``, ``reg_err`` and
+       ``reg_rdata`` are 0 and no access starts.
    * - a request held across the reset
-     - A ``reg_req`` that is high when ``rst_reg_n`` falls and stays high through
-       the reset is ignored until it has been low. Lower it and raise it again
-       to run the access.
+     - A ``reg_req`` that is high at every ``clk_reg`` edge while the
+       synchronized reset is asserted is ignored until it has been low. Lower
+       it and raise it again to run the access.
    * - a request in the first cycle after
-     - A ``reg_req`` that was low at some point during the reset and rises in any
-       cycle after ``rst_reg_n`` rises, the first one included, is run. Its
-       ``reg_ack`` comes once the register side has left its reset.
+     - A ``reg_req`` that is low at some ``clk_reg`` edge since the synchronized
+       reset was asserted arms the port. If it then rises in any cycle after
+       ``rst_reg_n`` rises, the first one included, it is run. Its ``reg_ack``
+       comes once the register side has left its reset and the core side has
+       closed any command of the previous access. Keep ``reg_req`` low through
+       the whole reset to be sure that the next access runs.
    * - an access in progress
      - A command that the core side had already started runs exactly once, and
        its answer is dropped. An access that the core side had not started never
@@ -617,7 +626,8 @@ listed, ends with ``reg_err`` and has no effect.
    * - 0x001
      - ``TOP_STATUS``
      - ro
-     - bit p (p = 0..3) is 1 while slice p clears its table
+     - bit p (p = 0..3) is 1 from a core reset until the top has seen slice
+       p's clear end
    * - 0x002
      - ``SCRATCH``
      - rw
@@ -628,9 +638,11 @@ listed, ends with ``reg_err`` and has no effect.
      - writes that the core side has started, of every target and whatever
        their result, wrapping at 32 bits, reset 0
 
-The core side finds the end of a slice's clear by reading that slice's
-``STATUS`` over the management path until the read returns without error and
-with bit 0 low. A write that ends with ``reg_err`` because of a core reset, or
+A slice has no status wire to the top. The core side finds the end of a slice's
+clear by reading that slice's ``STATUS`` over the management path, one slice
+after another while any bit is 1, until the read returns without error and
+with bit 0 low. When a bit reads 0, an access to that slice is served. A
+write that ends with ``reg_err`` because of a core reset, or
 whose request was held across a reset, is never run and is not counted in
 ``WRITE_COUNT``.
 
@@ -799,7 +811,8 @@ access and the ``TABLE_CMD`` response waits for its command.
      - done
    * - 1
      - ``TABLE_FULL``
-     - insert: no free slot within eight moves, nothing changed
+     - insert: the design's search found no free slot within eight moves,
+       nothing changed
    * - 2
      - ``DUPLICATE``
      - insert: the flag of the type is set, or another record holds the same
@@ -814,16 +827,22 @@ access and the ``TABLE_CMD`` response waits for its command.
 A successful insert sets the present flag, adds one to ``TABLE_ENTRIES`` and
 reports its moves in ``TABLE_STATUS``. The number of moves depends on the search
 order of the design, so a testbench should check it against the figure that it
-reads back rather than predict it. A successful delete clears the flag and takes
-one from ``TABLE_ENTRIES``. Every other command reports 0 moves.
+reads back rather than predict it. The search follows one fixed path of victims
+(*grenadine-hre specification*, section Displacement path), so ``TABLE_FULL``
+does not mean that the table is full. It can come at any load for keys that
+share their buckets, which can be solved from the hash constants, and a
+reference model with another search can place a key that the design refuses.
+A successful delete clears the flag and takes one from ``TABLE_ENTRIES``. Every
+other command reports 0 moves.
 
 Counters
 --------
 
 Every counter is 32 bits, read-only, wraps, and is reset to 0 by the core reset.
 A frame is counted once, a few cycles after its last beat, unless the table
-states otherwise. Apart from ``DROP_BUSY``, the frame counters count only frames
-whose first beat arrives after the clear.
+states otherwise or the port's replies are held back (section Where requests
+meet). Apart from ``DROP_BUSY``, the frame counters count only frames whose
+first beat arrives after the clear.
 
 .. list-table::
    :header-rows: 1
@@ -837,7 +856,8 @@ whose first beat arrives after the clear.
      - every frame whose first beat arrives after the clear
    * - 0x011
      - ``RX_REQUESTS``
-     - every such frame that is a request (ARP, NS, ICMPv4 or ICMPv6 echo)
+     - every such frame that is a request (ARP, NS, ICMPv4 or ICMPv6 echo),
+       also when it is then dropped for want of a slot or a context
    * - 0x012
      - ``REPLIES``
      - every reply, when its last beat is transferred at the slice's ``tx`` port
@@ -901,7 +921,10 @@ and the testbench must accept both.
        ``rx{p}`` at least 64 ``clk_core`` cycles before ``reg_req`` of that write
        rose is handled as before the insert (``DROP_NO_MATCH``). In between, either.
        At the slice, the same bounds hold with ``mgmt_rsp_valid`` and
-       ``mgmt_req_valid`` in place of ``reg_ack`` and ``reg_req``.
+       ``mgmt_req_valid`` in place of ``reg_ack`` and ``reg_req``. The second
+       bound holds while ``tx{p}_tready`` is high and the port's lookups meet no
+       tag alias. Otherwise an earlier request can still be verifying when the
+       command runs, and either outcome can occur.
    * - request for a key against its delete
      - With the same bounds, a later request is not answered
        (``DROP_NO_MATCH``), an earlier one is answered, and in between either.
@@ -911,8 +934,9 @@ and the testbench must accept both.
        cycle.
    * - request for a key against a management write to its record
      - The write is refused for a field that backs a present key. Otherwise
-       the request verifies against the record either before or after the
-       write, and each reply is consistent with one of the two.
+       the request verifies against the record as it stands when its verify
+       reads it, either before or after the write, and each reply is
+       consistent with one of the two.
    * - two requests for one host back to back
      - Both are answered, in order, and the reply count rises by two.
    * - reply count, lease update and management access on one record
@@ -921,11 +945,23 @@ and the testbench must accept both.
        update of the same field the order is free. A management read returns
        the record with every update before it.
    * - DHCP frame with no free frame-buffer slot
-     - Handled as usual, because a DHCP frame needs no slot.
+     - Handled as usual when a lookup context is free, because a DHCP frame
+       needs no slot.
    * - DHCP frame with no free lookup context
      - Dropped and counted in ``DROP_NO_RESOURCE``, lease unchanged.
    * - request with no free slot or context
-     - Dropped and counted in ``DROP_NO_RESOURCE``, with no reply.
+     - Dropped and counted in ``DROP_NO_RESOURCE`` and in ``RX_REQUESTS``, with
+       no reply.
+   * - frames while ``tx{p}_tready`` holds replies back
+     - A request keeps its frame-buffer slot until its reply has been read out,
+       so requests that find all eight slots taken are dropped
+       (``DROP_NO_RESOURCE``). Once the slice's queue of reply tasks is full,
+       the slice verifies nothing more until the port takes a beat again.
+       Misses and DHCP frames behind the waiting reply then wait as well, with
+       their leases and their counts in ``DROP_NO_MATCH``, ``DHCP_UPDATES``,
+       ``DHCP_NO_MATCH`` and ``ALIAS_RETRIES``. Frames that arrive meanwhile
+       need one of the slice's 4 lookup contexts, or they are dropped
+       (``DROP_NO_RESOURCE``).
    * - insert while the engine is busy
      - Cannot happen. The management path has one outstanding access, and the
        ``TABLE_CMD`` response waits for its command.

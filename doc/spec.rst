@@ -150,19 +150,31 @@ verifies frees its slot.
 Contexts retire in arrival order, also when a later context finishes its verify
 first, so replies leave the slice in the order of their requests. DHCP frames
 take a context and retire in order too, but they need no slot, because their
-options are decoded on the fly (section DHCP lease updates).
+options are decoded on the fly (section DHCP lease updates). The number of
+contexts is ``LOOKUP_CONTEXTS`` (section Sizing the lookup contexts).
 
 Frame buffer
 ------------
 
 The frame buffer has eight slots of eight 256-bit words in one single-port
-``fakeram7_64x256``. A slot is taken at the first beat of a frame and freed at
-the end of a frame that needs no reply, or when the last beat of its reply has
-left. Frame writes and reply reads share the port, each needing about one access
-every two cycles. Back-to-back frames of an odd number of beats need more, so
-writes take priority, the write path holds two words, and the reply path reads
-one word ahead of the beat it sends. The limits that the receive feed obeys are
-stated in the interface specification (section Feed limits).
+``fakeram7_64x256``. A slot is taken at the first beat of a frame. It is freed
+at the end of a frame that is not a request, when a request is dropped or
+verifies against no host, or when the read of the last word of its reply is
+issued. Frame writes and reply reads share the port, each needing about one
+access every two cycles.
+
+Writes take priority and never wait. An even beat of a frame (beat 0, 2, ...)
+is held in a 128-bit register, and the odd beat that follows writes the whole
+word in its own cycle. A frame that ends on an even beat writes that half word
+in the next cycle, in which only an even beat (the first beat of the next
+frame) can arrive, and an even beat writes nothing. At most one write therefore
+falls in any cycle, and it is served at once, so the write path holds one
+128-bit half word. The plan's two-word write queue would never fill. The cost
+falls on the reply reads, which take the cycles that writes leave. Back-to-back
+frames of an odd number of beats take three writes in five cycles, so the reply
+path reads up to two words ahead of the beat it sends, and the feed limits of
+the interface specification (section Feed limits) bound how long such a burst
+can last.
 
 Sizing the lookup contexts
 --------------------------
@@ -183,9 +195,11 @@ every request also needs one of the eight slots. The default is therefore
 chosen after the first synthesis from ceil(D/7) to 8, as the value that brings a
 slice nearest 25,000 cells. The top never overrides it. If the slice is still
 off that size, the planned size is corrected, and no logic is added or removed
-to reach it. The requirements accept 4 to 12 contexts. With D at 8 cycles the rule allows 4
-to 8, and the default is 4, the count nearest the planned size (see the figures
-below).
+to reach it. The requirements accept 4 to 12 contexts. With D at 8 cycles the
+rule allows 4 to 8, and ``LOOKUP_CONTEXTS`` is 4, the count nearest the planned
+size (section Figures from the first synthesis). Each alias retry adds 4 cycles
+to D, so 7 x 4 = 28 cycles cover a lookup with up to five retries before the
+throughput falls.
 
 
 Memories
@@ -264,6 +278,24 @@ uses the same loop, so neither holds a table of constants. Because the hash is
 linear, two keys can share a bucket and a tag. Such an alias is handled by the
 verify (section Lookup).
 
+You can check an implementation of the hash against this example, which both
+``hre_pkg`` and the reference model give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - mask 0
+     - ``78'h0DAD64F0EEB9026E6076``
+   * - key of IPv4 10.0.0.5 on VLAN 100
+     - ``78'h0190000000000A000005``
+   * - its bank indices, banks 0 to 3
+     - 88, 94, 165, 94
+   * - its tag
+     - ``20'h37B8B``
+
 
 Cuckoo table
 ============
@@ -308,13 +340,21 @@ A lookup reads all four banks at its key's indices in one cycle. In that same
 cycle, after the macro access, it compares valid, type and tag of the eight
 slots, and it registers the 8-bit hit mask and all eight 9-bit host indices at
 the end of the cycle. The banks are never read again for that lookup. The
-candidates are then verified in candidate order, each by one record read, until
-one verifies or the mask is exhausted. A candidate verifies when its record has
-the key's VLAN, the key's address in the field of its type, and the present flag
-of that type, when the request's destination MAC passes the rule of the
-interface specification, and, for an IPv6 key, when the request's prefix is
-fe80::/64 or equals the slice's ``IPV6_PREFIX``. A failed candidate that leaves
-another in the mask is counted in ``ALIAS_RETRIES``.
+contexts are verified one after another in arrival order, and the candidates of
+a context in candidate order, each by one record read, until one verifies or the
+mask is exhausted. A candidate verifies when its record has the key's VLAN, the
+key's address in the field of its type, and the present flag of that type, when
+the frame's destination MAC passes the rule of the interface specification
+(for DHCP frames too), and, for an IPv6 key, when the request's prefix is
+fe80::/64 or equals the slice's ``IPV6_PREFIX``. The prefix is compared once,
+when the request takes its context, with the register's value in that cycle. A
+failed candidate that leaves another in the mask is counted in
+``ALIAS_RETRIES``.
+
+The verify compares the record as it stands when its read is issued. A write
+that is still in the record's read-modify-write stage (section Host records) is
+not seen by the compare. It is seen by the reply count or lease update that
+follows, which goes through the same stage.
 
 Registering every host index matters when an entry moves. A second bank read
 for a later candidate could find that slot already overwritten by a move whose
@@ -352,8 +392,8 @@ An insert of key type t for host h runs as follows:
    ``DUPLICATE``.
 #. If a candidate is free, the first free one in candidate order takes the key
    with no move.
-#. Otherwise search a displacement path (below). If none of at most eight moves
-   exists, stop with ``TABLE_FULL``. No entry has moved.
+#. Otherwise walk a displacement path (below). If the walk finds no free end
+   within eight victims, stop with ``TABLE_FULL``. No entry has moved.
 #. Carry out the moves from the free end backwards, then write the new key.
 #. Set the present flag of t in record h by read-modify-write, and answer
    ``OK``.
@@ -385,6 +425,13 @@ insert is the length of its path. Any free slot and any valid path keep the
 table correct, so the search order is a matter of area and speed only. The
 reference model may take another path, with another move count.
 
+The walk follows one path and does not search every path of eight moves, so it
+can fail where another order would have found a free slot. Keys whose four
+buckets coincide, which can be solved from the hash constants, also fill their
+eight candidate slots at any load. ``TABLE_FULL`` can therefore occur well below
+the 75% load of a full host set when the keys are crafted. With keys that were
+not chosen against the hash, the walk has not been measured at full load.
+
 Move protocol
 -------------
 
@@ -408,7 +455,8 @@ bank read and the end of its verify:
   reads the record after the flag is cleared, misses.
 - Any other overlap may go either way.
 
-The interface specification states the resulting window in cycles at the ports.
+This is the window that the protocol model check found (section Protocol model
+check). The interface specification states it in cycles at the ports.
 
 Clear sweep
 -----------
@@ -477,10 +525,17 @@ Replies
 =======
 
 ``reply_rewrite`` holds a queue of eight reply tasks in arrival order. For each
-task it reads the request's slot one word ahead, substitutes the bytes that the
-reply changes and sends the beats with ``tkeep`` contiguous and ``tlast`` on the
-last beat. The bytes of each reply are listed in the interface specification
-(section Replies).
+task it reads the request's slot, up to two words ahead of the beat that it
+sends (an advertisement reads the word with the target first), substitutes the
+bytes that the reply changes and sends the beats with ``tkeep`` contiguous and
+``tlast`` on the last beat. The bytes of each reply are listed in the
+interface specification (section Replies).
+
+While the queue is full, ``lookup_ctx`` keeps the next verified task in its
+task register and starts no further verify, because tasks, slot releases and
+DHCP results leave it strictly in arrival order. The whole lookup stage then
+waits, with misses and DHCP updates behind the held task, until the reply port
+takes a beat again. This happens only while ``tx_tready`` holds replies back.
 
 ARP and echo replies have the length of their request. The echo checksums are
 updated incrementally for the change of type, following equation 3 of RFC 1624
@@ -504,7 +559,8 @@ DHCP lease updates
 DHCP offers and acks are longer than a frame-buffer slot and need no reply, so
 their options are decoded as the beats arrive and never read back from a slot.
 The parser follows the option chain from byte 286 and keeps the last complete
-value of options 53 and 51. At the end of the frame a DHCP offer or ack takes a
+value of options 53 and 51, counting each only at the length that the interface
+specification gives. At the end of the frame a DHCP offer or ack takes a
 context like a request, with the client MAC as its key, and a verified host gets
 its lease written through the read-modify-write stage. No option is walked after
 the frame ends, so a DHCP frame never holds back the in-order retirement of the
@@ -543,21 +599,39 @@ it sees the acknowledge low. Each side's reset state also crosses to the other
 side through a synchronizer:
 
 - The core side holds a reset flag from its reset until the register side has
-  acknowledged it, so a core reset of any length reaches the register side,
-  which then ends any pending access with an error.
-- After its own reset, the register side asks the core side to close any open
-  command, and it sends no request until the core side reports that it is idle.
+  acknowledged it. It starts no command and raises no acknowledge until it has
+  seen that acknowledge rise and fall again. A core reset of any length thus
+  reaches the register side, which ends with an error any access that is
+  pending while it sees the flag.
+- The register side holds a flush request (``reg_flush``) from its own reset.
+  It raises it again when it ends with an error, because of a core reset, an
+  access whose request it had already sent. The core side answers the flush only
+  when no command is open and its acknowledge is low. The register side sends
+  no request until it has seen the answer rise and fall again, so a late result
+  of an abandoned command is never taken as the answer to a new request.
 
-Each side starts an access only on a request level that it has seen low since
-its own reset was asserted, so a request held across a reset never runs.
+Neither side runs a request that was held across its reset, but the two arm
+rules differ:
+
+- The register side arms on a ``reg_req`` that it has seen low at any
+  ``clk_reg`` edge since its synchronized reset was asserted. A ``reg_req``
+  held high through the whole synchronized reset stays unarmed. One that was
+  low during it and rises in the first cycle after ``rst_reg_n`` rises is
+  taken, although the synchronized reset lasts two cycles longer, and it starts
+  when the reset and the flush have ended.
+- The core side arms only on a request level that it has seen low after its own
+  reset has ended. A request still high from before a core reset is answered
+  with an error and never run.
 
 The core side decodes the target. It serves the top registers itself, and it
 sends a slice access over the management path, which carries one outstanding
 access with a registered stage at each end. Its latency need not be equal for
-the four slices. While a slice clears its table, the core side polls that
-slice's ``STATUS`` over the same path and clears the slice's bit of
-``TOP_STATUS`` at the first read that returns without error and with the clear
-bit low.
+the four slices. A slice has no status wire of its own, so ``TOP_STATUS`` is
+kept by polling. A core reset sets every bit. While any bit is set, the core
+side reads the ``STATUS`` register of those slices in turn over the same path,
+between register accesses, and it clears a slice's bit at the first read that
+returns without error and with the clear bit low. A register access to a slice
+waits for a poll that is outstanding.
 
 Reset distribution
 ------------------
@@ -568,8 +642,9 @@ through a registered reset pipeline of three spine stages to each slice's
 thus reaches every slice with the same latency as the receive data, and the
 first beat after reset lines up with the reset's release in every slice.
 ``rst_reg_n`` goes through a two-flop synchronizer in ``clk_reg``. In
-``test_mode`` each synchronized reset is replaced by its pin, so that the tester
-controls it.
+``test_mode`` each synchronizer is bypassed and the reset is taken from its pin,
+so that the tester controls it. The core reset still passes through the reset
+pipeline in ``test_mode``.
 
 A clock gate would keep a gated register from seeing a synchronous reset, so
 every gate's enable is ORed with the reset of its domain (section Test and clock
@@ -620,6 +695,11 @@ height over width of 1.5, the width is the square root of 24,043 / 1.5, which is
 126.6 um, and the height 189.9 um. The slice outline is taken as about 127 x
 190 um. The macros fill 42% of it.
 
+The slice as built has about 34,000 cells rather than 25,000 (section Figures
+from the first synthesis). The same rule, applied by the floorplan script to
+the cells, macros and tap cells of the netlist, gives the outline of the first
+placements in the last table of this document.
+
 Placement in the slice
 ----------------------
 
@@ -652,7 +732,7 @@ vertical axis (MY), so all four face the spine.
     +--------------+-------+--------------+
     | u_slice0     |       | u_slice3     |
     | R0, pins E   |       | MY, pins W   |
-    +--------------+ spine +--------------+  channels of 10 um, register
+    +--------------+ spine +--------------+  channel of 10.8 um, register
     | u_slice1     |  [K]  | u_slice2     |  pins at the west end
     | R0, pins E   |       | MY, pins W   |
     +--------------+-------+--------------+
@@ -660,11 +740,13 @@ vertical axis (MY), so all four face the spine.
      K: 20 x 20 um keep-out at the spine center
 
 The width is two slices and the spine, 2 x 127 + 60 = 314 um. The height is two
-slices and one channel, 2 x 190 + 10 = 390 um, with the channel under the
-12 um limit for plain channels between partitions. The keep-out for the chip's
-thermal sensor is 20 x 20 um, centered in the spine between the two rows, and it
-blocks every layer through M7. The top's own 14,000 cells (about 1,700 um²,
-estimate) fit easily in the spine, whose width is set by its wires.
+slices and one channel, 2 x 190 + 10.8 = 391 um, with the channel under the
+12 um limit for plain channels between partitions. The spine (60.048 um) and
+the channel (10.8 um) are multiples of the slice's site width and row height,
+so every slice sits on the top's site, row and track grids. The keep-out for
+the chip's thermal sensor is 20 x 20 um, centered in the spine between the two
+rows, and it blocks every layer through M7. The top's own 14,000 cells (about
+1,700 um², estimate) fit easily in the spine, whose width is set by its wires.
 
 Ports 0 and 3 go to the north slices and ports 1 and 2 to the south slices.
 Their pins are the outer and inner groups of the north edge, in port order from
@@ -712,11 +794,12 @@ Pins
        ``test_mode`` (2), 32 ``scan_in`` and 32 ``scan_out``
      - 148
 
-A slice has 442 pins. Mirroring keeps their order from north to south, so the
-stream pins of all four slices are at their northern end. The 294 stream pins
-lie in 63 um of edge, where M4 and M6 offer 2,296 horizontal tracks, 13% used.
-``clk_core`` is placed at the middle of the edge, so that it is 100 um from the
-center line of the top in both rows.
+A slice has 442 pins, all on M4. Mirroring keeps their order from north to
+south, so the stream pins of all four slices are at their northern end, facing
+the north edge. ``clk_core`` and ``rst_core_n`` are placed near the middle of the
+edge, so that the clock routes from the spine to the two rows differ little.
+The order and place of every pin of both levels is given in the integration
+notes (*grenadine-hre integration notes*, section Pins).
 
 Spine width
 -----------
@@ -724,8 +807,8 @@ Spine width
 The north end of the spine carries the 1,176 stream signals of the four ports
 on the vertical layers M3, M5 and M7. A 60 um spine offers 1,666 tracks on M3
 (36 nm pitch), 1,250 on M5 (48 nm) and 937 on M7 (64 nm), 3,853 in all, so the
-streams take 31% of them. The pins themselves are on M5 and M7, which give 2,187
-positions for 1,176 pins.
+streams take 31% of them. The pins themselves are spread over M3, M5 and M7 in
+turn, each port's 294 pins within its quarter of the spine.
 
 Beside the keep-out, each lane is (60 - 20) / 2 = 20 um wide, with 1,283
 vertical tracks. A lane carries one south port's 294 stream signals and the 64
@@ -733,8 +816,8 @@ scan signals of the north slice on its side, about 360 signals or 28% of its
 tracks.
 
 The register pins enter at the west end of the channel between ``u_slice0`` and
-``u_slice1``. The 10 um channel offers 364 horizontal tracks on M4 and M6 for
-86 pins and their wires to the register crossing in the spine.
+``u_slice1``. The 10.8 um channel offers about 390 horizontal tracks on M4 and
+M6 for 86 pins and their wires to the register crossing in the spine.
 
 Spine latency
 -------------
@@ -791,9 +874,20 @@ Top port budgets
    * - ``reg_*``
      - 50% of the ``clk_reg`` period
      - 0
+   * - ``rst_core_n``, ``scan_en``, ``test_mode``, ``scan_in[166:0]``,
+       ``scan_out[166:0]``
+     - 40% of the ``clk_core`` period
+     - 0
+   * - ``rst_reg_n``, ``scan_in[167]``, ``scan_out[167]``
+     - 50% of the ``clk_reg`` period
+     - 0
 
-These are the specification's figures. The driver of every input is
-``BUFx2_ASAP7_75t_R`` and the load of every output 5 fF.
+The stream and register figures are the specification's. The other ports
+follow the clock of the flops behind them. Chain 167 holds the ``clk_reg`` flops
+(section Test and clock gating), so its scan ports are timed against
+``clk_reg``. In ``shift`` both clocks have the 10 ns period of that mode. The
+driver of every input is ``BUFx2_ASAP7_75t_R`` and the load of every output
+5 fF.
 
 Slice port budgets
 ------------------
@@ -857,7 +951,10 @@ Every path between ``clk_core`` and ``clk_reg`` goes through ``hre_sync`` or is 
 held data beside it. Each is given a maximum delay of one ``clk_core`` period,
 measured without clock latency, and no hold check. The held data is stable for
 at least two cycles of the receiving clock before the synchronized level that
-qualifies it changes.
+qualifies it changes. The registers that hold the command and the result have
+no reset, and their clock gates leave the reset out of the enable, because a
+reset of the sending domain must not change data that the other domain may be
+sampling.
 
 
 Test and clock gating
@@ -884,10 +981,14 @@ lockup latch is needed.
      - ``scan_in[167:128]`` and ``scan_out[167:128]``
 
 The scan ports stand in the RTL with their outputs tied low, so that the RTL and
-the LEF agree, and the flow connects them. The flow swaps the flops for scan
-flops and stitches the chains by placement. ``SDFH`` has only an inverting
-output, so a chain inverts the data of some of its flops. The ``clk_reg`` flops
-form chains of their own. No chain ends on the first stage of a synchronizer.
+the LEF agree, and the flow connects them. Synthesis maps every flop to
+``DFFHQN``, and the flow swaps each for the ``SDFH`` of the same size and
+threshold voltage, then stitches the chains by placement. ``SDFH`` has only an
+inverting output, which feeds the next flop's scan input, so the data inverts at
+every flop of a chain. The top's chains 128 to 166 hold its ``clk_core`` flops
+and chain 167 its ``clk_reg`` flops. Each chain ends at the flop nearest its
+``scan_out`` pin, because that last flop drives the pin on a functional path. No
+chain ends on the first stage of a synchronizer.
 ``clk_core``, ``scan_en``, ``test_mode`` and the scan ports of a slice are buffered
 only, because a flop there would break the case analysis of ``func`` and shift
 chain data into the scan enable. Chains shift at 100 MHz.
@@ -896,7 +997,8 @@ Every register group with an enable and more than about 16 bits gets a clock
 gate through ``hre_clock_gate`` (``ICGx1_ASAP7_75t_R``). Its enable is the group's
 enable ORed with the domain's reset, because a gated register would otherwise
 miss a synchronous reset, and its test enable is ``scan_en``, so that every gate
-is open while shifting.
+is open while shifting. The held data of the register crossing is the one
+exception (section Crossings).
 
 
 Power and layers
@@ -924,9 +1026,10 @@ at its M6 pins from the top's M7 straps, so the two drops add, and the limit is
 shared out between the levels. The top takes the larger part because its current
 runs from the bumps through M9, M8 and M7 to four slices, while a slice's current
 runs only from its pins through M6 and M5 to its cells. In a slice the M5 straps
-cross the macros' M4 supply pins. The top mesh is fed at the bump positions
-given to sign-off as ``power.sources``. The keep-out blocks every layer through
-M7, and only the M8 and M9 mesh crosses it.
+cross the macros' M4 supply pins. The top mesh is fed at the chip's bump
+positions, which sign-off takes as ``power.sources``. They come from the chip
+team and are not set yet. The keep-out blocks every layer through M7, and only
+the M8 and M9 mesh crosses it.
 
 The SRAM power for IR analysis is 1.5 mW for each ``fakeram_256x64``, 2.5 mW for
 each ``fakeram_256x128`` and 3.0 mW for the ``fakeram7_64x256``, 19.0 mW of macros
@@ -937,17 +1040,23 @@ the activity of the testbench's workload run.
 Protocol model check
 ====================
 
-The move protocol and the bank pipeline are checked with two small Murphi
-models before the RTL relies on them. The first models the move protocol as
-messages between the management path, the insert engine, the banks and the
-lookups, and treats any message that a state does not expect as an error. The
-second models the bank pipeline cycle by cycle, with its bank words and output
-registers, the lookup contexts and the engine's read-modify-write, and only the
-stalls and bypasses stated in this document. Both check findability, data,
-order and deadlock at the smallest size at which requests collide. The models,
-what they leave out, their results and the rules they forced are described in
-*Model check of the cuckoo table*, and the findings are recorded here as they
-are settled.
+Two small Murphi models check the table's move protocol as messages between the
+management path, the insert engine, the banks and the lookups, and the bank
+pipeline cycle by cycle with its output registers, contexts and the engine's
+read-modify-write. At three keys, two banks and two contexts both pass with no
+error or deadlock, fast enough that neither was cut down, and each of their
+broken variants fails as expected. The rules that they forced are stated in
+this document: moves from the free end backwards (section Move protocol), a
+command answered only after its last bank write and its flag write, every hit's
+host index registered in the read cycle and no second bank read (section
+Lookup), the engine's word captured in the cycle after its read and a write
+never dropped for a lookup (section Bank arbitration). They also found the
+window in which a lookup may go either way against an insert or delete, fixed
+by its bank read and the end of its verify (section Move protocol). Lookup
+priority at the banks turned out to be a throughput rule only. What the models
+leave out, their sizes and runs, and the tests drawn from their counterexamples
+are in *Model check of the cuckoo table* (sections Move protocol model, Bank
+pipeline model, Results and Decisions for the specification).
 
 
 Verification
@@ -972,18 +1081,24 @@ project's own short scripts cover what it does not measure.
      - ``signoff``
    * - placement, routing, antennas, power grid, static IR drop, DRC, LVS
      - ``signoff``
-   * - scan shift simulation through every chain
-     - own script
+   * - scan shift simulation through every chain, with the macros' ``ce_in``
+       and ``we_in`` held low
+     - ``checks/scanshift``
    * - four-state simulation (Icarus) in which no control output is unknown
        after reset, with the SRAM models starting unknown
-     - own script
+     - ``checks/fourstate``
    * - flat timing across both levels with extracted parasitics
-     - own script
+     - own script, not written yet (it needs routed levels)
    * - utilization, aspect ratio, channel width, keep-out, pin edges and order,
        macro orientation, routing layers, chain length
-     - own script in CI
-   * - SLVT share of at most 32% of cells, equal spine latency
-     - own script
+     - ``checks/floorplan`` in CI
+   * - placed database: no unconstrained endpoint, every supply pin on a net,
+       macros legal, every SDC line matched
+     - ``checks/placed`` in CI
+   * - equal spine latency
+     - ``checks/latency``
+   * - SLVT share of at most 32% of cells
+     - the flow's placement report
    * - throughput figure, at most 7.0 cycles per reply
      - testbench workload run, locked goal
    * - move protocol and bank pipeline
@@ -992,13 +1107,18 @@ project's own short scripts cover what it does not measure.
 The workload run offers N 64-byte requests on each of the four ports, one every
 seven cycles, and prints ``FIGURE cycles_per_reply X``. X is 7 x (N - 1) divided by
 one less than the replies of the slowest port. It is exactly 7.0 when every
-request is answered and larger after any drop. The same run prints D, S, the
-high-water marks of contexts and slots, and the drop count.
+request is answered and larger after any drop. The same run prints the spacing
+of the offered requests, the drop count, the largest number of requests in
+flight on a port and the pin-to-pin latencies. D and S lie inside the slice and
+are not printed by the testbench.
 
-CI runs ``signoff run --only lock,design,bench``, the slice flow through global
-placement, ``signoff run --early`` on every level, and the floorplan and scan
-script. ``make signoff`` rebuilds every level from a clean checkout and runs the
-command and the scripts above. It runs outside CI.
+CI runs ``make test``: the model tests, a check that the committed cases match
+their generator, ``checks/fourstate`` and ``checks/latency`` on the RTL, ``signoff
+run --only lock,design,bench,mutants`` on both levels, the slice flow through
+global placement with ``checks/placed`` and ``checks/floorplan``, and ``signoff
+run --early`` on both levels. ``make signoff`` is to rebuild every level from a
+clean checkout and run the command and the scripts above, outside CI. It does
+not exist yet.
 
 
 Figures from the first synthesis
@@ -1006,8 +1126,9 @@ Figures from the first synthesis
 
 These figures set the context count and correct the estimates above. Cell
 counts come from the flow's synthesis (``make slice-synth top-synth``, ASAP7 at
-SS, LVT, RVT and SLVT). The pin-to-pin figures come from the testbench's
-workload run.
+SS, LVT, RVT and SLVT), and outlines from the first placements (runs S3 and
+T4). D and S come from simulation of the slice RTL. The pin-to-pin figures come
+from the testbench's workload run.
 
 .. list-table::
    :header-rows: 1
@@ -1030,13 +1151,26 @@ workload run.
      - 8,307
    * - D, context lifetime in cycles
      - 56 at most with 8 contexts
-     - 8 for a first-candidate hit, plus 4 for each alias retry, counted from the lookup pipeline's stages
-   * - request to reply, first beat in to first beat out at the top pins
+     - 8 for a first-candidate hit, plus 4 for each alias retry
+   * - S, slot lifetime in cycles, 64-byte request, no stall
+     - 56 at most
+     - 24 to 25
+   * - request to reply, last beat in to first beat out at the top pins
      - none
      - 26 to 30 cycles, 8 of them in the spine
+   * - request to reply, first beat in to last beat out at the top pins
+     - none
+     - 39 cycles at most
+   * - slice outline
+     - 127 x 190 um
+     - 140.832 x 211.680 um
+   * - top outline
+     - 314 x 390 um
+     - 341.712 x 434.160 um
    * - ``LOOKUP_CONTEXTS`` default
      - 8
      - 4
    * - setup slack of the tag compare
      - about 380 ps (estimate)
-     - from the first layout
+     - not reported on its own; the worst placed path of the slice runs from
+       the insert engine to a record macro's address

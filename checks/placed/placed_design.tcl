@@ -3,10 +3,56 @@
 # Reads ODB with the level's SDC and stops on an unconstrained endpoint, an unconnected supply pin or an
 # illegal macro. Unmatched constraints are caught from the log by run.sh.
 source $::env(FLOW_DIR)/platform.tcl
+
+# Read the slice's views at the top
+if {[info exists ::env(SLICE_VIEWS)] && $::env(SLICE_VIEWS) ne ""} {
+  read_lef $::env(SLICE_VIEWS)/hre_slice.lef
+  read_liberty -corner SS $::env(SLICE_VIEWS)/hre_slice_SS.lib
+}
 read_db $::env(ODB)
 set ::env(SIGNOFF_MODE) $::env(MODE)
 read_sdc $::env(SDC)
 set failures 0
+set block [ord::get_db_block]
+
+# Damage the design on request, to show that each check catches its fault
+set fault [expr {[info exists ::env(FAULT)] ? $::env(FAULT) : ""}]
+switch -- $fault {
+  "" {}
+  unconstrained {
+    delete_clock [get_clocks clk_core]
+  }
+  unmatched {
+    set_false_path -to [get_pins no_such_instance/D]
+  }
+  supply {
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+          if {[[$iterm getMTerm] getSigType] eq "POWER"} {
+            $iterm disconnect
+          }
+        }
+        break
+      }
+    }
+  }
+  macro {
+    set moved {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        lappend moved $inst
+      }
+    }
+    set first [lindex $moved 0]
+    set second [lindex $moved 1]
+    $second setPlacementStatus PLACED
+    $second setLocation {*}[$first getLocation]
+  }
+  default {
+    error "placed-check: unknown fault $fault"
+  }
+}
 
 # Check the timing setup
 # Only in func: with scan_en held at 1, OpenSTA passes no edge through the clock gates, so every gated
@@ -27,7 +73,6 @@ if {$::env(MODE) ne "func"} {
 }
 
 # Check every supply pin
-set block [ord::get_db_block]
 set open_supplies 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -47,8 +92,8 @@ if {$open_supplies} {
   puts "placed-check: pass supplies: every supply pin is on a net"
 }
 
-# Check the macros: placed and fixed, inside the core, apart from each other
-set core [$block getCoreArea]
+# Check the macros: placed and fixed, inside the die, apart from each other
+set core [$block getDieArea]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -70,7 +115,7 @@ foreach inst $macros {
     }
   }
   if {!$inside || $overlap || $status ni {FIRM LOCKED COVER}} {
-    puts "placed-check: illegal macro [$inst getName]: status $status, inside core $inside, overlap $overlap"
+    puts "placed-check: illegal macro [$inst getName]: status $status, inside the die $inside, overlap $overlap"
     incr bad_macros
   }
 }
@@ -78,7 +123,7 @@ if {$bad_macros} {
   puts "placed-check: FAIL macros: $bad_macros of [llength $macros] illegal"
   incr failures
 } else {
-  puts "placed-check: pass macros: [llength $macros] placed, fixed, inside the core and apart"
+  puts "placed-check: pass macros: [llength $macros] placed, fixed, inside the die and apart"
 }
 
 if {$failures} {
