@@ -1,0 +1,231 @@
+# Flat timing of one mode and corner
+
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set clocks $::env(CLOCKS)
+set start [clock seconds]
+proc progress {text} {
+  puts "flat-timing: $::mode $::corner: [expr {[clock seconds] - $::start}] s: $text"
+  flush stdout
+}
+proc figure {value} {
+  return [format %.2f $value]
+}
+
+# Read the corner's cells and macros
+suppress_msg 1212
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+  foreach {family release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_$release.lib*]
+  }
+}
+foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_64x256} {
+  read_liberty $lib_dir/$macro.lib
+}
+progress "read the $corner Liberty of LVT, RVT, SLVT and the three SRAMs"
+
+# Link the top with the slice netlist under its four instances
+read_verilog $::env(NETLIST_SLICE)
+read_verilog $::env(NETLIST_TOP)
+link_design hre
+set slices {u_slice0 u_slice1 u_slice2 u_slice3}
+progress "linked hre with [llength $slices] slices"
+
+# Read the parasitics, the slice's once for each copy
+read_spef $::env(SPEF_TOP)
+foreach slice $slices {
+  read_spef -path $slice $::env(SPEF_SLICE)
+}
+progress "read $::env(SPEF_TOP), and $::env(SPEF_SLICE) under each slice"
+
+# Read the constraints
+# A built tree gives the port budgets their reference register, so the flag is set before the SDC.
+set ::SIGNOFF_MODE $mode
+if {$clocks eq "propagated"} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(SDC)
+if {$clocks eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
+
+# Release the scan enable in shift
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so every gated flop would go
+# untimed. The case analysis on scan_en is lifted and paths from its port are cut instead, so both
+# settings of every scan mux are timed at the shift period, which covers the shift paths.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+  progress "scan_en released from case analysis and cut as a start point"
+}
+progress "read $::env(SDC) in $mode, clocks $clocks"
+
+# Cut the core period, to show that the check fails
+proc cut_period {percent} {
+  set period [get_property [get_clocks clk_core] period]
+  set period [expr {$period * (100.0 - $percent) / 100.0}]
+  create_clock -name clk_core -period $period [get_ports clk_core]
+  if {$::clocks eq "propagated"} {
+    set_propagated_clock [get_clocks clk_core]
+  }
+  progress "fault: clk_core period cut by $percent% to [figure $period] ps"
+}
+
+# Keep the worst path through a set of pins
+proc worst_through {pins side} {
+  set best ""
+  foreach pin $pins {
+    foreach rf {rise fall} {
+      set slack [get_property $pin slack_${side}_$rf]
+      if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e6} continue
+      if {$best eq "" || $slack < [lindex $best 0]} {
+        set best [list $slack $pin $rf]
+      }
+    }
+  }
+  return $best
+}
+
+# Write the session's figures to a report
+# The report is renamed into place at its end, so a report cut short is never read as whole.
+proc record {report_file paths_file} {
+  set report [open $report_file.part w]
+  puts $report "session mode $::mode corner $::corner"
+  foreach slice $::slices {
+    puts $report "link $slice [get_property [get_cells $slice] ref_name] [llength [get_cells $slice/*]]"
+  }
+  puts $report "clocks $::clocks period_ps [figure [get_property [get_clocks clk_core] period]]"
+
+  # Count the drivers whose loads got no parasitics
+  set unannotated 0
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  foreach line [split $annotation "\n"] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"} continue
+    if {[llength [get_pins -quiet -of_objects $net]] > 1} {
+      incr unannotated
+    }
+  }
+  puts $report "unannotated $unannotated"
+
+  # Time the whole design
+  set setup_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set setup_tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+  set hold_wns [expr {[sta::worst_slack_cmd min] * 1e12}]
+  set hold_tns [expr {[sta::total_negative_slack_cmd min] * 1e12}]
+  puts $report "setup wns_ps [figure $setup_wns] tns_ps [figure $setup_tns]"
+  puts $report "hold wns_ps [figure $hold_wns] tns_ps [figure $hold_tns]"
+  progress "setup WNS [figure $setup_wns] ps, hold WNS [figure $hold_wns] ps"
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 2 > $paths_file
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 2 >> $paths_file
+
+  # Count the endpoints that no clock times
+  # In shift the scan enable pins are reached only from the cut scan_en port, so they are counted apart.
+  with_output_to_variable setup_check { check_setup -verbose -unconstrained_endpoints }
+  set unconstrained 0
+  set unconstrained_se 0
+  foreach line [split $setup_check "\n"] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} continue
+    if {$::mode eq "shift" && [string match */SE $name]} {
+      incr unconstrained_se
+    } else {
+      incr unconstrained
+    }
+  }
+  puts $report "unconstrained $unconstrained se $unconstrained_se"
+
+  # Take the mean clock arrival at each slice's flops
+  # The reference of a slice's port budgets is the mean arrival at its own flops, midway between the
+  # early and the late arrival of each, as the slice's own constraints take it. Ideal clocks arrive at 0.
+  foreach slice $::slices {
+    set sum 0.0
+    set count 0
+    if {$::clocks eq "propagated"} {
+      foreach pin [all_registers -edge_triggered -clock_pins -rise_clock clk_core] {
+        if {![string match $slice/* [get_full_name $pin]]
+            || [string match *fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+          continue
+        }
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {$early eq "" || $late eq "" || abs($early) > 1e6 || abs($late) > 1e6} continue
+        set sum [expr {$sum + ($early + $late) / 2.0}]
+        incr count
+      }
+    }
+    set mean [expr {$count ? $sum / $count : 0.0}]
+    set reference($slice) $mean
+    puts $report "reference $slice registers $count mean_ps [figure $mean]"
+  }
+
+  # Record the worst paths through every slice port
+  # OpenSTA times a net that crosses the slice edge as one net, so its wire is counted outside the
+  # slice: an input is split at the first cell inside, an output at the last cell inside.
+  set ports {}
+  foreach pin [get_pins u_slice0/*] {
+    lappend ports [list [string range [get_full_name $pin] [string length u_slice0/] end] \
+      [get_property $pin direction]]
+  }
+  set recorded 0
+  foreach slice $::slices {
+    foreach entry $ports {
+      lassign $entry name direction
+      set inner_pins {}
+      foreach pin [get_pins -quiet -of_objects [get_nets -quiet $slice/$name]] {
+        if {![get_property $pin is_hierarchical]} {
+          lappend inner_pins $pin
+        }
+      }
+      set through {}
+      set driver ""
+      if {$direction eq "input"} {
+        foreach pin $inner_pins {
+          if {[get_property $pin direction] eq "input"} {
+            lappend through $pin
+          }
+        }
+      } else {
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $slice/$name]]] {
+          if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+            lappend through $pin
+          }
+        }
+        foreach pin $inner_pins {
+          if {[get_property $pin direction] eq "output"} {
+            set driver $pin
+          }
+        }
+      }
+      set setup [worst_through $through max]
+      set hold [worst_through $through min]
+      if {$setup eq "" || ($direction ne "input" && $driver eq "")} {
+        puts $report "port $slice $name $direction none"
+        continue
+      }
+      lassign $setup setup_slack pin rf
+      set split_pin [expr {$direction eq "input" ? $pin : $driver}]
+      set hold_slack [expr {$hold eq "" ? "none" : [figure [lindex $hold 0]]}]
+      puts $report "port $slice $name $direction setup_ps [figure $setup_slack] hold_ps $hold_slack\
+ split_arrival_ps [figure [get_property $split_pin arrival_max_$rf]] split_pin [get_full_name $split_pin]"
+      incr recorded
+    }
+  }
+  puts $report "end"
+  close $report
+  file rename -force $report_file.part $report_file
+  progress "recorded $recorded port paths over [llength $::slices] slices in $report_file"
+}
+
+# Time the session as given, and once more with a cut period when asked
+if {[info exists ::env(PERIOD_CUT_PCT)] && $::env(PERIOD_CUT_PCT) ne ""} {
+  cut_period $::env(PERIOD_CUT_PCT)
+}
+record $::env(REPORT) $::env(PATHS)
+if {[info exists ::env(FAULT_REPORT)] && $::env(FAULT_REPORT) ne ""} {
+  cut_period $::env(FAULT_CUT_PCT)
+  record $::env(FAULT_REPORT) $::env(FAULT_PATHS)
+}

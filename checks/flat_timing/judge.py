@@ -1,0 +1,221 @@
+#!/usr/bin/env python3
+# Flat timing verdict
+
+import argparse
+import re
+import sys
+import tomllib
+from pathlib import Path
+
+SLICES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
+CONSTANT_PORTS = {"clk_core", "scan_en", "test_mode"}
+SCAN_PORT = re.compile(r"^scan_(in|out)\[")
+
+
+class Verdict:
+    def __init__(self):
+        self.checks = 0
+        self.failures = []
+
+    def judge(self, passed, text):
+        self.checks += 1
+        if not passed:
+            self.failures.append(text)
+        return passed
+
+
+def outside_share(config, sdc, mode):
+    """Outside share of the period, in percent, from the sign-off configuration and the SDC."""
+    shares = set()
+    for entry in tomllib.loads(config.read_text()).get("timing", {}).get("port", []):
+        if mode in entry.get("modes", [mode]):
+            for key in ("input_pct", "output_pct"):
+                if key in entry:
+                    shares.add(float(entry[key][1]))
+    if len(shares) != 1:
+        raise ValueError(f"{config} gives {sorted(shares) or 'no'} outside shares in {mode}")
+    share = shares.pop()
+    factors = re.findall(r"set budget \[expr \{([0-9.]+) \* \$core_period\}\]", sdc.read_text())
+    if len(factors) != 1:
+        raise ValueError(f"{sdc} has no single 'set budget [expr {{F * $core_period}}]' line")
+    if abs(float(factors[0]) * 100.0 - share) > 1e-6:
+        raise ValueError(f"{sdc} gives {float(factors[0]) * 100.0:g}% outside, {config} {share:g}%")
+    return share
+
+
+def read_session(path):
+    """The figures of one session report, or None when it is missing or cut short."""
+    if not path.is_file():
+        return None
+    session = {"link": {}, "reference": {}, "ports": []}
+    complete = False
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "session":
+            session["mode"] = words[2]
+            session["corner"] = words[4]
+        elif words[0] == "link":
+            session["link"][words[1]] = (words[2], int(words[3]))
+        elif words[0] == "clocks":
+            session["clocks"] = words[1]
+            session["period"] = float(words[3])
+        elif words[0] == "unannotated":
+            session["unannotated"] = int(words[1])
+        elif words[0] in ("setup", "hold"):
+            session[words[0]] = (float(words[2]), float(words[4]))
+        elif words[0] == "unconstrained":
+            session["unconstrained"] = int(words[1])
+            session["unconstrained_se"] = int(words[3])
+        elif words[0] == "reference":
+            session["reference"][words[1]] = float(words[5])
+        elif words[0] == "port":
+            port = {"slice": words[1], "name": words[2], "direction": words[3]}
+            if words[4] != "none":
+                fields = dict(zip(words[4::2], words[5::2]))
+                port["setup"] = float(fields["setup_ps"])
+                port["hold"] = None if fields["hold_ps"] == "none" else float(fields["hold_ps"])
+                port["arrival"] = float(fields["split_arrival_ps"])
+                port["split"] = fields["split_pin"]
+            session["ports"].append(port)
+        elif words[0] == "end":
+            complete = True
+    needed = ("mode", "corner", "clocks", "period", "unannotated", "setup", "hold", "unconstrained")
+    if not complete or any(key not in session for key in needed):
+        return None
+    return session
+
+
+def port_budget(port, period, reference, share):
+    """Delay outside and inside the slice on the worst setup path through the port, and both budgets."""
+    used = period - port["setup"]
+    if port["direction"] == "input":
+        outside = port["arrival"] - reference
+        inside = used - outside
+    else:
+        inside = port["arrival"] - reference
+        outside = used - inside
+    return outside, period * share / 100.0, inside, period * (100.0 - share) / 100.0
+
+
+def bus(name):
+    return re.sub(r"\[\d+\]$", "", name)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--reports", nargs="+", required=True, type=Path)
+    parser.add_argument("--config", type=Path, default=Path("signoff/hre_slice.toml"))
+    parser.add_argument("--sdc", type=Path, default=Path("constraints/hre_slice.sdc"))
+    parser.add_argument("--budget-pct", type=float, default=None)
+    parser.add_argument("--ports-out", type=Path, required=True)
+    parser.add_argument("--shown-failures", type=int, default=12)
+    parser.add_argument("--label", default="clean case")
+    arguments = parser.parse_args()
+    verdict = Verdict()
+    port_lines = []
+    table = []
+    budget_lines = []
+
+    if arguments.budget_pct is not None:
+        print(f"flat-timing: fault: the outside share is set to {arguments.budget_pct:g}% of the period")
+    for path in arguments.reports:
+        session = read_session(path)
+        if not verdict.judge(session is not None, f"{path}: report missing or cut short"):
+            table.append((path.stem.replace("_", " "), "no report", "", "", "", "", "", "FAIL"))
+            continue
+        mode = session["mode"]
+        corner = session["corner"]
+        label = f"{mode} {corner}"
+        failures_before = len(verdict.failures)
+
+        # Find the budget rule of the mode
+        try:
+            share = outside_share(arguments.config, arguments.sdc, mode)
+        except (OSError, ValueError, tomllib.TOMLDecodeError) as error:
+            verdict.judge(False, f"{label}: budget rule unread: {error}")
+            share = None
+        if share is not None and arguments.budget_pct is not None:
+            share = arguments.budget_pct
+
+        # Judge the session as a whole
+        links = session["link"]
+        counts = {links[slice][1] for slice in SLICES if slice in links}
+        linked = all(slice in links and links[slice][0] == "hre_slice" for slice in SLICES)
+        verdict.judge(linked and len(counts) == 1 and counts.pop() > 0,
+                      f"{label}: the four slices are not all linked to one hre_slice netlist: {links}")
+        verdict.judge(session["unannotated"] == 0,
+                      f"{label}: {session['unannotated']} drivers of loaded nets without parasitics")
+        verdict.judge(session["unconstrained"] == 0,
+                      f"{label}: {session['unconstrained']} unconstrained endpoints")
+        setup_wns, setup_tns = session["setup"]
+        hold_wns, hold_tns = session["hold"]
+        verdict.judge(setup_wns >= 0.0, f"{label}: setup WNS {setup_wns:.2f} ps, TNS {setup_tns:.2f} ps")
+        verdict.judge(hold_wns >= 0.0, f"{label}: hold WNS {hold_wns:.2f} ps, TNS {hold_tns:.2f} ps")
+
+        # Judge every slice port of the mode
+        judged = [port for port in session["ports"]
+                  if port["name"] not in CONSTANT_PORTS and (mode == "shift" or not SCAN_PORT.match(port["name"]))]
+        verdict.judge(len(judged) > 0, f"{label}: no slice port found")
+        worst_slack = None
+        worst_by_bus = {}
+        for port in judged:
+            name = f"{port['slice']}/{port['name']}"
+            if "setup" not in port:
+                verdict.judge(False, f"{label}: port {name}: no timed path")
+                port_lines.append(f"{label} {name}: no timed path")
+                continue
+            if share is None:
+                verdict.judge(False, f"{label}: port {name}: no budget rule")
+                continue
+            if port["slice"] not in session["reference"]:
+                verdict.judge(False, f"{label}: port {name}: no clock reference for {port['slice']}")
+                continue
+            reference = session["reference"][port["slice"]]
+            outside, outside_budget, inside, inside_budget = port_budget(port, session["period"], reference, share)
+            hold = port["hold"]
+            line = (f"port budget: {name} outside {outside:.1f} ps of {outside_budget:.1f}, "
+                    f"inside {inside:.1f} ps of {inside_budget:.1f}, "
+                    f"setup slack {port['setup']:.1f} ps, hold slack "
+                    + ("none" if hold is None else f"{hold:.1f} ps"))
+            passed = (port["setup"] >= 0.0 and (hold is None or hold >= 0.0)
+                      and outside <= outside_budget and inside <= inside_budget)
+            verdict.judge(passed, f"{label}: {line}")
+            port_lines.append(f"{label} {line}" + ("" if passed else "  FAIL"))
+            worst_slack = port["setup"] if worst_slack is None else min(worst_slack, port["setup"])
+            use = (not passed, max(outside / max(outside_budget, 1e-9), inside / max(inside_budget, 1e-9)))
+            group = bus(port["name"])
+            if group not in worst_by_bus or use > worst_by_bus[group][0]:
+                worst_by_bus[group] = (use, line, passed)
+        for group in sorted(worst_by_bus):
+            use, line, passed = worst_by_bus[group]
+            budget_lines.append(f"  {label} {'pass' if passed else 'FAIL'} {line}")
+
+        result = "pass" if len(verdict.failures) == failures_before else "FAIL"
+        table.append((label, f"{setup_wns:.2f}", f"{setup_tns:.2f}", f"{hold_wns:.2f}", f"{hold_tns:.2f}",
+                      str(len(judged)), "none" if worst_slack is None else f"{worst_slack:.2f}", result))
+
+    # Print the table and the worst bit of every bus
+    header = ("mode corner", "setup WNS ps", "setup TNS ps", "hold WNS ps", "hold TNS ps", "slice ports",
+              "worst port setup ps", "result")
+    widths = [max(len(row[column]) for row in [header] + table) for column in range(len(header))]
+    for row in [header] + table:
+        print("flat-timing: " + "  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+    print("flat-timing: worst bit of each slice bus, over the four copies (the share used most):")
+    for line in budget_lines:
+        print("flat-timing:" + line)
+    arguments.ports_out.write_text("\n".join(port_lines) + "\n")
+    print(f"flat-timing: every port's line is in {arguments.ports_out}")
+
+    # Show the failures
+    for text in verdict.failures[:arguments.shown_failures]:
+        print(f"flat-timing: FAIL {text}")
+    if len(verdict.failures) > arguments.shown_failures:
+        print(f"flat-timing: ... and {len(verdict.failures) - arguments.shown_failures} more failures")
+    print(f"flat-timing: {arguments.label}: {verdict.checks} checks, {len(verdict.failures)} failed")
+    return 1 if verdict.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
