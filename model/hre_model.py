@@ -843,6 +843,10 @@ class Slice:
             self._count("alias_retries", len(candidates) - 1)
         return None
 
+    def receive_during_clear(self):
+        """A frame whose first beat arrives while the table clears is only counted."""
+        self._count("drop_busy")
+
     def receive(self, frame, tuser=False, no_resource=False):
         """Handle one received frame; returns the reply frame or None."""
         self._count("rx_frames")

@@ -8,8 +8,14 @@
 #
 # Stream files hold one segment per op 5: a word with marker 2 closes a segment,
 # the all-zero word closes the last. Marker 3 in a tx file marks a reply beat that
-# may be missing. Op 3 ignores rdata and err, op 6 takes a time-out in core cycles
-# in its address field, and op 7 is a bench event (code in addr, argument in wdata).
+# may be missing. A word with marker 4 at the end of a segment, before its closing
+# word, repeats the segment's beats (bits 31 to 0 give the count in all), in rx and
+# tx alike. Op 3 ignores rdata and err, op 6 takes a time-out in core cycles in its
+# address field, and op 7 is a bench event (code in addr, argument in wdata). Op 8
+# waits for a falling clk_reg edge and then addr core cycles. Op 9 is a write that
+# also starts the next segment in the first core cycle after its reg_ack rises, and
+# the core reset events start the next segment wdata[31:16] core cycles after
+# rst_core_n rises when that field is not 0. Both count as an op 5.
 
 import argparse
 import os
@@ -43,11 +49,20 @@ OP_WAIT = 4
 OP_START = 5
 OP_WAIT_REPLIES = 6
 OP_EVENT = 7
+OP_ALIGN = 8
+OP_WRITE_START = 9
 OP_END = 0
 
 MARK_BEAT = 1
 MARK_SEGMENT = 2
 MARK_OPTIONAL = 3
+MARK_REPEAT = 4
+
+# Frames whose first beat reaches rx{p} this many core cycles after rst_core_n rises
+# are discarded by the clear (before) or handled (from), with a margin of our own
+CLEAR_DISCARDS_BEFORE = 250
+CLEAR_HANDLES_FROM = 300
+CLEAR_MARGIN = 20
 
 EVENT_CORE_RESET = 1
 EVENT_CORE_PULSE = 2
@@ -71,13 +86,39 @@ class Stream:
         self.free_at = 0
         self.line_at = Fraction(0)
         self.frames = 0
+        self.segment_words = 0
+        self.segment_frames = 0
+        self.repeated = False
+        self.span = 0
 
     def close_segment(self):
         self.words.append(MARK_SEGMENT << 168)
         self.free_at = 0
         self.line_at = Fraction(0)
+        self.segment_words = 0
+        self.segment_frames = 0
+        self.repeated = False
+        self.span = 0
+
+    def repeat(self, count, period):
+        """Stream the segment's beats count times in all, one pass every period cycles.
+
+        The driver waits the first beat's gap again after the last beat, so each pass
+        starts as many cycles after the one before as the segment's last beat ends after
+        its start.
+        """
+        if self.repeated or not self.segment_words:
+            raise ValueError("a segment repeats once, and only when it has beats")
+        if self.free_at != period:
+            raise ValueError("a pass ends at cycle %d, not at the period %d" % (self.free_at, period))
+        self.words.append(MARK_REPEAT << 168 | count)
+        self.frames += self.segment_frames * (count - 1)
+        self.repeated = True
+        self.span = period * count
 
     def add(self, frame, start=None, tuser=False):
+        if self.repeated:
+            raise ValueError("no frame may follow a repeat word in its segment")
         if start is None:
             start = ceil(self.line_at)
         if start < self.free_at:
@@ -95,10 +136,12 @@ class Stream:
             word = 1 << 168 | gap << 152 | int(tuser and beat.last) << 151 | int(beat.last) << 150
             word |= beat.keep << 128 | beat.data
             self.words.append(word)
+            self.segment_words += 1
             self.free_at = cycle + 1
         # Charge the frame against the 100 Gb/s budget, so back-to-back bursts push later frames out
         self.line_at = max(self.line_at, Fraction(start)) + (len(frame) + FRAME_OVERHEAD_BYTES) * CYCLES_PER_BYTE
         self.frames += 1
+        self.segment_frames += 1
         return start
 
 
@@ -119,6 +162,7 @@ class Case:
         self.segments = 0
         self.write_count_known = True
         self.inexact = set()
+        self.release_offset = None
 
     # Register script
     def _op(self, op, address=0, wdata=0, rdata=0, err=False):
@@ -152,19 +196,45 @@ class Case:
         self._op(OP_WAIT, reg_cycles)
         self.estimate += reg_cycles * CORE_CYCLES_PER_REG_CYCLE
 
-    def start_traffic(self):
+    def _open_segment(self, release_offset=None):
         if self.segments:
             for port in range(4):
                 self.streams[port].close_segment()
                 self.expected[port].append(None)
         self.segments += 1
-        self._op(OP_START)
         self.traffic_started_at = self.estimate
+        self.release_offset = release_offset
+
+    def start_traffic(self):
+        self._open_segment()
+        self._op(OP_START)
+
+    def align(self, core_cycles=0):
+        """Op 8: a falling clk_reg edge, then core_cycles more."""
+        self._op(OP_ALIGN, core_cycles)
+        self.estimate += core_cycles + 3
+
+    def write_then_start(self, address, data, err=None):
+        """Op 9: the write, and the next segment from the core cycle after its reg_ack."""
+        got_err, _ = self.top.access(True, address, data)
+        if err is not None and err != got_err:
+            raise AssertionError("%s: write %04x=%08x expected err %d, model gives %d" % (self.name, address, data, err, got_err))
+        self._access()
+        self._open_segment()
+        self._op(OP_WRITE_START, address, data, 0, got_err)
+        return got_err
+
+    def command_then_start(self, port, op, key_type, index, status=STATUS_OK):
+        self.write_then_start(model.slice_address(port, model.REG_TABLE_CMD), model.table_command(op, key_type, index),
+                              status != STATUS_OK)
+        if self.slice(port).table_status & 0xF != status:
+            raise AssertionError("%s: command %d/%d/%d gives status %d" % (self.name, op, key_type, index,
+                                                                         self.slice(port).table_status & 0xF))
 
     def wait_replies(self, settle_reg_cycles=0, timeout=0):
         """Op 6: the bench waits for the segment, its replies and 200 cycles more."""
         self._op(OP_WAIT_REPLIES, timeout)
-        traffic_end = max(stream.free_at for stream in self.streams) + REPLY_LATENCY + 200
+        traffic_end = max(max(stream.free_at, stream.span) for stream in self.streams) + REPLY_LATENCY + 200
         self.estimate = max(self.estimate, self.traffic_started_at + traffic_end)
         if settle_reg_cycles:
             self.wait(settle_reg_cycles)
@@ -178,14 +248,20 @@ class Case:
     def release_ready(self, ports):
         self.event(EVENT_READY_RELEASE, sum(1 << port for port in ports))
 
-    def core_reset(self, code, cycles=0):
-        """Bench core reset event; the bench leaves SCRATCH set and one write counted."""
-        self.event(code, cycles)
+    def core_reset(self, code, cycles=0, start_after=0):
+        """Bench core reset event; the bench leaves SCRATCH set and one write counted.
+
+        With start_after, the bench starts the next segment that many core cycles after
+        rst_core_n rises, and the frames of that segment are sent against the clear.
+        """
+        self.event(code, cycles | start_after << 16)
         self.top.reset_core()
         self.top.scratch = SCRATCH_AFTER_CORE_RESET if code == EVENT_CORE_RESET else SCRATCH_AFTER_CORE_PULSE
         self.top.write_count = 1
         self.estimate += 600 + 8 * CYCLES_PER_ACCESS
         self.write_count_known = True
+        if start_after:
+            self._open_segment(release_offset=start_after)
 
     def begin(self):
         self.read(model.REG_TOP_ID, model.TOP_ID_VALUE)
@@ -254,10 +330,33 @@ class Case:
     # Traffic
     def send(self, port, frame, start=None, tuser=False, no_resource=False, optional=False):
         start = self.streams[port].add(frame, start, tuser)
+        if self.release_offset is not None:
+            # The driver puts the first beat on the pins one cycle after the segment starts
+            arrival = self.release_offset + 1 + start
+            if arrival < CLEAR_DISCARDS_BEFORE - CLEAR_MARGIN:
+                self.slice(port).receive_during_clear()
+                return start, None
+            if arrival < CLEAR_HANDLES_FROM + CLEAR_MARGIN:
+                raise ValueError("%s: a frame reaching rx%d %d cycles after the reset may go either way"
+                                 % (self.name, port, arrival))
         reply = self.slice(port).receive(frame, tuser, no_resource)
         if reply is not None:
             self.expected[port].extend((beat, optional) for beat in model.frame_to_beats(reply))
         return start, reply
+
+    def repeat(self, port, body, count, period):
+        """Send the segment's frames of the port, given as (frame, tuser) in body, count times in all."""
+        stream = self.streams[port]
+        stream.repeat(count, period)
+        replies = []
+        for _ in range(count - 1):
+            for frame, tuser in body:
+                reply = self.slice(port).receive(frame, tuser)
+                if reply is not None:
+                    replies.append(reply)
+        if replies:
+            self.expected[port].append(("repeat", count))
+        return len(replies)
 
     # Output
     def write_files(self, root):
@@ -277,6 +376,9 @@ class Case:
                     if item is None:
                         handle.write("%040x\n" % (MARK_SEGMENT << 156))
                         continue
+                    if item[0] == "repeat":
+                        handle.write("%040x\n" % (MARK_REPEAT << 156 | item[1]))
+                        continue
                     beat, optional = item
                     mark = MARK_OPTIONAL if optional else MARK_BEAT
                     handle.write("%040x\n" % (mark << 156 | int(beat.last) << 155 | beat.keep << 128 | beat.data))
@@ -293,7 +395,19 @@ class Case:
 
     def summary(self):
         frames = [stream.frames for stream in self.streams]
-        replies = [sum(item[0].last for item in port if item) for port in self.expected]
+        replies = []
+        for port in self.expected:
+            count = 0
+            segment = 0
+            for item in port:
+                if item is None:
+                    count += segment
+                    segment = 0
+                elif item[0] == "repeat":
+                    segment *= item[1]
+                else:
+                    segment += item[0].last
+            replies.append(count + segment)
         return "%-12s run %-11s about %6d cycles, %4d register accesses, %d segments, frames %s, replies %s" % (
             self.name, self.run, int(self.estimate), self.accesses, max(self.segments, 1), frames, replies)
 
@@ -336,6 +450,26 @@ def solve_mac(vlan, rng, **constraints):
 def solve_ipv4(vlan, rng, **constraints):
     key = model.solve_key(vlan, KEY_IPV4, 0, list(range(32)), rng=rng, **constraints)
     return key & 0xFFFFFFFF
+
+
+def solve_host(rng, vlan, ipv4=None, ipv6=None, mac=None):
+    """VLAN and addresses of a host whose keys take the given constraints (keyword
+    arguments of solve_key). The IPv4 matrix has rank 31, so the VLAN steps up from
+    vlan until the IPv4 key exists."""
+    for step in range(64):
+        chosen = vlan + step
+        try:
+            addresses = {"vlan": chosen}
+            if ipv4 is not None:
+                addresses["ipv4"] = solve_ipv4(chosen, rng, **ipv4)
+            if ipv6 is not None:
+                addresses["ipv6"] = solve_iid(chosen, rng, **ipv6)
+            if mac is not None:
+                addresses["mac"] = solve_mac(chosen, rng, **mac)
+            return addresses
+        except ValueError:
+            continue
+    raise ValueError("no VLAN from %d gives the wanted buckets" % vlan)
 
 
 class Requester:
@@ -531,42 +665,136 @@ def case_dhcp():
     return case
 
 
+def option_gap(length, style):
+    """Filler of exactly length option bytes: pads, or options of other types."""
+    if style == 0 or length < 2:
+        return bytes(length)
+    filler = b""
+    while length - len(filler) >= 2:
+        size = min(length - len(filler) - 2, 5)
+        if length - len(filler) - 2 - size == 1:
+            size -= 1
+        filler += model.dhcp_option(60 + len(filler) % 7, bytes(range(1, size + 1)))
+    return filler + bytes(length - len(filler))
+
+
+def placed_options(first, second, style):
+    """Options with 53 starting at beat position first and 51 at beat position second.
+
+    Options begin at frame byte 286, position 14 of beat 17.
+    """
+    message_type, first_position = first
+    lease_time, second_position = second
+    options = option_gap((first_position - 14) % 16, style)
+    options += model.dhcp_option(53, [message_type])
+    options += option_gap((second_position - 14 - len(options)) % 16, style)
+    options += model.dhcp_option(51, lease_time.to_bytes(4, "big"))
+    return options + b"\xff"
+
+
+# Case: DHCP options at every byte of a beat (run test=dhcp)
+def case_dhcp_sweep():
+    case = Case("dhcp_sweep", "dhcp", "offers and acks with options 53 and 51 at each position of a beat, all ports", 119)
+    case.begin()
+    clients = (210, 470)
+    for port in range(4):
+        for index in clients:
+            case.host(port, index, 2000 + port, host_mac(port, index), keys=(KEY_MAC,))
+    order = list(clients)
+    for round_number in range(16):
+        case.start_traffic()
+        for port in range(4):
+            for number, index in enumerate(clients):
+                message_type = 2 if number == 0 else 5
+                lease = (0x11 + round_number) << 24 | (0x22 + port) << 16 | (0x33 + number) << 8 | 0x44
+                first = (round_number + 8 * number) % 16
+                second = (round_number + 5 + 6 * number) % 16
+                options = placed_options((message_type, first), (lease, second), (round_number + number) % 2)
+                frame = model.dhcp_frame(SERVER_MAC, host_mac(port, index), SERVER_IP, 0x0A14_0000 | round_number, 2000 + port,
+                                         options)
+                case.send(port, frame)
+
+            # Another message type at each position is other traffic and leaves the lease alone
+            for style in range(2):
+                other_type = (3, 6, 1, 8)[(round_number + style) % 4]
+                options = placed_options((other_type, (round_number + 3 + 8 * style) % 16),
+                                         (0x0BAD_0000 | round_number, round_number), style)
+                case.send(port, model.dhcp_frame(SERVER_MAC, host_mac(port, clients[0]), SERVER_IP, 0x0A15_0000, 2000 + port,
+                                                 options))
+
+            # Nothing after the end option counts, however many beats follow it
+            lease = 0x5000_0000 | port << 16 | round_number
+            options = option_gap(round_number % 16, 0) + model.dhcp_option(53, [5]) + model.dhcp_option(51, lease.to_bytes(4, "big"))
+            options += option_gap((round_number - 14 - len(options)) % 16, 1) + b"\xff"
+            for block in range(14):
+                options += bytes(37) + model.dhcp_option(53, [6]) + model.dhcp_option(51, bytes([0xEE, block, 0, 0]))
+            case.send(port, model.dhcp_frame(SERVER_MAC, host_mac(port, clients[1]), SERVER_IP, 0x0A16_0000, 2000 + port,
+                                             options))
+        case.wait_replies()
+        for port in range(4):
+            for index in order:
+                case.read_record(port, index, ("lease_time", "lease_state"))
+        order.reverse()
+    case.finish()
+    return case
+
+
 # Case: record read-modify-write race (run test=dhcp)
 def case_rmw():
-    case = Case("rmw", "dhcp", "echo requests back to back with DHCP acks and a register write on one record (DR-6)", 104)
+    case = Case("rmw", "dhcp", "echo requests back to back with DHCP acks and register writes on one record, all ports (DR-6)", 104)
     case.begin()
-    port = 1
-    vlan = 510
+    vlans = [510 + port for port in range(4)]
     index = 5
     twin = 261
-    case.host(port, index, vlan, host_mac(port, index), host_ipv4(port, index), keys=(KEY_IPV4, KEY_MAC))
-    case.host(port, twin, vlan, host_mac(port, twin), host_ipv4(port, twin), keys=(KEY_IPV4,))
-    case.sw(port, model.REG_REC_INDEX, index, False)
-    case.sw(port, model.REG_REC_REPLY_COUNT, 0xFFF0, False)
+    for port in range(4):
+        case.host(port, index, vlans[port], host_mac(port, index), host_ipv4(port, index), keys=(KEY_IPV4, KEY_MAC))
+        case.host(port, twin, vlans[port], host_mac(port, twin), host_ipv4(port, twin), keys=(KEY_IPV4,))
+        case.sw(port, model.REG_REC_INDEX, index, False)
+        case.sw(port, model.REG_REC_REPLY_COUNT, 0xFFF0, False)
     case.start_traffic()
 
-    # Run a register write to the same record while the requests stream
-    case.sw(port, model.REG_REC_IPV6_LO, 0x1234_5678, False)
-    case.sw(port, model.REG_REC_LEASE_ADDR, 0x0A01_0063, False)
-    peer = Requester(case, port, 3)
-    start = 0
-    for round_number in range(8):
-        for number in range(4):
-            target = twin if number == 2 else index
-            case.send(port, peer.echo4(host_ipv4(port, target), host_mac(port, target), vlan), start=start + 4 * number)
-        lease = 1000 * (round_number + 1)
-        case.send(port, model.dhcp_frame(SERVER_MAC, host_mac(port, index), SERVER_IP, 0x0A01_0000 | round_number, vlan,
-                                         dhcp_options(5 if round_number % 2 else 2, lease)))
-        start = case.streams[port].free_at + 1
-        for number in range(4):
-            case.send(port, peer.echo4(host_ipv4(port, index), host_mac(port, index), vlan), start=start + 4 * number)
-        start = case.streams[port].free_at + 40
-    case.timing.append("the two register writes after op 5 must finish within 600 cycles of traffic start, "
-                       "ahead of the last DHCP ack")
+    # Run register writes to the same record while the requests stream
+    for port in range(4):
+        case.sw(port, model.REG_REC_IPV6_LO, 0x1234_5678 + port, False)
+        case.sw(port, model.REG_REC_LEASE_ADDR, 0x0A01_0063 + port, False)
+    for port in range(4):
+        vlan = vlans[port]
+        peer = Requester(case, port, 3)
+        start = 0
+        for round_number in range(8):
+            for number in range(4):
+                target = twin if number == 2 else index
+                case.send(port, peer.echo4(host_ipv4(port, target), host_mac(port, target), vlan), start=start + 4 * number)
+            lease = 1000 * (round_number + 1) + port
+            case.send(port, model.dhcp_frame(SERVER_MAC, host_mac(port, index), SERVER_IP, 0x0A01_0000 | round_number, vlan,
+                                             dhcp_options(5 if round_number % 2 else 2, lease)))
+            start = case.streams[port].free_at + 1
+            for number in range(4):
+                case.send(port, peer.echo4(host_ipv4(port, index), host_mac(port, index), vlan), start=start + 4 * number)
+            start = case.streams[port].free_at + 60
+    case.timing.append("the eight register writes after op 5 must finish within 750 cycles of traffic start, "
+                       "ahead of the last DHCP ack of each port")
     case.wait_replies()
-    case.read_record(port, index, ("ipv6_lo", "lease_time", "lease_addr", "lease_state", "reply_count"))
-    case.read_record(port, twin, ("reply_count", "lease_state"))
-    case.finish((port,))
+
+    # Refused writes to the record while requests for it stream
+    case.start_traffic()
+    for port in range(4):
+        peer = Requester(case, port, 18)
+        for number in range(170):
+            case.send(port, peer.echo4(host_ipv4(port, index), host_mac(port, index), vlans[port]), start=7 * number)
+    for port in range(4):
+        case.sw(port, model.REG_REC_IPV4, host_ipv4(port, 77), True)
+        case.sw(port, model.REG_REC_LEASE_TIME, 0x7700_0000 + port, False)
+        case.sw(port, model.REG_REC_VLAN, 77, True)
+        case.sw(port, model.REG_REC_IPV6_HI, 0x7711_0000 + port, False)
+        case.sw(port, model.REG_REC_MAC_HI, 0x0277, True)
+    case.timing.append("the twenty writes of the second segment must finish within its 1,190 cycles of requests")
+    case.wait_replies()
+    for port in range(4):
+        case.read_record(port, index, ("ipv4", "vlan", "mac_hi", "ipv6_lo", "ipv6_hi", "lease_time", "lease_addr",
+                                       "lease_state", "reply_count"))
+        case.read_record(port, twin, ("reply_count", "lease_state"))
+    case.finish()
     return case
 
 
@@ -725,6 +953,226 @@ def case_moves():
     return case
 
 
+# Bank and slot of the victim that the search of the specification takes at each step:
+# candidate 3s modulo 8 of the key in hand, when that slot is not on the path
+PATH_BANKS = (0, 1, 3, 0, 2, 3, 1, 2)
+PATH_SLOTS = (0, 1, 0, 1, 0, 1, 0, 1)
+
+
+# Case: the longest displacement path (run test=alias)
+def case_long_path():
+    case = Case("long_path", "alias", "an insert that needs eight moves, on every slice, under load", 120)
+    case.begin()
+    rng = case.rng
+    full = {0: 0xF0, 1: 0xF1, 2: 0xF2, 3: 0xF3}
+    free_end = 0x80
+
+    # Seats take 0x55 or 0xAA, so the keys asked for afterwards sit at both values of every
+    # index bit in every bank, and seats 1 and 5 share an index in banks 1 and 3
+    seats = [0x55 if depth in (0, 1, 4, 5) else 0xAA for depth in range(8)]
+
+    # Victim V_d sits in seat d and has seat d+1 as its other bucket, its mate M_d
+    # shares seat d, and every other bucket of both is one of the full F buckets
+    def victim_buckets(depth):
+        indices = dict(full)
+        indices[PATH_BANKS[depth]] = seats[depth]
+        if depth < 7:
+            indices[PATH_BANKS[depth + 1]] = seats[depth + 1]
+        else:
+            indices[3] = free_end
+        return indices
+
+    def mate_buckets(depth):
+        indices = dict(full)
+        indices[PATH_BANKS[depth]] = seats[depth]
+        return indices
+
+    hosts = []
+    for depth in range(8):
+        index = (100 + 37 * depth) % 512 if depth % 2 else 300 + 29 * depth
+        addresses = solve_host(rng, 2100 + 70 * depth, ipv4=dict(indices=mate_buckets(depth)),
+                               ipv6=dict(indices=victim_buckets(depth)), mac=dict(indices=full))
+        hosts.append(dict(index=index, **addresses))
+    new_entry = dict(index=77, **solve_host(rng, 2700, ipv6=dict(indices={0: seats[0], 1: full[1], 2: full[2], 3: full[3]})))
+    new_entry["ipv4"] = None
+    new_entry["mac"] = host_mac(0, 77)
+
+    # Fill F, then the seats from the deepest, each victim into the slot that the search takes
+    for port in range(4):
+        for entry in hosts + [new_entry]:
+            case.host(port, entry["index"], entry["vlan"], entry["mac"], entry["ipv4"], entry["ipv6"])
+        for entry in hosts:
+            case.insert(port, entry["index"], KEY_MAC, moves=0)
+        for depth in range(7, -1, -1):
+            entry = hosts[depth]
+            order = (KEY_IPV6, KEY_IPV4) if PATH_SLOTS[depth] == 0 else (KEY_IPV4, KEY_IPV6)
+            for key_type in order:
+                case.insert(port, entry["index"], key_type, moves=0)
+        table = case.slice(port).table
+        for depth, entry in enumerate(hosts):
+            key = model.make_key(entry["vlan"], KEY_IPV6, entry["ipv6"])
+            assert table.locate(key, entry["index"]) == [(PATH_BANKS[depth], seats[depth], PATH_SLOTS[depth])]
+
+    def request(peer, entry, key_type, number):
+        if key_type == KEY_IPV4:
+            if number % 2:
+                return peer.echo4(entry["ipv4"], entry["mac"], entry["vlan"])
+            return peer.arp(entry["ipv4"], entry["vlan"])
+        if number % 2:
+            return peer.echo6(LINK_LOCAL_PREFIX, entry["ipv6"], entry["mac"], entry["vlan"])
+        return peer.ns(LINK_LOCAL_PREFIX, entry["ipv6"], entry["vlan"])
+
+    # Insert the new key on every slice while every victim and mate is asked for
+    case.start_traffic()
+    for port in range(4):
+        peer = Requester(case, port, 20)
+        for number in range(150):
+            entry = hosts[(number // 2 + 3 * port) % 8]
+            key_type = KEY_IPV6 if number % 2 == 0 else KEY_IPV4
+            case.send(port, request(peer, entry, key_type, number // 2), start=10 * number)
+    for port in range(4):
+        case.insert(port, new_entry["index"], KEY_IPV6, moves=8)
+    case.timing.append("the four eight-move inserts must finish within the 1,500 cycles of requests")
+    case.wait_replies()
+
+    # Every key answers after the moves
+    case.start_traffic()
+    for port in range(4):
+        peer = Requester(case, port, 21)
+        for number, entry in enumerate(hosts):
+            case.send(port, request(peer, entry, KEY_IPV6, number), start=20 * number)
+            case.send(port, request(peer, entry, KEY_IPV4, number), start=20 * number + 10)
+        case.send(port, request(peer, new_entry, KEY_IPV6, 1), start=200)
+    case.wait_replies()
+    for port in range(4):
+        case.sr(port, model.REG_TABLE_STATUS, 8 << 8)
+        case.sr(port, model.REG_TABLE_ENTRIES, 25)
+    case.finish()
+    return case
+
+
+# Case: moves and merges against lookups at every phase (run test=alias)
+def case_move_race():
+    case = Case("move_race", "alias", "alias retry while its key moves, and a slot merge next to lookups of its bank, "
+                "at seven phases on every slice (model CE-4 and CE-6)", 121)
+    case.begin()
+    rng = case.rng
+    full = {0: 0xE0, 1: 0xE1, 2: 0xE2, 3: 0xE3}
+    shared, moved, free_end = 0x30, 0x31, 0x32
+    merged, neighbour = 0x40, 0x41
+    tag = 0x5A5A5
+
+    # X and Y share bank 1 and the tag, Y first; the insert of Z must move V0 and then X
+    v0_buckets = {0: shared, 1: moved, 2: full[2], 3: full[3]}
+    z_buckets = {0: shared, 1: full[1], 2: full[2], 3: full[3]}
+    plan = [
+        dict(index=11, ipv6=dict(indices={0: full[0], 1: moved, 2: free_end, 3: full[3]}, tag=tag),
+             ipv4=dict(indices=v0_buckets), mac=dict(indices=full)),
+        dict(index=268, ipv6=dict(indices={0: full[0], 1: moved, 2: full[2], 3: full[3]}, tag=tag),
+             ipv4=dict(indices={0: merged}), mac=dict(indices=full)),
+        dict(index=45, ipv6=dict(indices=z_buckets), ipv4=dict(indices=z_buckets), mac=dict(indices=full)),
+        dict(index=300, ipv6=dict(indices={0: neighbour}), ipv4=dict(indices={0: neighbour}), mac=dict(indices=full)),
+        dict(index=99, ipv6=dict(indices={0: merged}), ipv4=dict(indices={0: merged}), mac=dict(indices=full)),
+        dict(index=130, mac=dict(indices=full)),
+        dict(index=401, mac=dict(indices=full)),
+        dict(index=211, mac=dict(indices=full)),
+    ]
+    hosts = []
+    for number, wanted in enumerate(plan):
+        index = wanted.pop("index")
+        entry = dict(index=index, ipv4=None, ipv6=None)
+        entry.update(solve_host(rng, 2800 + 40 * number, **wanted))
+        hosts.append(entry)
+    for entry in hosts:
+        if entry.get("mac") is None:
+            entry["mac"] = host_mac(0, entry["index"])
+    x_host, y_host, z_host, q_host, k_host = hosts[:5]
+    x = (x_host, KEY_IPV6)
+    v0 = (x_host, KEY_IPV4)
+    y = (y_host, KEY_IPV6)
+    w = (y_host, KEY_IPV4)
+    z = (z_host, KEY_IPV6)
+    w1 = (z_host, KEY_IPV4)
+    r = (q_host, KEY_IPV6)
+    q = (q_host, KEY_IPV4)
+    k = (k_host, KEY_IPV6)
+    temporary = (k_host, KEY_IPV4)
+
+    def place(port, key):
+        entry, key_type = key
+        table = case.slice(port).table
+        return table.locate(model.make_key(entry["vlan"], key_type, entry["ipv6" if key_type == KEY_IPV6 else "ipv4"]),
+                            entry["index"])
+
+    def command(port, op, key, moves=None):
+        case.command(port, op, key[1], key[0]["index"], moves=moves)
+
+    # Fill F, seat V0 and W1 in Z's bank-0 bucket, Y then X in bank 1, and W in slot 1 of the merge word
+    for port in range(4):
+        for entry in hosts:
+            case.host(port, entry["index"], entry["vlan"], entry["mac"], entry["ipv4"], entry["ipv6"])
+        for entry in hosts:
+            case.insert(port, entry["index"], KEY_MAC, moves=0)
+        for key in (v0, w1, y, x, temporary, w):
+            command(port, CMD_INSERT, key, moves=0)
+        command(port, CMD_DELETE, temporary)
+        for key in (q, r):
+            command(port, CMD_INSERT, key, moves=0)
+        assert place(port, v0) == [(0, shared, 0)] and place(port, x) == [(1, moved, 1)]
+        assert place(port, w) == [(0, merged, 1)] and place(port, r) == [(0, neighbour, 1)]
+
+    def request(peer, key, number):
+        entry, key_type = key
+        if key_type == KEY_IPV4:
+            if number % 2:
+                return peer.echo4(entry["ipv4"], entry["mac"], entry["vlan"])
+            return peer.arp(entry["ipv4"], entry["vlan"])
+        if number % 2:
+            return peer.ns(LINK_LOCAL_PREFIX, entry["ipv6"], entry["vlan"])
+        return peer.echo6(LINK_LOCAL_PREFIX, entry["ipv6"], entry["mac"], entry["vlan"])
+
+    # Requests come in bursts of four, an alias retry first, so later contexts wait with
+    # their bank results while more lookups finish. Each round shifts the requests by one
+    # cycle against the commands.
+    bursts = ((x, v0, q, w), (y, q, v0, w))
+    offsets = (0, 5, 9, 14)
+    for round_number in range(7):
+        if round_number:
+            for port in range(4):
+                command(port, CMD_DELETE, z)
+                command(port, CMD_DELETE, v0)
+                command(port, CMD_DELETE, x)
+                command(port, CMD_INSERT, x, moves=0)
+                command(port, CMD_INSERT, v0, moves=0)
+                command(port, CMD_DELETE, k)
+                assert place(port, v0) == [(0, shared, 0)] and place(port, x) == [(1, moved, 1)]
+        case.align()
+        case.start_traffic()
+        for port in range(4):
+            peer = Requester(case, port, 22 + round_number)
+            for burst in range(58):
+                for number, key in enumerate(bursts[burst % 2]):
+                    frame = request(peer, key, 2 * burst) if key[1] == KEY_IPV6 else request(peer, key, burst + number)
+                    case.send(port, frame, start=round_number + 31 * burst + offsets[number])
+        for port in range(4):
+            command(port, CMD_INSERT, z, moves=2)
+            command(port, CMD_INSERT, k, moves=0)
+            assert place(port, x) == [(2, free_end, 0)] and place(port, k) == [(0, merged, 0)]
+        case.wait_replies()
+    case.timing.append("the eight inserts of each round must finish within its 1,800 cycles of requests")
+
+    # Every key answers afterwards
+    case.start_traffic()
+    for port in range(4):
+        peer = Requester(case, port, 30)
+        for number, key in enumerate((x, v0, y, w, z, w1, q, r, k)):
+            case.send(port, request(peer, key, number), start=10 * number)
+    case.wait_replies()
+    case.inexact = {"table_moves"}
+    case.finish()
+    return case
+
+
 # Case: record write under a live key (run test=table)
 def case_dr11():
     case = Case("dr11", "table", "record writes refused under live keys, then delete, write and insert (DR-11)", 107)
@@ -853,10 +1301,10 @@ def configure_port_hosts(case, port, vlan, count, base):
 
 # Case: back-to-back 5-beat requests (run test=frames)
 def case_dr12():
-    case = Case("dr12", "frames", "bursts of back-to-back 5-beat echo v6 requests while replies stream (DR-12)", 108)
+    case = Case("dr12", "frames", "bursts of back-to-back 5-beat echo v6 requests and of four 64-byte requests (DR-12)", 108)
     case.begin()
     ports = (0, 2)
-    hosts = {port: configure_port_hosts(case, port, 900 + port, 4, 11 + port) for port in ports}
+    hosts = {port: configure_port_hosts(case, port, 900 + port, 4, 11 + port) for port in range(4)}
     case.start_traffic()
     for port in ports:
         peer = Requester(case, port, 7)
@@ -868,7 +1316,21 @@ def case_dr12():
                 frame = peer.echo6(LINK_LOCAL_PREFIX, host_iid(port, index), host_mac(port, index), 900 + port, length)
                 case.send(port, frame, start=start + 5 * number)
     case.wait_replies()
-    case.finish(ports)
+
+    # Bursts of four 64-byte requests, 16 cycles of tvalid, one burst every 30 cycles
+    case.start_traffic()
+    for port in range(4):
+        peer = Requester(case, port, 19)
+        for burst in range(25):
+            for number in range(4):
+                index = hosts[port][(burst + number) % 4]
+                if number % 2:
+                    frame = peer.echo4(host_ipv4(port, index), host_mac(port, index), 900 + port)
+                else:
+                    frame = peer.arp(host_ipv4(port, index), 900 + port)
+                case.send(port, frame, start=30 * burst + 4 * number)
+    case.wait_replies()
+    case.finish()
     return case
 
 
@@ -944,41 +1406,47 @@ def case_dr14():
 
 # Case: neighbor discovery and DAD (run test=frames)
 def case_nd():
-    case = Case("nd", "frames", "NS to link-local and global targets, DAD NS, prefix rule", 111)
+    case = Case("nd", "frames", "NS to link-local and global targets, DAD NS, prefix rule, all ports", 111)
     case.begin()
-    port = 3
-    vlan = 1203
-    prefix = GLOBAL_PREFIX | 0x0003_0000
-    case.set_prefix(port, prefix)
-    hosts = configure_port_hosts(case, port, vlan, 3, 50)
+    prefixes = {}
+    hosts = {}
+    for port in range(4):
+        prefixes[port] = GLOBAL_PREFIX | (port + 3) << 16
+        case.set_prefix(port, prefixes[port])
+        hosts[port] = configure_port_hosts(case, port, 1200 + port, 3 if port == 3 else 1, 50)
     case.start_traffic()
-    peer = Requester(case, port, 11)
     unspecified = bytes(16)
-    for index in hosts:
-        iid = host_iid(port, index)
-        target_ll = model.ipv6_address(LINK_LOCAL_PREFIX, iid)
-        target_global = model.ipv6_address(prefix, iid)
-        case.send(port, model.ns_request(peer.mac, unspecified, target_ll, vlan))
-        case.send(port, model.ns_request(peer.mac, unspecified, target_global, vlan))
-        case.send(port, model.ns_request(peer.mac, peer.link_local, target_ll, vlan))
-        case.send(port, model.ns_request(peer.mac, peer.link_local, target_ll, vlan, source_option=False))
-        case.send(port, model.ns_request(peer.mac, peer.link_local, target_ll, vlan, dst=target_ll,
-                                         dst_mac=model.mac_bytes(host_mac(port, index))))
-        case.send(port, model.ns_request(peer.mac, model.ipv6_address(prefix, 0x77), target_global, vlan,
-                                         trailing=bytes([14, 1, 1, 2, 3, 4, 5, 6]) + bytes(range(40))))
-        case.send(port, peer.echo6(prefix, iid, host_mac(port, index), vlan, 72))
+    for port in range(4):
+        vlan = 1200 + port
+        prefix = prefixes[port]
+        peer = Requester(case, port, 11)
+        for index in hosts[port]:
+            iid = host_iid(port, index)
+            target_ll = model.ipv6_address(LINK_LOCAL_PREFIX, iid)
+            target_global = model.ipv6_address(prefix, iid)
+            case.send(port, model.ns_request(peer.mac, unspecified, target_ll, vlan))
+            case.send(port, model.ns_request(peer.mac, unspecified, target_global, vlan))
+            case.send(port, model.ns_request(peer.mac, peer.link_local, target_ll, vlan))
+            case.send(port, model.ns_request(peer.mac, peer.link_local, target_ll, vlan, source_option=False))
+            case.send(port, model.ns_request(peer.mac, peer.link_local, target_ll, vlan, dst=target_ll,
+                                             dst_mac=model.mac_bytes(host_mac(port, index))))
+            case.send(port, model.ns_request(peer.mac, model.ipv6_address(prefix, 0x77), target_global, vlan,
+                                             trailing=bytes([14, 1, 1, 2, 3, 4, 5, 6]) + bytes(range(40))))
+            case.send(port, peer.echo6(prefix, iid, host_mac(port, index), vlan, 72))
 
-    # Prefix rule, hop limit, wrong unicast MAC and a missing key
-    iid = host_iid(port, hosts[0])
-    other_prefix = GLOBAL_PREFIX | 0x0009_0000
-    case.send(port, peer.ns(other_prefix, iid, vlan))
-    case.send(port, peer.echo6(other_prefix, iid, host_mac(port, hosts[0]), vlan))
-    case.send(port, peer.ns(LINK_LOCAL_PREFIX, iid, vlan, hop_limit=254))
-    case.send(port, peer.echo6(LINK_LOCAL_PREFIX, iid, host_mac(port, hosts[1]), vlan))
-    case.send(port, peer.ns(LINK_LOCAL_PREFIX, iid ^ 0x10, vlan))
-    case.send(port, peer.ns(LINK_LOCAL_PREFIX, iid, vlan + 1))
+        # Prefix rule, hop limit, wrong unicast MAC and a missing key
+        if port != 3:
+            continue
+        iid = host_iid(port, hosts[port][0])
+        other_prefix = GLOBAL_PREFIX | 0x0009_0000
+        case.send(port, peer.ns(other_prefix, iid, vlan))
+        case.send(port, peer.echo6(other_prefix, iid, host_mac(port, hosts[port][0]), vlan))
+        case.send(port, peer.ns(LINK_LOCAL_PREFIX, iid, vlan, hop_limit=254))
+        case.send(port, peer.echo6(LINK_LOCAL_PREFIX, iid, host_mac(port, hosts[port][1]), vlan))
+        case.send(port, peer.ns(LINK_LOCAL_PREFIX, iid ^ 0x10, vlan))
+        case.send(port, peer.ns(LINK_LOCAL_PREFIX, iid, vlan + 1))
     case.wait_replies()
-    case.finish((port,))
+    case.finish()
     return case
 
 
@@ -1026,6 +1494,57 @@ def case_classify():
     case.read(model.REG_SCRATCH, 0x5A5A_A5A5)
     case.start_traffic()
     case.wait_replies()
+    case.finish()
+    return case
+
+
+# Case: counters past bit 13 (run test=frames)
+def case_flood():
+    case = Case("flood", "frames", "8,200 frames a port, so the counters that they touch pass 8,192", 118)
+    case.begin()
+    count = 1025
+    vlans = [1900 + port for port in range(4)]
+
+    # Port 0 asks for a host, port 1 for an address that no host has
+    answered = 7
+    case.host(0, answered, vlans[0], host_mac(0, answered), host_ipv4(0, answered), keys=(KEY_IPV4,))
+    case.host(1, answered, vlans[1], host_mac(1, answered), host_ipv4(1, answered), keys=(KEY_IPV4,))
+    missing_ipv4 = host_ipv4(1, 99)
+    case.start_traffic()
+
+    bodies = {port: [] for port in range(4)}
+    for port in range(4):
+        peer = Requester(case, port, 17)
+        vlan = vlans[port]
+        for number in range(8):
+            tuser = False
+            if port == 0:
+                if number % 2:
+                    frame = peer.echo4(host_ipv4(0, answered), host_mac(0, answered), vlan)
+                else:
+                    frame = peer.arp(host_ipv4(0, answered), vlan)
+            elif port == 1:
+                if number % 2:
+                    frame = peer.echo4(missing_ipv4, 0x0200_0000_5C5C, vlan)
+                else:
+                    frame = peer.arp(missing_ipv4, vlan)
+            elif port == 2:
+                frame = bytearray(peer.arp(peer.ipv4, vlan))
+                frame[25] = 2 + number % 3
+                frame = bytes(frame)
+            else:
+                frame = peer.arp(peer.ipv4 + number, vlan)
+                tuser = True
+            bodies[port].append((frame, tuser))
+
+    # Requests come every 7 cycles, the rate that the slice sustains; other frames every 8
+    for port in range(4):
+        spacing = 7 if port < 2 else 8
+        for number, (frame, tuser) in enumerate(bodies[port]):
+            case.send(port, frame, start=spacing - 4 + spacing * number, tuser=tuser)
+        case.repeat(port, bodies[port], count, spacing * 8)
+    case.wait_replies(timeout=20000)
+    case.read_record(0, answered, ("reply_count",))
     case.finish()
     return case
 
@@ -1088,6 +1607,125 @@ def case_delete_race():
     case.wait_replies()
     case.finish((port,))
     return case
+
+
+# Case: requests right after the response of an insert or a delete (run test=table)
+def case_insert_race():
+    case = Case("insert_race", "table", "requests from the cycle after reg_ack of an insert or delete of their key, "
+                "every slice (model CE-2)", 122)
+    case.begin()
+    index = 150
+    vlans = [2900 + port for port in range(4)]
+    for port in range(4):
+        case.host(port, index, vlans[port], host_mac(port, index), host_ipv4(port, index), host_iid(port, index))
+    for port in range(4):
+        peer = Requester(case, port, 31)
+        for key_type in (KEY_IPV4, KEY_IPV6):
+            for op in (CMD_INSERT, CMD_DELETE):
+                case.command_then_start(port, op, key_type, index)
+                for number in range(4):
+                    if key_type == KEY_IPV4:
+                        frame = mixed_request(peer, port, index, vlans[port], ("arp", "echo4")[number % 2])
+                    else:
+                        frame = mixed_request(peer, port, index, vlans[port], ("echo6", "ns")[number % 2])
+                    case.send(port, frame, start=7 * number)
+                case.wait_replies()
+    case.finish()
+    return case
+
+
+# Case: a duplicate behind an alias at every candidate (run test=table)
+def case_duplicate_sweep():
+    case = Case("duplicate_sweep", "table", "insert of a key that another host holds, at candidates 1 to 7 behind an "
+                "alias in candidate 0, every slice", 123)
+    case.begin()
+    rng = case.rng
+    buckets = {0: 0x60, 1: 0x61, 2: 0x62, 3: 0x63}
+    vlan = 3000
+    tag = 0x2D2D2
+    key_iid = solve_iid(vlan, rng, indices=buckets, tag=tag)
+    alias_key = model.solve_alias(model.make_key(vlan, KEY_IPV6, key_iid), list(range(56)), banks=(0, 1, 2, 3), rng=rng)[0]
+    alias_iid = alias_key & model.MASK64
+    owner, second, alias = 320, 6, 200
+    fillers = [40 + 50 * number for number in range(6)]
+    filler_macs = [solve_mac(vlan, rng, indices=buckets) for _ in fillers]
+    for port in range(4):
+        case.host(port, alias, vlan, host_mac(port, alias), None, alias_iid, keys=(KEY_IPV6,))
+        case.host(port, owner, vlan, host_mac(port, owner), None, key_iid, keys=(KEY_IPV6,))
+        case.host(port, second, vlan, host_mac(port, second), None, key_iid)
+        for index, mac in zip(fillers, filler_macs):
+            case.host(port, index, vlan, mac)
+
+        # The owner's key moves one candidate further each round
+        for position in range(1, 8):
+            case.insert(port, second, KEY_IPV6, STATUS_DUPLICATE)
+            if position < 7:
+                case.delete(port, owner, KEY_IPV6)
+                case.insert(port, fillers[position - 1], KEY_MAC, moves=0)
+                case.insert(port, owner, KEY_IPV6, moves=0)
+        places = case.slice(port).table.locate(model.make_key(vlan, KEY_IPV6, key_iid), owner)
+        assert places == [(3, buckets[3], 1)], places
+    case.start_traffic()
+    for port in range(4):
+        peer = Requester(case, port, 32)
+        case.send(port, peer.ns(LINK_LOCAL_PREFIX, key_iid, vlan), start=0)
+        case.send(port, peer.echo6(LINK_LOCAL_PREFIX, alias_iid, host_mac(port, alias), vlan), start=20)
+    case.wait_replies()
+    case.finish()
+    return case
+
+
+# Case: every host index bit of both record pairs (run test=tready_late)
+def case_record_address():
+    case = Case("record_address", "tready_late", "records whose host indices differ in one bit, both pairs, every slice", 125)
+    case.begin()
+    indices = [pair + offset for pair in (0, 256) for offset in [0] + [1 << bit for bit in range(8)]]
+    for port in range(4):
+        for index in indices:
+            case.sw(port, model.REG_REC_INDEX, index, False)
+            case.sw(port, model.REG_REC_IPV4, 0x0A00_0000 | port << 16 | index, False)
+            case.sw(port, model.REG_REC_LEASE_TIME, 0x7000_0000 | port << 16 | index, False)
+    for port in range(4):
+        for index in indices:
+            case.read_record(port, index, ("ipv4", "lease_time"))
+    case.finish()
+    return case
+
+
+# Case: a record write next to the reply-count update of its record, swept over phases (run test=tready_late)
+def case_count_forward():
+    case = Case("count_forward", "tready_late", "a lease-time write racing the reply-count update of the same record, "
+                "from a count of 0xFFFF, every slice", 124)
+    case.begin()
+    index = 9
+    vlans = [3100 + port for port in range(4)]
+    for port in range(4):
+        case.host(port, index, vlans[port], host_mac(port, index), host_ipv4(port, index), keys=(KEY_IPV4,))
+    for round_number in range(ROUNDS_COUNT_FORWARD):
+        for port in range(4):
+            case.sw(port, model.REG_REC_REPLY_COUNT, 0xFFFF, False)
+        case.align()
+        case.start_traffic()
+        for port in range(4):
+            peer = Requester(case, port, 33)
+            case.send(port, peer.echo4(host_ipv4(port, index), host_mac(port, index), vlans[port]),
+                      start=COUNT_FORWARD_FIRST + round_number + COUNT_FORWARD_STEP * port)
+        case.wait(2)
+        for port in range(4):
+            case.sw(port, model.REG_REC_LEASE_TIME, 0x0C00_0000 | round_number << 8 | port, False)
+        case.wait_replies()
+        for port in range(4):
+            case.sr(port, model.REG_REC_REPLY_COUNT, 0)
+    case.finish()
+    return case
+
+
+# The writes of one round follow each other about 50 cycles apart, and a count update
+# takes the write's record from the forward path only within a cycle or two of it, so the
+# requests step through 16 phases from a start found in simulation
+ROUNDS_COUNT_FORWARD = 16
+COUNT_FORWARD_FIRST = 5
+COUNT_FORWARD_STEP = 50
 
 
 def mixed_request(peer, port, index, vlan, kind, length=64):
@@ -1159,10 +1797,31 @@ def case_reset_core():
         case.read_counters(port)
     case.read(model.REG_SCRATCH, SCRATCH_AFTER_CORE_RESET)
 
-    # A short reset with no traffic leaves every counter exact again
-    case.core_reset(EVENT_CORE_PULSE, 3)
+    # A short reset with no traffic leaves every counter exact again. Frames sent at set
+    # times after it are discarded during the clear or handled after it.
+    case.core_reset(EVENT_CORE_PULSE, 3, start_after=20)
     case.inexact = set()
+    for port in range(4):
+        peer = Requester(case, port, 16)
+        vlan = vlans[port]
+        index = hosts[port][0]
+        stranger = 0x0A7F_0000 | port
+        udp = model.tagged_header(model.mac_bytes(host_mac(port, index)), peer.mac, vlan, model.ETHERTYPE_IPV4)
+        udp += model.ipv4_header(peer.ipv4, stranger, 17, 46) + bytes(26)
+        during = [(peer.arp(host_ipv4(port, index), vlan), False), (peer.echo4(stranger, 0x0200_0000_7F00, vlan), False),
+                  (peer.echo4(host_ipv4(port, index), host_mac(port, index), vlan, 256), False),
+                  (peer.echo6(LINK_LOCAL_PREFIX, host_iid(port, index), host_mac(port, index), vlan, 80), False),
+                  (model.dhcp_frame(SERVER_MAC, host_mac(port, index), SERVER_IP, stranger, vlan, dhcp_options(5, 60)), False),
+                  (peer.arp(host_ipv4(port, index), vlan), True), (udp, False)]
+        after = [(peer.arp(host_ipv4(port, index), vlan), False), (peer.echo4(stranger, 0x0200_0000_7F00, vlan), False),
+                 (udp, False), (peer.arp(stranger, vlan), True)]
+        for number, (frame, tuser) in enumerate(during):
+            case.send(port, frame, start=30 * number, tuser=tuser)
+        for number, (frame, tuser) in enumerate(after):
+            case.send(port, frame, start=310 + 20 * number, tuser=tuser)
     case.read(model.REG_SCRATCH, SCRATCH_AFTER_CORE_PULSE)
+    for port in range(4):
+        case.sr(port, model.REG_DROP_BUSY, 7)
     hosts = configure()
     case.start_traffic()
     mixed_traffic(case, hosts, vlans, 20, 12)
@@ -1190,7 +1849,8 @@ def case_reset_reg():
 
 CASES = [case_workload, case_echo256, case_dhcp, case_rmw, case_alias, case_moves, case_dr11,
          case_dr12, case_dr13, case_dr14, case_nd, case_classify, case_after_reset, case_delete_race, case_tready_late,
-         case_reset_core, case_reset_reg]
+         case_reset_core, case_reset_reg, case_flood, case_dhcp_sweep, case_long_path, case_move_race, case_insert_race,
+         case_duplicate_sweep, case_count_forward, case_record_address]
 
 
 def main():

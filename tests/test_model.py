@@ -486,14 +486,50 @@ def test_case_segments_agree(make, tmp_path):
     case = make()
     case.write_files(str(tmp_path))
     folder = tmp_path / case.name
-    starts = sum(1 for word in case.script if word >> 124 == make_cases.OP_START)
+    starts = 0
+    for word in case.script:
+        op = word >> 124
+        timed_reset = (op == make_cases.OP_EVENT and word >> 108 & 0xFFFF in (make_cases.EVENT_CORE_RESET, make_cases.EVENT_CORE_PULSE)
+                       and word >> 92 & 0xFFFF != 0)
+        starts += op in (make_cases.OP_START, make_cases.OP_WRITE_START) or timed_reset
     for name in ["rx0", "rx1", "rx2", "rx3", "tx0", "tx1", "tx2", "tx3"]:
         lines = (folder / (name + ".hex")).read_text().split()
         markers = sum(1 for line in lines if line[0] == "2")
         assert markers + 1 == max(starts, 1), name
     for port in range(4):
-        frames = model.beats_to_frames(item[0] for item in case.expected[port] if item)
+        frames = model.beats_to_frames(item[0] for item in case.expected[port] if item and item[0] != "repeat")
         assert all(len(frame) >= 64 for frame in frames)
+
+
+def test_repeat_word_closes_its_segment():
+    case = make_cases.case_flood()
+    for port in range(4):
+        words = case.streams[port].words
+        assert words[-1] >> 168 == make_cases.MARK_REPEAT and words[-1] & 0xFFFFFFFF == 1025
+        assert case.streams[port].frames == 8 * 1025
+    assert case.expected[0][-1] == ("repeat", 1025)
+    assert all(item[0] != "repeat" for port in (1, 2, 3) for item in case.expected[port] if item)
+    assert case.slice(0).counters["replies"] == 8200
+    stream = make_cases.Stream()
+    stream.add(model.arp_request(b"\x02" * 6, 1, 2, 5), start=3)
+    with pytest.raises(ValueError):
+        stream.repeat(2, 8)
+    stream.repeat(2, 7)
+    with pytest.raises(ValueError):
+        stream.add(model.arp_request(b"\x02" * 6, 1, 2, 5))
+
+
+def test_frames_against_the_clear_follow_the_stated_window():
+    case = make_cases.case_reset_core()
+    assert all(case.slice(port).counters["drop_busy"] == 7 for port in range(4))
+    case = make_cases.Case("window", "table", "", 1)
+    case.core_reset(make_cases.EVENT_CORE_PULSE, 3, start_after=100)
+    frame = model.arp_request(b"\x02" * 6, 1, 2, 5)
+    case.send(0, frame, start=100)
+    with pytest.raises(ValueError):
+        case.send(0, frame, start=150)
+    case.send(0, frame, start=220)
+    assert case.slice(0).counters["drop_busy"] == 1 and case.slice(0).counters["rx_frames"] == 1
 
 
 def test_record_layout():
