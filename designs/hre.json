@@ -88,7 +88,8 @@
   "macros": [
     "fakeram_256x64",
     "fakeram_256x128",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "hre_slice"
   ],
   "platform": "asap7",
   "flow": {
