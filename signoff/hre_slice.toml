@@ -45,3 +45,19 @@ model = ["sim/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.v"]
+
+# Scan
+# The flow swaps every flop for a scan flop and stitches the chains after synthesis, so the functional
+# comparison holds the scan enable and test mode low and leaves the scan outputs out.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
+
+# The slice's reset arrives registered from the top, which applies the test_mode bypass itself, so
+# the slice keeps the pin only to match the chip's test plan.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the top applies the test_mode reset bypass before the slice's reset pin"

@@ -1,0 +1,224 @@
+# Slice clock tree
+
+set corners {SS FF}
+source $::env(FLOW_DIR)/platform.tcl
+set out_dir $::env(OUT_DIR)
+file mkdir $out_dir/reports
+read_db $out_dir/place.odb
+
+# Join the supplies
+# Buffers added during placement have no supply connection yet.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set block [ord::get_db_block]
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+if {$floating > 0} {
+  error "cts: $floating supply pins left unconnected"
+}
+puts "cts: supplies joined"
+
+# Read the constraints
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+# Estimate clock wires on M5, where the tree is routed, instead of the kit's average of all layers.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_dont_use $dont_use
+
+# Take the SRAM clock pins off the clock net
+# The tree builder would put the macros on a tree of their own and clock them well before the flops.
+# Their pins are hung on the register tree after it is built.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm clk]
+    lappend sram_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
+
+# Build the tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers -sink_clustering_enable \
+  -repair_clock_nets
+puts "cts: tree built"
+
+# Find the ungated part of the tree
+# Walk from the clock port through buffers only, so that no SRAM lands behind a clock gate.
+set root [$block findNet clk_core]
+set ungated [list $root]
+set queue [list $root]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$iterm isInputSignal] || ![string match BUF* [$master getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend ungated [$output getNet]
+        lappend queue [$output getNet]
+      }
+    }
+  }
+}
+
+# List the leaf buffers of the ungated tree
+# A leaf buffer drives flop clock pins directly.
+set leaves {}
+foreach net $ungated {
+  set driver ""
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match *DFF* [[[$iterm getInst] getMaster] getName]]} {
+      incr flops
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      incr flops
+    }
+  }
+  if {$driver ne "" && $flops > 0} {
+    lappend leaves $driver
+  }
+}
+puts "cts: [llength $leaves] ungated leaf buffers"
+
+# Hang each SRAM on the register tree
+# A buffer in front of each macro's clock pin is fed from the net one level above the nearest ungated
+# leaf buffer. The wire from that level to the macro takes the place of the leaf stage, so the macro is
+# clocked near the flops' median. Nets higher up are not used, because a long wire there slows the
+# whole tree below.
+set dbu [$block getDbUnitsPerMicron]
+set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+foreach iterm $sram_clock_pins {
+  set macro [$iterm getInst]
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set feed [input_net $best]
+  foreach net_pin [$feed getITerms] {
+    if {[$net_pin isOutputSignal] && [input_net [$net_pin getInst]] ne ""} {
+      set feed [input_net [$net_pin getInst]]
+    }
+  }
+
+  # Place the buffer just outside the macro in front of its clock pin
+  set name [string map {. _} [$macro getName]]
+  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$name]
+  set net [odb::dbNet_create $block clknet_sram_$name]
+  $net setSigType CLOCK
+  set macro_box [$macro getBBox]
+  if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set x [expr {[$macro_box xMin] - int(3 * $dbu)}]
+  } else {
+    set x [expr {[$macro_box xMax] + int(2 * $dbu)}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  puts "cts: [$macro getName] fed from [$feed getName]"
+}
+global_connect
+
+# Legalize the tree
+detailed_placement
+estimate_parasitics -placement
+
+# Read the constraints again on the built tree
+# The port budgets now refer to the mean clock arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+# Leave scan_en and test_mode free, so that the shift paths get hold repair with the functional ones.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+# Time nothing from them for setup here, because they are constants in func and shift runs at 10 ns.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+foreach iterm $sram_clock_pins {
+  set pin [get_pins [[$iterm getInst] getName]/clk]
+  puts [format "cts: %s clock at %.1f ps (SS) %.1f ps (FF)" [[$iterm getInst] getName] \
+    [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
+set latencies {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {![string match *u_macro* [get_full_name $pin]]} {
+    lappend latencies [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
+}
+set count [llength $latencies]
+set slow [lsort -real [lmap item $latencies {lindex $item 0}]]
+set fast [lsort -real [lmap item $latencies {lindex $item 1}]]
+puts [format "cts: flop clock at SS %.1f to %.1f ps, median %.1f; at FF %.1f to %.1f ps, median %.1f" \
+  [lindex $slow 0] [lindex $slow end] [lindex $slow [expr {$count / 2}]] \
+  [lindex $fast 0] [lindex $fast end] [lindex $fast [expr {$count / 2}]]]
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair slew and capacitance
+repair_design
+puts "cts: design repaired"
+
+# Repair setup and hold at the slow and fast corners together
+# Give the SRAM inputs 12 ps more hold margin than the flops, because the macros' hold window comes from a
+# typical view and their M4 pins sit at the end of long wires.
+set sram_clock_names {}
+foreach iterm $sram_clock_pins {
+  lappend sram_clock_names "[[$iterm getInst] getName]/clk"
+}
+set_clock_uncertainty -hold 20 [get_pins $sram_clock_names]
+repair_timing -setup -hold -setup_margin 10 -hold_margin 8 -repair_tns 100
+# Win back the setup that the hold buffers took, without removing any of them
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 8
+puts "cts: timing repaired"
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report as in the functional mode
+unset_clock_uncertainty -hold [get_pins $sram_clock_names]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+report_clock_skew -digits 1 > $out_dir/reports/cts_skew.txt
+source $::env(FLOW_DIR)/report.tcl
+write_db $out_dir/cts.odb
+puts "cts: wrote $out_dir/cts.odb"
