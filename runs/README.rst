@@ -81,4 +81,16 @@ table.
      - 26,067, 4,383.9
      - `First placements`_
 
+   * - S4
+     - hre_slice
+     - GDS and full sign-off
+     - +12.1 (sign-off)
+     - 0
+     - +7.0 at FF (sign-off)
+     - 0
+     - 0
+     - 44,643, 6,375.8
+     - `Slice back end`_
+
 .. _First placements: 2026-12-22-first-placements.rst
+.. _Slice back end: 2026-12-22-slice-back-end.rst
