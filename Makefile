@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= /usr/bin/python3
 export TMPDIR ?= /tmp
 
-.PHONY: all test test-model cases check-cases model bench signoff-ci flow-ci own-checks clean
+.PHONY: all test test-model cases check-cases model bench signoff-ci flow-ci own-checks signoff clean
 
 all: test
 
@@ -51,6 +51,12 @@ flow-ci: slice-place top-synth
 	signoff run signoff/hre.toml --early $(TOP_BUILD)/synth.v -j 8 --out build/signoff/early-hre
 
 include flow/flow.mk
+include flow/backend.mk
+include flow/top_backend.mk
+
+# Full sign-off of both levels from a clean checkout, outside CI
+signoff: slice-gds slice-abstract top-gds
+	bash checks/run_all.sh
 
 clean:
 	rm -rf build/*

@@ -21,7 +21,11 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_dont_use $dont_use
 
 # Place the spine globally
-global_placement -timing_driven -routability_driven -density 0.60
+# Spread the spine to 45% with a site of padding on each side of every cell. At 60% the north end held
+# 75 to 85% cells in its top 70 um, beside 1,176 stream pins and the pins of slices 0 and 3, and global
+# routing overflowed there on every layer while the spine below stood nearly empty.
+set_placement_padding -global -left 1 -right 1
+global_placement -timing_driven -routability_driven -density 0.45
 puts "place: global placement done"
 
 # Release the stage anchors to legalization and repair

@@ -10,7 +10,9 @@
 # brackets in the database, so they are matched without their backslashes.
 set half_lane 9.0
 set column_pitch 1.512
-set row_height 0.27
+# Set the flops on every second row. Packed on every row, the north box of port 1's output stage left
+# its 146 outputs no horizontal tracks to leave by, and global routing overflowed along its east edge.
+set row_pitch 0.54
 set stages {
   u_rx.u_input   0.00
   u_rx.u_stage1  0.25
@@ -43,7 +45,7 @@ foreach port {1 2} {
     set receive [string match u_rx* $stage]
     set columns [expr {int($half_lane / $column_pitch)}]
     set rows [expr {int(ceil([llength $flops] / double($columns)))}]
-    set height [expr {$rows * $row_height}]
+    set height [expr {$rows * $row_pitch}]
     if {$port == 1} {
       set left [expr {$slice_width + 1 + ($receive ? 0 : $half_lane)}]
     } else {
@@ -54,14 +56,14 @@ foreach port {1 2} {
     set centre [expr {$north - $share * ($north - $end)}]
     set top [expr {min($north, $centre + $height / 2)}]
     set left [expr {$margin_x + round(($left - $margin_x) / 0.054) * 0.054}]
-    set bottom [expr {$margin_y + floor(($top - $height - $margin_y) / $row_height) * $row_height}]
+    set bottom [expr {$margin_y + floor(($top - $height - $margin_y) / $row_pitch) * $row_pitch}]
 
     # Set the flops in bit order, row by row, and hold them for the placer
     set index 0
     foreach entry [lsort -dictionary -index 0 $flops] {
       set inst [lindex $entry 1]
       set x [expr {$left + ($index % $columns) * $column_pitch}]
-      set y [expr {$bottom + ($index / $columns) * $row_height}]
+      set y [expr {$bottom + ($index / $columns) * $row_pitch}]
       $inst setOrient [dict get $row_orientation [expr {round($y * $dbu)}]]
       $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
       $inst setPlacementStatus FIRM
