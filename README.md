@@ -11,37 +11,45 @@ holds the register port with its clock-domain crossing. Each slice holds nine
 SRAM macros: four cuckoo-table banks, four host-record memories and a frame
 buffer.
 
-![Placed top level: four slices around the spine, with the sensor keep-out at its center](doc/pictures/hre_place.png)
+![Routed top level: four slices around the spine, with the sensor keep-out at its center](doc/pictures/hre_final.png)
 
-The picture shows the placed top level (`make top-place`), with the four
-slices as blocks and the spine cells in blue.
+The picture shows the routed top level (`make top-gds`): the four slices
+west and east of the spine, the slices on the east turned MY, and the sensor
+keep-out at the spine's center.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized, floorplanned,
-scan-replaced and placed. Clock trees, routing, GDS and the full sign-off run
-are the next work. Every open item stands in `signoff/pending`.
+The design is **not signed off**. Both levels have been routed to GDS. The
+slice passes every sign-off check except the comparison of its registers with
+the RTL, whose cause is known (synthesis re-encodes the state machines). The
+routed top is the first full pass and misses timing, IR drop, clock and DRC
+checks by the figures below. RTL freeze is not declared yet. Every
+open item stands in `signoff/pending`, and the figures below come from the
+layouts built from commit `9a918c4`.
 
 ## Targets and results
 
 | target | limit | measured | from |
 |---|---|---|---|
 | replies, cycles per request on the slowest port | at most 7.0 | 7.0, no drop | bench run `test=workload` |
-| setup at SS, placed slice (5% OCV, 30 ps uncertainty) | WNS no worse than -47 ps at placement | +74.4 ps | `make slice-place` |
-| setup at SS, placed top | WNS no worse than -47 ps at placement | +48.8 ps | `make top-place` |
-| hold, placed slice and top | no violation | +11.6 ps and +16.1 ps | `make slice-place top-place` |
+| slice setup, all corners and modes, extracted | no violation | +12.1 ps at SS | `signoff run signoff/hre_slice.toml` |
+| slice hold, all corners and modes, extracted | no violation | +7.0 ps at FF | `signoff run signoff/hre_slice.toml` |
+| slice static IR drop | 1.0% | 0.565% | `signoff run signoff/hre_slice.toml` |
+| slice DRC, LVS, routing | clean | clean, 0 router violations | `signoff run signoff/hre_slice.toml` |
+| slice equivalence with its RTL | proved | outputs proved; 1,670 registers unmatched | `signoff run signoff/hre_slice.toml` (open) |
+| top sign-off | SIGNOFF PASS | FAIL: setup -18.3 ps, hold -17.4 ps, IR drop 2.68% (limit 2.0%), clock skew and slew, DRC of the merged GDS; all listed in `signoff/pending` | `signoff run signoff/hre.toml` |
+| flat timing across both levels, port budgets | no violation | setup -49.6 ps at SS, hold -17.4 ps at FF; every slice port within its budget share | `checks/flat_timing` on the routed levels |
+| placed setup at SS (5% OCV, 30 ps uncertainty) | no worse than -47 ps | slice +74.4 ps, top +48.8 ps | `make slice-place top-place` |
 | slice height over width, starting utilization | 1.5, 54% | 1.500, 54.1% | `checks/floorplan` |
 | spine latency, receive and reply, every port | 4 cycles, equal | 4 and 4 on all ports | `checks/latency` |
-| scan chains | at most 250 flops | 232 (slice, 32 chains) | `make slice-place` |
-| SLVT share | at most 32% of cells | 9.3% (slice), 0.9% (top) | `make slice-place top-place` |
-| line coverage, branch coverage | at least 90% | 98.4%, 96.9% | `signoff run --only coverage` |
-| setup and hold with extracted parasitics, both modes, SS and FF | no violation | not run yet | |
-| static IR drop | 1.0% slice, 2.0% top | not run yet | |
-| DRC and LVS | clean | not run yet | |
+| scan chains | at most 250 flops | 232 (slice, 32 chains), 211 (top, 40 chains) | `checks/scanshift` |
+| SLVT share | at most 32% of cells | 7.7% (slice), 1.8% (top), 6.8% overall, routed | `checks/slvt` |
+| line coverage, branch coverage | at least 90% | 98.4%, 97.4% | `signoff run signoff/hre_slice.toml` |
+| mutants | 85% of all, 70% of control | 93.3%, 95.0% | `signoff run signoff/hre_slice.toml` |
 
 Cell counts: a slice has 34,283 cells after synthesis at four lookup contexts
 (planned 25,000), and the top's own logic 22,007 (planned 14,000). The reasons
-are in `runs/2026-12-22-first-synthesis.rst`.
+are in the run record *First synthesis and the context count* under `runs/`.
 
 ## Tools
 
@@ -60,6 +68,8 @@ package `rumur`.
 | `make bench` | the twelve testbench runs with Verilator |
 | `make model` | the Murphi model check (outside CI) |
 | `make slice-place`, `make top-place` | the flow of each level through placement |
+| `make slice-gds slice-abstract top-gds` | each level to GDS, with the slice's hand-off views |
+| `make signoff` | every level to GDS, then `signoff` at both levels and the own checks on the final layouts (`checks/run_all.sh`); outside CI |
 
 ## Layout of the repository
 
@@ -72,7 +82,7 @@ package `rumur`.
 | `tests/` | model tests and the generated cases |
 | `constraints/` | SDC of each level, by mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `flow/flow.mk` |
-| `checks/` | the project's own checks: four-state simulation, spine latency, floorplan and scan targets, placed-design gate |
+| `checks/` | the project's own checks: four-state simulation, spine latency, scan shift, floorplan and scan targets, placed-design gate, flat timing, SLVT share, IR-drop split |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `doc/` | specification, interface, design review and model check |
+| `doc/` | specification, interface, integration notes, design review and model check |
 | `runs/` | the run table and a record of each deciding run |
