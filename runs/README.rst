@@ -92,5 +92,17 @@ table.
      - 44,643, 6,375.8
      - `Slice back end`_
 
+   * - T7
+     - hre
+     - GDS and full sign-off
+     - -18.3 (sign-off)
+     - 
+     - -17.4 at FF (sign-off)
+     - 0
+     - 0 router, 68,578 deck markers
+     - 31,945
+     - `Top back end`_
+
 .. _First placements: 2026-12-22-first-placements.rst
 .. _Slice back end: 2026-12-22-slice-back-end.rst
+.. _Top back end: 2026-12-22-top-back-end.rst
