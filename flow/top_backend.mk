@@ -11,7 +11,8 @@ top-gds: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png
 # Slice views for the top
 # The routed slice's timing views replace the placed slice's once all three exist. The top keeps the
 # placed slice's abstract, which the floorplan was built with, because both have the same outline and
-# pins. Every top stage hashes the views that it reads, so new views redo the back end from the tree.
+# pins. Every stage that times the design hashes the views, so new views redo the back end from the
+# tree, and the detailed route follows only if the global route changed.
 TOP_ROUTED_VIEWS := $(SLICE_BUILD)/abstract
 TOP_TIMING_VIEWS := $(if $(and $(wildcard $(TOP_ROUTED_VIEWS)/hre_slice_SS.lib),$(wildcard \
   $(TOP_ROUTED_VIEWS)/hre_slice_TT.lib),$(wildcard $(TOP_ROUTED_VIEWS)/hre_slice_FF.lib)),$(TOP_ROUTED_VIEWS),$(SLICE_BUILD))

@@ -259,8 +259,8 @@ set_propagated_clock [all_clocks]
 set balance [measure_balance]
 
 # Delay the register tree where a slice is late even on its shortest branch
-# Buffers between the root net and the root buffer delay every register and no slice branch. One BUFx4
-# stage with a single load takes about 24 ps at the slow corner.
+# Buffers between the root net and every register subtree delay every register and no slice branch. One
+# BUFx4 stage with a single load takes about 24 ps at the slow corner.
 set stage_delay 24.0
 set worst_late [tcl::mathfunc::max {*}[dict values $balance]]
 set root_stages [expr {max(0, int(round($worst_late / $stage_delay)))}]

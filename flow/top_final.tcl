@@ -12,71 +12,6 @@ foreach corner $corners {
 read_db $out_dir/route.odb
 set block [ord::get_db_block]
 
-# Read the constraints on the built tree
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-source $platform/setRC.tcl
-set_propagated_clock [all_clocks]
-# Leave scan_en and test_mode free, so that the shift paths get hold repair with the functional ones.
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-# Time nothing from them for setup here, because they are constants in func and shift runs at 10 ns.
-set_false_path -setup -from [get_ports {scan_en test_mode}]
-set_dont_use $dont_use
-unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M3 0.20
-set_global_routing_layer_adjustment M4-M7 0.15
-
-# Extract the routed wires for each corner
-proc read_extracted {name} {
-  global platform out_dir corners
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out_dir/$name.spef
-  foreach corner $corners {
-    read_spef -corner $corner $out_dir/$name.spef
-  }
-}
-read_extracted route
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-# Repair on the extracted parasitics
-# The long scan wires to the slices lose slew once routed, and a few setup and hold paths move by up to
-# 20 ps from the global route's estimate. Note each net's pins and each cell's place first, so that only
-# the wires of nets that the repair changed are routed again.
-set before [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set before [$net getName] [lsort [lmap iterm [$net getITerms] {
-      list [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName] \
-      {*}[[$iterm getInst] getLocation]}]]
-  }
-}
-global_route -start_incremental
-repair_design
-repair_timing -setup -hold -setup_margin 5 -hold_margin 5 -repair_tns 100 -skip_buffer_removal
-detailed_placement
-check_placement -verbose
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set pins [lsort [lmap iterm [$net getITerms] {
-    list [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName] \
-      {*}[[$iterm getInst] getLocation]}]]
-  if {![dict exists $before [$net getName]] || [dict get $before [$net getName]] ne $pins} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-global_route -end_incremental -congestion_report_file $out_dir/reports/final_congestion.rpt
-puts "final: repair changed $rerouted routed nets"
-detailed_route -output_drc $out_dir/reports/final_route_drc.rpt -verbose 1
-global_connect
-puts "final: changed nets routed again"
-
 # Fill the rows
 # Plain fillers only, because the decap cells carry M1 shapes that could break spacing to the routed
 # wires. Each threshold flavour needs its own, so that a gap next to a cell gets the same implant.
@@ -169,11 +104,16 @@ write_verilog $out_dir/final.v
 puts "final: wrote $out_dir/final.odb, final.def and final.v"
 
 # Extract and read the parasitics for each corner
-read_extracted final
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/final.spef
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/final.spef
+}
 
 # Report in the functional mode
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 report_clock_skew -digits 1 > $out_dir/reports/final_skew.txt
 source $::env(FLOW_DIR)/report.tcl
 foreach corner $corners {

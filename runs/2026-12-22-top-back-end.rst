@@ -60,6 +60,16 @@ The full run fails, as every item of ``signoff/pending`` says::
 A second run of equiv, structure and crossings with the inserted scan held
 and the crossings listed passes all three. Flat timing of both routed levels
 (``checks/flat_timing``) reads setup -49.6 ps at SS and hold -17.4 ps at FF,
-and every slice port stays inside its 60/40 budget share. The GDS merge
-dropped the slice's kit-cell instances, which is why DRC and LVS see a
-different slice cell; the full run has not been repeated since.
+and every slice port stays inside its 60/40 budget share.
+
+The first GDS merge dropped the slice's kit-cell instances, which is why DRC
+and LVS saw a different slice cell. A second full run, with the merge fixed and
+one bump on every M9 strap of each bump row, passes DRC and reads a static drop
+of 1.79% on VDD and 1.70% on VSS (from 2.68% and 2.31%). Its LVS finds one
+short at the north-east corner of ``u_slice1``: the top was routed over the
+placed slice's abstract, which blocks the slice only to y = 209.543 um, while
+the routed slice has metal to 210.611 um. The top must be rebuilt from its
+floorplan on the routed slice's abstract, and the floorplan stamp must hash
+that file. A repair of the timing misses after routing stopped on DRT-1231
+and was reverted, so the committed final stage is the one that built the
+database.

@@ -365,3 +365,43 @@ sources.VSS = [
   ["M9", 307.264, 416.28], ["M9", 307.264, 419.28], ["M9", 307.264, 422.28], ["M9", 307.264, 425.28], ["M9", 307.264, 428.28],
   ["M9", 328.864, 416.28], ["M9", 328.864, 419.28], ["M9", 328.864, 422.28], ["M9", 328.864, 425.28], ["M9", 328.864, 428.28],
 ]
+
+# Scan
+# The flow swaps every flop for a scan flop and stitches the chains after synthesis, so the functional
+# comparison holds the scan enable and test mode low and leaves the scan outputs out.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
+
+# Register-port crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_regs.acknowledge", "u_core_regs.core_reset_flag", "u_core_regs.reg_flush_ack", "u_reg_cdc.core_reset_ack", "u_reg_cdc.reg_flush", "u_reg_cdc.request"]
+reason = "level request, acknowledge and reset-flag handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.result_rdata", "u_core_regs.result_err"]
+to = ["u_reg_cdc.reg_rdata", "u_reg_cdc.reg_err"]
+reason = "held read data, sampled only after the synchronized acknowledge rises and never loaded while it is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_cdc.command_write", "u_reg_cdc.command_wdata", "u_reg_cdc.command_addr"]
+to = ["u_core_regs.held_write", "u_core_regs.held_wdata", "u_core_regs.held_addr"]
+reason = "held command, sampled only after the synchronized request rises and loaded only while the request is low"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_reg_n"]
+modes = ["shift"]
+reason = "in test mode the tester drives the register-port reset through the bypass mux, in step with the shift clock"

@@ -22,8 +22,8 @@ keep-out at the spine's center.
 The design is **not signed off**. Both levels have been routed to GDS. The
 slice passes every sign-off check except the comparison of its registers with
 the RTL, whose cause is known (synthesis re-encodes the state machines). The
-routed top is the first full pass and misses timing, IR drop, clock and DRC
-checks by the figures below. RTL freeze is not declared yet. Every
+routed top misses timing and clock checks by the figures below, and LVS finds
+one short where the top was routed over the placed slice's smaller abstract. RTL freeze is not declared yet. Every
 open item stands in `signoff/pending`, and the figures below come from the
 layouts built from commit `9a918c4`.
 
@@ -37,7 +37,7 @@ layouts built from commit `9a918c4`.
 | slice static IR drop | 1.0% | 0.565% | `signoff run signoff/hre_slice.toml` |
 | slice DRC, LVS, routing | clean | clean, 0 router violations | `signoff run signoff/hre_slice.toml` |
 | slice equivalence with its RTL | proved | outputs proved; 1,670 registers unmatched | `signoff run signoff/hre_slice.toml` (open) |
-| top sign-off | SIGNOFF PASS | FAIL: setup -18.3 ps, hold -17.4 ps, IR drop 2.68% (limit 2.0%), clock skew and slew, DRC of the merged GDS; all listed in `signoff/pending` | `signoff run signoff/hre.toml` |
+| top sign-off | SIGNOFF PASS | FAIL: setup -18.3 ps, hold -17.4 ps, clock skew and slew, one LVS short; IR drop 1.79% (limit 2.0%) and DRC pass; all open items in `signoff/pending` | `signoff run signoff/hre.toml` |
 | flat timing across both levels, port budgets | no violation | setup -49.6 ps at SS, hold -17.4 ps at FF; every slice port within its budget share | `checks/flat_timing` on the routed levels |
 | placed setup at SS (5% OCV, 30 ps uncertainty) | no worse than -47 ps | slice +74.4 ps, top +48.8 ps | `make slice-place top-place` |
 | slice height over width, starting utilization | 1.5, 54% | 1.500, 54.1% | `checks/floorplan` |
