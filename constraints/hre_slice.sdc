@@ -46,9 +46,9 @@ set_load 5 [all_outputs]
 
 # Port budgets
 # Every stream, management, tx_tready and reset input is captured by a flop at its pin, and every such
-# output leaves a flop. The spine stage that faces the slice launches or captures them, so its route
-# across the spine takes 40% of the period and the slice side is given the other 60%. The scan and test
-# ports are held to the same rule.
+# output leaves a flop. The spine stage that faces the slice launches or captures them, and the route
+# across the spine with that stage takes 60% of the period, so the outside of each slice port is given
+# 60% and the slice side the other 40%. The scan and test ports are held to the same rule.
 set outside [at_mean_arrival clk_core]
 set budget [expr {0.6 * $core_period}]
 set data_inputs [all_inputs -no_clocks]

@@ -18,10 +18,13 @@ FLOW_ENV = FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) VT_LIST="$(VT_LIST)
 SLICE_ENV = $(FLOW_ENV) DESIGN=hre_slice OUT_DIR=$(SLICE_BUILD) MACROS="$(SLICE_MACROS)" \
   SDC=constraints/hre_slice.sdc
 TOP_ENV = $(FLOW_ENV) DESIGN=hre OUT_DIR=$(TOP_BUILD) MACROS="" SDC=constraints/hre.sdc \
-  SLICE_VIEWS=$(SLICE_BUILD)
+  SLICE_VIEWS=$(SLICE_VIEWS)
 
 SLICE_BUILD := $(FLOW_BUILD)/hre_slice
 TOP_BUILD := $(FLOW_BUILD)/hre
+# The top is built on the routed slice's views: its abstract blocks every layer that the routed slice
+# occupies, and its timing models carry the routed clock tree.
+SLICE_VIEWS := $(SLICE_BUILD)/abstract
 
 # Content stamps
 # A stage is redone when the hash of its inputs and settings changes. Each stamp is checked on every
@@ -108,9 +111,9 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp
 	  ABC_SCRIPT=$(FLOW_DIR)/abc.script CLOCK_PERIOD=$(CLOCK_PERIOD_PS),$(YOSYS) -c $(FLOW_DIR)/synth.tcl)
 
 # Top floorplan with the four slices
-$(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth.v $(SLICE_BUILD)/hre_slice.lef \
-  $(SLICE_BUILD)/hre_slice_SS.lib FORCE
-	$(call stamp,$(TOP_BUILD)/synth.v $(SLICE_BUILD)/hre_slice.lef $(SLICE_BUILD)/hre_slice_SS.lib \
+$(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth.v $(SLICE_VIEWS)/hre_slice.lef \
+  $(SLICE_VIEWS)/hre_slice_SS.lib FORCE
+	$(call stamp,$(TOP_BUILD)/synth.v $(SLICE_VIEWS)/hre_slice.lef $(SLICE_VIEWS)/hre_slice_SS.lib \
 	  $(addprefix $(FLOW_DIR)/,platform.tcl top_floorplan.tcl top_stages.tcl \
 	  top_pdn.tcl scan_replace.tcl),$(VT_LIST) $(NUM_THREADS))
 
@@ -119,7 +122,7 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.stamp
 
 # Top placement of the spine
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/floorplan.odb FORCE
-	$(call stamp,$(TOP_BUILD)/floorplan.odb $(SLICE_BUILD)/hre_slice_SS.lib constraints/hre.sdc \
+	$(call stamp,$(TOP_BUILD)/floorplan.odb $(SLICE_VIEWS)/hre_slice_SS.lib constraints/hre.sdc \
 	  $(addprefix $(FLOW_DIR)/,platform.tcl top_place.tcl scan_stitch.tcl report.tcl),$(VT_LIST) $(NUM_THREADS))
 
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.stamp

@@ -39,8 +39,10 @@ setattr -unset init
 hierarchy -check -top $design
 
 # Elaborate and flatten
-synth -top $design -flatten -run :fine
-synth -top $design -flatten -run fine: -noabc
+# -nofsm keeps every state register as the RTL encodes it, so that each flop of the netlist has a
+# partner in the RTL for the functional comparison.
+synth -top $design -flatten -nofsm -run :fine
+synth -top $design -flatten -nofsm -run fine: -noabc
 chformal -remove
 delete t:\$print
 

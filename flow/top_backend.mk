@@ -1,37 +1,33 @@
 # Top back end
 
-.PHONY: top-cts top-grt top-route top-final top-gds
+.PHONY: top-cts top-grt top-route top-eco top-final top-gds
 
 top-cts: $(TOP_BUILD)/cts.odb
 top-grt: $(TOP_BUILD)/grt.odb
 top-route: $(TOP_BUILD)/route.odb
+top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png
 
 # Slice views for the top
-# The routed slice's timing views replace the placed slice's once all three exist. The top keeps the
-# placed slice's abstract, which the floorplan was built with, because both have the same outline and
-# pins. Every stage that times the design hashes the views, so new views redo the back end from the
-# tree, and the detailed route follows only if the global route changed.
-TOP_ROUTED_VIEWS := $(SLICE_BUILD)/abstract
-TOP_TIMING_VIEWS := $(if $(and $(wildcard $(TOP_ROUTED_VIEWS)/hre_slice_SS.lib),$(wildcard \
-  $(TOP_ROUTED_VIEWS)/hre_slice_TT.lib),$(wildcard $(TOP_ROUTED_VIEWS)/hre_slice_FF.lib)),$(TOP_ROUTED_VIEWS),$(SLICE_BUILD))
-TOP_VIEW_FILES := $(SLICE_BUILD)/hre_slice.lef $(addprefix $(TOP_TIMING_VIEWS)/hre_slice_,SS.lib TT.lib FF.lib)
+# Every top stage reads the routed slice's views (SLICE_VIEWS in flow.mk), and every stage that
+# times the design hashes them, so new views redo the top from its floorplan.
+TOP_VIEW_FILES := $(addprefix $(SLICE_VIEWS)/hre_slice,.lef _SS.lib _TT.lib _FF.lib)
 TOP_SLICE_GDS := $(SLICE_BUILD)/final.gds
 
 # Four threads for every top back-end stage
 TOP_BACKEND_THREADS := 4
-TOP_BACKEND_ENV = $(TOP_ENV) NUM_THREADS=$(TOP_BACKEND_THREADS) SLICE_VIEWS=$(TOP_TIMING_VIEWS) \
-  SLICE_LEF=$(SLICE_BUILD)/hre_slice.lef
+TOP_BACKEND_ENV = $(TOP_ENV) NUM_THREADS=$(TOP_BACKEND_THREADS) SLICE_VIEWS=$(SLICE_VIEWS) \
+  SLICE_LEF=$(SLICE_VIEWS)/hre_slice.lef
 TOP_OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(TOP_BACKEND_THREADS)
 
 # Show the progress lines of a back-end stage
-top_progress = @grep -E '^ *(cts|route|final|gds|report):' $(1)/logs/$(2).log || true
+top_progress = @grep -E '^ *(cts|route|eco|final|gds|report):' $(1)/logs/$(2).log || true
 
 # Clock tree with the slices balanced against their registers, and repair at the slow and fast corners
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.odb FORCE
 	$(call stamp,$(TOP_BUILD)/place.odb $(TOP_VIEW_FILES) constraints/hre.sdc $(addprefix $(FLOW_DIR)/,platform.tcl \
-	  top_cts.tcl report.tcl),$(VT_LIST) $(TOP_BACKEND_THREADS) $(TOP_TIMING_VIEWS))
+	  top_cts.tcl report.tcl),$(VT_LIST) $(TOP_BACKEND_THREADS))
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
 	$(call run_stage,$(TOP_BUILD),cts,$(TOP_BACKEND_ENV),$(TOP_OPENROAD_RUN) $(FLOW_DIR)/top_cts.tcl)
@@ -40,7 +36,7 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
 # Global route and repair on its parasitics
 $(TOP_BUILD)/grt.stamp: $(TOP_BUILD)/cts.odb FORCE
 	$(call stamp,$(TOP_BUILD)/cts.odb $(TOP_VIEW_FILES) constraints/hre.sdc $(addprefix $(FLOW_DIR)/,platform.tcl \
-	  top_route.tcl report.tcl),$(VT_LIST) $(TOP_BACKEND_THREADS) $(TOP_TIMING_VIEWS))
+	  top_route.tcl report.tcl),$(VT_LIST) $(TOP_BACKEND_THREADS))
 
 $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.stamp
 	$(call run_stage,$(TOP_BUILD),grt,$(TOP_BACKEND_ENV) ROUTE_STEP=global,$(TOP_OPENROAD_RUN) $(FLOW_DIR)/top_route.tcl)
@@ -57,10 +53,28 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
 	  $(FLOW_DIR)/top_route.tcl)
 	$(call top_progress,$(TOP_BUILD),route)
 
-# Fill, final checks, database, DEF, netlist and parasitics
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route.odb FORCE
+# Repair on the extracted wires of the routed top
+# The repair writes eco_repair.odb with its changed nets routed globally, and each detailed route attempt
+# then runs in a session of its own. An attempt that stops on pins without access points (exit status 3)
+# lists their nets, and the next one takes their wires off before routing.
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route.odb FORCE
 	$(call stamp,$(TOP_BUILD)/route.odb $(TOP_VIEW_FILES) constraints/hre.sdc $(addprefix $(FLOW_DIR)/,platform.tcl \
-	  top_final.tcl report.tcl),$(VT_LIST) $(TOP_BACKEND_THREADS) $(TOP_TIMING_VIEWS))
+	  top_eco.tcl report.tcl),$(VT_LIST) $(TOP_BACKEND_THREADS))
+
+TOP_ECO_ROUTE = sh -c 'for attempt in 1 2 3 4; do $(TOP_OPENROAD_RUN) $(FLOW_DIR)/top_eco.tcl && exit 0; \
+  test $$? -eq 3 || exit 1; echo "eco: attempt $$attempt stopped, routing again"; done; exit 1'
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
+	$(call run_stage,$(TOP_BUILD),eco_repair,$(TOP_BACKEND_ENV) ECO_STEP=repair,$(TOP_OPENROAD_RUN) \
+	  $(FLOW_DIR)/top_eco.tcl)
+	$(call top_progress,$(TOP_BUILD),eco_repair)
+	$(call run_stage,$(TOP_BUILD),eco,$(TOP_BACKEND_ENV) ECO_STEP=route,$(TOP_ECO_ROUTE))
+	$(call top_progress,$(TOP_BUILD),eco)
+
+# Fill, final checks, database, DEF, netlist and parasitics
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/eco.odb FORCE
+	$(call stamp,$(TOP_BUILD)/eco.odb $(TOP_VIEW_FILES) constraints/hre.sdc $(addprefix $(FLOW_DIR)/,platform.tcl \
+	  top_final.tcl report.tcl),$(VT_LIST) $(TOP_BACKEND_THREADS))
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb
 
@@ -71,12 +85,12 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.stamp
 # Layout stream with the kit's cells and the slice's layout, and a picture of the routed top
 # The slice's layout is merged once the routed slice has one, and the stream is redone when it changes.
 $(TOP_BUILD)/gds.stamp: $(TOP_BUILD)/final.odb FORCE
-	$(call stamp,$(TOP_BUILD)/final.def $(SLICE_BUILD)/hre_slice.lef $(wildcard $(TOP_SLICE_GDS)) \
+	$(call stamp,$(TOP_BUILD)/final.def $(SLICE_VIEWS)/hre_slice.lef $(wildcard $(TOP_SLICE_GDS)) \
 	  $(FLOW_DIR)/top_gds.py,$(VT_LIST))
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.stamp
 	$(call run_stage,$(TOP_BUILD),gds,$(TOP_BACKEND_ENV) MACROS="$(SLICE_MACROS)",$(PYTHON_EXE) \
-	  $(FLOW_DIR)/top_gds.py --def $(TOP_BUILD)/final.def --slice-lef $(SLICE_BUILD)/hre_slice.lef \
+	  $(FLOW_DIR)/top_gds.py --def $(TOP_BUILD)/final.def --slice-lef $(SLICE_VIEWS)/hre_slice.lef \
 	  $(if $(wildcard $(TOP_SLICE_GDS)),--slice-gds $(TOP_SLICE_GDS)) --out $@)
 	$(call top_progress,$(TOP_BUILD),gds)
 

@@ -27,12 +27,10 @@ name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.v"]
 
 # Slice views
-# The abstract is the placed slice's, which the top was laid out with. The routed slice's own abstract
-# differs from it only in how far the bloated obstructions reach inside the outline. Timing comes from
-# the routed slice.
+# Abstract and timing models of the routed slice, which the top is laid out and timed with.
 [[macro]]
 name = "hre_slice"
-lef = "build/flow/hre_slice/hre_slice.lef"
+lef = "build/flow/hre_slice/abstract/hre_slice.lef"
 gds = "build/flow/hre_slice/final.gds"
 lib = { slow = "build/flow/hre_slice/abstract/hre_slice_SS.lib", typical = "build/flow/hre_slice/abstract/hre_slice_TT.lib", fast = "build/flow/hre_slice/abstract/hre_slice_FF.lib" }
 
