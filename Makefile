@@ -9,7 +9,7 @@ export TMPDIR ?= /tmp
 all: test
 
 # The test command that CI runs
-test: test-model check-cases own-checks signoff-ci flow-ci
+test: test-model check-cases bench own-checks signoff-ci flow-ci
 	@echo "make test: every step passed"
 
 # Reference model and generated cases

@@ -63,11 +63,16 @@ run covers a finding yet, the column says so and names the step that adds it.
      - ``checks/fourstate`` on the RTL and on the synthesized netlists of both
        levels, with the SRAM models unknown, and its fault run without the
        clear; ``checks/scanshift`` (``ce_in`` and ``we_in`` of all 36 macros
-       stay low while every chain shifts); test=table (after_reset) and
-       test=reset_core (reset_core). No run yet inserts 1,536 keys right after
-       a reset or resets the core in the middle of a move chain; both need a
-       new case of test=table. The ``signoff`` gate simulation from random and
-       all-ones memories runs with the full sign-off, after routing.
+       stay low while every chain shifts); test=table (full_table: 1,536
+       inserts into slice 0 right after the clear, each with no move, every key
+       found by a request, then ``DUPLICATE``, ``BAD_COMMAND`` and
+       ``TABLE_FULL`` past capacity; chain_reset: a core reset after 0 to 5 of
+       the eight moves of an insert, then deletes, queries and the same inserts
+       on the cleared table; after_reset) and test=reset_core (reset_core). The
+       bench starts its memories at zero, so a missing clear shows in
+       chain_reset, and in full_table only from a random start. The ``signoff``
+       gate simulation from random and all-ones memories runs with the full
+       sign-off, after routing.
    * - DR-4
      - The context count was set by area alone. A frame slot lives from the
        first beat to the last reply beat, so at D = 56 eight slots carry 95% of
@@ -75,11 +80,14 @@ run covers a finding yet, the column says so and names the step that adds it.
      - high
      - 7 x ``LOOKUP_CONTEXTS`` at least D, slot lifetime S at most 56 cycles, and
        the count chosen from ceil(D/7) to 8.
-     - test=workload (workload: ``cycles_per_reply`` 7.0, no drop, the most
-       requests in flight on a port). D and S lie inside the slice and no run
-       prints them, so their figures come from simulation of the slice RTL. No
-       run measures the throughput with ``tready`` throttled; test=stalls and
-       test=tready_late check every reply but print no such figure.
+     - test=workload (workload: ``cycles_per_reply`` 7.0, no drop) and
+       test=stalls with seeds 1 and 2 (throttle: ``tready`` low one cycle in
+       three on every port, 7.0, no drop). D, S and the high-water marks of
+       slots and contexts come from ``tb/hre_tb_probe.sv``, which reads nets
+       inside the slices, so only ``tb/run.sh`` builds it in. The ``signoff``
+       bench must not reach inside the design and prints the throughput alone.
+       With the probe, both runs give D = 8 cycles and check S against 56
+       cycles (30 in workload, 45 under the throttle).
    * - DR-5
      - The linear hash lets two keys share a bucket and the tag. If the alias
        wins the slot select, its verify fails and the real host is dropped.
@@ -128,9 +136,11 @@ run covers a finding yet, the column says so and names the step that adds it.
      - medium
      - X = 7 x (N - 1) / (replies - 1) of the slowest port, exactly 7.0 when
        nothing is dropped.
-     - test=workload (workload: ARP, NS and both echo requests, 7.0). No run
-       yet forces a drop to show a figure above 7.0; that needs a second
-       workload case in the testbench.
+     - test=workload (workload: ARP, NS and both echo requests, 7.0) and
+       test=stalls with seeds 1 and 2 (overload: ``tready`` held low for about
+       300 cycles under ARP requests at line rate, 9.8 with 133 or 134 requests
+       counted in ``DROP_NO_RESOURCE``, and every request either answered or
+       counted on every port)
    * - DR-11
      - A management write changes a host's IPv4 address under its live IPv4
        key. A later move recomputes the entry's buckets from the new address,

@@ -268,30 +268,57 @@ Tests from the counterexamples
 
 Each broken variant gave a counterexample, and each becomes a directed test of
 the testbench. The tests need keys that share buckets and tags under the fixed
-H3 hash, which the test generator finds by search.
+H3 hash, which the test generator (``model/make_cases.py``) solves from the hash
+constants. The table names the bench run and, in parentheses, the case of
+``tests/cases/`` that carries each test.
 
 .. list-table:: Directed tests
    :header-rows: 1
+   :widths: 8 20 48 24
 
-   * - counterexample
+   * - id
+     - counterexample
      - test
-   * - forward moves
+     - run (case)
+   * - CE-1
+     - forward moves
      - An insert that must move a present key, with requests for the moved key
        at line rate during the insert. Every request is answered.
-   * - early response
-     - A request for a key whose frame ends in the first cycle after the
-       insert response. It is answered.
-   * - delete during verify
+     - test=table (moves, dr11), test=alias (long_path)
+   * - CE-2
+     - early response
+     - On every slice, an insert and then a delete of an IPv4 and of an IPv6
+       key, each followed by four requests for that key, 7 cycles apart. The
+       first request starts at the pins in the first core cycle after
+       ``reg_ack`` rises, which is about ten core cycles after the slice's
+       response because of the register crossing. The requests after an insert
+       are answered, and those after a delete are not.
+     - test=table (insert_race)
+   * - CE-3
+     - delete during verify
      - A request whose verify overlaps the delete of its key. The testbench
        accepts a reply or a count in ``DROP_NO_MATCH``, never both.
-   * - bank read again
-     - An alias in the preferred slot of bank 0 and the real key in slot 1,
-       moved to another bank by an insert while its request is verifying the
-       alias. The real host is answered and ``ALIAS_RETRIES`` counts one.
-   * - write lost to a lookup
-     - An insert started at every phase of a 7-cycle request stream, then a
-       query of the key and a read of ``TABLE_ENTRIES``.
-   * - late merge
+     - test=table (delete_race)
+   * - CE-4
+     - bank read again
+     - On every slice, a key X and its alias Y share a bank 1 bucket and the
+       tag, with Y in slot 0 and X in slot 1. An insert moves two entries, the
+       second being X, from bank 1 to bank 2, while bursts of four requests,
+       every other burst led by a request for X, arrive at seven phases against
+       the insert.
+       X is answered every time, and ``ALIAS_RETRIES`` matches the model.
+     - test=alias (move_race)
+   * - CE-5
+     - write lost to a lookup
+     - Inserts under requests at line rate, then a query of every key and a
+       read of ``TABLE_ENTRIES``. The insert is not yet started at every phase
+       of a 7-cycle stream. The nine commands of moves run at unswept phases,
+       and move_race shifts its request bursts through seven phases against
+       one insert.
+     - test=table (moves), test=alias (move_race)
+   * - CE-6
+     - late merge
      - An insert into slot 0 of a word whose slot 1 holds a live key, with a
        request for a key of another bucket of that bank in the cycle after the
        engine's read. Both keys are answered afterwards.
+     - test=alias (move_race)

@@ -1109,16 +1109,17 @@ seven cycles, and prints ``FIGURE cycles_per_reply X``. X is 7 x (N - 1) divided
 one less than the replies of the slowest port. It is exactly 7.0 when every
 request is answered and larger after any drop. The same run prints the spacing
 of the offered requests, the drop count, the largest number of requests in
-flight on a port and the pin-to-pin latencies. D and S lie inside the slice and
-are not printed by the testbench.
+flight on a port and the pin-to-pin latencies. D and S lie inside the slice, so
+only ``make bench`` prints them, through a probe of the slice's nets that the
+sign-off bench leaves out. It checks S against 56 cycles in the workload run and
+under a throttled ``tready``.
 
 CI runs ``make test``: the model tests, a check that the committed cases match
-their generator, ``checks/fourstate`` and ``checks/latency`` on the RTL, ``signoff
+their generator, ``make bench``, ``checks/fourstate`` and ``checks/latency`` on the RTL, ``signoff
 run --only lock,design,bench,mutants`` on both levels, the slice flow through
 global placement with ``checks/placed`` and ``checks/floorplan``, and ``signoff
-run --early`` on both levels. ``make signoff`` is to rebuild every level from a
-clean checkout and run the command and the scripts above, outside CI. It does
-not exist yet.
+run --early`` on both levels. ``make signoff`` rebuilds every level from a
+clean checkout and runs the command and the scripts above, outside CI.
 
 
 Figures from the first synthesis

@@ -11,8 +11,9 @@
 # may be missing. A word with marker 4 at the end of a segment, before its closing
 # word, repeats the segment's beats (bits 31 to 0 give the count in all), in rx and
 # tx alike. Op 3 ignores rdata and err, op 6 takes a time-out in core cycles in its
-# address field, and op 7 is a bench event (code in addr, argument in wdata). Op 8
-# waits for a falling clk_reg edge and then addr core cycles. Op 9 is a write that
+# address field, and op 7 is a bench event (code in addr, argument in wdata, and for
+# event 8 the TABLE_CMD value in the rdata field). Op 8 waits for a falling clk_reg
+# edge and then addr core cycles. Op 9 is a write that
 # also starts the next segment in the first core cycle after its reg_ack rises, and
 # the core reset events start the next segment wdata[31:16] core cycles after
 # rst_core_n rises when that field is not 0. Both count as an op 5.
@@ -69,6 +70,13 @@ EVENT_CORE_PULSE = 2
 EVENT_REG_RESET = 3
 EVENT_READY_HOLD = 4
 EVENT_READY_RELEASE = 5
+EVENT_READY_PATTERN = 6
+EVENT_MEASURE = 7
+EVENT_COMMAND_RESET = 8
+
+# Throughput checks of EVENT_MEASURE
+MEASURE_NO_DROP = 1
+MEASURE_DROP = 2
 
 # Values that the bench's reset events leave behind
 SCRATCH_AFTER_CORE_RESET = 0x5A5A_C002
@@ -262,6 +270,28 @@ class Case:
         self.write_count_known = True
         if start_after:
             self._open_segment(release_offset=start_after)
+
+    def ready_pattern(self, low, period):
+        """tready low for low cycles of every period on every port, for the rest of the case."""
+        self.event(EVENT_READY_PATTERN, low | period << 8)
+
+    def measure(self, mode):
+        """The bench prints the case's cycles per reply at its end and checks it by mode."""
+        self.event(EVENT_MEASURE, mode)
+
+    def command_reset(self, port, op, key_type, index, delay, cycles=3):
+        """TABLE_CMD write hit by a core reset delay core cycles after reg_req rises.
+
+        The access ends with reg_err and the command has no effect that outlasts the
+        reset, so the model only resets. The bench then waits until every slice has
+        cleared its table.
+        """
+        command = model.table_command(op, key_type, index)
+        self._op(OP_EVENT, EVENT_COMMAND_RESET, delay | cycles << 16 | port << 24, command)
+        self.top.reset_core()
+        self.write_count_known = True
+        self.accesses += 1
+        self.estimate += 600 + 4 * CYCLES_PER_ACCESS
 
     def begin(self):
         self.read(model.REG_TOP_ID, model.TOP_ID_VALUE)
@@ -959,27 +989,26 @@ PATH_BANKS = (0, 1, 3, 0, 2, 3, 1, 2)
 PATH_SLOTS = (0, 1, 0, 1, 0, 1, 0, 1)
 
 
-# Case: the longest displacement path (run test=alias)
-def case_long_path():
-    case = Case("long_path", "alias", "an insert that needs eight moves, on every slice, under load", 120)
-    case.begin()
-    rng = case.rng
-    full = {0: 0xF0, 1: 0xF1, 2: 0xF2, 3: 0xF3}
-    free_end = 0x80
+# Hosts of the eight-move path: victim V_d sits in seat d and has seat d+1 as its other
+# bucket, its mate M_d shares seat d, and every other bucket of both is one of the full
+# F buckets. Seats take 0x55 or 0xAA, so the keys asked for afterwards sit at both values
+# of every index bit in every bank, and seats 1 and 5 share an index in banks 1 and 3.
+LONG_PATH_FULL = {0: 0xF0, 1: 0xF1, 2: 0xF2, 3: 0xF3}
+LONG_PATH_FREE_END = 0x80
+LONG_PATH_SEATS = [0x55 if depth in (0, 1, 4, 5) else 0xAA for depth in range(8)]
 
-    # Seats take 0x55 or 0xAA, so the keys asked for afterwards sit at both values of every
-    # index bit in every bank, and seats 1 and 5 share an index in banks 1 and 3
-    seats = [0x55 if depth in (0, 1, 4, 5) else 0xAA for depth in range(8)]
 
-    # Victim V_d sits in seat d and has seat d+1 as its other bucket, its mate M_d
-    # shares seat d, and every other bucket of both is one of the full F buckets
+def long_path_hosts(rng):
+    full = LONG_PATH_FULL
+    seats = LONG_PATH_SEATS
+
     def victim_buckets(depth):
         indices = dict(full)
         indices[PATH_BANKS[depth]] = seats[depth]
         if depth < 7:
             indices[PATH_BANKS[depth + 1]] = seats[depth + 1]
         else:
-            indices[3] = free_end
+            indices[3] = LONG_PATH_FREE_END
         return indices
 
     def mate_buckets(depth):
@@ -996,32 +1025,43 @@ def case_long_path():
     new_entry = dict(index=77, **solve_host(rng, 2700, ipv6=dict(indices={0: seats[0], 1: full[1], 2: full[2], 3: full[3]})))
     new_entry["ipv4"] = None
     new_entry["mac"] = host_mac(0, 77)
+    return hosts, new_entry
 
-    # Fill F, then the seats from the deepest, each victim into the slot that the search takes
-    for port in range(4):
-        for entry in hosts + [new_entry]:
-            case.host(port, entry["index"], entry["vlan"], entry["mac"], entry["ipv4"], entry["ipv6"])
-        for entry in hosts:
-            case.insert(port, entry["index"], KEY_MAC, moves=0)
-        for depth in range(7, -1, -1):
-            entry = hosts[depth]
-            order = (KEY_IPV6, KEY_IPV4) if PATH_SLOTS[depth] == 0 else (KEY_IPV4, KEY_IPV6)
-            for key_type in order:
-                case.insert(port, entry["index"], key_type, moves=0)
-        table = case.slice(port).table
-        for depth, entry in enumerate(hosts):
-            key = model.make_key(entry["vlan"], KEY_IPV6, entry["ipv6"])
-            assert table.locate(key, entry["index"]) == [(PATH_BANKS[depth], seats[depth], PATH_SLOTS[depth])]
 
-    def request(peer, entry, key_type, number):
-        if key_type == KEY_IPV4:
-            if number % 2:
-                return peer.echo4(entry["ipv4"], entry["mac"], entry["vlan"])
-            return peer.arp(entry["ipv4"], entry["vlan"])
+def fill_long_path(case, port, hosts, new_entry):
+    """Fill F, then the seats from the deepest, each victim into the slot that the search takes."""
+    for entry in hosts + [new_entry]:
+        case.host(port, entry["index"], entry["vlan"], entry["mac"], entry["ipv4"], entry["ipv6"])
+    for entry in hosts:
+        case.insert(port, entry["index"], KEY_MAC, moves=0)
+    for depth in range(7, -1, -1):
+        entry = hosts[depth]
+        order = (KEY_IPV6, KEY_IPV4) if PATH_SLOTS[depth] == 0 else (KEY_IPV4, KEY_IPV6)
+        for key_type in order:
+            case.insert(port, entry["index"], key_type, moves=0)
+    table = case.slice(port).table
+    for depth, entry in enumerate(hosts):
+        key = model.make_key(entry["vlan"], KEY_IPV6, entry["ipv6"])
+        assert table.locate(key, entry["index"]) == [(PATH_BANKS[depth], LONG_PATH_SEATS[depth], PATH_SLOTS[depth])]
+
+
+def long_path_request(peer, entry, key_type, number):
+    if key_type == KEY_IPV4:
         if number % 2:
-            return peer.echo6(LINK_LOCAL_PREFIX, entry["ipv6"], entry["mac"], entry["vlan"])
-        return peer.ns(LINK_LOCAL_PREFIX, entry["ipv6"], entry["vlan"])
+            return peer.echo4(entry["ipv4"], entry["mac"], entry["vlan"])
+        return peer.arp(entry["ipv4"], entry["vlan"])
+    if number % 2:
+        return peer.echo6(LINK_LOCAL_PREFIX, entry["ipv6"], entry["mac"], entry["vlan"])
+    return peer.ns(LINK_LOCAL_PREFIX, entry["ipv6"], entry["vlan"])
 
+
+# Case: the longest displacement path (run test=alias)
+def case_long_path():
+    case = Case("long_path", "alias", "an insert that needs eight moves, on every slice, under load", 120)
+    case.begin()
+    hosts, new_entry = long_path_hosts(case.rng)
+    for port in range(4):
+        fill_long_path(case, port, hosts, new_entry)
     # Insert the new key on every slice while every victim and mate is asked for
     case.start_traffic()
     for port in range(4):
@@ -1029,7 +1069,7 @@ def case_long_path():
         for number in range(150):
             entry = hosts[(number // 2 + 3 * port) % 8]
             key_type = KEY_IPV6 if number % 2 == 0 else KEY_IPV4
-            case.send(port, request(peer, entry, key_type, number // 2), start=10 * number)
+            case.send(port, long_path_request(peer, entry, key_type, number // 2), start=10 * number)
     for port in range(4):
         case.insert(port, new_entry["index"], KEY_IPV6, moves=8)
     case.timing.append("the four eight-move inserts must finish within the 1,500 cycles of requests")
@@ -1040,9 +1080,9 @@ def case_long_path():
     for port in range(4):
         peer = Requester(case, port, 21)
         for number, entry in enumerate(hosts):
-            case.send(port, request(peer, entry, KEY_IPV6, number), start=20 * number)
-            case.send(port, request(peer, entry, KEY_IPV4, number), start=20 * number + 10)
-        case.send(port, request(peer, new_entry, KEY_IPV6, 1), start=200)
+            case.send(port, long_path_request(peer, entry, KEY_IPV6, number), start=20 * number)
+            case.send(port, long_path_request(peer, entry, KEY_IPV4, number), start=20 * number + 10)
+        case.send(port, long_path_request(peer, new_entry, KEY_IPV6, 1), start=200)
     case.wait_replies()
     for port in range(4):
         case.sr(port, model.REG_TABLE_STATUS, 8 << 8)
@@ -1847,10 +1887,196 @@ def case_reset_reg():
     return case
 
 
+# Case: requests at line rate under a periodic tready (run test=stalls)
+def case_throttle():
+    case = Case("throttle", "stalls", "mixed requests at one every 7 cycles, tready low 1 cycle of every 3, "
+                "no drop, D and S measured (DR-4)", 126)
+    case.begin()
+    vlans = [3200 + port for port in range(4)]
+    hosts = {port: configure_port_hosts(case, port, vlans[port], 2, 110 + port) for port in range(4)}
+
+    # The replies need 19 beats in 28 cycles and tready is high for 18.7 of them, so the
+    # spine's reply stages fill and slots wait, yet the 150 requests end before any is dropped
+    case.ready_pattern(1, 3)
+    case.measure(MEASURE_NO_DROP)
+    case.start_traffic()
+    mixed_traffic(case, hosts, vlans, 150, 7)
+    case.wait_replies()
+    case.finish()
+    return case
+
+
+# Case: requests held up by a reply port held low (run test=stalls)
+def case_overload():
+    case = Case("overload", "stalls", "ARP requests at one every 7 cycles while tready is held low for about 300 "
+                "cycles; the cycles per reply exceed 7.0 and every drop is counted (DR-10)", 127)
+    case.begin()
+    index = 17
+    vlans = [3300 + port for port in range(4)]
+    for port in range(4):
+        case.host(port, index, vlans[port], host_mac(port, index), host_ipv4(port, index), keys=(KEY_IPV4,))
+
+    # Identical requests give identical replies, so any of them may be the one dropped
+    case.measure(MEASURE_DROP)
+    case.hold_ready(range(4))
+    case.start_traffic()
+    case.wait(57)
+    case.release_ready(range(4))
+    for port in range(4):
+        peer = Requester(case, port, 34)
+        frame = peer.arp(host_ipv4(port, index), vlans[port])
+        for number in range(120):
+            case.send(port, frame, start=7 * number, optional=True)
+    case.timing.append("tready is held low on every port for about 300 cycles from op 5, so the eight frame "
+                       "slots fill and the requests behind them are dropped")
+    case.wait_replies()
+    case.inexact = {"replies", "drop_no_resource"}
+    case.finish()
+    return case
+
+
+# Rows that the full table fills in every bank, and the bucket whose second key is deleted
+FULL_TABLE_ROWS = 192
+FULL_TABLE_FREED = (2, 128)
+
+
+def solve_seated(vlan, key_type, free_bits, bank, index, rng, taken):
+    """A key whose bank index is given and whose other buckets lie in the filled rows,
+    away from the freed bucket."""
+    for _ in range(200):
+        key = model.solve_key(vlan, key_type, 0, free_bits, indices={bank: index}, rng=rng)
+        address = key & model.MASK64
+        indices, _ = model.hash_key(key)
+        others = [(other, indices[other]) for other in range(4) if other != bank]
+        if address == 0 or address in taken:
+            continue
+        if all(row < FULL_TABLE_ROWS and (other, row) != FULL_TABLE_FREED for other, row in others):
+            taken.add(address)
+            return address
+    raise ValueError("no key for bank %d row %d" % (bank, index))
+
+
+# Case: every key of a slice right after the clear (run test=table)
+def case_full_table():
+    case = Case("full_table", "table", "1,536 inserts on slice 0 right after reset, every key found, then "
+                "refused inserts past capacity (DR-3)", 128)
+    case.begin()
+    rng = case.rng
+    port = 0
+    vlan = 0
+    hosts = 512
+
+    # Insert number i takes bank i // 384, row (i mod 384) // 2, so rows 0 to 191 of every
+    # bank fill in candidate order with no move, as in the model and the design alike
+    free_bits = list(range(32))
+    taken = {KEY_IPV4: set(), KEY_IPV6: set(), KEY_MAC: set()}
+    fields = {KEY_IPV4: {}, KEY_IPV6: {}, KEY_MAC: {}}
+    order = [(key_type, index) for key_type in (KEY_IPV4, KEY_IPV6, KEY_MAC) for index in range(hosts)]
+    per_bank = FULL_TABLE_ROWS * 2
+    for number, (key_type, index) in enumerate(order):
+        bank, row = number // per_bank, number % per_bank // 2
+        fields[key_type][index] = solve_seated(vlan, key_type, free_bits, bank, row, rng, taken[key_type])
+    freed_type, freed_host = order[FULL_TABLE_FREED[0] * per_bank + 2 * FULL_TABLE_FREED[1]]
+    assert freed_type == KEY_MAC
+
+    # Write only the low address words. The clear left every other field at 0, and VLAN ID 0
+    # saves 512 writes of the run's longest case.
+    for index in range(hosts):
+        case.sw(port, model.REG_REC_INDEX, index, False)
+        case.sw(port, model.REG_REC_MAC_LO, fields[KEY_MAC][index], False)
+        case.sw(port, model.REG_REC_IPV4, fields[KEY_IPV4][index], False)
+        case.sw(port, model.REG_REC_IPV6_LO, fields[KEY_IPV6][index], False)
+    for key_type, index in order:
+        case.insert(port, index, key_type, moves=0)
+    case.sr(port, model.REG_TABLE_ENTRIES, 3 * hosts)
+    table = case.slice(port).table
+    for bank in range(4):
+        for row in range(256):
+            assert table.occupancy(bank, row) == (2 if row < FULL_TABLE_ROWS and bank < 3 * hosts // per_bank else 0)
+
+    # Past capacity: every key is present, a key of a fourth type does not exist, and a new
+    # MAC whose candidates and victims all lie in full buckets finds no free slot
+    case.insert(port, 5, KEY_IPV4, STATUS_DUPLICATE)
+    case.insert(port, 300, KEY_MAC, STATUS_DUPLICATE)
+    case.command(port, CMD_INSERT, 3, 7, STATUS_BAD_COMMAND)
+    freed_mac = fields[KEY_MAC][freed_host]
+    case.delete(port, freed_host, KEY_MAC)
+    crowded = solve_seated(vlan, KEY_MAC, free_bits, 0, 77, rng, taken[KEY_MAC])
+    case.sw(port, model.REG_REC_INDEX, freed_host, False)
+    case.sw(port, model.REG_REC_MAC_LO, crowded, False)
+    case.insert(port, freed_host, KEY_MAC, STATUS_TABLE_FULL)
+    case.sr(port, model.REG_TABLE_ENTRIES, 3 * hosts - 1)
+    case.sw(port, model.REG_REC_INDEX, freed_host, False)
+    case.sw(port, model.REG_REC_MAC_LO, freed_mac, False)
+    case.insert(port, freed_host, KEY_MAC, moves=0)
+    case.sr(port, model.REG_TABLE_ENTRIES, 3 * hosts)
+    case.sr(port, model.REG_TABLE_STATUS, 0)
+
+    # Ask for every key: ARP for IPv4, echo for IPv6, a DHCP offer for the MAC
+    case.start_traffic()
+    peer = Requester(case, port, 35)
+    for index in range(hosts):
+        mac = fields[KEY_MAC][index]
+        case.send(port, peer.arp(fields[KEY_IPV4][index], vlan))
+        case.send(port, peer.echo6(LINK_LOCAL_PREFIX, fields[KEY_IPV6][index], mac, vlan))
+        case.send(port, model.dhcp_frame(SERVER_MAC, mac, SERVER_IP, 0x0A05_0000 | index, vlan,
+                                         dhcp_options(2, 3600 + index)))
+    case.wait_replies()
+    case.read_record(port, 0, ("flags", "lease_time", "lease_addr", "lease_state", "reply_count"))
+    case.read_record(port, hosts - 1, ("flags", "lease_time", "lease_addr", "lease_state", "reply_count"))
+    case.finish((port,))
+    return case
+
+
+# Core reset delays after the TABLE_CMD request rises, in core cycles, chosen in simulation
+# so that rst_core_n falls when 0 to 5 of the eight moves are done
+CHAIN_RESET_DELAYS = (100, 108, 116, 124, 132)
+
+
+# Case: core reset in the middle of a move chain (run test=table)
+def case_chain_reset():
+    case = Case("chain_reset", "table", "core reset during the moves of an eight-move insert on slice 0, then "
+                "deletes, queries and the same inserts on the cleared table (DR-3)", 129)
+    case.begin()
+    port = 0
+    hosts, new_entry = long_path_hosts(case.rng)
+    peer = Requester(case, port, 36)
+    for delay in CHAIN_RESET_DELAYS:
+        fill_long_path(case, port, hosts, new_entry)
+        case.command_reset(port, CMD_INSERT, KEY_IPV6, new_entry["index"], delay)
+
+        # The table and the records are empty, so deletes find nothing and queries miss
+        case.sr(port, model.REG_TABLE_ENTRIES, 0)
+        for entry in hosts[:2] + [new_entry]:
+            case.read_record(port, entry["index"], ("flags", "ipv6_lo", "vlan"))
+            case.delete(port, entry["index"], KEY_IPV6, STATUS_NOT_PRESENT)
+        case.start_traffic()
+        for number, entry in enumerate(hosts + [new_entry]):
+            case.send(port, long_path_request(peer, entry, KEY_IPV6, number), start=20 * number)
+        case.wait_replies()
+        case.read_counters(port)
+
+    # The same records and inserts on the cleared table place every key as on a new one,
+    # and the eight-move insert completes with exactly eight moves
+    fill_long_path(case, port, hosts, new_entry)
+    case.insert(port, new_entry["index"], KEY_IPV6, moves=8)
+    case.sr(port, model.REG_TABLE_STATUS, 8 << 8)
+    case.sr(port, model.REG_TABLE_ENTRIES, 25)
+    case.start_traffic()
+    for number, entry in enumerate(hosts):
+        case.send(port, long_path_request(peer, entry, KEY_IPV6, number), start=20 * number)
+        case.send(port, long_path_request(peer, entry, KEY_IPV4, number), start=20 * number + 10)
+    case.send(port, long_path_request(peer, new_entry, KEY_IPV6, 1), start=200)
+    case.wait_replies()
+    case.finish((port,))
+    return case
+
+
 CASES = [case_workload, case_echo256, case_dhcp, case_rmw, case_alias, case_moves, case_dr11,
          case_dr12, case_dr13, case_dr14, case_nd, case_classify, case_after_reset, case_delete_race, case_tready_late,
          case_reset_core, case_reset_reg, case_flood, case_dhcp_sweep, case_long_path, case_move_race, case_insert_race,
-         case_duplicate_sweep, case_count_forward, case_record_address]
+         case_duplicate_sweep, case_count_forward, case_record_address, case_throttle, case_overload, case_full_table,
+         case_chain_reset]
 
 
 def main():

@@ -64,7 +64,7 @@ package `rumur`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of CI: model tests, generated cases, the own checks on the RTL, `signoff run --only lock,design,bench,mutants` for both levels, the slice flow through global placement with its gates, and `signoff run --early` on both levels |
+| `make test` | the test command of CI: model tests, generated cases, the twelve testbench runs with the slice probe, the own checks on the RTL, `signoff run --only lock,design,bench,mutants` for both levels, the slice flow through global placement with its gates, and `signoff run --early` on both levels |
 | `make bench` | the twelve testbench runs with Verilator |
 | `make model` | the Murphi model check (outside CI) |
 | `make slice-place`, `make top-place` | the flow of each level through placement |
