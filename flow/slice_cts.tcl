@@ -190,6 +190,53 @@ report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Clock late port registers one level up
+# Sign-off holds every register at a port to within 5% of the period of the mean clock arrival, so a
+# port register more than 25 ps later than their mean at SS takes its clock from the net that feeds its leaf buffer.
+set port_pins [concat \
+  [get_fanout -flat -endpoints_only -from [get_ports -quiet [all_inputs -no_clocks] -filter {name != scan_en && name != test_mode}]] \
+  [get_fanin -flat -startpoints_only -to [all_outputs]]]
+set port_clocks {}
+foreach pin [get_pins -quiet $port_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+    dict set port_clocks [get_full_name $cell] 1
+  }
+}
+set arrivals {}
+dict for {name iterm} $port_clocks {
+  dict set arrivals $name [get_property [sta::find_pin $name/CLK] arrival_max_rise]
+}
+set total 0.0
+foreach arrival [dict values $arrivals] {
+  set total [expr {$total + $arrival}]
+}
+set mean [expr {$total / [dict size $arrivals]}]
+set moved 0
+dict for {name unused} $port_clocks {
+  set arrival [dict get $arrivals $name]
+  if {$arrival - $mean <= 25} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin [sta::find_pin $name/CLK]]
+  set driver ""
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set parent [input_net $driver]
+  $iterm disconnect
+  $iterm connect $parent
+  incr moved
+  puts [format "cts: %s clocked from %s, was %.1f ps against a mean of %.1f" $name [$parent getName] $arrival $mean]
+}
+puts "cts: [dict size $port_clocks] port registers, $moved moved up the tree"
+estimate_parasitics -placement
+
 # Repair slew and capacitance
 repair_design
 puts "cts: design repaired"

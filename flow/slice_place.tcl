@@ -21,6 +21,11 @@ set_dont_use $dont_use
 global_placement -timing_driven -routability_driven -density 0.60
 puts "place: global placement done"
 
+# Give every constant input a tie cell of its own next to it
+# Synthesis leaves one tie cell for the whole netlist, whose net would cross the slice.
+repair_tie_fanout -separation 0.5 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
+repair_tie_fanout -separation 0.5 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+
 # Stitch the scan chains
 set scan_first_chain 0
 set scan_chain_count 32

@@ -54,21 +54,17 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
 	$(call top_progress,$(TOP_BUILD),route)
 
 # Repair on the extracted wires of the routed top
-# The repair writes eco_repair.odb with its changed nets routed globally, and each detailed route attempt
-# then runs in a session of its own. An attempt that stops on pins without access points (exit status 3)
-# lists their nets, and the next one takes their wires off before routing.
+# The repair writes eco_repair.odb with the changed nets routed again globally, and the second session
+# routes the whole top again in detail from those guides.
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route.odb FORCE
 	$(call stamp,$(TOP_BUILD)/route.odb $(TOP_VIEW_FILES) constraints/hre.sdc $(addprefix $(FLOW_DIR)/,platform.tcl \
 	  top_eco.tcl report.tcl),$(VT_LIST) $(TOP_BACKEND_THREADS))
-
-TOP_ECO_ROUTE = sh -c 'for attempt in 1 2 3 4; do $(TOP_OPENROAD_RUN) $(FLOW_DIR)/top_eco.tcl && exit 0; \
-  test $$? -eq 3 || exit 1; echo "eco: attempt $$attempt stopped, routing again"; done; exit 1'
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
 	$(call run_stage,$(TOP_BUILD),eco_repair,$(TOP_BACKEND_ENV) ECO_STEP=repair,$(TOP_OPENROAD_RUN) \
 	  $(FLOW_DIR)/top_eco.tcl)
 	$(call top_progress,$(TOP_BUILD),eco_repair)
-	$(call run_stage,$(TOP_BUILD),eco,$(TOP_BACKEND_ENV) ECO_STEP=route,$(TOP_ECO_ROUTE))
+	$(call run_stage,$(TOP_BUILD),eco,$(TOP_BACKEND_ENV) ECO_STEP=route,$(TOP_OPENROAD_RUN) $(FLOW_DIR)/top_eco.tcl)
 	$(call top_progress,$(TOP_BUILD),eco)
 
 # Fill, final checks, database, DEF, netlist and parasitics

@@ -310,6 +310,207 @@ foreach slice $slices {
     [lindex [dict get $branch $slice] 4] [dict get $balance $slice]]
 }
 
+# Find a database instance by the timer's name, whose brackets the database escapes
+proc db_inst {name} {
+  global block
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map [list \[ \\\[ \] \\\]] $name]]
+  }
+  return $inst
+}
+
+# Return the output pin that drives a net, or an empty string
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Give far clock sinks a buffer of their own
+# The builder hangs a few lone registers, such as the core reset synchronizer and chain ends by the south
+# edge, on a leaf whose buffer stands up to 130 um away, and their clock pins then miss the 60 ps slew
+# limit at the typical corner. Sinks more than 40 um from their buffer or clock gate are grouped by
+# 40 um squares, and each group gets a BUFx4 at its centre on the same net. The slices, which the timer
+# counts among the registers, keep the branches made for them above.
+set far_distance [expr {40 * $dbu}]
+set far_groups [dict create]
+foreach pin [all_registers -clock_pins] {
+  set inst [db_inst [get_full_name [get_cells -of_objects $pin]]]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm [file tail [get_full_name $pin]]]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  lassign [$inst getLocation] x y
+  if {abs($x - $driver_x) + abs($y - $driver_y) > $far_distance} {
+    dict lappend far_groups [list [$net getName] [expr {$x / $far_distance}] [expr {$y / $far_distance}]] $iterm
+  }
+}
+set far_buffers 0
+dict for {key iterms} $far_groups {
+  set net [$block findNet [lindex $key 0]]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $iterms]
+  set far_net [add_clock_buffer BUFx4_ASAP7_75t_L clkbuf_far_$far_buffers $net \
+    [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  incr far_buffers
+}
+detailed_placement
+estimate_parasitics -placement
+puts "cts: $far_buffers buffers for clock sinks far from their leaf"
+
+# Find the registers on port paths
+# Walk from every data port through buffers and inverters to the nearest flops: forward from inputs to a
+# D pin, and back from outputs to a Q or QN pin. The scan enable, test mode and scan inputs are left out,
+# because they are constants or shift-mode paths in the functional mode.
+proc buffer_walk {net direction {depth 0}} {
+  set flops {}
+  for {} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$direction eq "forward" && [$iterm isInputSignal]} {
+        if {[is_flop $inst] && $pin eq "D"} {
+          lappend flops $inst
+        } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          lappend flops {*}[buffer_walk [[$inst findITerm Y] getNet] forward [expr {$depth + 1}]]
+        }
+      } elseif {$direction eq "back" && [$iterm isOutputSignal]} {
+        if {[is_flop $inst]} {
+          lappend flops $inst
+        } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          set next [[$inst findITerm A] getNet]
+        }
+      }
+    }
+    set net $next
+  }
+  return $flops
+}
+set port_registers [dict create]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[regexp {^(clk_core|clk_reg|scan_en|test_mode|scan_in)} $name] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set direction [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "back"}]
+  foreach inst [buffer_walk [$bterm getNet] $direction] {
+    dict set port_registers [$inst getName] $inst
+  }
+}
+
+# Move late port registers up the tree
+# Port budgets count from the mean clock arrival, and every register on a port path must stand within
+# 47 ps of it. A register that the tree clocks more than 25 ps late at the slow corner takes its clock
+# from a net higher up, through plain buffers only, one level a round for as long as that brings it
+# nearer the mean and keeps its clock slew under 75 ps at the slow corner. Where every sink of a clock
+# buffer is such a register, the buffer moves instead, so that its wire to them stays as it is.
+set core_pins {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  if {![[[db_inst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} {
+    lappend core_pins $pin
+  }
+}
+set mean [mean_arrival $core_pins arrival_max_rise]
+set late_pins [dict create]
+set early 0
+dict for {name inst} $port_registers {
+  set pin [get_pins "[string map {\\ ""} $name]/CLK"]
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival < $mean - 25.0} {
+    incr early
+  } elseif {$arrival > $mean + 25.0} {
+    dict set late_pins [$inst findITerm CLK] [list $pin [expr {$arrival - $mean}]]
+  }
+}
+set movers [dict create]
+dict for {clock entry} $late_pins {
+  lassign $entry pin late
+  set mover $clock
+  set driver [net_driver [$clock getNet]]
+  if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set shared 0
+    foreach sink [[$clock getNet] getITerms] {
+      if {[$sink isInputSignal] && ![dict exists $late_pins $sink]} {
+        set shared 1
+      }
+    }
+    if {!$shared} {
+      set mover [[$driver getInst] findITerm A]
+    }
+  }
+  if {![dict exists $movers $mover]} {
+    dict set movers $mover [list $pin [$mover getNet] $late 1]
+  }
+}
+for {set level 0} {$level < 3} {incr level} {
+  set moved {}
+  dict for {mover entry} $movers {
+    lassign $entry pin best_net best active
+    set driver [net_driver [$mover getNet]]
+    if {!$active || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      dict set movers $mover [list $pin $best_net $best 0]
+      continue
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    $mover disconnect
+    $mover connect $net
+    lappend moved $mover
+  }
+  if {![llength $moved]} {
+    break
+  }
+  estimate_parasitics -placement
+  foreach mover $moved {
+    lassign [dict get $movers $mover] pin best_net best active
+    set late [expr {[get_property $pin arrival_max_rise] - $mean}]
+    if {abs($late) < abs($best) && [get_property $pin slew_max] < 75.0} {
+      dict set movers $mover [list $pin [$mover getNet] $late [expr {$late > 25.0}]]
+    } else {
+      dict set movers $mover [list $pin $best_net $best 0]
+    }
+  }
+}
+dict for {mover entry} $movers {
+  lassign $entry pin best_net best
+  if {[$mover getNet] ne $best_net} {
+    $mover disconnect
+    $mover connect $best_net
+  }
+}
+estimate_parasitics -placement
+dict for {mover entry} $movers {
+  set pin [lindex $entry 0]
+  set clock [[db_inst [get_full_name [get_cells -of_objects $pin]]] findITerm CLK]
+  puts [format "cts: port register %s was %.1f ps late, now %.1f ps" [get_full_name $pin] \
+    [lindex [dict get $late_pins $clock] 1] [expr {[get_property $pin arrival_max_rise] - $mean}]]
+}
+puts [format "cts: %d port registers, %d late clock pins or buffers moved, %d early registers left (mean %.1f ps)" \
+  [dict size $port_registers] [dict size $movers] $early $mean]
+
 # Read the constraints again on the built tree
 # The port budgets now refer to the mean clock arrival at the registers.
 set ::clock_tree_built 1
@@ -333,14 +534,53 @@ puts "cts: design repaired"
 # Allow hold buffers on up to 35% of the cells, because every north-edge input and every scan input
 # between clock gate groups needs some. Free the kit's delay cells for it, so that a long hold gap takes
 # one cell instead of a string of buffers in the crowded north end.
-unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+unset_dont_use $hold_cells
 repair_timing -setup -hold -setup_margin 10 -hold_margin 8 -repair_tns 100 -max_buffer_percent 35
 # Win back the setup that the hold buffers took, without removing any of them
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
 # Mend the slews of long wires whose buffers the setup repair took out
-repair_design
+# The delay cells are barred again here, or the repair uses them as wire buffers.
+set_dont_use $hold_cells
+repair_design -slew_margin 25
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 8 -max_buffer_percent 35
 puts "cts: timing repaired"
+
+# Buffer long wires into the slices
+# The repairs leave alone the scan wires that run up to 190 um from the spine into the north slices,
+# whose slew reached 341 ps after detailed routing, and their buffer removal takes out buffers set
+# there before them. Each slice input more than 100 um from its driver now gets a BUFx4 halfway along,
+# which legalization moves out of any slice it falls in. The global route stage keeps every buffer.
+set slice_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set slice_buffers 0
+foreach slice $slices {
+  foreach iterm [[$block findInst $slice] getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set from [$driver getBBox]
+    set to [$iterm getBBox]
+    if {abs([$to xMin] - [$from xMin]) + abs([$to yMin] - [$from yMin]) > 100 * $dbu} {
+      set buffer [odb::dbInst_create $block $slice_buffer slicebuf_$slice_buffers]
+      set out [odb::dbNet_create $block slicebuf_net_$slice_buffers]
+      $iterm disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $out
+      $iterm connect $out
+      $buffer setLocation [expr {([$from xMin] + [$from xMax] + [$to xMin] + [$to xMax]) / 4}] \
+        [expr {([$from yMin] + [$from yMax] + [$to yMin] + [$to yMax]) / 4}]
+      $buffer setPlacementStatus PLACED
+      incr slice_buffers
+    }
+  }
+}
+puts "cts: $slice_buffers buffers on long wires into the slices"
 
 # Legalize
 detailed_placement

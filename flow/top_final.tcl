@@ -9,7 +9,7 @@ read_lef $::env(SLICE_LEF)
 foreach corner $corners {
   read_liberty -corner $corner $views/hre_slice_$corner.lib
 }
-read_db $out_dir/route.odb
+read_db $out_dir/eco.odb
 set block [ord::get_db_block]
 
 # Fill the rows

@@ -35,6 +35,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Give every constant input a tie cell of its own next to it
+# Synthesis leaves one tie cell for the whole netlist, whose net would cross the spine.
+repair_tie_fanout -separation 0.5 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
+repair_tie_fanout -separation 0.5 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+
 # Stitch the top's own chains
 # The register clock's flops take the last chain, so that each chain stays in one clock domain.
 set scan_first_chain 128

@@ -64,8 +64,12 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
-  repair_design
-  repair_timing -setup -hold -setup_margin 10 -hold_margin 8 -repair_tns 100
+
+  # Split every wire longer than 120 um and aim a quarter below the slew limit, because long wires came
+  # out of detailed routing with up to a third more slew than this estimate. Existing buffers are kept,
+  # so that the buffers on the wires into the slices stay.
+  repair_design -slew_margin 25 -max_wire_length 120
+  repair_timing -setup -hold -setup_margin 10 -hold_margin 8 -repair_tns 100 -skip_buffer_removal
   puts "route: timing repaired"
 
   # Legalize the repairs and route their nets again

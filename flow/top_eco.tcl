@@ -1,0 +1,187 @@
+# Top post-route repair
+
+set corners {SS FF}
+source $::env(FLOW_DIR)/platform.tcl
+set out_dir $::env(OUT_DIR)
+set step $::env(ECO_STEP)
+file mkdir $out_dir/reports
+set views $::env(SLICE_VIEWS)
+read_lef $::env(SLICE_LEF)
+foreach corner $corners {
+  read_liberty -corner $corner $views/hre_slice_$corner.lib
+}
+if {$step eq "repair"} {
+  read_db $out_dir/route.odb
+} else {
+  read_db $out_dir/eco_repair.odb
+}
+set block [ord::get_db_block]
+
+# Read the constraints on the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+# Leave scan_en and test_mode free, so that the shift paths get hold repair with the functional ones.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+# Time nothing from them for setup here, because they are constants in func and shift runs at 10 ns.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+set_dont_use $dont_use
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M3 0.20
+set_global_routing_layer_adjustment M4-M7 0.15
+
+# Extract the routed wires and annotate every corner
+# The kit has one set of extraction rules, so one extraction serves both corners.
+proc read_extracted {name} {
+  global platform out_dir corners
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out_dir/$name.spef
+  foreach corner $corners {
+    read_spef -corner $corner $out_dir/$name.spef
+  }
+}
+
+# List each net's pins with their cells' masters and places
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] {*}[$inst getLocation]
+  }]]
+}
+
+# Count the congested places in a global route report
+proc congested_places {report} {
+  set count 0
+  if {[file exists $report]} {
+    set file [open $report r]
+    set count [regexp -all {violation type} [read $file]]
+    close $file
+  }
+  return $count
+}
+
+if {$step eq "repair"} {
+  read_extracted eco_route
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/eco_drv_before.txt
+
+  # Note every cell's master and every net's pins
+  # Only the nets whose pins the repair changes or moves are routed again globally.
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set before [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set before [$net getName] [net_pins $net]
+    }
+  }
+  global_route -start_incremental
+
+  # Repair slew, capacitance and timing on the extracted wires
+  # Existing buffers are kept, because removing one reroutes every net around it. The kit's delay cells
+  # are freed for the hold repair alone: the slew repair took HB1xp67 as a wire buffer on the scan wires
+  # into the slices, and their slew rose to 595 ps after routing.
+  repair_design
+  puts "eco: design repaired"
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+  unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+  repair_timing -hold -hold_margin 5 -skip_buffer_removal -max_buffer_percent 5
+  puts "eco: timing repaired"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/eco_drv_repaired.txt
+
+  # Legalize only new and resized cells
+  # Every other cell is locked, and each new or resized cell keeps a site clear on both sides. A cell set
+  # hard against a routed neighbour can leave that neighbour's pin without an access point (DRT-1231).
+  set unchanged {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+    } else {
+      dpl::set_padding_inst $inst 1 1
+      incr changed
+    }
+  }
+  detailed_placement
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  puts "eco: $changed new or resized cells legalized"
+
+  # Route the changed nets again globally
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  set congestion $out_dir/reports/eco_congestion.rpt
+  file delete $congestion
+  global_route -end_incremental -congestion_report_file $congestion
+  set overflow [congested_places $congestion]
+  if {$overflow > 0} {
+    error "eco: incremental global route left $overflow congested places, see $congestion"
+  }
+  global_connect
+  puts "eco: $rerouted changed nets routed again globally"
+  write_db $out_dir/eco_repair.odb
+  puts "eco: wrote $out_dir/eco_repair.odb"
+  exit
+}
+
+# Take every signal wire off and route again from the guides
+# A detailed route on the routed top, started in a session of its own, routes every net again from its
+# guide beside the old wires: it reached 532,000 violations at 40% of its first pass and then stopped on
+# a pin without access point (DRT-1231) of a net that the repair had not touched. The guides, which the
+# incremental global route has brought up to date for the changed nets, route clean on their own.
+set freed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr freed
+  }
+}
+puts "eco: $freed wires taken off"
+
+# Route in detail
+detailed_route -output_drc $out_dir/reports/eco_route_drc.rpt -output_maze $out_dir/reports/eco_route_maze.log \
+  -drc_report_iter_step 5 -verbose 1
+puts "eco: detailed route done"
+check_antennas -report_file $out_dir/reports/eco_antennas.txt
+global_connect
+write_db $out_dir/eco.odb
+puts "eco: wrote $out_dir/eco.odb"
+
+# Report on extracted wires as in the functional mode
+read_extracted eco
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+report_clock_skew -digits 1 > $out_dir/reports/eco_skew.txt
+source $::env(FLOW_DIR)/report.tcl
+foreach corner $corners {
+  report_checks -path_delay max -scenes $corner -format end -group_path_count 1 -digits 1 \
+    > $out_dir/reports/eco_setup_$corner.txt
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 1 -digits 1 \
+    > $out_dir/reports/eco_hold_$corner.txt
+}
+report_tns -digits 1
+puts "eco: reported"
