@@ -35,8 +35,8 @@ bench:
 
 # Sign-off groups that CI runs
 signoff-ci:
-	signoff run signoff/hre_slice.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-hre_slice
-	signoff run signoff/hre.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-hre
+	signoff run signoff/hre_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-hre_slice
+	signoff run signoff/hre.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-hre
 
 # Own checks on the RTL
 own-checks:

@@ -1116,7 +1116,7 @@ under a throttled ``tready``.
 
 CI runs ``make test``: the model tests, a check that the committed cases match
 their generator, ``make bench``, ``checks/fourstate`` and ``checks/latency`` on the RTL, ``signoff
-run --only lock,design,bench,mutants`` on both levels, the slice flow through
+run --only lock,design,bench,coverage,mutants`` on both levels, the slice flow through
 global placement with ``checks/placed`` and ``checks/floorplan``, and ``signoff
 run --early`` on both levels. ``make signoff`` rebuilds every level from a
 clean checkout and runs the command and the scripts above, outside CI.

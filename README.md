@@ -23,7 +23,10 @@ The design is **not signed off**. Both levels have been routed to GDS. The
 slice passes every sign-off check except the comparison of its registers with
 the RTL, whose cause is known (synthesis re-encodes the state machines). The
 routed top misses timing and clock checks by the figures below, and LVS finds
-one short where the top was routed over the placed slice's smaller abstract. RTL freeze is not declared yet. Every
+one short where the top was routed over the placed slice's smaller abstract. The RTL is frozen at commit `78c8dc9` (`rtl/` and `sim/`): any later
+change to them needs a reason from a report, a review or a failing test,
+given in its commit and its run record, and CI measures coverage from then
+on. Every
 open item stands in `signoff/pending`, and the figures below come from the
 layouts built from commit `9a918c4`.
 
@@ -64,7 +67,7 @@ package `rumur`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of CI: model tests, generated cases, the twelve testbench runs with the slice probe, the own checks on the RTL, `signoff run --only lock,design,bench,mutants` for both levels, the slice flow through global placement with its gates, and `signoff run --early` on both levels |
+| `make test` | the test command of CI: model tests, generated cases, the twelve testbench runs with the slice probe, the own checks on the RTL, `signoff run --only lock,design,bench,coverage,mutants` for both levels, the slice flow through global placement with its gates, and `signoff run --early` on both levels |
 | `make bench` | the twelve testbench runs with Verilator |
 | `make model` | the Murphi model check (outside CI) |
 | `make slice-place`, `make top-place` | the flow of each level through placement |
