@@ -35,7 +35,8 @@ if {$::env(FINAL_STEP) eq "swaps"} {
 
   # Slow the launching flops of the tightest hold paths
   # Most of them are flop-to-SI paths with no cell between, so an RVT launching flop adds a few ps of
-  # hold margin where its own setup paths have time to spare.
+  # hold margin where its own setup paths have time to spare. A path from a port gets its input buffer
+  # slowed instead.
   set starts {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 400 -endpoint_path_count 1 \
     -slack_max 8] {
@@ -43,6 +44,19 @@ if {$::env(FINAL_STEP) eq "swaps"} {
   }
   set slow_flops {}
   foreach start [lsort -unique $starts] {
+    if {[llength [get_ports -quiet $start]]} {
+      # Slow the input buffer of a port that starts such a path
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet $start]] {
+        set cell [get_cells -of_objects $load]
+        if {[string match BUF*_L [get_property $cell ref_name]] && [get_property $load direction] eq "input"} {
+          set output [get_pins -of_objects $cell -filter "direction == output"]
+          if {[get_property $output slack_max] > 60} {
+            dict set slow_flops [get_full_name $cell] [sta::sta_to_db_inst $cell]
+          }
+        }
+      }
+      continue
+    }
     set pin [sta::find_pin $start]
     if {$pin eq "NULL"} {
       continue
@@ -64,7 +78,7 @@ if {$::env(FINAL_STEP) eq "swaps"} {
     $inst swapMaster [[ord::get_db] findMaster [regsub {_L$} [[$inst getMaster] getName] _R]]
   }
   set slowed [dict size $slow_flops]
-  puts "final: $slowed launching flops moved to RVT for hold"
+  puts "final: $slowed launching flops and port buffers moved to RVT for hold"
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100
