@@ -2,22 +2,26 @@ name,figure,value
 hre_slice,bench_cycles,21381
 hre_slice,bench_cycles_per_reply,7
 hre_slice,bench_drops_no_resource,0
+hre_slice,bench_overload_cycles_per_reply,9.8
+hre_slice,bench_overload_drops_no_resource,134
 hre_slice,bench_reply_latency_max_cycles,39
 hre_slice,bench_reply_turnaround_max_cycles,30
 hre_slice,bench_reply_turnaround_min_cycles,26
 hre_slice,bench_request_spacing_cycles,7
 hre_slice,bench_requests_in_flight_max,6
+hre_slice,bench_throttle_cycles_per_reply,7
+hre_slice,bench_throttle_drops_no_resource,0
 hre_slice,bench_traffic_end_ns,16188.8
 hre_slice,bench_traffic_start_ns,15175.1
-hre_slice,cell_area_um2,6375.79
+hre_slice,cell_area_um2,6308.66
 hre_slice,core_area_um2,28844.6
 hre_slice,die_area_um2,29811.3
 hre_slice,excepted_endpoints,0
 hre_slice,exceptions,2
-hre_slice,hold_slack_ns,0.007009
+hre_slice,hold_slack_ns,0.0051
 hre_slice,period_ns,0.94118
-hre_slice,power_mw,49.8539
-hre_slice,setup_slack_ns,0.012066
-hre_slice,synth_cells,34274
-hre_slice,timed_endpoints,32384
-hre_slice,wire_length_um,337189
+hre_slice,power_mw,49.7137
+hre_slice,setup_slack_ns,0.030016
+hre_slice,synth_cells,34355
+hre_slice,timed_endpoints,32316
+hre_slice,wire_length_um,343490
