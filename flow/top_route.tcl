@@ -87,7 +87,9 @@ if {$step eq "global"} {
   set route_stage grt
 } else {
   # Route in detail
-  detailed_route -output_drc $out_dir/reports/route_drc.rpt -output_maze $out_dir/reports/route_maze.log \
+  # Stop after 24 passes. From about the twentieth pass on, two to four violations stayed beside the M5
+  # strap columns at the spine's north end, and each later pass took ten minutes or more.
+  detailed_route -droute_end_iter 24 -output_drc $out_dir/reports/route_drc.rpt -output_maze $out_dir/reports/route_maze.log \
     -drc_report_iter_step 5 -verbose 1
   puts "route: detailed route done"
   check_antennas -report_file $out_dir/reports/route_antennas.txt
