@@ -103,6 +103,29 @@ table.
      - 31,945
      - `Top back end`_
 
+   * - S5
+     - hre_slice
+     - GDS and full sign-off, synthesis without FSM recoding
+     - +34.3 (sign-off)
+     - 0
+     - +1.8 (sign-off)
+     - 0
+     - 0
+     - 43,709, 6,312.3
+     - `Second layouts`_
+
+   * - S6
+     - hre_slice
+     - GDS and full sign-off, SIGNOFF PASS
+     - +30.0 (sign-off)
+     - 0
+     - +5.1 at FF (sign-off)
+     - 0
+     - 0
+     - 43,674, 6,308.7
+     - `Second layouts`_
+
 .. _First placements: 2026-12-22-first-placements.rst
 .. _Slice back end: 2026-12-22-slice-back-end.rst
 .. _Top back end: 2026-12-22-top-back-end.rst
+.. _Second layouts: 2026-12-22-second-layouts.rst

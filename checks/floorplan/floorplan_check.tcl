@@ -179,6 +179,10 @@ set flops 0
 set scan_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # Skip fillers, so that a filled database reads as its placement did
+  if {[$master getType] eq "CORE_SPACER" || [string match FILLER* [$master getName]]} {
+    continue
+  }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
