@@ -125,6 +125,17 @@ table.
      - 43,674, 6,308.7
      - `Second layouts`_
 
+   * - T8
+     - hre
+     - GDS and full sign-off, on slice S6, without the post-route repair
+     - -79.8 (sign-off)
+     - -184.2 (flow)
+     - -11.1 at FF (sign-off)
+     - 0
+     - 3 router, 4 deck markers
+     - 31,993, 5,196.4
+     - `Second layouts`_
+
 .. _First placements: 2026-12-22-first-placements.rst
 .. _Slice back end: 2026-12-22-slice-back-end.rst
 .. _Top back end: 2026-12-22-top-back-end.rst

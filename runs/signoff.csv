@@ -1,4 +1,31 @@
 name,figure,value
+hre,bench_cycles,21381
+hre,bench_cycles_per_reply,7
+hre,bench_drops_no_resource,0
+hre,bench_overload_cycles_per_reply,9.8
+hre,bench_overload_drops_no_resource,134
+hre,bench_reply_latency_max_cycles,39
+hre,bench_reply_turnaround_max_cycles,30
+hre,bench_reply_turnaround_min_cycles,26
+hre,bench_request_spacing_cycles,7
+hre,bench_requests_in_flight_max,6
+hre,bench_throttle_cycles_per_reply,7
+hre,bench_throttle_drops_no_resource,0
+hre,bench_traffic_end_ns,16188.8
+hre,bench_traffic_start_ns,15175.1
+hre,cell_area_um2,5196.4
+hre,core_area_um2,146139
+hre,die_area_um2,148358
+hre,excepted_endpoints,352
+hre,exceptions,6
+hre,hold_slack_ns,-0.011054
+hre,max_delays_ns,0.94118
+hre,period_ns,0.94118
+hre,power_mw,200.92
+hre,setup_slack_ns,-0.079809
+hre,synth_cells,21928
+hre,timed_endpoints,36736
+hre,wire_length_um,485071
 hre_slice,bench_cycles,21381
 hre_slice,bench_cycles_per_reply,7
 hre_slice,bench_drops_no_resource,0

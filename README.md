@@ -19,39 +19,40 @@ keep-out at the spine's center.
 
 ## Status
 
-The design is **not signed off**. Both levels have been routed to GDS. The
-slice passes every sign-off check except the comparison of its registers with
-the RTL, whose cause is known (synthesis re-encodes the state machines). The
-routed top misses timing and clock checks by the figures below, and LVS finds
-one short where the top was routed over the placed slice's smaller abstract. The RTL is frozen at commit `78c8dc9` (`rtl/` and `sim/`): any later
+The design is **not signed off**. Both levels have been routed to GDS and run
+through the full sign-off. The slice passes it (SIGNOFF PASS, 28 checks). The
+routed top fails in setup, hold, clock skew and slew, and in routing, DRC and
+LVS at three router violations left at the spine's north end, by the figures
+below. The RTL is frozen at commit `78c8dc9` (`rtl/` and `sim/`): any later
 change to them needs a reason from a report, a review or a failing test,
 given in its commit and its run record, and CI measures coverage from then
-on. Every
-open item stands in `signoff/pending`, and the figures below come from the
-layouts built from commit `9a918c4`.
+on. Every open item stands in `signoff/pending`, and the figures below come
+from the layouts built by the flow of commit `31e171b` (runs S6 and T8 in
+`runs/`).
 
 ## Targets and results
 
 | target | limit | measured | from |
 |---|---|---|---|
 | replies, cycles per request on the slowest port | at most 7.0 | 7.0, no drop | bench run `test=workload` |
-| slice setup, all corners and modes, extracted | no violation | +12.1 ps at SS | `signoff run signoff/hre_slice.toml` |
-| slice hold, all corners and modes, extracted | no violation | +7.0 ps at FF | `signoff run signoff/hre_slice.toml` |
-| slice static IR drop | 1.0% | 0.565% | `signoff run signoff/hre_slice.toml` |
+| slice setup, all corners and modes, extracted | no violation | +30.0 ps at SS | `signoff run signoff/hre_slice.toml` |
+| slice hold, all corners and modes, extracted | no violation | +5.1 ps at FF | `signoff run signoff/hre_slice.toml` |
+| slice static IR drop | 1.0% | 0.987% | `signoff run signoff/hre_slice.toml` |
 | slice DRC, LVS, routing | clean | clean, 0 router violations | `signoff run signoff/hre_slice.toml` |
-| slice equivalence with its RTL | proved | outputs proved; 1,670 registers unmatched | `signoff run signoff/hre_slice.toml` (open) |
-| top sign-off | SIGNOFF PASS | FAIL: setup -18.3 ps, hold -17.4 ps, clock skew and slew, one LVS short; IR drop 1.79% (limit 2.0%) and DRC pass; all open items in `signoff/pending` | `signoff run signoff/hre.toml` |
-| flat timing across both levels, port budgets | no violation | setup -49.6 ps at SS, hold -17.4 ps at FF; every slice port within its budget share | `checks/flat_timing` on the routed levels |
-| placed setup at SS (5% OCV, 30 ps uncertainty) | no worse than -47 ps | slice +74.4 ps, top +48.8 ps | `make slice-place top-place` |
+| slice equivalence with its RTL | proved | proved, every register matched | `signoff run signoff/hre_slice.toml` |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/hre_slice.toml` |
+| top sign-off | SIGNOFF PASS | FAIL: setup -79.8 ps, hold -11.1 ps, port skew 100.3 ps, clock slew 78.5 ps, 3 router violations (one short); IR drop 1.79% (limit 2.0%), rtl, equiv, crossings, power and gatesim pass | `signoff run signoff/hre.toml` |
+| flat timing across both levels, port budgets | no violation | setup -50.7 ps at SS, hold -18.6 ps at FF; every slice port within its setup share | `checks/flat_timing` on the routed levels |
+| placed setup at SS (5% OCV, 30 ps uncertainty) | no worse than -47 ps | slice +81.7 ps, top +4.9 ps | `make slice-place top-place` |
 | slice height over width, starting utilization | 1.5, 54% | 1.500, 54.1% | `checks/floorplan` |
 | spine latency, receive and reply, every port | 4 cycles, equal | 4 and 4 on all ports | `checks/latency` |
-| scan chains | at most 250 flops | 232 (slice, 32 chains), 211 (top, 40 chains) | `checks/scanshift` |
-| SLVT share | at most 32% of cells | 7.7% (slice), 1.8% (top), 6.8% overall, routed | `checks/slvt` |
+| scan chains | at most 250 flops | 168 chains of the routed top, longest 232 | `checks/scanshift` |
+| SLVT share | at most 32% of cells | 7.5% (slice), 2.5% (top), 6.8% overall, routed | `checks/slvt` |
 | line coverage, branch coverage | at least 90% | 98.4%, 97.4% | `signoff run signoff/hre_slice.toml` |
 | mutants | 85% of all, 70% of control | 93.3%, 95.0% | `signoff run signoff/hre_slice.toml` |
 
-Cell counts: a slice has 34,283 cells after synthesis at four lookup contexts
-(planned 25,000), and the top's own logic 22,007 (planned 14,000). The reasons
+Cell counts: a slice has 34,355 cells after synthesis at four lookup contexts
+(planned 25,000), and the top's own logic 21,928 (planned 14,000). The reasons
 are in the run record *First synthesis and the context count* under `runs/`.
 
 ## Tools
