@@ -60,3 +60,24 @@ signoff: slice-gds slice-abstract top-gds
 
 clean:
 	rm -rf build/*
+
+# Hand-off
+# The pin tables, the floorplan drawing and the manifest are generated and committed. Set TOP_RUN and
+# SLICE_RUN to the runs of the final databases, and BUDGET_TABLE to the port budget table. None of these
+# targets builds a layout; make signoff does.
+TOP_RUN ?= T8
+SLICE_RUN ?= S6
+BUDGET_TABLE ?= $(firstword $(wildcard doc/*budget*.csv doc/*budget*.rst runs/*budget*.csv runs/*budget*.rst \
+  build/checks/budgets/*budget*.csv))
+HANDOFF_ENV = TOP_RUN=$(TOP_RUN) SLICE_RUN=$(SLICE_RUN) BUDGET_TABLE=$(BUDGET_TABLE)
+
+.PHONY: pins pin-check handoff
+
+pins:
+	$(HANDOFF_ENV) bash handoff/pins.sh
+
+pin-check:
+	bash checks/pins/run.sh
+
+handoff: pins pin-check
+	$(HANDOFF_ENV) bash handoff/build.sh

@@ -11,81 +11,88 @@ ports is given in the *grenadine-hre interface*, and how it is built in the
 *grenadine-hre specification*. These notes give what you need to place, power,
 clock, test and time the block in the chip.
 
-The design is not signed off. Both levels are synthesized and placed, and the
-back end (clock trees, routing, extraction, layout) is still to come, so some of
-the views below do not exist yet. The project overview (*grenadine-hre*,
-section Status) lists what is open.
+The design is not signed off. Both levels are routed to GDS. The slice passes
+its sign-off (run S6) and the top does not yet (run T8), and the project
+overview (*grenadine-hre*, section Status) lists what is open. The views, pin
+tables and floorplan below come from the final databases of those two runs.
 
 
 Hand-off views
 ==============
 
-``make`` writes every view under ``build/flow/``, one folder per level
-(``hre_slice`` and ``hre``). The constraints are sources of the repository, not
-build outputs. The SRAM macros inside the slices are the kit's fakeram macros,
-whose timing view is a typical-only abstract, so every timing figure through a
-macro is an estimate.
+``make handoff`` gathers the views of both levels from the final databases
+into ``build/handoff/``. It builds no layout, so run ``make signoff`` first on a
+clean checkout. The folder holds one subfolder for each level, the port budget
+table and the run records.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 24 30 26
+   :widths: 34 66
 
-   * - view
-     - written by
-     - file
-     - state
-   * - slice netlist after synthesis
-     - ``make slice-synth``
-     - ``build/flow/hre_slice/synth.v``
-     - written (run S3)
-   * - top netlist after synthesis, slice as a black box
-     - ``make top-synth``
-     - ``build/flow/hre/synth.v``
-     - written (run T4)
-   * - slice abstract (LEF) and timing models (Liberty SS, TT, FF) of the
-       placed slice, with placement parasitics
-     - ``make slice-views``
-     - ``build/flow/hre_slice/hre_slice.lef``,
-       ``hre_slice_SS.lib``, ``hre_slice_TT.lib``, ``hre_slice_FF.lib``
-     - written; the top's floorplan and placement read them
-   * - routed slice: database, DEF, netlist, SPEF
-     - ``make slice-final``
-     - ``build/flow/hre_slice/final.odb``, ``final.def``, ``final.v``,
-       ``final.spef``
-     - no run has reached routing yet
-   * - slice GDS
-     - ``make slice-gds``
-     - ``build/flow/hre_slice/final.gds``
-     - no run yet
-   * - slice views of the routed layout: LEF, netlist, SPEF, Liberty SS, TT
-       and FF
-     - ``make slice-abstract``
-     - ``build/flow/hre_slice/abstract/``
-     - no run yet
-   * - top GDS, LEF, Liberty, netlist and SPEF
-     - no stage yet
-     - ``build/flow/hre/``
-     - the top's back end is not written yet
-   * - SDC, both modes
-     - repository
-     - ``constraints/hre.sdc``, ``constraints/hre_slice.sdc``
-     - one file per level, mode chosen by ``SIGNOFF_MODE`` (``func`` or
-       ``shift``)
-   * - port budgets
-     - repository
-     - the SDC files, and the specification (sections Top port budgets and
-       Slice port budgets)
-     - stated, confirmed by no flat timing yet
+   * - file
+     - contents
+   * - ``hre/hre.gds``
+     - top layout with the four slices merged
+   * - ``hre/hre.v``
+     - final netlist of the top, each slice an instance of ``hre_slice``
+   * - ``hre/hre_SS.spef``, ``hre_TT.spef``, ``hre_FF.spef``
+     - parasitics of the top's own nets, one file for each corner
+   * - ``hre/hre_func.sdc``, ``hre/hre_shift.sdc``
+     - flat constraints of each mode, as read on the final top
+   * - ``hre/hre.sdc``
+     - the source constraints of the top, both modes in one file
+   * - ``hre/hre_pins.csv``
+     - pin table of the top
+   * - ``hre/hre_scan.txt``
+     - scan description of the top
+   * - ``hre/hre_floorplan.svg``
+     - the floorplan drawing of section Outline and placement
+   * - ``hre_slice/hre_slice.gds``, ``hre_slice.v``
+     - slice layout and final netlist
+   * - ``hre_slice/hre_slice_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - slice parasitics, one file for each corner
+   * - ``hre_slice/hre_slice_func.sdc``, ``_shift.sdc``, ``hre_slice.sdc``
+     - flat constraints of each mode, and the source constraints
+   * - ``hre_slice/hre_slice.lef``
+     - slice abstract, with M1 to M6 blocked over the whole outline
+   * - ``hre_slice/hre_slice_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - slice timing models of the routed layout, one for each corner, and
+       one for each mode where the flow writes them
+   * - ``hre_slice/hre_slice_pins.csv``, ``hre_slice_scan.txt``
+     - pin table and scan description of the slice
+   * - ``budgets/``
+     - the port budget table of both levels
+   * - ``runs/``
+     - the run table and the record of every deciding run
+   * - ``MANIFEST.txt``
+     - size, SHA-256, run and source of every file above
 
-Each Liberty model is written in a session that loads its corner alone, from
-the SDC without the input driver, because the timing-model writer would
-otherwise add the driver's delay to every arc. The flow's reports (slack, cell
-counts, SLVT share, utilization, scan chains) are in ``build/flow/LEVEL/reports/``.
+The manifest is also committed as ``doc/handoff_manifest.txt``. To check a
+copy of the folder, compare the ``sha256sum`` of each file with its line in the
+manifest. The manifest names the commit that
+wrote it, which is the only line that changes when you rebuild the folder from
+the same databases. The layout streams are copied with their dates zeroed and
+the SPEF files with an empty ``*DATE`` line, so that equal layouts give equal
+checksums.
 
-The SDC files read a procedure file of the sign-off installation (``sdc.tcl``)
-for the mean clock arrival that the port delays count from. Before you use them
-outside this project, write them out flat from a timing session of each mode.
-No make target gathers the hand-off set into one place yet.
+Note the following before you use the views:
+
+- The SRAM macros are referenced by name in both layouts and have no layout
+  of their own in them, because the kit's fakeram macros come as abstracts
+  only. Their timing view is a typical-only model, so every timing figure
+  through a macro is an estimate.
+- The kit has one extraction rule set, so the three SPEF files of a level hold
+  the same extraction and have the same checksum. The corners differ in their
+  cell libraries only.
+- The flat SDC files give each port delay against a register clock pin inside
+  the block (``-reference_pin``), the one nearest the mean clock arrival. They
+  hold for the final netlist of the same run only. The source SDC files read a
+  procedure file of the sign-off installation (``sdc.tcl``) to find that pin,
+  so use the flat files outside this project.
+- The top's SPEF covers the top's own nets. For timing across both levels, read
+  the slice's SPEF under each of ``u_slice0`` to ``u_slice3``.
+- A missing budget table is listed as ``budgets/MISSING`` in the manifest, and
+  ``make handoff`` then fails.
 
 
 Outline and placement
@@ -94,7 +101,14 @@ Outline and placement
 The block is a rectangle with the spine at its center. The slices stand in two
 rows, the west pair unmirrored (R0) and the east pair mirrored about the
 vertical axis (MY), so all four face the spine. The figures below are from the
-floorplan log of the first placements (runs S5 and T6).
+final databases of runs S6 and T8.
+
+.. figure:: pictures/hre_floorplan.svg
+   :width: 100%
+
+   Floorplan of run T8 with slice run S6, drawn by ``make pins`` from both
+   final databases and the bump list of the top's sign-off configuration. The
+   F in each slice shows its orientation.
 
 .. list-table::
    :header-rows: 1
@@ -107,9 +121,9 @@ floorplan log of the first placements (runs S5 and T6).
    * - slice die
      - 140.832 x 211.680
    * - spine, between the slice columns
-     - 60.048 wide
+     - 60.048 wide, from x 140.832 to 200.880
    * - channel between the slice rows
-     - 10.8 high
+     - 10.8 high, from y 211.680 to 222.480
    * - ``u_slice0`` (port 0), R0
      - origin at 0, 222.480
    * - ``u_slice1`` (port 1), R0
@@ -118,23 +132,72 @@ floorplan log of the first placements (runs S5 and T6).
      - origin at 200.880, 0
    * - ``u_slice3`` (port 3), MY
      - origin at 200.880, 222.480
+   * - sensor keep-out
+     - 20 x 20, from 160.856, 207.080 to 180.856, 227.080
 
 The spine and the channel are multiples of the slice's site width (0.432 um)
 and row height (2.16 um), so the slices sit on the top's site, row and track
 grids. The top routes signals on M1 to M7 and each slice on M1 to M6, and the
-slice's abstract blocks M1 to M6 over its whole outline and leaves M7 free. M8
-and M9 carry only power.
+slice's abstract blocks M1 to M6 over its whole outline and leaves M7 free.
+
+.. list-table:: Power straps of the final layouts
+   :header-rows: 1
+   :widths: 16 16 20 24 24
+
+   * - level
+     - layer
+     - direction
+     - width (um)
+     - pitch of each net (um)
+   * - slice
+     - M5
+     - vertical
+     - 0.120
+     - 5.4
+   * - slice
+     - M6
+     - horizontal
+     - 0.288
+     - 5.4
+   * - top
+     - M7
+     - vertical
+     - 0.544
+     - 10.8
+   * - top
+     - M8
+     - horizontal
+     - 1.600
+     - 21.6
+   * - top
+     - M9
+     - vertical
+     - 1.600
+     - 21.6
+
+The top also has M5 and M6 straps in the spine and the channel, at the
+slice's widths and pitch. The bumps stand in rows 21.6 um apart, alternately
+VDD and VSS, one on every M9 strap of the row's net, 160 of each net.
 
 
 Pins
 ====
+
+``make pins`` writes one pin table for each level from its final database:
+``doc/pins/hre_pins.csv`` and ``doc/pins/hre_slice_pins.csv``. Each row gives
+the pin's name, direction, edge, layer and the center of its shape in um from
+the die origin. The tables are generated files and are committed with the run
+that made them named at their head. ``checks/pins`` reads both final databases
+and checks every rule of this section, and on runs T8 and S6 it passes all 13
+checks. It also swaps two pins in a copy of each database and must fail there.
 
 Top
 ---
 
 Every pin lies on the die edge and is spread evenly over its stretch, each on
 the nearest track of its layer. Within a group the pins follow the order of the
-list, and a bus runs from its highest bit to bit 0.
+list, and a bus runs from its highest bit to bit 0. The stretches below are
+from the first pin center to the last.
 
 .. list-table::
    :header-rows: 1
@@ -149,20 +212,20 @@ list, and a bus runs from its highest bit to bit 0.
        ``rx{p}_tlast``, ``rx{p}_tuser``, ``rx{p}_tkeep``, ``rx{p}_tdata``,
        ``tx{p}_tvalid``, ``tx{p}_tready``, ``tx{p}_tlast``, ``tx{p}_tkeep``,
        ``tx{p}_tdata``, from west to east
-     - 141.032 to 200.680 over the spine, 14.6 um a port; M3, M5 and M7 in
-       turn
+     - x 141.057 to 200.656 over the spine, 294 pins in 14.6 um for each
+       port; M3, M5 and M7 in turn
      - 1,176
    * - west
      - ``clk_reg``, ``rst_reg_n``, ``reg_req``, ``reg_write``, ``reg_addr``,
        ``reg_wdata``, ``reg_ack``, ``reg_err``, ``reg_rdata``, from south to
        north
-     - 212.180 to 221.980, in the channel between ``u_slice1`` and
+     - y 212.220 to 221.904, in the channel between ``u_slice1`` and
        ``u_slice0``; M4 and M6 in turn
      - 86
    * - south
      - ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode``, ``scan_in``,
        ``scan_out``, from west to east
-     - 141.832 to 199.880, over the spine; M5 and M7 in turn
+     - x 141.900 to 199.824, over the spine; M5 and M7 in turn
      - 340
    * - east
      - none
@@ -172,46 +235,49 @@ list, and a bus runs from its highest bit to bit 0.
 Ports 0 and 3 feed the north slices and ports 1 and 2 the south slices, so the
 two outer groups of the north edge go to the north row and the two inner groups
 run down the spine past the sensor keep-out, port 1 to its west and port 2 to
-its east.
+its east. Neighbouring north pins on different layers can stand as little as
+1 nm apart. Pins of one layer stand at least 0.144 um apart on M3 and M5 and
+0.128 um (two tracks) on M7.
 
 Slice
 -----
 
 All pins of a slice are on M4 on its spine-facing edge, east for the R0 slices
-and west for the MY slices. Each group is spread evenly over a stretch of the
-edge, given as a share of the slice's height from its south edge, and runs from
-north to south in the order of the list, each bus from its highest bit to bit 0.
-Mirroring about the vertical axis keeps this order, so the stream pins of every
-slice face the north edge.
+and west for the MY slices. Each group runs from north to south in the order
+of the list, each bus from its highest bit to bit 0. Mirroring about the
+vertical axis keeps this order, so the stream pins of every slice face the
+north edge. Heights are pin centers from the slice's south edge, and the
+slice's abstract in the top places every pin exactly where the slice layout
+has it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 15 15
+   :widths: 46 24 15 15
 
    * - pins, in order from north to south
-     - stretch of the height
+     - height (um), share of 211.680
      - spacing (um)
      - count
    * - ``rx_tvalid``, ``rx_tlast``, ``rx_tuser``, ``rx_tkeep``, ``rx_tdata``
-     - 83.5% to 99.5%
+     - 207.708 to 179.676, 98.1% to 84.9%
      - 0.192
      - 147
    * - ``tx_tvalid``, ``tx_tready``, ``tx_tlast``, ``tx_tkeep``, ``tx_tdata``
-     - 67% to 83%
+     - 172.812 to 144.780, 81.6% to 68.4%
      - 0.192
      - 147
    * - ``mgmt_req_valid``, ``mgmt_req_write``, ``mgmt_req_addr``,
        ``mgmt_req_wdata``, ``mgmt_rsp_valid``, ``mgmt_rsp_err``,
        ``mgmt_rsp_rdata``
-     - 50% to 64%
+     - 133.932 to 107.388, 63.3% to 50.7%
      - 0.336
      - 80
    * - ``clk_core``, ``rst_core_n``
-     - 45.5% to 46.5%
+     - 98.412 and 96.348, 46.5% and 45.5%
      - 2.064
      - 2
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - 22% to 42%
+     - 87.996 to 47.436, 41.6% to 22.4%
      - 0.624
      - 66
 
@@ -284,25 +350,28 @@ only, so no lockup latch is needed, and the chains shift at 100 MHz.
      - flops
      - clock
    * - 0 to 127, 32 for each slice p at bits 32p to 32p + 31
-     - 7,410 per slice: 31 chains of 232 and one of 218
+     - 7,393 per slice: 31 chains of 232 and one of 201
      - ``clk_core``
    * - 128 to 166
-     - 8,206: 38 chains of 211 and one of 188
+     - 8,204: 38 chains of 211 and one of 186
      - ``clk_core``
    * - 167
-     - 101
+     - 99
      - ``clk_reg``
 
-The figures are from the chain reports of the placed levels (runs S5 and T6),
-which ``checks/scanshift`` confirmed by tracing and shifting every chain of the
-placed netlists (168 chains, 37,947 scan flops). The chains are stitched by
-placement, so they change with every placement run. ``make`` writes the order
-of each chain to ``build/flow/LEVEL/reports/scan_chains.txt``.
+The figures are traced from each ``scan_in`` to its ``scan_out`` in the final
+netlists of runs S6 and T8 (168 chains, 37,875 scan flops), with the tracer of
+``checks/scanshift``. The chains are stitched by placement, so they change with
+every placement run. The scan description of each level in the hand-off folder
+(``hre_scan.txt``, ``hre_slice_scan.txt``) gives the shift protocol, the clock,
+length and inversion count of every chain, and the order of its flops from
+``scan_in`` to ``scan_out``.
 
 Every scan flop is an ``SDFH`` cell, which has only an inverting output, and
 that output feeds the scan input of the next flop. The data therefore inverts
 once at every flop of a chain. Take the polarity of each flop from the chain
-order when you generate patterns.
+order when you generate patterns. In runs S6 and T8 no chain holds an inverter
+between its flops, so the inversion count of every chain equals its length.
 
 .. list-table::
    :header-rows: 1
@@ -393,8 +462,9 @@ The block has one supply domain, with the nets ``VDD`` and ``VSS``.
        slices' M6 pins, and an M8 and M9 mesh (1.6 um, 21.6 um pitch)
      - the M9 straps
 
-The mesh is to be fed from the chip's bumps. Sign-off takes their positions as
-``power.sources``, which you supply, and none is set yet. The specification
+The mesh is fed from the chip's bumps. Sign-off takes their positions as
+``power.sources``, and the top's configuration sets 160 bumps of each net on
+the M9 straps, as drawn in section Outline and placement. The specification
 allows 3% of static IR drop per rail, shared out as 2.0% in the top (from the
 bumps through M9, M8 and M7 to the slices' pins) and 1.0% inside each slice,
 because the two drops add. The 3% counts from the bump positions down, so any
@@ -409,7 +479,7 @@ Sensor keep-out
 ===============
 
 A 20 x 20 um square at the center of the die is kept free for the chip's
-thermal sensor. In the floorplan of run T6 it spans 160.856 to 180.856 um in x
+thermal sensor. In run T8 it spans 160.856 to 180.856 um in x
 and 207.080 to 227.080 um in y. It holds no cell, tap or row, and no wire or
 via on M1 to M7. Only the M8 and M9 power mesh and the vias between them cross
 it. The floorplan script puts it at the die center, which the chip-level thermal
@@ -449,13 +519,15 @@ The project overview (*grenadine-hre*, section Status) gives the state of the
 design and its targets against measured results. For integration, these points
 are open:
 
-- Clock trees, routing, extraction, GDS, DRC and LVS have not run at either
-  level, so the GDS, SPEF and routed LEF and Liberty do not exist yet.
-- Flat timing with extracted parasitics across both levels, which is to confirm
-  the port budgets, comes after routing.
-- Static IR drop is not analysed, and the bump positions are not set.
-- The SDC files depend on a procedure file of the sign-off installation, and no
-  make target yet writes the hand-off set.
+- The top is not signed off (run T8), so its layout and views in the hand-off
+  folder can still change. The slice is signed off (run S6).
+- Flat timing with extracted parasitics across both levels does not yet meet
+  every target, so the port budgets are not yet confirmed.
+- The bump positions drawn in section Outline and placement are those that the
+  top's sign-off assumes. If the chip's bumps stand elsewhere, the IR-drop
+  figures of both levels no longer hold.
+- The source SDC files depend on a procedure file of the sign-off
+  installation. The hand-off folder holds flat SDC files that do not.
 - The block is larger than planned because each slice holds about 34,000 cells
   rather than 25,000 (*grenadine-hre specification*, section Figures from the
   first synthesis).

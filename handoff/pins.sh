@@ -1,0 +1,33 @@
+#!/usr/bin/env bash
+# Pin tables and floorplan drawing from the final databases
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+top_run=${TOP_RUN:?set TOP_RUN to the run of the final top database}
+slice_run=${SLICE_RUN:?set SLICE_RUN to the run of the final slice database}
+out=build/pins
+mkdir -p "$out" doc/pins doc/pictures
+
+fail() {
+  echo "pins: FAIL $*"
+  exit 1
+}
+
+# Write the table and the geometry of each level
+for entry in "hre $top_run" "hre_slice $slice_run"; do
+  set -- $entry
+  odb=build/flow/$1/final.odb
+  [ -f "$odb" ] || fail "$odb does not exist; build it with make signoff"
+  env ODB="$odb" TABLE="$out/$1_pins.csv" GEOMETRY="$out/$1.tsv" RUN="$2" \
+    timeout 300 openroad -no_init -no_splash -exit -threads 1 handoff/layout_dump.tcl > "$out/$1.log" 2>&1 \
+    || { tail -5 "$out/$1.log"; fail "could not read $odb, see $out/$1.log"; }
+  grep '^pins:' "$out/$1.log"
+  cp "$out/$1_pins.csv" "doc/pins/$1_pins.csv"
+done
+
+# Draw the floorplan
+python3 handoff/floorplan_drawing.py --top "$out/hre.tsv" --slice "$out/hre_slice.tsv" --config signoff/hre.toml \
+  --runs "run $top_run with slice run $slice_run" --out doc/pictures/hre_floorplan.svg \
+  || fail "the floorplan drawing failed"
+echo "pins: wrote doc/pins/hre_pins.csv, doc/pins/hre_slice_pins.csv and doc/pictures/hre_floorplan.svg"
