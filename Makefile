@@ -4,12 +4,12 @@ SHELL := /bin/bash
 PYTHON ?= /usr/bin/python3
 export TMPDIR ?= /tmp
 
-.PHONY: all test test-model cases check-cases model bench signoff-ci flow-ci own-checks signoff clean
+.PHONY: all test test-model cases check-cases model bench bench-no-clear signoff-ci flow-ci own-checks signoff clean
 
 all: test
 
 # The test command that CI runs
-test: test-model check-cases bench own-checks signoff-ci flow-ci
+test: test-model check-cases model bench own-checks signoff-ci flow-ci
 	@echo "make test: every step passed"
 
 # Reference model and generated cases
@@ -25,7 +25,7 @@ check-cases:
 	$(PYTHON) model/make_cases.py --out build/cases-check > /dev/null
 	diff -r tests/cases build/cases-check
 
-# Protocol model check, outside CI
+# Protocol model check
 model:
 	bash model/murphi/run.sh
 
@@ -33,10 +33,16 @@ model:
 bench:
 	bash tb/run.sh
 
+# Bench runs on RTL copies without the clear after reset, outside CI
+bench-no-clear:
+	bash tb/no_clear.sh
+
 # Sign-off groups that CI runs
+SIGNOFF_JOBS ?= 8
+
 signoff-ci:
-	signoff run signoff/hre_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-hre_slice
-	signoff run signoff/hre.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-hre
+	signoff run signoff/hre_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-hre_slice
+	signoff run signoff/hre.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-hre
 
 # Own checks on the RTL
 own-checks:
@@ -47,8 +53,8 @@ own-checks:
 flow-ci: slice-place top-synth
 	LEVEL=hre_slice bash checks/placed/run.sh
 	LEVEL=hre_slice bash checks/floorplan/run.sh
-	signoff run signoff/hre_slice.toml --early $(SLICE_BUILD)/place.odb -j 8 --out build/signoff/early-hre_slice
-	signoff run signoff/hre.toml --early $(TOP_BUILD)/synth.v -j 8 --out build/signoff/early-hre
+	signoff run signoff/hre_slice.toml --early $(SLICE_BUILD)/place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early-hre_slice
+	signoff run signoff/hre.toml --early $(TOP_BUILD)/synth.v -j $(SIGNOFF_JOBS) --out build/signoff/early-hre
 
 include flow/flow.mk
 include flow/backend.mk

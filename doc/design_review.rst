@@ -63,15 +63,17 @@ run covers a finding yet, the column says so and names the step that adds it.
      - ``checks/fourstate`` on the RTL and on the synthesized netlists of both
        levels, with the SRAM models unknown, and its fault run without the
        clear; ``checks/scanshift`` (``ce_in`` and ``we_in`` of all 36 macros
-       stay low while every chain shifts); test=table (full_table: 1,536
-       inserts into slice 0 right after the clear, each with no move, every key
-       found by a request, then ``DUPLICATE``, ``BAD_COMMAND`` and
-       ``TABLE_FULL`` past capacity; chain_reset: a core reset after 0 to 5 of
-       the eight moves of an insert, then deletes, queries and the same inserts
-       on the cleared table; after_reset) and test=reset_core (reset_core). The
-       bench starts its memories at zero, so a missing clear shows in
-       chain_reset, and in full_table only from a random start. The ``signoff``
-       gate simulation from random and all-ones memories runs with the full
+       stay low while every chain shifts); test=table and
+       test=table,sram_seed=1 (full_table: 1,536 inserts into slice 0 right
+       after the clear, each with no move, every key found by a request, then
+       ``DUPLICATE``, ``BAD_COMMAND`` and ``TABLE_FULL`` past capacity;
+       chain_reset: a core reset after 0 to 5 of the eight moves of an insert,
+       then deletes, queries and the same inserts on the cleared table;
+       after_reset) and test=reset_core (reset_core). test=table starts the
+       SRAM models at zero and test=table,sram_seed=1 from random words, so a
+       missing clear fails full_table as well as chain_reset (section
+       *Clear after reset from a random start*). The ``signoff`` gate
+       simulation from random and all-ones memories runs with the full
        sign-off, after routing.
    * - DR-4
      - The context count was set by area alone. A frame slot lives from the
@@ -228,6 +230,54 @@ run covers a finding yet, the column says so and names the step that adds it.
        override flag.
      - test=frames (nd: DAD and ordinary solicitations to link-local and
        global targets)
+
+Clear after reset from a random start
+-------------------------------------
+
+The SRAM models in ``sim/`` start from the simulator's own contents, which are
+zeros in the testbench's Verilator runs. With ``+sram_seed=N`` every macro is
+filled with random words and a random output register before the first clock
+edge instead. The instance path is folded into the seed, so each of the 36
+macros gets its own contents, and a run is repeated exactly with the same
+seed. The ``signoff`` bench passes no such plusarg and runs from zeros as
+before, and its gate simulation fills the memories by the simulator's own
+random and all-ones starts. With these models ``signoff run --only bench`` and
+``signoff run --only gatesim`` pass at both levels, the gate simulation on the
+databases of runs S6 and T8.
+
+A start from zeros reads every slot as free, so a table that is never cleared
+still takes all 1,536 inserts of full_table. Only chain_reset, which resets the
+core with two copies of a key in the table, catches it. From random words about
+half the slots read valid, and full_table then fails as well. You can repeat
+this with ``make bench-no-clear`` (``tb/no_clear.sh``). The script copies
+``rtl/`` into ``build/tb-no-clear``, removes the clear in the copy in one of two
+ways, and runs full_table and chain_reset alone from zeros and from random
+starts 1 and 2. It fails unless every random start fails both cases, and it
+did fail on a copy with the earlier models, which ignore ``+sram_seed``: there
+full_table passed from every start on both faults.
+
+.. list-table:: Fault runs without the clear (``make bench-no-clear``)
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - fault in the copy
+     - full_table from zeros
+     - chain_reset from zeros
+     - from random starts 1 and 2
+   * - no sweep (``clear_busy`` reset to 0)
+     - pass
+     - fail, 571 errors
+     - both cases fail in both starts. full_table has 1,507 and 1,562 errors,
+       starting with record writes refused from its first host.
+   * - sweep without table writes (``bank_we`` without ``clear_busy``)
+     - pass
+     - fail, 136 errors
+     - both cases fail in both starts. full_table stops at 827 and 844 of
+       1,536 ``TABLE_ENTRIES``, with 2,853 and 2,591 errors.
+
+The unchanged RTL passes all twelve runs of the bench with ``+sram_seed=3``
+added (``tb/run.sh`` with its runs given in ``TB_RUNS``), and test=table from
+random starts 1 and 2 as well.
 
 Counterexamples of the protocol model check
 -------------------------------------------

@@ -15,7 +15,12 @@ it with ``cc -O2 -mcx16 ... -lpthread``, runs it with two threads and a limit of
 300 s, and prints the states, rules fired and seconds of every run. It exits
 non-zero when a correct model reports an error, when a broken variant does not
 fail with its expected message, or when a run times out. Build outputs go to
-``build/model`` (``MODEL_BUILD`` overrides it). The check runs outside CI.
+``build/model`` (``MODEL_BUILD`` overrides it).
+
+CI runs the whole check, every model and every broken variant at the sizes
+below, as a step of ``make test``, and ``.ci/run`` installs ``rumur`` and
+``gcc`` for it. The script takes 95 to 110 s on two threads (section Results),
+so CI runs it in full rather than in a reduced configuration.
 
 Move protocol model
 -------------------
@@ -128,9 +133,9 @@ Results
 -------
 
 Every run used two threads on the development server. The figures are from the
-last run of ``run.sh``. For a broken variant the verifier stops at the first
-error, and the states explored before it vary from run to run with the thread
-schedule.
+model check step of a ``make test`` run, which runs it as CI does. For a broken
+variant the verifier stops at the first error, and the states explored before
+it vary from run to run with the thread schedule.
 
 .. list-table:: Model check runs
    :header-rows: 1
@@ -146,58 +151,60 @@ schedule.
      - no error
      - 564,840
      - 1,572,228
-     - 14
+     - 17
    * - move_protocol_engine_first
      - ``ENGINE_FIRST``
      - no error
      - 618,452
      - 1,768,600
-     - 16
+     - 19
    * - move_protocol_forward_moves
      - ``FORWARD_MOVES``
      - present key findable failed
-     - 11,117
-     - 25,851
+     - 8,694
+     - 19,836
      - 0
    * - move_protocol_early_done
      - ``EARLY_DONE``
      - present key findable failed
-     - 98
-     - 122
+     - 155
+     - 248
      - 0
    * - move_protocol_start_only_window
      - ``START_ONLY_WINDOW``
      - present key missed
-     - 28,435
-     - 66,549
-     - 1
+     - 15,461
+     - 35,583
+     - 0
    * - bank_pipeline
      - none
      - no error
      - 1,945,404
      - 4,955,688
-     - 35
+     - 40
    * - bank_pipeline_reread_banks
      - ``REREAD_BANKS``
      - present key not verified
-     - 160,023
-     - 431,586
+     - 157,500
+     - 427,513
      - 3
    * - bank_pipeline_no_write_stall
      - ``NO_WRITE_STALL``
      - engine writes land failed
-     - 57
-     - 131
+     - 49
+     - 99
      - 0
    * - bank_pipeline_late_merge
      - ``LATE_MERGE``
      - engine writes land failed
-     - 388
-     - 987
+     - 394
+     - 1,041
      - 0
 
-The whole script takes about 95 s. No correct model reported an error or a
-deadlock, so neither model had to be cut down.
+The whole script took 109 s in that run, of which about 30 s went to generating
+and compiling the nine verifiers, and 95 s in a run of ``make model`` alone on
+the same server. No correct model reported an error or a deadlock, so neither
+model had to be cut down.
 
 Each broken variant is a constant at the top of its model that ``run.sh``
 switches with ``sed``, and the script requires the stated failure:

@@ -1102,7 +1102,7 @@ project's own short scripts cover what it does not measure.
    * - throughput figure, at most 7.0 cycles per reply
      - testbench workload run, locked goal
    * - move protocol and bank pipeline
-     - Murphi models, ``make model``, outside CI
+     - Murphi models, ``make model``, in CI
 
 The workload run offers N 64-byte requests on each of the four ports, one every
 seven cycles, and prints ``FIGURE cycles_per_reply X``. X is 7 x (N - 1) divided by
@@ -1115,7 +1115,8 @@ sign-off bench leaves out. It checks S against 56 cycles in the workload run and
 under a throttled ``tready``.
 
 CI runs ``make test``: the model tests, a check that the committed cases match
-their generator, ``make bench``, ``checks/fourstate`` and ``checks/latency`` on the RTL, ``signoff
+their generator, the Murphi model check (``make model``), ``make bench`` with
+its run from random SRAM contents, ``checks/fourstate`` and ``checks/latency`` on the RTL, ``signoff
 run --only lock,design,bench,coverage,mutants`` on both levels, the slice flow through
 global placement with ``checks/placed`` and ``checks/floorplan``, and ``signoff
 run --early`` on both levels. ``make signoff`` rebuilds every level from a

@@ -62,15 +62,16 @@ OpenROAD, Verilator 5, Icarus Verilog 13, KLayout and Python 3 with pytest
 (Debian package `python3-pytest`). Sign-off is the machine's `signoff` command,
 configured in `signoff/hre_slice.toml` and `signoff/hre.toml`; only its verdict
 SIGNOFF PASS counts as signed off. The protocol model check needs the Debian
-package `rumur`.
+package `rumur` and a C compiler, which `.ci/run` installs.
 
 ## Commands
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of CI: model tests, generated cases, the twelve testbench runs with the slice probe, the own checks on the RTL, `signoff run --only lock,design,bench,coverage,mutants` for both levels, the slice flow through global placement with its gates, and `signoff run --early` on both levels |
-| `make bench` | the twelve testbench runs with Verilator |
-| `make model` | the Murphi model check (outside CI) |
+| `make test` | the test command of CI: model tests, generated cases, the Murphi model check in full, the thirteen testbench runs with the slice probe, the own checks on the RTL, `signoff run --only lock,design,bench,coverage,mutants` for both levels, the slice flow through global placement with its gates, and `signoff run --early` on both levels |
+| `make bench` | the thirteen testbench runs with Verilator, one of them (`test=table +sram_seed=1`) from random SRAM contents |
+| `make bench-no-clear` | full_table and chain_reset on RTL copies without the clear after reset, which must fail from random SRAM contents; outside CI |
+| `make model` | the Murphi model check, 95 to 110 s on two threads |
 | `make slice-place`, `make top-place` | the flow of each level through placement |
 | `make slice-gds slice-abstract top-gds` | each level to GDS, with the slice's hand-off views |
 | `make signoff` | every level to GDS, then `signoff` at both levels and the own checks on the final layouts (`checks/run_all.sh`); outside CI |
