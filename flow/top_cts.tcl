@@ -31,38 +31,31 @@ if {$floating > 0} {
 }
 puts "cts: supplies joined"
 
-# Read the slices' insertion delay from their views
-# A view written with an ideal clock has a zero minimum tree path and constraint arcs that count from
-# its clock pin, so its maximum tree path is only the unbuffered clock net and must not be balanced.
-proc view_insertion {path} {
+# Check the slices' port-register latency against their views
+# The mean clock latency from the slice's clk_core pin to its port registers was measured on the routed
+# slice of run S6 (its netlist and SPEF, one corner a session, no driving cell, the mean of early and
+# late arrival), and it equals the slice's mean over all its registers within 1 ps. A view with another
+# maximum clock tree path comes from another slice layout, whose latency must be measured again.
+set slice_latency [dict create SS 254.4 FF 152.4]
+set slice_tree_path [dict create SS 315.1 FF 198.1]
+proc view_tree_path {path} {
   set file [open $path r]
   set text [read $file]
   close $file
   set start [string first {pin("clk_core")} $text]
-  set delays {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set at [string first "timing_type : $kind;" $text $start]
-    if {$at < 0} {
-      error "cts: $path has no $kind on clk_core"
-    }
-    regexp -start $at {cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> value
-    lappend delays $value
+  set at [string first "timing_type : max_clock_tree_path;" $text $start]
+  if {$start < 0 || $at < 0 || ![regexp -start $at {cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> value]} {
+    error "cts: $path has no max_clock_tree_path on clk_core"
   }
-  return $delays
+  return $value
 }
-set insertion [dict create]
-set ideal_view 0
 foreach corner $corners {
-  lassign [view_insertion $views/hre_slice_$corner.lib] low high
-  if {$low <= 0.0} {
-    set ideal_view 1
+  set path [view_tree_path $views/hre_slice_$corner.lib]
+  if {abs($path - [dict get $slice_tree_path $corner]) > 1.0} {
+    error [format "cts: slice view %s has a clock tree path of %.1f ps, not the %.1f ps of the layout whose port-register latency is set here" \
+      $corner $path [dict get $slice_tree_path $corner]]
   }
-  dict set insertion $corner [expr {($low + $high) / 2.0}]
-  puts [format "cts: slice view %s clock tree path %.1f to %.1f ps" $corner $low $high]
-}
-if {$ideal_view} {
-  set insertion [dict create SS 0.0 FF 0.0]
-  puts "cts: slice views have an ideal clock, balanced with no insertion delay"
+  puts [format "cts: slice port registers %.1f ps after the slice's clock pin at %s" [dict get $slice_latency $corner] $corner]
 }
 
 # Read the constraints
@@ -73,105 +66,54 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use $dont_use
 
-# Take the slices' clock pins off the clock net
-# The tree is built for the spine's registers alone, and each slice is then fed by a branch of its own
-# whose delay is set against the registers that talk to it.
-set slices {u_slice0 u_slice1 u_slice2 u_slice3}
-foreach slice $slices {
-  [[$block findInst $slice] findITerm clk_core] disconnect
-}
-
-# Build the tree
-# Route the clock nets without wider spacing, because the global router otherwise gives the rules up
-# net by net in the crowded north end and starts its overflow passes again each time.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers -sink_clustering_enable \
-  -repair_clock_nets -apply_ndr none
-puts "cts: tree built"
-
-# Find the root net, where the clock leaves the single buffered wire from its port
-# The builder puts the ungated registers and the clock gates on trees of their own, so that net is the
-# last one that every register's clock passes through.
-set root_net [[$block findBTerm clk_core] getNet]
-while {1} {
-  set loads [lsearch -all -inline -not [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
-  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    break
+# Find a database instance by the timer's name, whose brackets the database escapes
+proc db_inst {name} {
+  global block
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map [list \[ \\\[ \] \\\]] $name]]
   }
-  set root_driver [[lindex $loads 0] getInst]
-  set root_net [[$root_driver findITerm Y] getNet]
+  return $inst
 }
-lassign [$root_driver getLocation] root_x root_y
-puts "cts: root net [$root_net getName] with [llength $loads] loads"
 
-# Find the spine registers that talk to each slice
-# Walk from each stream, management and reset pin of the slice through logic to the nearest flops, back
-# from its inputs and forward from its outputs.
-proc is_flop {inst} {
-  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+# Return the timer's clock pin of a database instance
+proc clock_pin {inst} {
+  return [get_pins "[string map {\\ ""} [$inst getName]]/CLK"]
 }
-proc neighbour_flops {iterm direction} {
-  set flops {}
-  set seen [dict create]
-  set nets [list [$iterm getNet]]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
-    set next {}
-    foreach net $nets {
-      if {$net eq "NULL" || [dict exists $seen [$net getId]]} {
-        continue
-      }
-      dict set seen [$net getId] 1
-      foreach other [$net getITerms] {
-        set inst [$other getInst]
-        if {[[$inst getMaster] isBlock]} {
-          continue
-        }
-        if {$direction eq "back" && [$other isOutputSignal]} {
-          if {[is_flop $inst]} {
-            lappend flops $inst
-            continue
-          }
-          foreach input [$inst getITerms] {
-            if {[$input isInputSignal]} {
-              lappend next [$input getNet]
-            }
-          }
-        } elseif {$direction eq "forward" && [$other isInputSignal]} {
-          if {[is_flop $inst]} {
-            lappend flops $inst
-            continue
-          }
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal]} {
-              lappend next [$output getNet]
-            }
-          }
-        }
-      }
+
+# Return the output pin that drives a net, or an empty string
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
-    set nets $next
   }
-  return $flops
+  return ""
 }
-set clock_pin_of [dict create]
-foreach pin [all_registers -clock_pins] {
-  dict set clock_pin_of [get_full_name [get_cells -of_objects $pin]] $pin
-}
-set facing [dict create]
-foreach slice $slices {
-  set flops {}
-  foreach iterm [[$block findInst $slice] getITerms] {
-    set name [[$iterm getMTerm] getName]
-    if {[regexp {^(clk_core|scan_en|test_mode|scan_in|scan_out|VDD|VSS)} $name] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    lappend flops {*}[neighbour_flops $iterm [expr {[$iterm isInputSignal] ? "back" : "forward"}]]
+
+# Find the port registers
+# A port register starts or ends a timed path at a data port. The scan enable and test mode are constants
+# in the functional mode and are left out, and so are the arcs that their case analysis disables. On run
+# T8 this gives the 1,226 core and 87 register-clock port registers that sign-off's clocks check counts.
+set regular_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {scan_en test_mode}} {
+    lappend regular_inputs $port
   }
-  # Database names escape their brackets, and the timer's names don't
-  set names [lsort -unique [lmap inst $flops {string map {\\ ""} [$inst getName]}]]
-  dict set facing $slice [lmap name $names {dict get $clock_pin_of $name}]
-  puts "cts: $slice talks to [llength $names] spine registers"
 }
+set register_cells [dict create]
+foreach cell [all_registers -cells] {
+  dict set register_cells [get_full_name $cell] 1
+}
+set port_registers [dict create]
+foreach pin [concat [get_fanout -from $regular_inputs -endpoints_only -flat -trace_arcs enabled] \
+  [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled]] {
+  set name [get_full_name [get_cells -of_objects $pin]]
+  if {[dict exists $register_cells $name] && ![[[db_inst $name] getMaster] isBlock]} {
+    dict set port_registers $name 1
+  }
+}
+puts "cts: [dict size $port_registers] port registers"
 
 # Add a clock buffer on a new net and return that net
 proc add_clock_buffer {master name input x y} {
@@ -186,330 +128,419 @@ proc add_clock_buffer {master name input x y} {
   return $net
 }
 
-# Put a chain of delay buffers in front of a buffer's input, replacing any chain named so before
-proc set_delay_chain {prefix source sink count x y} {
-  global block
-  foreach inst [$block getInsts] {
-    if {[string match ${prefix}_* [$inst getName]]} {
+# Collect the clock groups of each clock
+# A group is what the tree balances as one: the registers behind a clock gate, or a cluster of ungated
+# registers within 30 um, which gets a leaf buffer of its own in the gate's place. Each clock gate is
+# moved to the centre of its registers where the placer left it more than 15 um away, so that the
+# gated branch stays short. The slices are taken off the clock net and fed later.
+set leaf_square [expr {30 * $dbu}]
+set groups [dict create]
+set slice_clocks {}
+foreach clock {clk_core clk_reg} {
+  set root [[$block findBTerm $clock] getNet]
+  set loose [dict create]
+  set gates 0
+  set moved 0
+  foreach iterm [$root getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    $iterm disconnect
+    if {[[$inst getMaster] isBlock]} {
+      lappend slice_clocks [list $inst $iterm]
+    } elseif {[string match ICG* $master]} {
+      set sinks {}
+      set sum_x 0
+      set sum_y 0
+      foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$sink isInputSignal] && [[$sink getMTerm] getName] eq "CLK"} {
+          lappend sinks [$sink getInst]
+          lassign [[$sink getInst] getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+      }
+      set center_x [expr {$sum_x / [llength $sinks]}]
+      set center_y [expr {$sum_y / [llength $sinks]}]
+      lassign [$inst getLocation] x y
+      if {abs($x - $center_x) + abs($y - $center_y) > 15 * $dbu} {
+        $inst setLocation $center_x $center_y
+        incr moved
+      }
+      dict set groups [$inst getName] [list $clock $iterm $sinks]
+      incr gates
+    } else {
+      lassign [$inst getLocation] x y
+      dict lappend loose [list [expr {$x / $leaf_square}] [expr {$y / $leaf_square}]] $iterm
+    }
+  }
+  set leaf 0
+  dict for {square iterms} $loose {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $iterms]
+    set name clkleaf_${clock}_$leaf
+    set net [add_clock_buffer BUFx4_ASAP7_75t_L $name $root [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    [[$block findInst $name] findITerm A] disconnect
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    dict set groups $name [list $clock [[$block findInst $name] findITerm A] [lmap iterm $iterms {$iterm getInst}]]
+    incr leaf
+  }
+  puts "cts: $clock has [expr {$gates + $leaf}] groups, $moved gates moved to their registers, $leaf leaves"
+}
+
+# Build the trunks
+# The core clock enters at the south edge and runs up the spine's west half, which clears the keep-out
+# at the spine's centre, with a BUFx12f every 60 um. The register clock runs east from the west edge to
+# the register port. Each group is tapped from the trunk stop nearest its gate.
+proc trunk_path {clock} {
+  global block dbu
+  set pin [[$block findBTerm $clock] getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  if {$clock eq "clk_core"} {
+    set x [expr {155 * $dbu}]
+    set stops [list [list $pin_x [expr {$pin_y + 4 * $dbu}]]]
+    for {set y 60} {$y < 400} {incr y 60} {
+      lappend stops [list $x [expr {$y * $dbu}]]
+    }
+  } else {
+    set stops [list [list [expr {$pin_x + 4 * $dbu}] $pin_y] [list [expr {55 * $dbu}] $pin_y]]
+  }
+  return $stops
+}
+set trunk_nets [dict create]
+foreach clock {clk_core clk_reg} {
+  set net [[$block findBTerm $clock] getNet]
+  set stop 0
+  foreach point [trunk_path $clock] {
+    lassign $point x y
+    set net [add_clock_buffer BUFx12f_ASAP7_75t_L clktrunk_${clock}_$stop $net $x $y]
+    dict set trunk_nets $clock $stop [list $net $x $y]
+    incr stop
+  }
+  puts "cts: $clock trunk of $stop buffers"
+}
+
+# Return the trunk stop of a clock nearest a point
+proc nearest_stop {clock x y} {
+  global trunk_nets
+  set best ""
+  set best_distance 1e12
+  dict for {stop entry} [dict get $trunk_nets $clock] {
+    lassign $entry net stop_x stop_y
+    set distance [expr {abs($x - $stop_x) + abs($y - $stop_y)}]
+    if {$distance < $best_distance} {
+      set best $stop
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Add the taps
+# A tap is a BUFx8 at the centre of the gates that its trunk stop serves, and the tree builder later
+# builds the tap's net out to them.
+set taps [dict create]
+dict for {name entry} $groups {
+  lassign $entry clock iterm
+  lassign [[$iterm getInst] getLocation] x y
+  dict lappend taps [list $clock [nearest_stop $clock $x $y]] $name
+}
+set tap_nets {}
+dict for {key names} $taps {
+  lassign $key clock stop
+  set sum_x 0
+  set sum_y 0
+  foreach name $names {
+    lassign [[[lindex [dict get $groups $name] 1] getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $names]
+  set tap clktap_${clock}_$stop
+  set net [add_clock_buffer BUFx8_ASAP7_75t_L $tap [lindex [dict get $trunk_nets $clock $stop] 0] \
+    [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  foreach name $names {
+    [lindex [dict get $groups $name] 1] connect $net
+  }
+  lappend tap_nets [$net getName]
+  puts "cts: tap $tap feeds $count groups"
+}
+
+# Feed each slice from the trunk stop level with its clock pin
+# A buffer at the trunk starts the branch and a BUFx12 next to the slice's clock pin ends it.
+set branches [dict create]
+foreach entry $slice_clocks {
+  lassign $entry inst iterm
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set end_x [expr {$pin_x < [[$inst getBBox] xMax] - $dbu ? $pin_x - 4 * $dbu : $pin_x + 1 * $dbu}]
+  set slice [$inst getName]
+  lassign [dict get $trunk_nets clk_core [nearest_stop clk_core $pin_x $pin_y]] trunk_net stop_x stop_y
+  set start [add_clock_buffer BUFx4_ASAP7_75t_L clkbranch_${slice}_start $trunk_net $stop_x $stop_y]
+  set end [add_clock_buffer BUFx12_ASAP7_75t_L clkbranch_${slice}_end $start $end_x $pin_y]
+  $iterm connect $end
+  dict set branches $slice [[$block findInst clkbranch_${slice}_end] findITerm A]
+}
+
+# Build the tree below the taps, the gates and the leaves
+# The trunks, taps and branches stay as placed, because only the listed nets are built. Gated branches
+# are not balanced against each other by the builder, which is done below.
+set built_nets $tap_nets
+dict for {name entry} $groups {
+  set inst [[lindex $entry 1] getInst]
+  lappend built_nets [[[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet] getName]
+}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers -sink_clustering_enable \
+  -repair_clock_nets -apply_ndr none -clk_nets [join $built_nets " "]
+puts "cts: tree built on [llength $built_nets] nets"
+
+# Collect the timer's clock pins of each group and clock
+set group_pins [dict create]
+set clock_pins [dict create clk_core {} clk_reg {}]
+dict for {name entry} $groups {
+  set pins [lmap inst [lindex $entry 2] {clock_pin $inst}]
+  dict set group_pins $name $pins
+  dict lappend clock_pins [lindex $entry 0] {*}$pins
+}
+
+# Put a chain of delay buffers in front of a pin, replacing the chain of that name
+# The chain's source is the net that fed the pin first.
+set chains [dict create]
+proc set_chain {name iterm count} {
+  global block chains
+  if {[dict exists $chains $name]} {
+    lassign [dict get $chains $name] source old_count
+    for {set stage 0} {$stage < $old_count} {incr stage} {
+      set inst [$block findInst ${name}_$stage]
       set net [[$inst findITerm Y] getNet]
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $net
     }
+    $iterm disconnect
+    $iterm connect $source
+  } else {
+    set source [$iterm getNet]
   }
-  set input [$sink findITerm A]
+  lassign [[$iterm getInst] getLocation] x y
   set net $source
   for {set stage 0} {$stage < $count} {incr stage} {
-    set net [add_clock_buffer BUFx4_ASAP7_75t_L ${prefix}_$stage $net $x $y]
+    set net [add_clock_buffer BUFx4_ASAP7_75t_L ${name}_$stage $net $x $y]
   }
-  $input disconnect
-  $input connect $net
+  $iterm disconnect
+  $iterm connect $net
+  dict set chains $name [list $source $count]
+}
+proc chain_length {name} {
+  global chains
+  return [expr {[dict exists $chains $name] ? [lindex [dict get $chains $name] 1] : 0}]
 }
 
-# Feed each slice from the tree's root
-# A buffer next to the root starts the branch and a strong buffer next to the slice's clock pin ends it.
-# Delay buffers go in front of the end buffer where a slice is early.
-set branch [dict create]
-foreach slice $slices {
-  set iterm [[$block findInst $slice] findITerm clk_core]
-  set box [$iterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set slice_box [[$block findInst $slice] getBBox]
-  set end_x [expr {$pin_x < [$slice_box xMax] - $dbu ? $pin_x - 4 * $dbu : $pin_x + 1 * $dbu}]
-  set start [add_clock_buffer BUFx12_ASAP7_75t_L clkbuf_${slice}_start $root_net $root_x $root_y]
-  set end [add_clock_buffer BUFx24_ASAP7_75t_L clkbuf_${slice}_end $start $end_x $pin_y]
-  $iterm connect $end
-  dict set branch $slice [list $start [$block findInst clkbuf_${slice}_end] $end_x $pin_y 0]
-}
-
-# Measure the balance
-# A slice is late by its pin's clock arrival plus its insertion delay less the mean arrival at the
-# registers that talk to it, at the slow corner with late and the fast corner with early derates. The
-# two corners are weighed alike, the fast one scaled to the slow one's delays. The new buffers are
-# legalized first, since a moved buffer shifts its branch by up to 20 ps.
-proc mean_arrival {pins property} {
+# Measure the clock arrivals
+# An arrival is a pair: the slow corner's late and the fast corner's early mean arrival, each the
+# nominal mean scaled by its derate, so balancing them balances the mean at both corners. A slice's
+# arrival is its pin's plus its port registers' latency. The new buffers are legalized first.
+proc mean_of {pins property} {
   set sum 0.0
   foreach pin $pins {
     set sum [expr {$sum + [get_property $pin $property]}]
   }
   return [expr {$sum / [llength $pins]}]
 }
-proc measure_balance {} {
-  global slices facing insertion
+proc measure {} {
+  global group_pins clock_pins branches slice_latency taps
   detailed_placement
   estimate_parasitics -placement
-  set balance [dict create]
-  foreach slice $slices {
-    set pin [get_pins $slice/clk_core]
-    set registers [dict get $facing $slice]
-    set pin_slow [get_property $pin arrival_max_rise]
-    set pin_fast [get_property $pin arrival_min_rise]
-    set registers_slow [mean_arrival $registers arrival_max_rise]
-    set registers_fast [mean_arrival $registers arrival_min_rise]
-    set late_slow [expr {$pin_slow + [dict get $insertion SS] - $registers_slow}]
-    set late_fast [expr {$pin_fast + [dict get $insertion FF] - $registers_fast}]
-    set scale [expr {$registers_slow / $registers_fast}]
-    dict set balance $slice [expr {($late_slow + $scale * $late_fast) / 2}]
-    puts [format "cts: %s pin at %.1f / %.1f ps (SS / FF), its registers at %.1f / %.1f, slice late by %.1f / %.1f ps" \
-      $slice $pin_slow $pin_fast $registers_slow $registers_fast $late_slow $late_fast]
+  set arrivals [dict create]
+  dict for {clock pins} $clock_pins {
+    dict set arrivals mean_$clock [list [mean_of $pins arrival_max_rise] [mean_of $pins arrival_min_rise]]
   }
-  return $balance
+  dict for {name pins} $group_pins {
+    dict set arrivals $name [list [mean_of $pins arrival_max_rise] [mean_of $pins arrival_min_rise]]
+  }
+  dict for {key names} $taps {
+    set pins {}
+    foreach name $names {
+      lappend pins {*}[dict get $group_pins $name]
+    }
+    dict set arrivals $key [list [mean_of $pins arrival_max_rise] [mean_of $pins arrival_min_rise]]
+  }
+  dict for {slice entry} $branches {
+    set pin [get_pins $slice/clk_core]
+    set slow [expr {[get_property $pin arrival_max_rise] + 1.05 * [dict get $slice_latency SS]}]
+    set fast [expr {[get_property $pin arrival_min_rise] + 0.95 * [dict get $slice_latency FF]}]
+    dict set arrivals $slice [list $slow $fast]
+  }
+  return $arrivals
 }
-set_propagated_clock [all_clocks]
-set balance [measure_balance]
 
-# Delay the register tree where a slice is late even on its shortest branch
-# Buffers between the root net and every register subtree delay every register and no slice branch. One
-# BUFx4 stage with a single load takes about 24 ps at the slow corner.
-set stage_delay 24.0
-set worst_late [tcl::mathfunc::max {*}[dict values $balance]]
-set root_stages [expr {max(0, int(round($worst_late / $stage_delay)))}]
-if {$root_stages > 0} {
-  set moved {}
-  foreach iterm [$root_net getITerms] {
-    if {[$iterm isInputSignal] && ![string match clkbuf_u_slice*_start [[$iterm getInst] getName]]} {
-      lappend moved $iterm
+# Return how late an arrival is against a reference
+# The two corners are weighed alike, the fast one scaled to the slow one's delays.
+proc lateness {arrival reference} {
+  lassign $arrival slow fast
+  lassign $reference reference_slow reference_fast
+  return [expr {(($slow - $reference_slow) + $reference_slow / $reference_fast * ($fast - $reference_fast)) / 2.0}]
+}
+
+# Return the latest of some arrivals
+proc latest_of {arrivals keys} {
+  set latest [dict get $arrivals [lindex $keys 0]]
+  foreach key $keys {
+    if {[lateness [dict get $arrivals $key] $latest] > 0} {
+      set latest [dict get $arrivals $key]
     }
   }
-  set net $root_net
-  for {set stage 0} {$stage < $root_stages} {incr stage} {
-    set net [add_clock_buffer BUFx4_ASAP7_75t_L clkbuf_root_delay_$stage $net $root_x $root_y]
-  }
-  foreach iterm $moved {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  puts "cts: register tree delayed by $root_stages buffers"
-  set balance [measure_balance]
+  return $latest
 }
 
-# Delay each early slice branch, and correct the count twice on the measured balance
+# Lengthen or shorten a chain by the lateness of what it feeds
+proc correct_chain {name iterm late} {
+  global stage_delay
+  set count [chain_length $name]
+  set new [expr {max(0, $count + int(round(-$late / $stage_delay)))}]
+  if {$new != $count} {
+    set_chain $name $iterm $new
+  }
+  return [expr {$new != $count}]
+}
+
+# Start from 20 ps a stage, until a chain of the taps gives the slow corner's figure
+set_propagated_clock [all_clocks]
+set stage_delay 20.0
+set arrivals [measure]
+
+# Balance the taps
+# Every group of a tap gets the same chain in front of the tap, which brings the tap's registers to the
+# latest tap of its clock. Each slice branch gets a chain that brings its port registers to the core
+# clock's mean.
+set target [dict create]
+foreach clock {clk_core clk_reg} {
+  dict set target $clock [latest_of $arrivals [lsearch -all -inline -index 0 [dict keys $taps] $clock]]
+}
+# Move the core clock's target later where a slice on its bare branch is not a stage ahead of it, so
+# that every branch keeps a chain to correct.
+set excess -1e9
+dict for {slice entry} $branches {
+  set excess [expr {max($excess, [lateness [dict get $arrivals $slice] [dict get $target clk_core]])}]
+}
+set shift [expr {$excess + $stage_delay}]
+if {$shift > 0.0} {
+  lassign [dict get $target clk_core] slow fast
+  dict set target clk_core [list [expr {$slow + $shift}] [expr {$fast + $shift * $fast / $slow}]]
+  puts [format "cts: core clock taps %.1f ps later for the slices" $shift]
+}
+for {set round 0} {$round < 2} {incr round} {
+  dict for {key names} $taps {
+    lassign $key clock stop
+    correct_chain clkdelay_tap_${clock}_$stop [[$block findInst clktap_${clock}_$stop] findITerm A] \
+      [lateness [dict get $arrivals $key] [dict get $target $clock]]
+  }
+  dict for {slice entry} $branches {
+    correct_chain clkdelay_$slice $entry [lateness [dict get $arrivals $slice] [dict get $arrivals mean_clk_core]]
+  }
+  set arrivals [measure]
+}
+
+# Measure the delay of a chain stage on the longest chain
+set longest ""
+dict for {name entry} $chains {
+  if {$longest eq "" || [lindex $entry 1] > [lindex [dict get $chains $longest] 1]} {
+    set longest $name
+  }
+}
+set count [lindex [dict get $chains $longest] 1]
+if {$count > 1} {
+  set longest [string map {\\ ""} $longest]
+  set first [get_property [get_pins ${longest}_0/A] arrival_max_rise]
+  set last [get_property [get_pins ${longest}_[expr {$count - 1}]/Y] arrival_max_rise]
+  set stage_delay [expr {($last - $first) / $count}]
+}
+puts [format "cts: %.1f ps a chain stage at the slow corner" $stage_delay]
+
+# Balance the groups
+# Each group then gets a chain in front of its gate or leaf that brings it to the latest group of its
+# clock, corrected twice on the measured arrivals.
+foreach clock {clk_core clk_reg} {
+  set names {}
+  dict for {name entry} $groups {
+    if {[lindex $entry 0] eq $clock} {
+      lappend names $name
+    }
+  }
+  dict set target $clock [latest_of $arrivals $names]
+}
 for {set round 0} {$round < 3} {incr round} {
   set changed 0
-  foreach slice $slices {
-    lassign [dict get $branch $slice] start end end_x end_y stages
-    set step [expr {int(round(-[dict get $balance $slice] / $stage_delay))}]
-    set count [expr {max(0, $stages + $step)}]
-    if {$count == $stages} {
-      continue
-    }
-    set_delay_chain clkbuf_${slice}_delay $start $end $count $end_x $end_y
-    dict set branch $slice [list $start $end $end_x $end_y $count]
-    puts "cts: $slice branch has $count delay buffers"
-    set changed 1
+  dict for {name entry} $groups {
+    lassign $entry clock iterm
+    incr changed [correct_chain clkdelay_$name $iterm [lateness [dict get $arrivals $name] [dict get $target $clock]]]
   }
+  dict for {slice entry} $branches {
+    incr changed [correct_chain clkdelay_$slice $entry [lateness [dict get $arrivals $slice] \
+      [dict get $arrivals mean_clk_core]]]
+  }
+  set arrivals [measure]
+  puts "cts: balance round [expr {$round + 1}] changed $changed chains"
   if {!$changed} {
     break
   }
-  set balance [measure_balance]
 }
 global_connect
-set balance [measure_balance]
-foreach slice $slices {
-  puts [format "cts: %s branch of %d delay buffers, slice late by %.1f ps" $slice \
-    [lindex [dict get $branch $slice] 4] [dict get $balance $slice]]
-}
 
-# Find a database instance by the timer's name, whose brackets the database escapes
-proc db_inst {name} {
-  global block
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map [list \[ \\\[ \] \\\]] $name]]
-  }
-  return $inst
+# Report the balance
+# Port registers count against the mean of all registers of their clock, at the slow corner from the
+# late and at the fast corner from the early arrival, each scaled back by its derate. Sign-off allows
+# each 5% of its clock's period.
+set buffers 0
+dict for {name entry} $chains {
+  incr buffers [lindex $entry 1]
 }
-
-# Return the output pin that drives a net, or an empty string
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
+puts "cts: [dict size $chains] delay chains with $buffers buffers"
+dict for {slice entry} $branches {
+  puts [format "cts: %s branch of %d delay buffers, port registers late by %.1f ps" $slice \
+    [chain_length clkdelay_$slice] [lateness [dict get $arrivals $slice] [dict get $arrivals mean_clk_core]]]
 }
-
-# Give far clock sinks a buffer of their own
-# The builder hangs a few lone registers, such as the core reset synchronizer and chain ends by the south
-# edge, on a leaf whose buffer stands up to 130 um away, and their clock pins then miss the 60 ps slew
-# limit at the typical corner. Sinks more than 40 um from their buffer or clock gate are grouped by
-# 40 um squares, and each group gets a BUFx4 at its centre on the same net. The slices, which the timer
-# counts among the registers, keep the branches made for them above.
-set far_distance [expr {40 * $dbu}]
-set far_groups [dict create]
-foreach pin [all_registers -clock_pins] {
-  set inst [db_inst [get_full_name [get_cells -of_objects $pin]]]
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set iterm [$inst findITerm [file tail [get_full_name $pin]]]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set driver [net_driver $net]
-  if {$driver eq "" || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  lassign [[$driver getInst] getLocation] driver_x driver_y
-  lassign [$inst getLocation] x y
-  if {abs($x - $driver_x) + abs($y - $driver_y) > $far_distance} {
-    dict lappend far_groups [list [$net getName] [expr {$x / $far_distance}] [expr {$y / $far_distance}]] $iterm
-  }
-}
-set far_buffers 0
-dict for {key iterms} $far_groups {
-  set net [$block findNet [lindex $key 0]]
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set count [llength $iterms]
-  set far_net [add_clock_buffer BUFx4_ASAP7_75t_L clkbuf_far_$far_buffers $net \
-    [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $far_net
-  }
-  incr far_buffers
-}
-detailed_placement
-estimate_parasitics -placement
-puts "cts: $far_buffers buffers for clock sinks far from their leaf"
-
-# Find the registers on port paths
-# Walk from every data port through buffers and inverters to the nearest flops: forward from inputs to a
-# D pin, and back from outputs to a Q or QN pin. The scan enable, test mode and scan inputs are left out,
-# because they are constants or shift-mode paths in the functional mode.
-proc buffer_walk {net direction {depth 0}} {
-  set flops {}
-  for {} {$depth < 4 && $net ne "NULL"} {incr depth} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      if {$direction eq "forward" && [$iterm isInputSignal]} {
-        if {[is_flop $inst] && $pin eq "D"} {
-          lappend flops $inst
-        } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-          lappend flops {*}[buffer_walk [[$inst findITerm Y] getNet] forward [expr {$depth + 1}]]
+proc report_port_spread {} {
+  global port_registers clock_pins
+  foreach clock {clk_core clk_reg} {
+    set limit [expr {0.05 * [get_property [get_clocks $clock] period]}]
+    foreach {property derate corner} {arrival_max_rise 1.05 SS arrival_min_rise 0.95 FF} {
+      set all [dict get $clock_pins $clock]
+      set mean [expr {[mean_of $all $property] / $derate}]
+      set low 1e9
+      set high -1e9
+      set count 0
+      set over 0
+      foreach pin $all {
+        if {![dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} {
+          continue
         }
-      } elseif {$direction eq "back" && [$iterm isOutputSignal]} {
-        if {[is_flop $inst]} {
-          lappend flops $inst
-        } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-          set next [[$inst findITerm A] getNet]
+        set value [expr {[get_property $pin $property] / $derate}]
+        set low [expr {min($low, $value)}]
+        set high [expr {max($high, $value)}]
+        incr count
+        if {abs($value - $mean) > $limit} {
+          incr over
         }
       }
-    }
-    set net $next
-  }
-  return $flops
-}
-set port_registers [dict create]
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[regexp {^(clk_core|clk_reg|scan_en|test_mode|scan_in)} $name] || [$bterm getNet] eq "NULL"} {
-    continue
-  }
-  set direction [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "back"}]
-  foreach inst [buffer_walk [$bterm getNet] $direction] {
-    dict set port_registers [$inst getName] $inst
-  }
-}
-
-# Move late port registers up the tree
-# Port budgets count from the mean clock arrival, and every register on a port path must stand within
-# 47 ps of it. A register that the tree clocks more than 25 ps late at the slow corner takes its clock
-# from a net higher up, through plain buffers only, one level a round for as long as that brings it
-# nearer the mean and keeps its clock slew under 75 ps at the slow corner. Where every sink of a clock
-# buffer is such a register, the buffer moves instead, so that its wire to them stays as it is.
-set core_pins {}
-foreach pin [all_registers -clock clk_core -clock_pins] {
-  if {![[[db_inst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} {
-    lappend core_pins $pin
-  }
-}
-set mean [mean_arrival $core_pins arrival_max_rise]
-set late_pins [dict create]
-set early 0
-dict for {name inst} $port_registers {
-  set pin [get_pins "[string map {\\ ""} $name]/CLK"]
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival < $mean - 25.0} {
-    incr early
-  } elseif {$arrival > $mean + 25.0} {
-    dict set late_pins [$inst findITerm CLK] [list $pin [expr {$arrival - $mean}]]
-  }
-}
-set movers [dict create]
-dict for {clock entry} $late_pins {
-  lassign $entry pin late
-  set mover $clock
-  set driver [net_driver [$clock getNet]]
-  if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    set shared 0
-    foreach sink [[$clock getNet] getITerms] {
-      if {[$sink isInputSignal] && ![dict exists $late_pins $sink]} {
-        set shared 1
-      }
-    }
-    if {!$shared} {
-      set mover [[$driver getInst] findITerm A]
-    }
-  }
-  if {![dict exists $movers $mover]} {
-    dict set movers $mover [list $pin [$mover getNet] $late 1]
-  }
-}
-for {set level 0} {$level < 3} {incr level} {
-  set moved {}
-  dict for {mover entry} $movers {
-    lassign $entry pin best_net best active
-    set driver [net_driver [$mover getNet]]
-    if {!$active || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      dict set movers $mover [list $pin $best_net $best 0]
-      continue
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-    $mover disconnect
-    $mover connect $net
-    lappend moved $mover
-  }
-  if {![llength $moved]} {
-    break
-  }
-  estimate_parasitics -placement
-  foreach mover $moved {
-    lassign [dict get $movers $mover] pin best_net best active
-    set late [expr {[get_property $pin arrival_max_rise] - $mean}]
-    if {abs($late) < abs($best) && [get_property $pin slew_max] < 75.0} {
-      dict set movers $mover [list $pin [$mover getNet] $late [expr {$late > 25.0}]]
-    } else {
-      dict set movers $mover [list $pin $best_net $best 0]
+      puts [format "cts: %s %s port registers %.1f to %.1f ps, mean of all registers %.1f ps, %d of %d more than %.1f ps off" \
+        $clock $corner $low $high $mean $over $count $limit]
     }
   }
 }
-dict for {mover entry} $movers {
-  lassign $entry pin best_net best
-  if {[$mover getNet] ne $best_net} {
-    $mover disconnect
-    $mover connect $best_net
-  }
-}
-estimate_parasitics -placement
-dict for {mover entry} $movers {
-  set pin [lindex $entry 0]
-  set clock [[db_inst [get_full_name [get_cells -of_objects $pin]]] findITerm CLK]
-  puts [format "cts: port register %s was %.1f ps late, now %.1f ps" [get_full_name $pin] \
-    [lindex [dict get $late_pins $clock] 1] [expr {[get_property $pin arrival_max_rise] - $mean}]]
-}
-puts [format "cts: %d port registers, %d late clock pins or buffers moved, %d early registers left (mean %.1f ps)" \
-  [dict size $port_registers] [dict size $movers] $early $mean]
+report_port_spread
 
 # Read the constraints again on the built tree
 # The port budgets now refer to the mean clock arrival at the registers.
@@ -554,7 +585,7 @@ puts "cts: timing repaired"
 # which legalization moves out of any slice it falls in. The global route stage keeps every buffer.
 set slice_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set slice_buffers 0
-foreach slice $slices {
+foreach slice [dict keys $branches] {
   foreach iterm [[$block findInst $slice] getITerms] {
     set net [$iterm getNet]
     if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
@@ -592,7 +623,7 @@ global_connect
 # Report as in the functional mode
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-set balance [measure_balance]
+report_port_spread
 report_clock_skew -digits 1 > $out_dir/reports/cts_skew.txt
 source $::env(FLOW_DIR)/report.tcl
 write_db $out_dir/cts.odb
