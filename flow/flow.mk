@@ -2,7 +2,7 @@
 
 FLOW_DIR := flow
 FLOW_BUILD := build/flow
-NUM_THREADS ?= 8
+NUM_THREADS ?= 6
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
 OPENROAD ?= openroad

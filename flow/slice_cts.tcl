@@ -249,6 +249,20 @@ foreach iterm $sram_clock_pins {
   lappend sram_clock_names "[[$iterm getInst] getName]/clk"
 }
 set_clock_uncertainty -hold 20 [get_pins $sram_clock_names]
+# Repair inside the slice with the kit's delay cells first
+# Every SRAM data input needs 50 ps of hold after the macro's clock, more than the flops that write it
+# are ahead of it, so one delay cell there takes the place of a string of buffers. The input ports get
+# buffers instead, because a delay cell is four to five times slower at SS than at FF and their paths
+# are tight for setup as well. A hold false path from them keeps them out of the first pass only, and
+# is removed before the second. The slew repair never gets the delay cells, or it takes them as wire
+# buffers.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set inputs [all_inputs -no_clocks]
+unset_dont_use $hold_cells
+set_false_path -hold -from $inputs
+repair_timing -setup -hold -setup_margin 10 -hold_margin 8 -repair_tns 100
+unset_path_exceptions -hold -from $inputs
+set_dont_use $hold_cells
 repair_timing -setup -hold -setup_margin 10 -hold_margin 8 -repair_tns 100
 # Win back the setup that the hold buffers took, without removing any of them
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal

@@ -19,8 +19,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Strap the SRAMs
-# Their supply pins are M4 rails across the whole macro, so M5 straps run over each one.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram_256x128 fakeram7_64x256} -halo {2.0 2.0 2.0 2.0}
+# Their supply pins are M4 rails across the whole macro, so M5 straps run over each one. The cell grid
+# stops 1 um from a macro, inside the 2 um where the taps cut the rows. With both at 2 um, the first row
+# beside a macro lost its M2 to M5 vias, and its rails fed the cells from up to 27 um away.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram_256x128 fakeram7_64x256} -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -29,10 +29,19 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 
 # Give the SRAM inputs 12 ps more hold margin than the flops, as at the clock tree
+# As there, the kit's delay cells repair inside the slice first, with the input ports held out by a hold
+# false path that is removed right after, and buffers then repair the input ports.
 set sram_clock_pins [get_pins -of_objects [get_cells -hier *u_macro] -filter "name == clk"]
 proc repair_both_corners {} {
   global sram_clock_pins
+  set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+  set inputs [all_inputs -no_clocks]
   set_clock_uncertainty -hold 20 $sram_clock_pins
+  unset_dont_use $hold_cells
+  set_false_path -hold -from $inputs
+  repair_timing -setup -hold -setup_margin 10 -hold_margin 8 -repair_tns 100
+  unset_path_exceptions -hold -from $inputs
+  set_dont_use $hold_cells
   repair_timing -setup -hold -setup_margin 10 -hold_margin 8 -repair_tns 100
   unset_clock_uncertainty -hold $sram_clock_pins
 }
@@ -44,19 +53,21 @@ if {$step eq "global"} {
   global_route -congestion_iterations 50 -congestion_report_file $out_dir/reports/grt_congestion.rpt -verbose
   puts "route: global route done"
 
-  # Repair on the global route's parasitics
-  estimate_parasitics -global_routing
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  repair_design
-  repair_both_corners
-  puts "route: timing repaired"
-
-  # Legalize the repairs and route their nets again
-  global_route -start_incremental
-  detailed_placement
-  check_placement -verbose
-  global_route -end_incremental -congestion_report_file $out_dir/reports/grt_congestion_incremental.rpt
+  # Repair on the global route's parasitics, then legalize the repairs and route their nets again
+  # A second pass repairs on the routes of the first, whose new wires and moved cells took up to 14 ps
+  # of hold back on the stream inputs.
+  foreach pass {1 2} {
+    estimate_parasitics -global_routing
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    global_route -start_incremental
+    repair_design
+    repair_both_corners
+    puts "route: timing repaired, pass $pass"
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $out_dir/reports/grt_congestion_incremental.rpt
+  }
   estimate_parasitics -global_routing
 } else {
   # Route in detail
