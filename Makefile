@@ -4,7 +4,8 @@ SHELL := /bin/bash
 PYTHON ?= /usr/bin/python3
 export TMPDIR ?= /tmp
 
-.PHONY: all test test-model cases check-cases model bench bench-no-clear signoff-ci flow-ci own-checks signoff clean
+.PHONY: all test test-model cases check-cases model bench bench-no-clear signoff-ci flow-ci own-checks signoff flat-timing \
+  budgets clean
 
 all: test
 
@@ -63,6 +64,14 @@ include flow/top_backend.mk
 # Full sign-off of both levels from a clean checkout, outside CI
 signoff: slice-gds slice-abstract top-gds
 	bash checks/run_all.sh
+
+# Flat timing of both final levels, every mode and corner, outside CI
+flat-timing:
+	env INPUTS=final bash checks/flat_timing/run.sh
+
+# Port budget table from the last flat timing run and the top's layout
+budgets:
+	bash checks/budgets/run.sh
 
 clean:
 	rm -rf build/*

@@ -7,8 +7,10 @@ slice-grt: $(SLICE_BUILD)/grt.odb
 slice-route: $(SLICE_BUILD)/route.odb
 slice-final: $(SLICE_BUILD)/final.odb
 slice-gds: $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/final.png
-slice-abstract: $(SLICE_BUILD)/abstract/hre_slice.lef $(SLICE_BUILD)/abstract/hre_slice_SS.lib \
-  $(SLICE_BUILD)/abstract/hre_slice_TT.lib $(SLICE_BUILD)/abstract/hre_slice_FF.lib
+SLICE_CORNERS := SS TT FF
+slice-abstract: $(SLICE_BUILD)/abstract/hre_slice.lef \
+  $(foreach corner,$(SLICE_CORNERS),$(addprefix $(SLICE_BUILD)/abstract/hre_slice_,func_$(corner).lib \
+  shift_$(corner).lib $(corner).lib $(corner).latency))
 
 # Show the progress lines of a back-end stage
 backend_progress = @grep -E '^ *(cts|route|final|gds|abstract|report):' $(1)/logs/$(2).log || true
@@ -63,10 +65,10 @@ $(SLICE_BUILD)/final.png: $(SLICE_BUILD)/final.gds $(FLOW_DIR)/slice_gds.py
 	$(call run_stage,$(SLICE_BUILD),final_picture,$(SLICE_ENV),$(PYTHON_EXE) $(FLOW_DIR)/slice_gds.py \
 	  --picture $(SLICE_BUILD)/final.gds --out $@)
 
-# Views of the routed slice: extraction, abstract and one timing model a corner
+# Views of the routed slice: extraction, abstract and timing models
 $(SLICE_BUILD)/abstract.stamp: $(SLICE_BUILD)/final.odb FORCE
 	$(call stamp,$(SLICE_BUILD)/final.odb constraints/hre_slice.sdc $(addprefix $(FLOW_DIR)/,platform.tcl \
-	  slice_abstract.tcl),$(VT_LIST) $(NUM_THREADS))
+	  slice_abstract.tcl slice_view_merge.py),$(VT_LIST) $(NUM_THREADS))
 
 $(SLICE_BUILD)/abstract/hre_slice.spef: $(SLICE_BUILD)/abstract.stamp
 	@mkdir -p $(@D)
@@ -75,7 +77,26 @@ $(SLICE_BUILD)/abstract/hre_slice.spef: $(SLICE_BUILD)/abstract.stamp
 
 $(SLICE_BUILD)/abstract/hre_slice.lef $(SLICE_BUILD)/abstract/hre_slice.v: $(SLICE_BUILD)/abstract/hre_slice.spef
 
-$(SLICE_BUILD)/abstract/hre_slice_%.lib: $(SLICE_BUILD)/abstract/hre_slice.spef
-	$(call run_stage,$(SLICE_BUILD),abstract_$*,$(SLICE_ENV) VIEW=timing CORNER=$*,$(OPENROAD_RUN) \
-	  $(FLOW_DIR)/slice_abstract.tcl)
-	$(call backend_progress,$(SLICE_BUILD),abstract_$*)
+# One timing model a mode and corner
+$(SLICE_BUILD)/abstract/hre_slice_func_%.lib: $(SLICE_BUILD)/abstract/hre_slice.spef $(FLOW_DIR)/slice_view_merge.py
+	$(call run_stage,$(SLICE_BUILD),abstract_func_$*,$(SLICE_ENV) VIEW=timing CORNER=$* SIGNOFF_MODE=func \
+	  PYTHON_EXE=$(PYTHON_EXE),$(OPENROAD_RUN) $(FLOW_DIR)/slice_abstract.tcl)
+	$(call backend_progress,$(SLICE_BUILD),abstract_func_$*)
+
+# The func session also writes the slice's register latency, which the top's tree is built to
+$(addprefix $(SLICE_BUILD)/abstract/hre_slice_,$(addsuffix .latency,$(SLICE_CORNERS))): \
+  $(SLICE_BUILD)/abstract/hre_slice_%.latency: $(SLICE_BUILD)/abstract/hre_slice_func_%.lib ;
+
+$(SLICE_BUILD)/abstract/hre_slice_shift_%.lib: $(SLICE_BUILD)/abstract/hre_slice.spef $(FLOW_DIR)/slice_view_merge.py
+	$(call run_stage,$(SLICE_BUILD),abstract_shift_$*,$(SLICE_ENV) VIEW=timing CORNER=$* SIGNOFF_MODE=shift \
+	  PYTHON_EXE=$(PYTHON_EXE),$(OPENROAD_RUN) $(FLOW_DIR)/slice_abstract.tcl)
+	$(call backend_progress,$(SLICE_BUILD),abstract_shift_$*)
+
+# The view of both modes, which the top and sign-off read
+# A macro has one Liberty file a corner in sign-off, whatever the mode, so the func view takes the
+# shift view's scan-input arcs under the condition scan_en.
+$(SLICE_BUILD)/abstract/hre_slice_%.lib: $(SLICE_BUILD)/abstract/hre_slice_func_%.lib \
+  $(SLICE_BUILD)/abstract/hre_slice_shift_%.lib
+	$(PYTHON_EXE) $(FLOW_DIR)/slice_view_merge.py modes --func $(SLICE_BUILD)/abstract/hre_slice_func_$*.lib \
+	  --shift $(SLICE_BUILD)/abstract/hre_slice_shift_$*.lib \
+	  --scan-pins $(SLICE_BUILD)/abstract/hre_slice_func_$*.no_arcs --out $@

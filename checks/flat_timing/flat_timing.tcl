@@ -87,6 +87,59 @@ proc worst_through {pins side} {
   return $best
 }
 
+# Name the spine stage that launches or captures a slice port
+# The stage is the instance path that the facing registers share, or the top port that the net reaches.
+proc facing_stage {outside direction} {
+  set ports {}
+  set names {}
+  foreach pin $outside {
+    if {[is_port_object $pin]} {
+      lappend ports [get_full_name $pin]
+    }
+  }
+  if {[llength $ports]} {
+    return "port:[lindex $ports 0]"
+  }
+  if {$direction eq "input"} {
+    set drivers [lsearch -all -inline -not [lmap pin $outside {
+      expr {[get_property $pin direction] eq "output" ? $pin : ""}}] {}]
+    set registers [expr {[llength $drivers] ? [get_fanin -flat -startpoints_only -to $drivers] : {}}]
+  } else {
+    set loads [lsearch -all -inline -not [lmap pin $outside {
+      expr {[get_property $pin direction] eq "input" ? $pin : ""}}] {}]
+    set registers [expr {[llength $loads] ? [get_fanout -flat -endpoints_only -from $loads] : {}}]
+  }
+  foreach pin $registers {
+    if {[is_port_object $pin]} {
+      lappend names "port:[get_full_name $pin]"
+    } else {
+      lappend names [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  if {![llength $names]} {
+    return none
+  }
+  set port_names [lsearch -all -inline $names port:*]
+  if {[llength $port_names]} {
+    return [lindex $port_names 0]
+  }
+  set common [split [lindex $names 0] .]
+  foreach name [lrange $names 1 end] {
+    set parts [split $name .]
+    set length 0
+    while {$length < [llength $common] && $length < [llength $parts]
+           && [lindex $common $length] eq [lindex $parts $length]} {
+      incr length
+    }
+    set common [lrange $common 0 [expr {$length - 1}]]
+  }
+  if {[llength $common] == [llength [split [lindex $names 0] .]]} {
+    set common [lrange $common 0 end-1]
+  }
+  set stage [join $common .]
+  return [expr {$stage eq "" ? "top" : $stage}]
+}
+
 # Write the session's figures to a report
 # The report is renamed into place at its end, so a report cut short is never read as whole.
 proc record {report_file paths_file} {
@@ -209,16 +262,57 @@ proc record {report_file paths_file} {
       lassign $setup setup_slack pin rf
       set split_pin [expr {$direction eq "input" ? $pin : $driver}]
       set hold_slack [expr {$hold eq "" ? "none" : [figure [lindex $hold 0]]}]
+      set early_split none
+      if {$hold ne ""} {
+        set hold_split [expr {$direction eq "input" ? [lindex $hold 1] : $driver}]
+        set early_split [figure [get_property $hold_split arrival_min_[lindex $hold 2]]]
+      }
+      set outside {}
+      foreach leaf [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $slice/$name]]] {
+        if {![get_property $leaf is_hierarchical]} {
+          lappend outside $leaf
+        }
+      }
+      lappend outside {*}[get_ports -quiet -of_objects [get_nets -quiet -of_objects [get_pins $slice/$name]]]
       puts $report "port $slice $name $direction setup_ps [figure $setup_slack] hold_ps $hold_slack\
- split_arrival_ps [figure [get_property $split_pin arrival_max_$rf]] split_pin [get_full_name $split_pin]"
+ split_arrival_ps [figure [get_property $split_pin arrival_max_$rf]] split_pin [get_full_name $split_pin]\
+ early_split_arrival_ps $early_split stage [facing_stage $outside $direction]"
       incr recorded
     }
   }
+  # Record the worst paths through the top's own ports
+  foreach port [get_ports *] {
+    set direction [get_property $port direction]
+    set name [get_full_name $port]
+    # A top port's net carries the port's name in the final netlist
+    set net [get_nets -quiet $name]
+    if {$net eq ""} {
+      puts $report "top_port $name $direction none"
+      continue
+    }
+    set through {}
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin is_hierarchical]} continue
+      if {($direction eq "input" && [get_property $pin direction] eq "input")
+          || ($direction eq "output" && [get_property $pin direction] eq "output")} {
+        lappend through $pin
+      }
+    }
+    set setup [worst_through $through max]
+    set hold [worst_through $through min]
+    puts $report "top_port $name $direction setup_ps [expr {$setup eq "" ? "none" : [figure [lindex $setup 0]]}]\
+ hold_ps [expr {$hold eq "" ? "none" : [figure [lindex $hold 0]]}]"
+  }
+
+  # Record the clock arrivals at both sides of every slice port
+  clock_table $report $::slices
   puts $report "end"
   close $report
   file rename -force $report_file.part $report_file
   progress "recorded $recorded port paths over [llength $::slices] slices in $report_file"
 }
+
+source [file join [file dirname [info script]] clock_table.tcl]
 
 # Time the session as given, and once more with a cut period when asked
 if {[info exists ::env(PERIOD_CUT_PCT)] && $::env(PERIOD_CUT_PCT) ne ""} {

@@ -93,7 +93,7 @@ session() {
   fi
 }
 
-# Time both modes at both corners, two sessions at a time
+# Time both modes at every corner, two sessions at a time
 # The func SS session also runs the period-cut fault, so it starts first.
 faults=${FAULTS:-1}
 fault_pass=""
@@ -106,7 +106,11 @@ fi
 session func_SS func SS "$fault_pass" &
 session func_FF func FF &
 wait -n
+session func_TT func TT &
+wait -n
 session shift_SS shift SS &
+wait -n
+session shift_TT shift TT &
 wait -n
 session shift_FF shift FF &
 wait
@@ -116,7 +120,7 @@ fault_checks=0
 fault_failures=0
 if [ "$faults" = 1 ]; then
   python3 $check/judge.py --label "fault BUDGET_PCT=5" --budget-pct 5 --ports-out "$out/fault_budget_ports.txt" \
-    --reports "$out/func_SS.txt" "$out/func_FF.txt" "$out/shift_SS.txt" "$out/shift_FF.txt" > "$out/fault_budget.log"
+    --reports "$out"/{func,shift}_{SS,TT,FF}.txt > "$out/fault_budget.log"
   code=$?
   fault_checks=$((fault_checks + 1))
   if [ $code -eq 1 ] && grep -q "FAIL .*port budget: .*outside" "$out/fault_budget.log"; then
@@ -146,7 +150,7 @@ if [ -n "${BUDGET_PCT:-}" ]; then
   budget_option=(--budget-pct "$BUDGET_PCT")
 fi
 python3 $check/judge.py --label "$inputs" "${budget_option[@]}" --ports-out "$out/ports.txt" \
-  --reports "$out/func_SS.txt" "$out/func_FF.txt" "$out/shift_SS.txt" "$out/shift_FF.txt" | tee "$out/judge.log"
+  --reports "$out"/{func,shift}_{SS,TT,FF}.txt | tee "$out/judge.log"
 code=${PIPESTATUS[0]}
 summary=$(grep -E 'checks, [0-9]+ failed$' "$out/judge.log" | tail -1)
 checks=$(echo "$summary" | sed -E 's/.* ([0-9]+) checks, ([0-9]+) failed$/\1/')
