@@ -1,9 +1,10 @@
 # Top back end
 
-.PHONY: top-cts top-grt top-route top-eco top-final top-gds
+.PHONY: top-cts top-grt top-congestion top-route top-eco top-final top-gds
 
 top-cts: $(TOP_BUILD)/cts.odb
 top-grt: $(TOP_BUILD)/grt.odb
+top-congestion: $(TOP_BUILD)/grt_congestion.png
 top-route: $(TOP_BUILD)/route.odb
 top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final.odb
@@ -12,7 +13,7 @@ top-gds: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png
 # Slice views for the top
 # Every top stage reads the routed slice's views (SLICE_VIEWS in flow.mk), and every stage that
 # times the design hashes them, so new views redo the top from its floorplan.
-TOP_VIEW_FILES := $(addprefix $(SLICE_VIEWS)/hre_slice,.lef _SS.lib _TT.lib _FF.lib)
+TOP_VIEW_FILES := $(addprefix $(SLICE_VIEWS)/hre_slice,.lef _SS.lib _TT.lib _FF.lib _SS.latency _FF.latency)
 TOP_SLICE_GDS := $(SLICE_BUILD)/final.gds
 
 # Four threads for every top back-end stage
@@ -25,7 +26,7 @@ TOP_OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(TOP_BACKEND_
 top_progress = @grep -E '^ *(cts|route|eco|final|gds|report):' $(1)/logs/$(2).log || true
 
 # Clock tree with the slices balanced against their registers, and repair at the slow and fast corners
-$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.odb FORCE
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.odb $(TOP_VIEW_FILES) FORCE
 	$(call stamp,$(TOP_BUILD)/place.odb $(TOP_VIEW_FILES) constraints/hre.sdc $(addprefix $(FLOW_DIR)/,platform.tcl \
 	  top_cts.tcl report.tcl),$(VT_LIST) $(TOP_BACKEND_THREADS))
 
@@ -36,11 +37,21 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
 # Global route and repair on its parasitics
 $(TOP_BUILD)/grt.stamp: $(TOP_BUILD)/cts.odb FORCE
 	$(call stamp,$(TOP_BUILD)/cts.odb $(TOP_VIEW_FILES) constraints/hre.sdc $(addprefix $(FLOW_DIR)/,platform.tcl \
-	  top_route.tcl report.tcl),$(VT_LIST) $(TOP_BACKEND_THREADS))
+	  top_route.tcl top_port_hold.tcl report.tcl),$(VT_LIST) $(TOP_BACKEND_THREADS))
 
 $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.stamp
 	$(call run_stage,$(TOP_BUILD),grt,$(TOP_BACKEND_ENV) ROUTE_STEP=global,$(TOP_OPENROAD_RUN) $(FLOW_DIR)/top_route.tcl)
 	$(call top_progress,$(TOP_BUILD),grt)
+
+# Congestion map of the spine's north end from the global route
+# The heat map exists only in the GUI, so a GUI session without display routes the database again with the
+# stage's final settings and writes the map's tiles.
+$(TOP_BUILD)/grt_congestion.csv: $(TOP_BUILD)/grt.odb $(FLOW_DIR)/top_congestion.tcl
+	$(call run_stage,$(TOP_BUILD),congestion,$(TOP_BACKEND_ENV) QT_QPA_PLATFORM=offscreen ODB=$< HEATMAP=$@,$(OPENROAD) \
+	  -gui -no_init -no_splash -threads $(TOP_BACKEND_THREADS) $(FLOW_DIR)/top_congestion.tcl)
+
+$(TOP_BUILD)/grt_congestion.png: $(TOP_BUILD)/grt_congestion.csv $(FLOW_DIR)/congestion_map.py
+	$(PYTHON_EXE) $(FLOW_DIR)/congestion_map.py $< $@ --area 140.832 374.16 200.6 434.16
 
 # Detailed route
 # The router reads no timing, so new slice views that leave the global route unchanged keep the routing.
@@ -58,7 +69,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
 # routes the whole top again in detail from those guides.
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route.odb FORCE
 	$(call stamp,$(TOP_BUILD)/route.odb $(TOP_VIEW_FILES) constraints/hre.sdc $(addprefix $(FLOW_DIR)/,platform.tcl \
-	  top_eco.tcl report.tcl),$(VT_LIST) $(TOP_BACKEND_THREADS))
+	  top_eco.tcl top_port_hold.tcl report.tcl),$(VT_LIST) $(TOP_BACKEND_THREADS))
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
 	$(call run_stage,$(TOP_BUILD),eco_repair,$(TOP_BACKEND_ENV) ECO_STEP=repair,$(TOP_OPENROAD_RUN) \

@@ -31,31 +31,19 @@ if {$floating > 0} {
 }
 puts "cts: supplies joined"
 
-# Check the slices' port-register latency against their views
-# The mean clock latency from the slice's clk_core pin to its port registers was measured on the routed
-# slice of run S6 (its netlist and SPEF, one corner a session, no driving cell, the mean of early and
-# late arrival), and it equals the slice's mean over all its registers within 1 ps. A view with another
-# maximum clock tree path comes from another slice layout, whose latency must be measured again.
-set slice_latency [dict create SS 254.4 FF 152.4]
-set slice_tree_path [dict create SS 315.1 FF 198.1]
-proc view_tree_path {path} {
-  set file [open $path r]
-  set text [read $file]
-  close $file
-  set start [string first {pin("clk_core")} $text]
-  set at [string first "timing_type : max_clock_tree_path;" $text $start]
-  if {$start < 0 || $at < 0 || ![regexp -start $at {cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> value]} {
-    error "cts: $path has no max_clock_tree_path on clk_core"
-  }
-  return $value
-}
+# Read the slices' register latency
+# The slice's abstract stage writes the mean clock arrival at the slice's registers after its clk_core
+# pin, one corner a session, from the routed slice with its own parasitics.
+set slice_latency [dict create]
 foreach corner $corners {
-  set path [view_tree_path $views/hre_slice_$corner.lib]
-  if {abs($path - [dict get $slice_tree_path $corner]) > 1.0} {
-    error [format "cts: slice view %s has a clock tree path of %.1f ps, not the %.1f ps of the layout whose port-register latency is set here" \
-      $corner $path [dict get $slice_tree_path $corner]]
+  set file [open $views/hre_slice_$corner.latency r]
+  set line [gets $file]
+  close $file
+  if {![regexp {^mean_ps ([0-9.]+) } $line -> mean]} {
+    error "cts: $views/hre_slice_$corner.latency has no mean latency: $line"
   }
-  puts [format "cts: slice port registers %.1f ps after the slice's clock pin at %s" [dict get $slice_latency $corner] $corner]
+  dict set slice_latency $corner $mean
+  puts [format "cts: slice registers %.1f ps after the slice's clock pin at %s" $mean $corner]
 }
 
 # Read the constraints
@@ -548,6 +536,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
+# Derate the slices' early output delays to the flat figures
+# The slice's timing model has one delay table an arc, near the late arrival, so hold from its outputs
+# read 12 ps (FF) to 24 ps (SS) better here than in the flat netlist. Repair sees those arcs 11% faster,
+# which matches the flat early delays at both corners.
+set_timing_derate -early -cell_delay 0.89 [get_cells u_slice*]
 # Leave scan_en and test_mode free, so that the shift paths get hold repair with the functional ones.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]

@@ -23,6 +23,11 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
+# Derate the slices' early output delays to the flat figures
+# The slice's timing model has one delay table an arc, near the late arrival, so hold from its outputs
+# read 12 ps (FF) to 24 ps (SS) better here than in the flat netlist. Repair sees those arcs 11% faster,
+# which matches the flat early delays at both corners.
+set_timing_derate -early -cell_delay 0.89 [get_cells u_slice*]
 # Leave scan_en and test_mode free, so that the shift paths get hold repair with the functional ones.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
@@ -31,7 +36,7 @@ set_false_path -setup -from [get_ports {scan_en test_mode}]
 set_dont_use $dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 0.20
-set_global_routing_layer_adjustment M4-M7 0.15
+set_global_routing_layer_adjustment M4-M7 0.11
 
 # Extract the routed wires and annotate every corner
 # The kit has one set of extraction rules, so one extraction serves both corners.
@@ -52,7 +57,8 @@ proc net_pins {net} {
   }]]
 }
 
-# Count the congested places in a global route report
+# Count the congested places of a global route, in its report and among the router's markers
+# The router writes the report only when a route leaves congestion.
 proc congested_places {report} {
   set count 0
   if {[file exists $report]} {
@@ -60,10 +66,19 @@ proc congested_places {report} {
     set count [regexp -all {violation type} [read $file]]
     close $file
   }
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    set count [expr {max($count, [$category getMarkerCount])}]
+  }
   return $count
 }
+source $::env(FLOW_DIR)/top_port_hold.tcl
 
 if {$step eq "repair"} {
+  # Time and repair on the extracted wires
+  # The resizer times the nets that it changes without their wires (EST-0027), because its estimate from
+  # the global routes stops at guides that the detailed route left short of some pins (RSZ-0074). The
+  # second session extracts the new wires and reports on them.
   read_extracted eco_route
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
@@ -81,6 +96,12 @@ if {$step eq "repair"} {
       dict set before [$net getName] [net_pins $net]
     }
   }
+  set congestion $out_dir/reports/eco_congestion.rpt
+  file delete $congestion
+  set category [$block findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
   global_route -start_incremental
 
   # Repair slew, capacitance and timing on the extracted wires
@@ -91,11 +112,23 @@ if {$step eq "repair"} {
   puts "eco: design repaired"
   repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
   unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-  repair_timing -hold -hold_margin 5 -skip_buffer_removal -max_buffer_percent 5
+  # Aim 10 ps above hold, because the second session routes every net again: repaired to +5.0 ps here,
+  # the worst hold came out at +0.4 ps at FF after the new route, on a stream input register.
+  repair_timing -hold -hold_margin 10 -skip_buffer_removal -max_buffer_percent 5
   puts "eco: timing repaired"
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/eco_drv_repaired.txt
+
+  # Set new hold cells of stream inputs beside their flops
+  set new_cells {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $masters [$inst getName]]} {
+      lappend new_cells [$inst getName]
+    }
+  }
+  count_port_hold_cells
+  move_port_hold_cells $new_cells
 
   # Legalize only new and resized cells
   # Every other cell is locked, and each new or resized cell keeps a site clear on both sides. A cell set
@@ -123,19 +156,20 @@ if {$step eq "repair"} {
   puts "eco: $changed new or resized cells legalized"
 
   # Route the changed nets again globally
+  # Nets whose wires the repair has already taken off count as well.
   set rerouted 0
   foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
     set name [$net getName]
     if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-      odb::dbWire_destroy [$net getWire]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
       incr rerouted
     }
   }
-  set congestion $out_dir/reports/eco_congestion.rpt
-  file delete $congestion
   global_route -end_incremental -congestion_report_file $congestion
   set overflow [congested_places $congestion]
   if {$overflow > 0} {
@@ -163,9 +197,15 @@ foreach net [$block getNets] {
 puts "eco: $freed wires taken off"
 
 # Route in detail
+# The stage fails unless the router ends with no violation.
 detailed_route -output_drc $out_dir/reports/eco_route_drc.rpt -output_maze $out_dir/reports/eco_route_maze.log \
   -drc_report_iter_step 5 -verbose 1
-puts "eco: detailed route done"
+set violations [drt::detailed_route_num_drvs]
+puts "eco: detailed route done with $violations violations"
+if {$violations > 0} {
+  write_db $out_dir/eco_failed.odb
+  error "eco: $violations violations left, see $out_dir/reports/eco_route_drc.rpt"
+}
 check_antennas -report_file $out_dir/reports/eco_antennas.txt
 global_connect
 write_db $out_dir/eco.odb

@@ -85,10 +85,52 @@ foreach row [$block getRows] {
 puts [format "floorplan: sensor keep-out %.3f %.3f to %.3f %.3f on M1 to M7" $sensor_x $sensor_y \
   [expr {$sensor_x + 20}] [expr {$sensor_y + 20}]]
 
+# Insert taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_$primary -endcap_master TAPCELL_ASAP7_75t_$primary \
+  -halo_width_x 2 -halo_width_y 2
+
+# Build the power grid
+# The grid goes in before the pins, so that the pins can be kept off its straps.
+source $::env(FLOW_DIR)/top_pdn.tcl
+
+# Find the spans of the power straps that reach an edge
+# Returns the intervals along the edge, in um, taken by the VDD and VSS stripes of a layer that end within
+# 5 um of the core boundary on that edge. The M7 straps stop 2.2 um short of the north core edge, but a
+# pin's wire still meets them on its way in.
+proc strap_spans {layer edge} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set spans {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
+          continue
+        }
+        switch -- $edge {
+          north {set reach [expr {[$box yMax] >= [$core yMax] - 5 * $dbu}]; set along {xMin xMax}}
+          south {set reach [expr {[$box yMin] <= [$core yMin] + 5 * $dbu}]; set along {xMin xMax}}
+          west {set reach [expr {[$box xMin] <= [$core xMin] + 5 * $dbu}]; set along {yMin yMax}}
+        }
+        if {$reach && [$box [lindex $along 1]] - [$box [lindex $along 0]] < 2 * $dbu} {
+          lappend spans [list [expr {[$box [lindex $along 0]] / double($dbu)}] \
+            [expr {[$box [lindex $along 1]] / double($dbu)}]]
+        }
+      }
+    }
+  }
+  return [lsort -real -index 0 -unique $spans]
+}
+
 # Place the pins
 # North: ports 0 to 3 from west to east across the spine, each port's receive pins before its reply
-# pins, spread over M3, M5 and M7 in turn. West: the register port in the channel between the west
-# slices, on M4 and M6. South: clocks, resets, test and scan pins at the spine, on M5 and M7.
+# pins, spread over M3, M5 and M7. West: the register port in the channel between the west slices, on M4
+# and M6. South: clocks, resets, test and scan pins at the spine, on M5 and M7.
+# Every pin stays 0.1 um clear of the straps that run into its edge on its own layer, and M3 pins also
+# of the M5 straps, whose via stacks down to the rails fill the M3 and M4 tracks below them. A pin on a
+# strap track has to leave on another layer between the strap's vias, and the router's last violations
+# at the north end sat there.
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -110,14 +152,48 @@ proc place_pin_row {names edge low high layers} {
   global die_width die_height
   set tracks {M3 {0.009 0.036 0.018} M4 {0.012 0.048 0.024} M5 {0.012 0.048 0.024} M6 {0.016 0.064 0.032}
     M7 {0.016 0.064 0.032}}
+  set blocking {M3 {M3 M5} M4 {M4} M5 {M5} M6 {M6} M7 {M7}}
+  set clearance 0.1
+
+  # List the free tracks of each layer, two tracks apart at least
+  set slots {}
+  foreach layer $layers {
+    lassign [dict get $tracks $layer] offset pitch width
+    set spans {}
+    foreach strap_layer [dict get $blocking $layer] {
+      lappend spans {*}[strap_spans $strap_layer $edge]
+    }
+    set last -1e9
+    for {set track [expr {int(ceil(($low - $offset) / $pitch))}]} \
+        {$offset + $track * $pitch <= $high} {incr track} {
+      set position [expr {$offset + $track * $pitch}]
+      if {$position - $last < 2 * $pitch - 1e-6} {
+        continue
+      }
+      set free 1
+      foreach span $spans {
+        if {$position + $width / 2 + $clearance > [lindex $span 0] && \
+            $position - $width / 2 - $clearance < [lindex $span 1]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        lappend slots [list $position $layer $width]
+        set last $position
+      }
+    }
+  }
+  set slots [lsort -real -index 0 $slots]
   set count [llength $names]
-  set step [expr {($high - $low) / $count}]
+  if {[llength $slots] < $count} {
+    error "pins: $count pins for [llength $slots] free tracks on the $edge edge from $low to $high um"
+  }
+
+  # Spread the pins evenly over the free tracks, in order
   set index 0
   foreach name $names {
-    set layer [lindex $layers [expr {$index % [llength $layers]}]]
-    lassign [dict get $tracks $layer] offset pitch width
-    set position [expr {$low + ($index + 0.5) * $step}]
-    set position [expr {$offset + round(($position - $offset) / $pitch) * $pitch}]
+    lassign [lindex $slots [expr {int(($index + 0.5) * [llength $slots] / $count)}]] position layer width
     switch -- $edge {
       north {
         set location [list $position $die_height]
@@ -135,8 +211,8 @@ proc place_pin_row {names edge low high layers} {
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     incr index
   }
-  puts [format "pins: %d pins on the %s edge from %s to %s, %.3f to %.3f um" $count $edge \
-    [lindex $names 0] [lindex $names end] $low $high]
+  puts [format "pins: %d pins on %d free tracks of the %s edge from %s to %s, %.3f to %.3f um" $count \
+    [llength $slots] $edge [lindex $names 0] [lindex $names end] $low $high]
 }
 
 set port_width [expr {$spine / 4}]
@@ -151,15 +227,8 @@ place_pin_row [port_names {clk_reg rst_reg_n reg_req reg_write reg_addr* reg_wda
 place_pin_row [port_names {clk_core rst_core_n scan_en test_mode scan_in* scan_out*}] \
   south [expr {$slice_width + 1}] [expr {$slice_width + $spine - 1}] {M5 M7}
 
-# Insert taps
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_$primary -endcap_master TAPCELL_ASAP7_75t_$primary \
-  -halo_width_x 2 -halo_width_y 2
-
-# Anchor the spine stages of the south ports
+# Anchor the port registers and the spine stages of the south ports
 source $::env(FLOW_DIR)/top_stages.tcl
-
-# Build the power grid
-source $::env(FLOW_DIR)/top_pdn.tcl
 
 report_design_area
 write_db $out_dir/floorplan.odb

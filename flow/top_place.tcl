@@ -20,6 +20,31 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set_dont_use $dont_use
 
+# Keep the port register band for the port registers and their buffers
+# The registers take about two fifths of the band under the pins, and the placer filled the rest with the
+# skid and output logic of port 0, whose horizontal wires then overflowed the band at the edge of port
+# 1's field in the first global route. A partial blockage caps the band at the placement density, so the
+# other logic stays below it, and the port buffers and hold cells go into its free rows at legalization.
+# The cap holds for global placement only.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set band_bottom [[$block getCoreArea] yMax]
+set band_west [[$block getDieArea] xMax]
+set band_east 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [regexp {u_rx\.u_input\.|u_tx\.u_output\.} [$inst getName]]} {
+    set box [$inst getBBox]
+    set band_bottom [expr {min($band_bottom, [$box yMin])}]
+    set band_west [expr {min($band_west, [$box xMin])}]
+    set band_east [expr {max($band_east, [$box xMax])}]
+  }
+}
+set band [list [expr {$band_west / double($dbu)}] [expr {$band_bottom / double($dbu)}] \
+  [expr {$band_east / double($dbu)}] [expr {[[$block getCoreArea] yMax] / double($dbu)}]]
+set band_blockage [odb::dbBlockage_create $block $band_west $band_bottom $band_east [[$block getCoreArea] yMax]]
+$band_blockage setMaxDensity 45
+puts [format "place: port register band %.1f %.1f to %.1f %.1f um held at 45%%" {*}$band]
+
 # Place the spine globally
 # Spread the spine to 45% with a site of padding on each side of every cell. At 60% the north end held
 # 75 to 85% cells in its top 70 um, beside 1,176 stream pins and the pins of slices 0 and 3, and global
@@ -27,6 +52,9 @@ set_dont_use $dont_use
 set_placement_padding -global -left 1 -right 1
 global_placement -timing_driven -routability_driven -density 0.45
 puts "place: global placement done"
+
+# Free the band for legalization, which takes any blockage as a full one
+odb::dbBlockage_destroy $band_blockage
 
 # Release the stage anchors to legalization and repair
 foreach inst [[ord::get_db_block] getInsts] {
@@ -50,6 +78,53 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # Buffer the ports
 buffer_ports
+
+# Set the stream port buffers beside their registers
+# The buffers start at their pins, where they doubled the cell density of the rows under the pin field.
+# Beside the register, each takes a free row of the band, and the wire from the pin is driven from
+# outside the block or by the buffer itself.
+proc stream_register {bterm} {
+  set net [$bterm getNet]
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set cells {}
+    foreach iterm [$net getITerms] {
+      if {$input ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+        lappend cells [$iterm getInst]
+      }
+    }
+    if {[llength $cells] != 1} {
+      return ""
+    }
+    set cell [lindex $cells 0]
+    if {[regexp {^(SDF|DFF)} [[$cell getMaster] getName]]} {
+      return $cell
+    }
+    if {![regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
+      return ""
+    }
+    set net [[$cell findITerm [expr {$input ? "Y" : "A"}]] getNet]
+  }
+  return ""
+}
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(rx|tx)[0-3]_t} [$bterm getName]]} {
+    continue
+  }
+  set register [stream_register $bterm]
+  if {$register eq ""} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set buffer [$iterm getInst]
+    if {[string match BUF* [[$buffer getMaster] getName]]} {
+      $buffer setLocation {*}[$register getLocation]
+      incr moved
+    }
+  }
+}
+puts "place: $moved stream port buffers set beside their registers"
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1

@@ -22,12 +22,18 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
+# Derate the slices' early output delays to the flat figures
+# The slice's timing model has one delay table an arc, near the late arrival, so hold from its outputs
+# read 12 ps (FF) to 24 ps (SS) better here than in the flat netlist. Repair sees those arcs 11% faster,
+# which matches the flat early delays at both corners.
+set_timing_derate -early -cell_delay 0.89 [get_cells u_slice*]
 # Leave scan_en and test_mode free, so that the shift paths get hold repair with the functional ones.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 # Time nothing from them for setup here, because they are constants in func and shift runs at 10 ns.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 set_dont_use $dont_use
+source $::env(FLOW_DIR)/top_port_hold.tcl
 
 # Keep signals on M2 to M7 and the clock on M4 to M7
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -39,25 +45,37 @@ set_global_routing_layer_adjustment M4-M7 0.15
 if {$step eq "global"} {
   # Route globally
   # The route is kept even with overflow so that its congestion map can be read, but the stage then
-  # stops, so no congested database goes on to detailed routing.
-  proc check_congestion {report} {
+  # stops, so no congested database goes on to detailed routing. The router marks every congested place
+  # in the database, and writes its report file only when there is one. An incremental route writes to the
+  # file named in the first call, so both files are read and the markers counted as well.
+  proc check_congestion {reports} {
     global out_dir
     set overflow 0
-    if {[file exists $report]} {
-      set file [open $report r]
-      set overflow [regexp -all {violation type} [read $file]]
-      close $file
+    foreach report $reports {
+      if {[file exists $report]} {
+        set file [open $report r]
+        set overflow [expr {max($overflow, [regexp -all {violation type} [read $file]])}]
+        close $file
+      }
     }
-    puts "route: [file tail $report] lists $overflow congested places"
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    set markers [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+    set overflow [expr {max($overflow, $markers)}]
+    puts "route: [join [lmap report $reports {file tail $report}] { and }] list $overflow congested places"
     if {$overflow > 0} {
       write_db $out_dir/grt_congested.odb
-      error "route: global route left $overflow congested places, see $report"
+      error "route: global route left $overflow congested places, see [lindex $reports end]"
     }
   }
   set congestion $out_dir/reports/grt_congestion.rpt
-  file delete $congestion $out_dir/reports/grt_congestion_incremental.rpt
+  set incremental $out_dir/reports/grt_congestion_incremental.rpt
+  file delete $congestion $incremental
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
   global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $congestion -verbose
-  check_congestion $congestion
+  check_congestion [list $congestion]
   puts "route: global route done"
 
   # Repair on the global route's parasitics
@@ -76,22 +94,28 @@ if {$step eq "global"} {
   # The repair buffers crowd the spine's north end, where the incremental route overflowed with a sixth of
   # M4 to M7 kept back, so it keeps back a ninth there, as the router proposed.
   global_route -start_incremental
+  count_port_hold_cells
+  move_port_hold_cells
   detailed_placement
   check_placement -verbose
   set_global_routing_layer_adjustment M4-M7 0.11
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $out_dir/reports/grt_congestion_incremental.rpt
-  check_congestion $out_dir/reports/grt_congestion_incremental.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $incremental
+  check_congestion [list $congestion $incremental]
   estimate_parasitics -global_routing
   global_connect
   set route_stage grt
 } else {
   # Route in detail
-  # Stop after 24 passes. From about the twentieth pass on, two to four violations stayed beside the M5
-  # strap columns at the spine's north end, and each later pass took ten minutes or more.
-  detailed_route -droute_end_iter 24 -output_drc $out_dir/reports/route_drc.rpt -output_maze $out_dir/reports/route_maze.log \
+  # The stage fails unless the router ends with no violation, because a route stopped at a pass count
+  # left its last violations in the layout, where they failed DRC and LVS.
+  detailed_route -output_drc $out_dir/reports/route_drc.rpt -output_maze $out_dir/reports/route_maze.log \
     -drc_report_iter_step 5 -verbose 1
-  puts "route: detailed route done"
+  set violations [drt::detailed_route_num_drvs]
+  puts "route: detailed route done with $violations violations"
+  if {$violations > 0} {
+    write_db $out_dir/route_failed.odb
+    error "route: $violations violations left, see $out_dir/reports/route_drc.rpt"
+  }
   check_antennas -report_file $out_dir/reports/route_antennas.txt
   set route_stage route
 }
