@@ -40,15 +40,15 @@ hre_slice,bench_throttle_cycles_per_reply,7
 hre_slice,bench_throttle_drops_no_resource,0
 hre_slice,bench_traffic_end_ns,16188.8
 hre_slice,bench_traffic_start_ns,15175.1
-hre_slice,cell_area_um2,6308.66
+hre_slice,cell_area_um2,5983.11
 hre_slice,core_area_um2,28844.6
 hre_slice,die_area_um2,29811.3
 hre_slice,excepted_endpoints,0
 hre_slice,exceptions,2
-hre_slice,hold_slack_ns,0.0051
+hre_slice,hold_slack_ns,0.002046
 hre_slice,period_ns,0.94118
-hre_slice,power_mw,49.7137
-hre_slice,setup_slack_ns,0.030016
+hre_slice,power_mw,49.7347
+hre_slice,setup_slack_ns,0.039584
 hre_slice,synth_cells,34355
 hre_slice,timed_endpoints,32316
-hre_slice,wire_length_um,343490
+hre_slice,wire_length_um,340182
