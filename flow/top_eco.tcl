@@ -18,21 +18,29 @@ if {$step eq "repair"} {
 set block [ord::get_db_block]
 
 # Read the constraints on the built tree
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
+# The port budgets count from the mean clock arrival at the registers, which the SDC measures as it is
+# read, so the constraints are read again on every new extraction. Read before it, the stream inputs
+# were repaired to +7.8 ps of hold and came out at -2.4 ps in the final database.
+proc read_constraints {} {
+  set ::clock_tree_built 1
+  # Read at global level, as the SDC's own variables expect.
+  uplevel #0 [list read_sdc $::env(SDC)]
+  set_propagated_clock [all_clocks]
+  # Derate the slices' early output delays to the flat figures
+  # The slice's timing model has one delay table an arc, near the late arrival, so hold from its outputs
+  # read 12 ps (FF) to 24 ps (SS) better here than in the flat netlist. Repair sees those arcs 11% faster,
+  # which matches the flat early delays at both corners.
+  set_timing_derate -early -cell_delay 0.89 [get_cells u_slice*]
+  # Leave scan_en and test_mode free, so that the shift paths get hold repair with the functional ones.
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  # Time nothing from them for setup here, because they are constants in func and shift runs at 10 ns.
+  # The port list is built without braces, which the timer's note of the calling line cannot parse here.
+  set_false_path -setup -from [get_ports [list scan_en test_mode]]
+}
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
-set_propagated_clock [all_clocks]
-# Derate the slices' early output delays to the flat figures
-# The slice's timing model has one delay table an arc, near the late arrival, so hold from its outputs
-# read 12 ps (FF) to 24 ps (SS) better here than in the flat netlist. Repair sees those arcs 11% faster,
-# which matches the flat early delays at both corners.
-set_timing_derate -early -cell_delay 0.89 [get_cells u_slice*]
-# Leave scan_en and test_mode free, so that the shift paths get hold repair with the functional ones.
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-# Time nothing from them for setup here, because they are constants in func and shift runs at 10 ns.
-set_false_path -setup -from [get_ports {scan_en test_mode}]
+read_constraints
 set_dont_use $dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 0.20
@@ -47,6 +55,7 @@ proc read_extracted {name} {
   foreach corner $corners {
     read_spef -corner $corner $out_dir/$name.spef
   }
+  read_constraints
 }
 
 # List each net's pins with their cells' masters and places
