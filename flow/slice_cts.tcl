@@ -249,6 +249,10 @@ foreach iterm $sram_clock_pins {
   lappend sram_clock_names "[[$iterm getInst] getName]/clk"
 }
 set_clock_uncertainty -hold 20 [get_pins $sram_clock_names]
+# Aim 14 ps above hold
+# The sign-off command's notes on closing (signoff help closing) give hold inside an ASAP7 block 4 to
+# 6 ps worse in flat timing than in the block alone, and S7, repaired to 8 ps, signed off at +2.0 ps
+# at FF.
 # Repair inside the slice with the kit's delay cells first
 # Every SRAM data input needs 50 ps of hold after the macro's clock, more than the flops that write it
 # are ahead of it, so one delay cell there takes the place of a string of buffers. The input ports get
@@ -260,13 +264,13 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 set inputs [all_inputs -no_clocks]
 unset_dont_use $hold_cells
 set_false_path -hold -from $inputs
-repair_timing -setup -hold -setup_margin 10 -hold_margin 8 -repair_tns 100
+repair_timing -setup -hold -setup_margin 10 -hold_margin 14 -repair_tns 100
 unset_path_exceptions -hold -from $inputs
 set_dont_use $hold_cells
-repair_timing -setup -hold -setup_margin 10 -hold_margin 8 -repair_tns 100
+repair_timing -setup -hold -setup_margin 10 -hold_margin 14 -repair_tns 100
 # Win back the setup that the hold buffers took, without removing any of them
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 14
 puts "cts: timing repaired"
 
 # Legalize

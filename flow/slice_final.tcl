@@ -39,7 +39,7 @@ if {$::env(FINAL_STEP) eq "swaps"} {
   # slowed instead.
   set starts {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 400 -endpoint_path_count 1 \
-    -slack_max 8] {
+    -slack_max 14] {
     lappend starts [get_full_name [get_property $path_end startpoint]]
   }
   set slow_flops {}

@@ -37,6 +37,15 @@ proc read_constraints {} {
   # Time nothing from them for setup here, because they are constants in func and shift runs at 10 ns.
   # The port list is built without braces, which the timer's note of the calling line cannot parse here.
   set_false_path -setup -from [get_ports [list scan_en test_mode]]
+  # Aim the core inputs 12 ps further above hold than the SDC asks
+  # Flat timing takes its reference register for the port budgets from every register of the chip,
+  # the slices' too, and in run T12 read hold at the stream inputs up to 10.8 ps worse than the top's
+  # own timing did (FF: -14.8 ps flat, -4.0 ps here). The scan enable and test mode, with thousands of
+  # loads, keep the SDC's figure. The sign-off constraints are unchanged.
+  set_input_delay {*}$::core_outside -min -12 [get_ports [concat {rx*_t* tx*_tready rst_core_n} $::core_scan_in]]
+  # Aim the core outputs 12 ps further above setup for the same reason: from the same reference, the
+  # slice scan outputs that cross the die to the south edge have the least room of any output.
+  set_output_delay {*}$::core_outside -max [expr {$::core_budget + 12}] $::core_outputs
 }
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -117,7 +126,9 @@ if {$step eq "repair"} {
   # Existing buffers are kept, because removing one reroutes every net around it. The kit's delay cells
   # are freed for the hold repair alone: the slew repair took HB1xp67 as a wire buffer on the scan wires
   # into the slices, and their slew rose to 595 ps after routing.
-  repair_design
+  # Keep slew 10% under the limit: T12's repair left u_reg_cdc.command_addr[2] under 250 ps, and
+  # sign-off read 253.8 ps there.
+  repair_design -slew_margin 10
   puts "eco: design repaired"
   repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
   unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
