@@ -63,7 +63,7 @@ include flow/top_backend.mk
 
 # Full sign-off of both levels from a clean checkout, outside CI
 signoff: slice-gds slice-abstract top-gds
-	bash checks/run_all.sh
+	TOP_RUN=$(TOP_RUN) SLICE_RUN=$(SLICE_RUN) bash checks/run_all.sh
 
 # Flat timing of both final levels, every mode and corner, outside CI
 flat-timing:
@@ -77,13 +77,12 @@ clean:
 	rm -rf build/*
 
 # Hand-off
-# The pin tables, the floorplan drawing and the manifest are generated and committed. Set TOP_RUN and
-# SLICE_RUN to the runs of the final databases, and BUDGET_TABLE to the port budget table. None of these
-# targets builds a layout; make signoff does.
-TOP_RUN ?= T8
-SLICE_RUN ?= S6
-BUDGET_TABLE ?= $(firstword $(wildcard doc/*budget*.csv doc/*budget*.rst runs/*budget*.csv runs/*budget*.rst \
-  build/checks/budgets/*budget*.csv))
+# The pin tables, the floorplan drawing and the manifest are generated and committed. TOP_RUN and
+# SLICE_RUN name the runs of the final databases, and BUDGET_TABLE is the port budget table that make
+# signoff writes. None of these targets builds a layout; make signoff does.
+TOP_RUN ?= T15
+SLICE_RUN ?= S8
+BUDGET_TABLE ?= build/checks/budgets/budgets.tsv
 HANDOFF_ENV = TOP_RUN=$(TOP_RUN) SLICE_RUN=$(SLICE_RUN) BUDGET_TABLE=$(BUDGET_TABLE)
 
 .PHONY: pins pin-check handoff

@@ -30,7 +30,7 @@ step "scan shift, top" env LEVEL=hre STAGE=final bash checks/scanshift/run.sh
 step "floorplan, slice" env LEVEL=hre_slice ODB=build/flow/hre_slice/final.odb bash checks/floorplan/run.sh
 step "floorplan, top" env LEVEL=hre ODB=build/flow/hre/final.odb bash checks/floorplan/run.sh
 step "flat timing" env INPUTS=final bash checks/flat_timing/run.sh
-step "port budgets" bash checks/budgets/run.sh
+step "port budgets" env SOURCE="top ${TOP_RUN:-unnamed}, slice ${SLICE_RUN:-unnamed}" bash checks/budgets/run.sh
 step "SLVT share" env INPUTS=final bash checks/slvt/run.sh
 step "IR-drop split" env REPORT_SLICE=build/signoff/hre_slice/report.json REPORT_TOP=build/signoff/hre/report.json \
   bash checks/ir_split/run.sh
