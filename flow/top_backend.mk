@@ -16,8 +16,8 @@ top-gds: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png
 TOP_VIEW_FILES := $(addprefix $(SLICE_VIEWS)/hre_slice,.lef _SS.lib _TT.lib _FF.lib _SS.latency _FF.latency)
 TOP_SLICE_GDS := $(SLICE_BUILD)/final.gds
 
-# Eight threads for every top back-end stage
-TOP_BACKEND_THREADS := 8
+# Twelve threads for every top back-end stage
+TOP_BACKEND_THREADS := 12
 TOP_BACKEND_ENV = $(TOP_ENV) NUM_THREADS=$(TOP_BACKEND_THREADS) SLICE_VIEWS=$(SLICE_VIEWS) \
   SLICE_LEF=$(SLICE_VIEWS)/hre_slice.lef
 TOP_OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(TOP_BACKEND_THREADS)
