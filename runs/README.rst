@@ -136,7 +136,99 @@ table.
      - 31,993, 5,196.4
      - `Second layouts`_
 
+   * - S7
+     - hre_slice
+     - GDS and full sign-off, SIGNOFF PASS
+     - +39.6 (sign-off)
+     - 0
+     - +2.0 at FF (sign-off)
+     - 0
+     - 0
+     - 38,791, 5,983.1
+     - `Closure`_
+   * - C1
+     - hre
+     - detailed route, on T8's placement with the planned tree, no post-route repair
+     - -22.7 (flow)
+     - -30.2 (flow)
+     - -2.7 (flow)
+     - 0
+     - 3 router
+     - not recorded
+     - `Closure`_
+   * - T9
+     - hre
+     - GDS, on slice S6, with T8's tree stage; sign-off without DRC
+     - -17.6 (sign-off)
+     - not recorded
+     - -0.03 at FF (sign-off)
+     - 0
+     - 0 router, 0 deck markers
+     - not recorded
+     - `Closure`_
+   * - T10
+     - hre
+     - GDS, as T9 with the pins off the M7 straps
+     - -23.0 (sign-off)
+     - not recorded
+     - -2.1 at FF (sign-off)
+     - 0
+     - 0 router, deck not run
+     - not recorded
+     - `Closure`_
+   * - T11
+     - hre
+     - GDS, as T10 with the constraints read after each extraction in the post-route repair
+     - -20.6 (sign-off)
+     - not recorded
+     - +0.76 at FF (sign-off)
+     - 0
+     - 0 router, deck not finished
+     - not recorded
+     - `Closure`_
+   * - T12
+     - hre
+     - GDS and full sign-off, on slice S7, with the planned tree; post-route repair reading the constraints before its extraction
+     - -11.7 (sign-off)
+     - not recorded
+     - -4.0 at FF (sign-off)
+     - 0
+     - 0 router
+     - not recorded, 5,043.3
+     - `Closure`_
+   * - T13
+     - hre
+     - post-route repair of T12's route with the constraints read after each extraction; stopped in its detailed route when the machine was shut down
+     - +5.3 (repair, extracted)
+     - not recorded
+     - +10.0 (repair, extracted)
+     - 0
+     - not reached
+     - not recorded
+     - `Closure`_
+   * - T14
+     - hre
+     - as T13 with a hold margin of 20 ps; stopped in its repair when the machine was shut down
+     - not recorded
+     - not recorded
+     - not recorded
+     - not reached
+     - not reached
+     - not recorded
+     - `Closure`_
+   * - S8
+     - hre_slice
+     - GDS and full sign-off, as S7 with a hold margin of 14 ps, SIGNOFF PASS
+     - +10.2 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - 0
+     - 0
+     - 40,139, 6,118.1
+     - `Closure`_
+
 .. _First placements: 2026-12-22-first-placements.rst
 .. _Slice back end: 2026-12-22-slice-back-end.rst
 .. _Top back end: 2026-12-22-top-back-end.rst
 .. _Second layouts: 2026-12-22-second-layouts.rst
+.. _Closure: 2026-12-23-closure.rst
