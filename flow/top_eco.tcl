@@ -41,8 +41,10 @@ proc read_constraints {} {
   # Flat timing takes its reference register for the port budgets from every register of the chip,
   # the slices' too, and in run T12 read hold at the stream inputs up to 10.8 ps worse than the top's
   # own timing did (FF: -14.8 ps flat, -4.0 ps here). The scan enable and test mode, with thousands of
-  # loads, keep the SDC's figure. The sign-off constraints are unchanged.
-  set_input_delay {*}$::core_outside -min -12 [get_ports [concat {rx*_t* tx*_tready rst_core_n} $::core_scan_in]]
+  # loads, keep the SDC's figure, and so does tx*_tready, which enables the output clock gates through
+  # two gates: in T15's first repair a delay cell there took 157.6 ps at SS and left setup at -50.8 ps
+  # on g_port[3].u_tx.u_output.u_clock_gate. The sign-off constraints are unchanged.
+  set_input_delay {*}$::core_outside -min -12 [get_ports [concat {rx*_t* rst_core_n} $::core_scan_in]]
   # Aim the core outputs 12 ps further above setup for the same reason: from the same reference, the
   # slice scan outputs that cross the die to the south edge have the least room of any output.
   set_output_delay {*}$::core_outside -max [expr {$::core_budget + 12}] $::core_outputs
