@@ -152,6 +152,34 @@ if {$step eq "repair"} {
   count_port_hold_cells
   move_port_hold_cells $new_cells
 
+  # Set every new delay cell beside its one load
+  # The repair times a net that it makes without a wire, so a delay cell set near its driver looks fast.
+  # In T15's first repairs hold10069 (HB4xp67) stood at tx3_tready's input buffer and drove 5.4 fF to
+  # the logic of port 3's output clock gate: 158 ps at SS, and setup there came out at -53.9 ps.
+  set beside 0
+  foreach name $new_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match HB* [[$inst getMaster] getName]]
+        || [$inst getPlacementStatus] in {FIRM LOCKED}} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend loads $load
+          }
+        }
+      }
+    }
+    if {[llength $loads] == 1} {
+      $inst setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+      incr beside
+    }
+  }
+  puts "eco: $beside new delay cells set beside their one load"
+
   # Legalize only new and resized cells
   # Every other cell is locked, and each new or resized cell keeps a site clear on both sides. A cell set
   # hard against a routed neighbour can leave that neighbour's pin without an access point (DRT-1231).
