@@ -324,3 +324,117 @@ table gives the run that covers each one at the top's pins.
    * - late merge
      - a slot merge while lookups of other buckets of the same bank run
      - test=alias (move_race)
+
+Findings of the layouts
+-----------------------
+
+The routed layouts of runs S6 and T8 were read against their sign-off and
+flat-timing reports, and eight causes were found. Each is given below with the
+run that shows it and the run that shows the fix. The run records are under
+``runs/`` (*Closure: hold cells, IR margin, views per mode, the top's tree and
+north end*).
+
+LR-1: clock tree of the top's port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Shown by T8: port skew 100.3 ps at SS (130 of 1,226 port registers off the
+mean, limit 47.1 ps) and clock-pin slew 78.5 ps at TT. The tree stage built the
+stock tree and then moved late registers up it, which made the skew worse. The
+tree is now planned: a trunk up the spine from the south ``clk_core`` pin, one
+tap a stop for the clock gates and clusters of free flops, delay chains that
+even the groups at SS and FF, and one branch a slice pin set to the slice's
+register latency. Run C1 (T8's placement with the new tree, routed) gave
+-17.1/+19.6 ps at SS and 22.7 ps of clock-pin slew at TT. Run T12 passes
+sign-off's clocks check (16 of 16 items). The final run T15's tree stage put all 1,249 port
+registers within 14 ps of the mean at SS and FF; its sign-off had not finished.
+
+LR-2: hold on the stream inputs, and its cost in setup and slew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Shown by T8: setup -79.8 ps at ``rx1_tdata[124]`` behind three HB4xp67 that
+the hold repair put at the port, the last one driving 15.4 fF at 363 ps of
+slew. The stream registers now stand in columns under their own port's pins
+(mean pin-to-flop distance 14.8 um, was 27.9 um), and hold cells on port paths
+are moved beside their flops (0.6 um away, was 19 um). No port path misses
+setup in T9 to T12. The hold cells on port paths did not fall (815 in T8, 1,041
+in T11), because the shorter wires leave more hold to make up at the late
+port registers. Two causes of the last hold misses at the stream inputs were
+found on the way: the post-route repair read the constraints before its new
+extraction, so the budgets' reference came from the old one (T10: +7.8 ps
+repaired, -2.4 ps final), and it now reads them again after each extraction
+(T11). In T15 the repair aims the core inputs 12 ps further above hold,
+and sets each new delay cell beside its one load: one left at
+``tx3_tready``'s input buffer had cost -53.9 ps of setup.
+
+LR-3: routing at the spine's north end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Shown by T8: three router violations left after 24 passes beside the M5 strap
+pair at x = 157.7 to 158.0 um, one of them an M4 short to VSS, and the same
+place in DRC and LVS. 77 north pins stood on strap tracks, port 0's and port
+3's pipelines were packed between the pins, and the incremental global route
+had overflowed in 10 places that the congestion check read as zero, because it
+read a report file that the router never wrote. Pins now go only on tracks
+clear of the straps, the register band is held to 45% in global placement
+(from the congestion map, ``make top-congestion``), and the check counts the
+router's markers. T9 to T12 routed to zero violations in 5 to 11 passes, with
+no pass limit, and T12's routing and LVS pass. T15's route and post-route
+repair both ended at zero violations.
+
+LR-4: the slices' scan inputs in func mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Shown by T8: setup up to -18.6 ps at SS on the scan inputs of ``u_slice0`` and
+``u_slice3``. These paths do not exist in func: every SE pin in the slice is 0
+there, and each ``scan_in`` reaches only SI pins, but OpenSTA keeps the scan
+flops' SI checks, so the func view carried them. The views are written per
+mode, and the file the top reads holds the shift view's ``scan_in`` checks
+under ``when : "scan_en"``, because sign-off reads one Liberty file a corner
+for every mode. Run views-1 (T8 with the new views) dropped every slice scan
+input from the func lists; hold at the slice scan inputs in shift is +60.6 ps
+at FF. The hold misses at SI pins in port 1's stages (-11.1 ps at FF) were top
+paths and went with LR-1 and LR-2.
+
+LR-5: the final database built by the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Shown by T8, whose ``final.odb`` was copied from ``route.odb``. The
+post-route repair runs as the make stage ``eco.odb``, fails unless routing
+ends at zero violations, and ``make top-gds`` ran it with no step by hand in
+T9 to T13.
+
+LR-6: flat timing across both levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Shown by ``checks/flat_timing`` on T8 with S6: hold -13.6 ps at SS and
+-18.6 ps at FF at the slice reply outputs, which the top's own check did not
+show. T8 clocked ``u_slice2`` and ``u_slice3`` 25 to 70 ps before its register
+mean, and ``write_timing_model`` writes one delay table an arc, near the late
+arrival, so hold from slice outputs reads 12 to 24 ps better at the top than
+flat. The tree now clocks each slice at the top's mean less the slice's
+register latency, which the views write, and the top's repair stages derate
+the slices' early output delays to 0.89. On T12 with S7 every slice port meets
+its share in flat timing. On T15's second repair with S8 flat timing passes
+every hold check (func FF +8.2 ps) and fails func setup at SS by -44.9 ps at
+``tx3_tready``; the final T15 has not been timed flat yet.
+
+LR-7: hold buffers in the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Shown by S6: 6,756 hold cells, 15.5% of the slice's cells. 2,725 of the 2,761
+scan inputs that missed hold before repair were shift links between two clock
+gates, whose branches arrive up to 59 ps apart at FF. The chains are now
+stitched gate by gate in placement order (87 links change gate, was 3,990),
+and the repair takes the kit's delay cells first. S7 has 1,877 hold cells
+(4.8%). The final slice, S8, repairs hold to 14 ps rather than 8, for the
+margin that flat timing takes inside a block, and has 3,231 (8.1%), with
+sign-off hold at +8.5 ps.
+
+LR-8: IR-drop margin of the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Shown by S6: 0.987% against 1.0%, at a BUFx12 in the first row above bank 1.
+That row's rails had no via for 27 um, because the cell grid's M5 straps
+stopped 2 um from the macro, as the rows do. The grid now stops at 1 um, and
+S7 reads 0.479%, with no cell more than 5.03 um from a rail via, and S8
+0.478%.

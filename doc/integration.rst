@@ -12,9 +12,10 @@ ports is given in the *grenadine-hre interface*, and how it is built in the
 clock, test and time the block in the chip.
 
 The design is not signed off. Both levels are routed to GDS. The slice passes
-its sign-off (run S6) and the top does not yet (run T8), and the project
-overview (*grenadine-hre*, section Status) lists what is open. The views, pin
-tables and floorplan below come from the final databases of those two runs.
+its sign-off (run S8). The top's final run T15 is built on S8's views, and its
+sign-off had not finished when these notes were written; the project overview
+(*grenadine-hre*, section Status) lists what is open. The pin tables and
+floorplan drawing below still come from runs S6 and T8.
 
 
 Hand-off views
@@ -329,11 +330,40 @@ through the reset pipeline, so the spine and the slices leave reset a few
 ``clk_core`` cycles after the pin rises. Hold ``test_mode`` at 0 in functional
 operation.
 
-Inside the block, ``clk_core`` is balanced between the spine flops and the
-slices' clock pins, using the insertion delay of the slice timing models, and
-``clk_reg`` has a small tree of its own at the register crossing. Neither tree
-is built yet, so no insertion delay or skew figure is available for the chip's
-clock plan.
+Inside the block, ``clk_core`` runs from its south-edge pin up a trunk of
+seven BUFx12f buffers in the spine, one stop every 60 um, and each stop's tap
+feeds the clock gates and clusters of free flops near it. Delay chains bring
+every group to the same arrival at the slow and fast corners. Each slice's
+``clk_core`` pin has a branch of its own, set so that the pin's arrival plus
+the slice's register latency meets the mean arrival at the top's own
+registers. ``clk_reg`` has a trunk of two stops from its west-edge pin to the
+register crossing. The figures below are from the tree stage of run T15 (top)
+and the views of run S8 (slice).
+
+.. list-table:: Clock latency from the block's pins
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - ``clk_core`` pin to the top's port registers (1,249)
+     - 582.8 to 610.2 ps, mean 596.0
+     - not reported
+     - 340.7 to 357.3 ps, mean 346.6
+   * - slice ``clk_core`` pin to the slice's registers (7,393)
+     - 205.1 to 322.8 ps, mean 253.9
+     - 153.4 to 245.2 ps, mean 188.7
+     - 123.6 to 201.2 ps, mean 151.4
+   * - ``clk_reg`` pin to the register-port registers (88)
+     - 228.2 to 238.3 ps, mean 234.6
+     - not reported
+     - 132.7 to 135.4 ps, mean 134.3
+
+For the chip's clock plan, take the mean arrival at the port registers as the
+block's insertion delay of ``clk_core``: the port budgets of section Port
+budgets count from it.
 
 
 Scan
@@ -360,9 +390,11 @@ only, so no lockup latch is needed, and the chains shift at 100 MHz.
      - ``clk_reg``
 
 The figures are traced from each ``scan_in`` to its ``scan_out`` in the final
-netlists of runs S6 and T8 (168 chains, 37,875 scan flops), with the tracer of
-``checks/scanshift``. The chains are stitched by placement, so they change with
-every placement run. The scan description of each level in the hand-off folder
+netlists of runs S6 and T8 (168 chains, 37,875 scan flops), with the
+tracer of ``checks/scanshift``, and have not been traced again on S8 and T15. The chains are stitched after global
+placement, clock gate by clock gate: each domain's flops are grouped by the
+gate behind them and taken group after group in placement order, so they
+change with every placement run. The scan description of each level in the hand-off folder
 (``hre_scan.txt``, ``hre_slice_scan.txt``) gives the shift protocol, the clock,
 length and inversion count of every chain, and the order of its flops from
 ``scan_in`` to ``scan_out``.
@@ -519,8 +551,10 @@ The project overview (*grenadine-hre*, section Status) gives the state of the
 design and its targets against measured results. For integration, these points
 are open:
 
-- The top is not signed off (run T8), so its layout and views in the hand-off
-  folder can still change. The slice is signed off (run S6).
+- The top is not signed off (run T15's sign-off had not finished), so its
+  layout and views can still change. The slice is signed off (run S8).
+- The pin tables, the floorplan drawing and the hand-off manifest are from
+  runs S6 and T8 and have not been written again from S8 and T15.
 - Flat timing with extracted parasitics across both levels does not yet meet
   every target, so the port budgets are not yet confirmed.
 - The bump positions drawn in section Outline and placement are those that the

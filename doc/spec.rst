@@ -844,7 +844,13 @@ the insertion delay that the slices' timing views give, so that the port
 registers on both sides of every slice boundary see the same mean clock
 arrival. ``clk_reg`` has a small tree of its own at the register crossing. Inside
 a slice the tree is built with the macros' clock pins detached, and they join
-the register tree afterwards.
+the register tree afterwards. The top's tree is planned rather than left to the
+tree builder: a trunk of buffers from the south ``clk_core`` pin up the spine,
+a tap at each stop for the clock gates and clusters of free flops, delay
+chains that bring every group to the same arrival at the slow and fast
+corners, and one branch for each slice pin, set so that the pin's arrival plus
+the slice's register latency meets the top's mean. The slice's views write
+that latency for each corner.
 
 Tag compare
 -----------
@@ -983,7 +989,11 @@ lockup latch is needed.
 The scan ports stand in the RTL with their outputs tied low, so that the RTL and
 the LEF agree, and the flow connects them. Synthesis maps every flop to
 ``DFFHQN``, and the flow swaps each for the ``SDFH`` of the same size and
-threshold voltage, then stitches the chains by placement. ``SDFH`` has only an
+threshold voltage, then stitches the chains after global placement, at both
+levels: each clock domain's flops are grouped by the clock gate behind them,
+the groups follow each other by nearest centroid and the flops of a group by
+nearest neighbour, so that few shift links cross between two gated clock
+branches. ``SDFH`` has only an
 inverting output, which feeds the next flop's scan input, so the data inverts at
 every flop of a chain. The top's chains 128 to 166 hold its ``clk_core`` flops
 and chain 167 its ``clk_reg`` flops. Each chain ends at the flop nearest its

@@ -452,3 +452,40 @@ registers, clock gates and SRAMs left out) is 253.9 ps at SS (205.1 to
 322.8), 188.7 ps at TT (153.4 to 245.2) and 151.4 ps at FF (123.6 to 201.2).
 The six extra picoseconds of hold margin cost 29 ps of setup and 1,354 hold
 cells against S7.
+
+The final top, run T15
+----------------------
+
+T15 was built from synthesis on S8's views with ``make top-gds`` at twelve
+threads: placement 9 minutes, tree 4, global route 4, detailed route 24
+(zero violations after 22 passes). The tree stage put the 1,249 port
+registers at 582.8 to 610.2 ps at SS (mean 596.0) and 340.7 to 357.3 ps at
+FF (mean 346.6), and the slice branches within -9.3 to +11.6 ps of their
+targets. The post-route repair ran three times on the same routed database,
+each with its full detailed route ending at zero violations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - repair
+     - change
+     - final flow report, SS setup / hold
+   * - first
+     - core inputs aimed 12 ps further above hold, core outputs 12 ps
+       further above setup, slew 10% under the limit
+     - -50.8 / +7.9 ps
+   * - second
+     - ``tx*_tready`` out of the extra hold aim
+     - -53.9 / +8.2 ps
+   * - third
+     - each new delay cell set beside its one load
+     - +18.5 / +9.0 ps
+
+The first two failed at one endpoint, ``g_port[3].u_tx.u_output.u_clock_gate``:
+an HB4xp67 that the hold repair set at ``tx3_tready``'s input buffer drove
+5.4 fF to the gate's logic, 158 ps at SS. The repair times a new net without
+its wire, so it read that path at +5.2 ps. Flat timing of the second repair
+with S8 passed every hold check (func FF +8.2 ps, SS +16.3 ps, TT +15.2 ps,
+shift SS +12.9 ps) and failed only func setup at SS, -44.9 ps at the same
+place. The final database's sign-off with ``--record`` and its flat timing
+were started and had not finished when the session ended.

@@ -226,6 +226,16 @@ table.
      - 0
      - 40,139, 6,118.1
      - `Closure`_
+   * - T15
+     - hre
+     - GDS on slice S8, third post-route repair; sign-off not finished
+     - +18.5 (flow)
+     - 0
+     - +9.0 (flow)
+     - 0
+     - 0 router
+     - 30,678, 5,052.2 (post-route repair)
+     - `Closure`_
 
 .. _First placements: 2026-12-22-first-placements.rst
 .. _Slice back end: 2026-12-22-slice-back-end.rst

@@ -19,30 +19,30 @@ keep-out at the spine's center.
 
 ## Status
 
-The design is **not signed off**. Both levels have been routed to GDS and run
-through the full sign-off. The slice passes it (SIGNOFF PASS, 28 checks). The
-routed top fails in setup, hold, clock skew and slew, and in routing, DRC and
-LVS at three router violations left at the spine's north end, by the figures
-below. The RTL is frozen at commit `78c8dc9` (`rtl/` and `sim/`): any later
-change to them needs a reason from a report, a review or a failing test,
-given in its commit and its run record, and CI measures coverage from then
-on. Every open item stands in `signoff/pending`, and the figures below come
-from the layouts built by the flow of commit `31e171b` (runs S6 and T8 in
-`runs/`).
+The design is **not signed off**, and release 1.0 is not made. The slice is
+signed off: run S8 gives SIGNOFF PASS (28 checks), recorded in
+`runs/signoff.csv`. The top's final run T15 is routed to GDS on S8's views
+with zero router violations (flow report: setup +18.5 ps, hold +9.0 ps at
+extraction), and its sign-off and flat timing had not finished when this
+was written. The last top signed off in full, T12, failed slack and
+electrical. The RTL is frozen at commit `78c8dc9` (`rtl/` and `sim/`): any
+later change to them needs a reason from a report, a review or a failing
+test. Every open item stands in `signoff/pending`, and the run records are
+under `runs/` (*Closure*).
 
 ## Targets and results
 
 | target | limit | measured | from |
 |---|---|---|---|
 | replies, cycles per request on the slowest port | at most 7.0 | 7.0, no drop | bench run `test=workload` |
-| slice setup, all corners and modes, extracted | no violation | +30.0 ps at SS | `signoff run signoff/hre_slice.toml` |
-| slice hold, all corners and modes, extracted | no violation | +5.1 ps at FF | `signoff run signoff/hre_slice.toml` |
-| slice static IR drop | 1.0% | 0.987% | `signoff run signoff/hre_slice.toml` |
-| slice DRC, LVS, routing | clean | clean, 0 router violations | `signoff run signoff/hre_slice.toml` |
+| slice setup, all corners and modes, extracted | no violation | +10.2 ps | `signoff run signoff/hre_slice.toml --record`, run S8 |
+| slice hold, all corners and modes, extracted | no violation | +8.5 ps | `signoff run signoff/hre_slice.toml --record`, run S8 |
+| slice static IR drop | 1.0% | 0.478% (VDD), 0.455% (VSS) | `signoff run signoff/hre_slice.toml --record`, run S8 |
+| slice DRC, LVS, routing | clean | clean, 0 router violations | run S8 |
 | slice equivalence with its RTL | proved | proved, every register matched | `signoff run signoff/hre_slice.toml` |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/hre_slice.toml` |
-| top sign-off | SIGNOFF PASS | FAIL: setup -79.8 ps, hold -11.1 ps, port skew 100.3 ps, clock slew 78.5 ps, 3 router violations (one short); IR drop 1.79% (limit 2.0%), rtl, equiv, crossings, power and gatesim pass | `signoff run signoff/hre.toml` |
-| flat timing across both levels, port budgets | no violation | setup -50.7 ps at SS, hold -18.6 ps at FF; every slice port within its setup share | `checks/flat_timing` on the routed levels |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run S8, commit `02786a9` flow |
+| top sign-off | SIGNOFF PASS | not finished for T15 (flow report +18.5 ps setup, +9.0 ps hold, 0 router violations); T12: FAIL, setup -11.7 ps, hold -4.04 ps, slew 253.8 ps | `signoff run signoff/hre.toml`, runs T15 and T12 |
+| flat timing across both levels, port budgets | no violation | T15 second repair with S8: every hold passes (FF +8.2 ps), func setup -44.9 ps at SS; final T15 not yet timed | `checks/flat_timing` |
 | placed setup at SS (5% OCV, 30 ps uncertainty) | no worse than -47 ps | slice +81.7 ps, top +4.9 ps | `make slice-place top-place` |
 | slice height over width, starting utilization | 1.5, 54% | 1.500, 54.1% | `checks/floorplan` |
 | spine latency, receive and reply, every port | 4 cycles, equal | 4 and 4 on all ports | `checks/latency` |
