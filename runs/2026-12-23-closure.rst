@@ -489,3 +489,8 @@ with S8 passed every hold check (func FF +8.2 ps, SS +16.3 ps, TT +15.2 ps,
 shift SS +12.9 ps) and failed only func setup at SS, -44.9 ps at the same
 place. The final database's sign-off with ``--record`` and its flat timing
 were started and had not finished when the session ended.
+
+Flat timing of the final T15 with S8 (func sessions, read as the session
+ended): hold +9.04 ps at FF and +13.41 ps at SS, setup -28.02 ps at SS on a
+path not yet read. The slice's ``signoff run --release`` on S8 gave SIGNOFF
+PASS, 29 checks.

@@ -21,7 +21,7 @@ keep-out at the spine's center.
 
 The design is **not signed off**, and release 1.0 is not made. The slice is
 signed off: run S8 gives SIGNOFF PASS (28 checks), recorded in
-`runs/signoff.csv`. The top's final run T15 is routed to GDS on S8's views
+`runs/signoff.csv`, and SIGNOFF PASS (29 checks) under `signoff run --release`. The top's final run T15 is routed to GDS on S8's views
 with zero router violations (flow report: setup +18.5 ps, hold +9.0 ps at
 extraction), and its sign-off and flat timing had not finished when this
 was written. The last top signed off in full, T12, failed slack and
@@ -42,7 +42,7 @@ under `runs/` (*Closure*).
 | slice equivalence with its RTL | proved | proved, every register matched | `signoff run signoff/hre_slice.toml` |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run S8, commit `02786a9` flow |
 | top sign-off | SIGNOFF PASS | not finished for T15 (flow report +18.5 ps setup, +9.0 ps hold, 0 router violations); T12: FAIL, setup -11.7 ps, hold -4.04 ps, slew 253.8 ps | `signoff run signoff/hre.toml`, runs T15 and T12 |
-| flat timing across both levels, port budgets | no violation | T15 second repair with S8: every hold passes (FF +8.2 ps), func setup -44.9 ps at SS; final T15 not yet timed | `checks/flat_timing` |
+| flat timing across both levels, port budgets | no violation | final T15 with S8: hold +9.04 ps at FF and +13.41 ps at SS, func setup -28.02 ps at SS; shift not finished | `checks/flat_timing` |
 | placed setup at SS (5% OCV, 30 ps uncertainty) | no worse than -47 ps | slice +81.7 ps, top +4.9 ps | `make slice-place top-place` |
 | slice height over width, starting utilization | 1.5, 54% | 1.500, 54.1% | `checks/floorplan` |
 | spine latency, receive and reply, every port | 4 cycles, equal | 4 and 4 on all ports | `checks/latency` |
