@@ -491,6 +491,8 @@ place. The final database's sign-off with ``--record`` and its flat timing
 were started and had not finished when the session ended.
 
 Flat timing of the final T15 with S8 (func sessions, read as the session
-ended): hold +9.04 ps at FF and +13.41 ps at SS, setup -28.02 ps at SS on a
-path not yet read. The slice's ``signoff run --release`` on S8 gave SIGNOFF
+ended): hold +9.04 ps at FF and +13.41 ps at SS, setup -28.02 ps at SS from ``scan_in[30]`` to the SI pin of
+``u_slice0/u_mgmt_regs.g_counter[8].count_low[8]``, a scan-in path that func
+mode does not have (section *Slice views per mode*) but the flat netlist's
+scan flops keep as an SI check. The slice's ``signoff run --release`` on S8 gave SIGNOFF
 PASS, 29 checks.
