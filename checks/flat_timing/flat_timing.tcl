@@ -12,6 +12,9 @@ proc figure {value} {
   return [format %.2f $value]
 }
 
+# The clock table and the port test
+source [file join [file dirname [info script]] clock_table.tcl]
+
 # Read the corner's cells and macros
 suppress_msg 1212
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
@@ -60,6 +63,50 @@ if {$mode eq "shift"} {
   progress "scan_en released from case analysis and cut as a start point"
 }
 progress "read $::env(SDC) in $mode, clocks $clocks"
+
+# Find the scan inputs' checks that func has no path for
+# OpenSTA keeps the unconditional SI checks of a scan flop whose SE is held at 0, so in func a scan input
+# would be timed into SI pins whose value no flop captures. As in the slice's func view, each scan input
+# is cut only to SI pins whose SE is a constant 0 under the mode's case analysis; a scan input that
+# reaches any other endpoint stops the session, and so does a design without scan inputs.
+proc scan_in_cuts {} {
+  set cuts {}
+  set ports [get_ports -quiet scan_in*]
+  if {![llength $ports]} {
+    error "flat-timing: the design has no scan_in ports"
+  }
+  foreach port $ports {
+    set pins {}
+    foreach pin [get_fanout -flat -endpoints_only -from $port] {
+      if {[is_port_object $pin]} {
+        error "flat-timing: [get_full_name $port] reaches the port [get_full_name $pin] in $::mode"
+      }
+      set enable [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/SE]
+      if {[get_property $pin lib_pin_name] ne "SI" || $enable eq ""
+          || [sta::pin_sim_logic_value $enable] ne "0"} {
+        error "flat-timing: [get_full_name $port] reaches [get_full_name $pin] in $::mode,\
+ which no scan enable holds at 0"
+      }
+      lappend pins $pin
+    }
+    if {[llength $pins]} {
+      lappend cuts [list $port $pins]
+    }
+  }
+  return $cuts
+}
+set scan_in_cut_ports 0
+set scan_in_cut_pins 0
+if {$mode eq "func"} {
+  foreach cut [scan_in_cuts] {
+    lassign $cut port pins
+    set_false_path -from $port -to $pins
+    incr scan_in_cut_ports
+    incr scan_in_cut_pins [llength $pins]
+  }
+  progress "cut $scan_in_cut_ports scan inputs from the $scan_in_cut_pins SI pins they reach, each held by\
+ scan_en = 0"
+}
 
 # Cut the core period, to show that the check fails
 proc cut_period {percent} {
@@ -164,6 +211,7 @@ proc record {report_file paths_file} {
     }
   }
   puts $report "unannotated $unannotated"
+  puts $report "scan_in_cut ports $::scan_in_cut_ports pins $::scan_in_cut_pins"
 
   # Time the whole design
   set setup_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
@@ -312,7 +360,6 @@ proc record {report_file paths_file} {
   progress "recorded $recorded port paths over [llength $::slices] slices in $report_file"
 }
 
-source [file join [file dirname [info script]] clock_table.tcl]
 
 # Time the session as given, and once more with a cut period when asked
 if {[info exists ::env(PERIOD_CUT_PCT)] && $::env(PERIOD_CUT_PCT) ne ""} {
@@ -322,4 +369,14 @@ record $::env(REPORT) $::env(PATHS)
 if {[info exists ::env(FAULT_REPORT)] && $::env(FAULT_REPORT) ne ""} {
   cut_period $::env(FAULT_CUT_PCT)
   record $::env(FAULT_REPORT) $::env(FAULT_PATHS)
+
+  # Release scan_en from case analysis, to show that the scan-input cut then finds no proof
+  if {$mode eq "func"} {
+    unset_case_analysis [get_ports scan_en]
+    if {[catch {scan_in_cuts} message]} {
+      progress "fault scan_en released: caught: $message"
+    } else {
+      progress "fault scan_en released: not caught, every scan input still proved to reach only held SI pins"
+    }
+  }
 }

@@ -63,6 +63,8 @@ def read_session(path):
             session["period"] = float(words[3])
         elif words[0] == "unannotated":
             session["unannotated"] = int(words[1])
+        elif words[0] == "scan_in_cut":
+            session["scan_in_cut"] = (int(words[2]), int(words[4]))
         elif words[0] in ("setup", "hold"):
             session[words[0]] = (float(words[2]), float(words[4]))
         elif words[0] == "unconstrained":
@@ -81,7 +83,8 @@ def read_session(path):
             session["ports"].append(port)
         elif words[0] == "end":
             complete = True
-    needed = ("mode", "corner", "clocks", "period", "unannotated", "setup", "hold", "unconstrained")
+    needed = ("mode", "corner", "clocks", "period", "unannotated", "scan_in_cut", "setup", "hold",
+              "unconstrained")
     if not complete or any(key not in session for key in needed):
         return None
     return session
@@ -117,6 +120,7 @@ def main():
     port_lines = []
     table = []
     budget_lines = []
+    notes = []
 
     if arguments.budget_pct is not None:
         print(f"flat-timing: fault: the outside share is set to {arguments.budget_pct:g}% of the period")
@@ -147,6 +151,12 @@ def main():
                       f"{label}: the four slices are not all linked to one hre_slice netlist: {links}")
         verdict.judge(session["unannotated"] == 0,
                       f"{label}: {session['unannotated']} drivers of loaded nets without parasitics")
+        cut_ports, cut_pins = session["scan_in_cut"]
+        verdict.judge(mode == "func" or cut_ports == 0,
+                      f"{label}: {cut_ports} scan inputs cut outside func")
+        if cut_ports:
+            notes.append(f"{label}: {cut_ports} scan inputs cut from the {cut_pins} SI pins they reach, "
+                         "each SE held at 0")
         verdict.judge(session["unconstrained"] == 0,
                       f"{label}: {session['unconstrained']} unconstrained endpoints")
         setup_wns, setup_tns = session["setup"]
@@ -202,6 +212,8 @@ def main():
     widths = [max(len(row[column]) for row in [header] + table) for column in range(len(header))]
     for row in [header] + table:
         print("flat-timing: " + "  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+    for note in notes:
+        print(f"flat-timing: note: {note}")
     print("flat-timing: worst bit of each slice bus, over the four copies (the share used most):")
     for line in budget_lines:
         print("flat-timing:" + line)

@@ -142,6 +142,13 @@ if [ "$faults" = 1 ]; then
     echo "flat-timing: FAIL fault period cut 25% was not caught (exit $code, see $out/fault_period_cut_judge.log)"
     fault_failures=$((fault_failures + 1))
   fi
+  fault_checks=$((fault_checks + 1))
+  if grep -q "fault scan_en released: caught: flat-timing: .* which no scan enable holds at 0" "$out/func_SS.log"; then
+    echo "flat-timing: fault scan_en released caught: the scan-input cut found no proof"
+  else
+    echo "flat-timing: FAIL fault scan_en released was not caught (see $out/func_SS.log)"
+    fault_failures=$((fault_failures + 1))
+  fi
 fi
 
 # Judge the clean case
