@@ -94,6 +94,105 @@ proc congested_places {report} {
 }
 source $::env(FLOW_DIR)/top_port_hold.tcl
 
+# Walk back from a chain pin to the scan flop that drives it, through buffers and delay cells
+# Returns {flop pin}, where pin is the load that the flop's own net feeds on the way, or nothing when a
+# slice drives the chain.
+proc chain_driver {load} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$load getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return [list $inst $load]
+    }
+    # A chain that a slice ends is the slice's own, and its sign-off covers it.
+    if {[[$inst getMaster] isBlock]} {
+      return ""
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
+      error "eco: the chain passes [$inst getName] ($master)"
+    }
+    set load [$inst findITerm A]
+  }
+  error "eco: no scan flop within 32 cells of [[$load getNet] getName]"
+}
+
+proc move_pin {pin net} {
+  $pin disconnect
+  $pin connect $net
+}
+
+# Move the last flop that is no synchronizer's first stage to the end of each chain that ends on one
+proc restitch_chain_ends {report_file} {
+  set block [ord::get_db_block]
+  set last_names [dict create]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> chain]} {
+      continue
+    }
+    set found [chain_driver $bterm]
+    if {$found eq ""} {
+      continue
+    }
+    lassign $found flop tail
+    # Collect the trailing first stages, each with the pin that its own net feeds toward the end
+    set stages {}
+    while {[regexp {sync.*\.stage1} [$flop getName]]} {
+      lappend stages $flop
+      set found [chain_driver [$flop findITerm SI]]
+      if {$found eq ""} {
+        error "eco: chain $chain holds only synchronizer first stages"
+      }
+      lassign $found flop -
+    }
+    if {![llength $stages]} {
+      continue
+    }
+    # flop is the last one that is no first stage: W -> flop -> stages (last first) -> tail
+    set first_stage [lindex $stages end]
+    set from_before [[$flop findITerm SI] getNet]
+    set from_flop [[$first_stage findITerm SI] getNet]
+    set from_end [$tail getNet]
+    move_pin [$first_stage findITerm SI] $from_before
+    move_pin [$flop findITerm SI] $from_end
+    move_pin $tail $from_flop
+    puts "eco: chain $chain ended on [llength $stages] synchronizer first stages, now ends on [$flop getName]"
+    dict set last_names $chain [$flop getName]
+    incr moved
+  }
+  puts "eco: $moved chains moved off a synchronizer's first stage"
+
+  # Bring the flow's chain report up to date, for the checks that compare the netlist with it
+  if {$moved} {
+    set channel [open $report_file r]
+    set lines [split [string trimright [read $channel] "\n"] "\n"]
+    close $channel
+    set channel [open $report_file w]
+    foreach line $lines {
+      if {[regexp {^chain ([0-9]+) } $line -> chain] && [dict exists $last_names $chain]} {
+        regexp -indices { last (\S+)} $line -> range
+        # Names in the database already carry the netlist's escapes, as the stitching wrote them.
+        set line [string replace $line {*}$range [dict get $last_names $chain]]
+      }
+      puts $channel $line
+    }
+    close $channel
+  }
+}
+
 if {$step eq "repair"} {
   # Time and repair on the extracted wires
   # The resizer times the nets that it changes without their wires (EST-0027), because its estimate from
@@ -123,6 +222,14 @@ if {$step eq "repair"} {
     odb::dbMarkerCategory_destroy $category
   }
   global_route -start_incremental
+
+  # End no scan chain on a synchronizer's first stage
+  # The stitching moves such a flop back one place only, so in T15 chain 167 ended on
+  # u_reg_cdc.u_sync_acknowledge.stage1 behind u_reg_cdc.u_sync_core_reset_flag.stage1, and sign-off's
+  # crossings check failed: a first stage must feed one flop of its own clock and nothing else. The
+  # last flop of the chain that is no first stage moves to the chain's end; the repair below times the
+  # new shift paths, and the changed nets are routed again with the rest.
+  restitch_chain_ends $out_dir/reports/scan_chains.txt
 
   # Repair slew, capacitance and timing on the extracted wires
   # Existing buffers are kept, because removing one reroutes every net around it. The kit's delay cells
