@@ -18,14 +18,14 @@ hre,core_area_um2,146139
 hre,die_area_um2,148358
 hre,excepted_endpoints,352
 hre,exceptions,6
-hre,hold_slack_ns,0.009036
+hre,hold_slack_ns,0.008188
 hre,max_delays_ns,0.94118
 hre,period_ns,0.94118
-hre,power_mw,201.477
-hre,setup_slack_ns,0.017366
+hre,power_mw,201.476
+hre,setup_slack_ns,0.019829
 hre,synth_cells,21928
 hre,timed_endpoints,36608
-hre,wire_length_um,474751
+hre,wire_length_um,474750
 hre_slice,bench_cycles,21381
 hre_slice,bench_cycles_per_reply,7
 hre_slice,bench_drops_no_resource,0
