@@ -46,10 +46,13 @@ if [ $# -gt 0 ] && [ "$1" = "--netlist" ]; then
   done
   design+=(sim/fakeram_256x64.v sim/fakeram_256x128.v sim/fakeram7_64x256.v)
   defines+=(-DNETLIST)
+  # A gate-level run of the whole chip took over 100 s under load, against 10 to 20 s for the RTL.
+  run_timeout=900
 elif [ $# -gt 0 ]; then
   fail "unknown argument $1"
 else
   mode=rtl
+  run_timeout=100
   [ -f designs/hre.json ] || fail "designs/hre.json missing"
   list=$(python3 -c 'import json; print("\n".join(json.load(open("designs/hre.json"))["files"]))') \
     || fail "cannot read the file list of designs/hre.json"
@@ -77,7 +80,7 @@ run_case() {
   shift
   local log="$work/$name.log"
   echo "fourstate: running $name"
-  timeout 100 vvp -n "$work/fourstate.vvp" "$@" > "$log" 2>&1
+  timeout "$run_timeout" vvp -n "$work/fourstate.vvp" "$@" > "$log" 2>&1
   local code=$?
   grep -v "^fourstate: PASS " "$log" | grep -v '\$finish called' | sed 's/^/    /'
   summary=$(grep -E '^fourstate: [0-9]+ checks, [0-9]+ failed$' "$log" | tail -1)
