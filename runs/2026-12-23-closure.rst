@@ -487,12 +487,85 @@ an HB4xp67 that the hold repair set at ``tx3_tready``'s input buffer drove
 its wire, so it read that path at +5.2 ps. Flat timing of the second repair
 with S8 passed every hold check (func FF +8.2 ps, SS +16.3 ps, TT +15.2 ps,
 shift SS +12.9 ps) and failed only func setup at SS, -44.9 ps at the same
-place. The final database's sign-off with ``--record`` and its flat timing
-were started and had not finished when the session ended.
+place.
 
-Flat timing of the final T15 with S8 (func sessions, read as the session
-ended): hold +9.04 ps at FF and +13.41 ps at SS, setup -28.02 ps at SS from ``scan_in[30]`` to the SI pin of
-``u_slice0/u_mgmt_regs.g_counter[8].count_low[8]``, a scan-in path that func
-mode does not have (section *Slice views per mode*) but the flat netlist's
-scan flops keep as an SI check. The slice's ``signoff run --release`` on S8 gave SIGNOFF
-PASS, 29 checks.
+T15's sign-off with ``--record`` passed 28 checks (setup +17.4 ps, hold
++9.0 ps, DRC, LVS, routing, IR drop, clocks and electrical) and failed one,
+crossings: chain 167, of the ``clk_reg`` domain, ended on
+``u_reg_cdc.u_sync_acknowledge.stage1``, so that a synchronizer's first stage
+fed ``scan_out[167]`` as well as its second stage. The stitching moves a first
+stage back one place only, and that chain ended on three of them in a row.
+
+Flat timing of T15 with S8 first read func setup at SS at -28.02 ps, from
+``scan_in[30]`` to the SI pin of
+``u_slice0/u_mgmt_regs.g_counter[8].count_low[8]``: OpenSTA keeps a scan
+flop's SI check with SE held at 0, a path that func mode does not have
+(section *Slice views per mode*). The check now cuts each scan input from the
+SI pins that it reaches in func, and only where constant propagation under the
+mode's case analysis gives every such SE a 0; a scan input that reaches any
+other endpoint stops the session. A fault pass releases ``scan_en`` and is
+seen to refuse the proof. With it, T15 with S8 passed all six sessions:
+func setup at SS +15.82 ps, hold +9.04 ps at FF and +13.41 ps at SS, 168 scan
+inputs cut from the 168 SI pins they reach.
+
+Chain ends, run T16
+-------------------
+
+T16 is T15's routed database with the post-route repair run once more. The
+repair now looks at the end of every chain before it repairs timing, and
+where a chain ends on synchronizer first stages it moves the last flop that
+is no first stage to the chain's end; in T16 that is
+``u_reg_cdc.u_sync_reg_flush_ack.q`` on chain 167, the one chain moved. The
+new shift links are repaired and routed with the rest: the hold repair
+inserted 564 cells, 1,206 hold cells stand on 588 stream inputs, 1,135 nets
+were routed again globally, and the detailed route ended at zero violations. ``make top-gds`` ran the repair,
+the final stage and the GDS in 24 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T15
+     - T16
+   * - flow report, SS setup / hold
+     - +18.5 / +9.0 ps
+     - +18.8 / +8.2 ps
+   * - sign-off
+     - FAIL, crossings
+     - SIGNOFF PASS, 29 checks
+   * - sign-off setup / hold
+     - +17.4 / +9.0 ps
+     - +19.8 / +8.2 ps
+   * - flat timing func SS setup, FF hold, SS hold
+     - +15.82, +9.04, +13.41 ps
+     - +15.35, +8.19, +14.36 ps
+   * - flat timing shift SS setup, FF hold
+     - +745.18, +9.04 ps
+     - +745.87, +8.19 ps
+
+The worst items of T16's sign-off (``signoff run signoff/hre.toml --record``):
+
+.. code-block:: text
+
+   slack      setup/func/SS         0.02392 ns, tx2_tready to g_port[2].u_tx.u_skid2.u_skid_gate.u_icg/ENA
+   slack      output_setup/func/SS  0.019829 ns, u_slice3/scan_out[13] to scan_out[109]
+   slack      hold/func/FF          0.008188 ns, g_port[3].u_rx.u_stage1.out_data[96] to g_port[3].u_rx.u_stage2.out_data[96]/D
+   slack      output_setup/shift/SS 4.641 ns, u_reg_cdc.u_sync_reg_flush_ack.q/QN to scan_out[167]
+   clocks     port_skew/func/SS     0.020027 ns (at most 0.047059), 0 of 1249 port registers over
+   clocks     slew/func/TT          26.316 ps (at most 60), 0 of 8303 pins over
+   electrical slew/func/SS          worst _24156_/A 0.2262 ns (at most 0.25)
+   ir         drop/VDD              1.7907 % (at most 2), 12.5 mV at u_slice3 (271.296, 328.137)
+   SIGNOFF PASS hre: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The project's own checks on T16 and S8 (``checks/run_all.sh`` steps, run one
+by one): scan shift passes at both levels (168 chains of the top, longest 232
+flops, 37,875 scan flops all on a chain; the slice's 32 chains), the four-state
+netlist run passes 224 checks, the floorplan checks pass (13 top, 18 slice),
+the SLVT share is 7.18% of the whole design, the IR-drop split is 0.478% in
+the slice and 1.791% at the top (2.269% in all, against 3%), and the pin check
+passes 13 checks. The budget table judges 2,037 ports with no failure.
+
+.. image:: ../doc/pictures/hre_final.png
+   :width: 480
+
+The routed top, run T16 (``make top-gds``).

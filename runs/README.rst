@@ -228,13 +228,23 @@ table.
      - `Closure`_
    * - T15
      - hre
-     - GDS on slice S8, third post-route repair; sign-off not finished
-     - +18.5 (flow)
+     - GDS on slice S8, third post-route repair; sign-off FAIL, crossings alone (chain 167 ends on a synchronizer's first stage)
+     - +17.4 (sign-off)
      - 0
-     - +9.0 (flow)
+     - +9.0 (sign-off)
      - 0
-     - 0 router
+     - 0
      - 30,678, 5,052.2 (post-route repair)
+     - `Closure`_
+   * - T16
+     - hre
+     - GDS on slice S8: T15's routed database, post-route repair that also ends chain 167 on a flop that is no first stage
+     - +19.8 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 0
+     - 0
+     - 30,677, 5,052.1 (post-route repair)
      - `Closure`_
 
 .. _First placements: 2026-12-22-first-placements.rst
