@@ -11,11 +11,12 @@ ports is given in the *grenadine-hre interface*, and how it is built in the
 *grenadine-hre specification*. These notes give what you need to place, power,
 clock, test and time the block in the chip.
 
-The design is not signed off. Both levels are routed to GDS. The slice passes
-its sign-off (run S8). The top's final run T15 is built on S8's views, and its
-sign-off had not finished when these notes were written; the project overview
-(*grenadine-hre*, section Status) lists what is open. The pin tables and
-floorplan drawing below still come from runs S6 and T8.
+Both levels are signed off on the same slice run: the slice's run S8 and the
+top's run T16, built on S8's views, each give SIGNOFF PASS, and flat timing of
+T16 with S8 passes in both modes at SS, TT and FF. The figures, pin tables and
+floorplan drawing below come from those two runs unless a figure names another.
+The project overview (*grenadine-hre*, section Status) lists the release and
+what is open.
 
 
 Hand-off views
@@ -102,12 +103,12 @@ Outline and placement
 The block is a rectangle with the spine at its center. The slices stand in two
 rows, the west pair unmirrored (R0) and the east pair mirrored about the
 vertical axis (MY), so all four face the spine. The figures below are from the
-final databases of runs S6 and T8.
+final databases of runs S8 and T16.
 
 .. figure:: pictures/hre_floorplan.svg
    :width: 100%
 
-   Floorplan of run T8 with slice run S6, drawn by ``make pins`` from both
+   Floorplan of run T16 with slice run S8, drawn by ``make pins`` from both
    final databases and the bump list of the top's sign-off configuration. The
    F in each slice shows its orientation.
 
@@ -189,14 +190,15 @@ Pins
 the pin's name, direction, edge, layer and the center of its shape in um from
 the die origin. The tables are generated files and are committed with the run
 that made them named at their head. ``checks/pins`` reads both final databases
-and checks every rule of this section, and on runs T8 and S6 it passes all 13
+and checks every rule of this section, and on runs T16 and S8 it passes all 13
 checks. It also swaps two pins in a copy of each database and must fail there.
 
 Top
 ---
 
-Every pin lies on the die edge and is spread evenly over its stretch, each on
-the nearest track of its layer. Within a group the pins follow the order of the
+Every pin lies on the die edge, spread over its stretch on free tracks of its
+layers. On the north edge no pin stands on a track under or beside an M5 or M7
+strap. Within a group the pins follow the order of the
 list, and a bus runs from its highest bit to bit 0. The stretches below are
 from the first pin center to the last.
 
@@ -213,20 +215,20 @@ from the first pin center to the last.
        ``rx{p}_tlast``, ``rx{p}_tuser``, ``rx{p}_tkeep``, ``rx{p}_tdata``,
        ``tx{p}_tvalid``, ``tx{p}_tready``, ``tx{p}_tlast``, ``tx{p}_tkeep``,
        ``tx{p}_tdata``, from west to east
-     - x 141.057 to 200.656 over the spine, 294 pins in 14.6 um for each
-       port; M3, M5 and M7 in turn
+     - x 141.036 to 200.652 over the spine, 294 pins in 14.6 um for each
+       port; M3, M5 and M7, on whichever free track comes next
      - 1,176
    * - west
      - ``clk_reg``, ``rst_reg_n``, ``reg_req``, ``reg_write``, ``reg_addr``,
        ``reg_wdata``, ``reg_ack``, ``reg_err``, ``reg_rdata``, from south to
        north
-     - y 212.220 to 221.904, in the channel between ``u_slice1`` and
+     - y 212.220 to 221.916, in the channel between ``u_slice1`` and
        ``u_slice0``; M4 and M6 in turn
      - 86
    * - south
      - ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode``, ``scan_in``,
        ``scan_out``, from west to east
-     - x 141.900 to 199.824, over the spine; M5 and M7 in turn
+     - x 141.948 to 199.788, over the spine; M5 and M7 in turn
      - 340
    * - east
      - none
@@ -237,8 +239,8 @@ Ports 0 and 3 feed the north slices and ports 1 and 2 the south slices, so the
 two outer groups of the north edge go to the north row and the two inner groups
 run down the spine past the sensor keep-out, port 1 to its west and port 2 to
 its east. Neighbouring north pins on different layers can stand as little as
-1 nm apart. Pins of one layer stand at least 0.144 um apart on M3 and M5 and
-0.128 um (two tracks) on M7.
+3 nm apart. Pins of one layer stand at least 0.072 um apart on M3, 0.096 um on
+M5 and 0.128 um on M7.
 
 Slice
 -----
@@ -337,8 +339,10 @@ every group to the same arrival at the slow and fast corners. Each slice's
 ``clk_core`` pin has a branch of its own, set so that the pin's arrival plus
 the slice's register latency meets the mean arrival at the top's own
 registers. ``clk_reg`` has a trunk of two stops from its west-edge pin to the
-register crossing. The figures below are from the tree stage of run T15 (top)
-and the views of run S8 (slice).
+register crossing. The figures below are from the tree stage of run T15, whose
+tree run T16 keeps (top), and the views of run S8 (slice). Sign-off of T16 puts
+every port register within 20.0 ps of the mean at SS, 21.3 ps at TT and 24.8 ps
+at FF (limit 47.1 ps).
 
 .. list-table:: Clock latency from the block's pins
    :header-rows: 1
@@ -390,8 +394,8 @@ only, so no lockup latch is needed, and the chains shift at 100 MHz.
      - ``clk_reg``
 
 The figures are traced from each ``scan_in`` to its ``scan_out`` in the final
-netlists of runs S6 and T8 (168 chains, 37,875 scan flops), with the
-tracer of ``checks/scanshift``, and have not been traced again on S8 and T15. The chains are stitched after global
+netlists of runs S8 and T16 (168 chains, 37,875 scan flops), with the
+tracer of ``checks/scanshift``. The chains are stitched after global
 placement, clock gate by clock gate: each domain's flops are grouped by the
 gate behind them and taken group after group in placement order, so they
 change with every placement run. The scan description of each level in the hand-off folder
@@ -402,7 +406,7 @@ length and inversion count of every chain, and the order of its flops from
 Every scan flop is an ``SDFH`` cell, which has only an inverting output, and
 that output feeds the scan input of the next flop. The data therefore inverts
 once at every flop of a chain. Take the polarity of each flop from the chain
-order when you generate patterns. In runs S6 and T8 no chain holds an inverter
+order when you generate patterns. In runs S8 and T16 no chain holds an inverter
 between its flops, so the inversion count of every chain equals its length.
 
 .. list-table::
@@ -467,9 +471,13 @@ sits next to the north edge.
    * - ``scan_en``, ``test_mode``
      - also held constant by case analysis in each mode
 
-The slice budgets concern you only if you time the block flat. Flat timing with
-extracted parasitics across both levels is to confirm them once both levels are
-routed. The register crossing inside the block is bounded to one ``clk_core``
+The slice budgets concern you only if you time the block flat. Flat timing of
+T16 with S8, with extracted parasitics, meets every one of them: the budget
+table in the hand-off folder (``budgets/``) gives, for each of the 442 slice
+ports and 1,602 top ports, its share, the route length on the top, the clock
+latency at the slice's register, and its slack at SS setup and at SS and FF
+hold. In flat timing the worst slice port is ``tx_tvalid``, which uses
+525.8 ps of its 564.7 ps outside share at SS. The register crossing inside the block is bounded to one ``clk_core``
 period in both directions and needs nothing from you.
 
 
@@ -502,16 +510,36 @@ bumps through M9, M8 and M7 to the slices' pins) and 1.0% inside each slice,
 because the two drops add. The 3% counts from the bump positions down, so any
 drop ahead of the bumps lies outside it. The grid connectivity check
 (``check_power_grid`` in the floorplan stage of runs S5 and T6) passes on
-``VDD`` and ``VSS`` at both levels, and no IR-drop analysis has run yet. The
-SRAM power used for that analysis is an estimate (*grenadine-hre
-specification*, section Power and layers).
+``VDD`` and ``VSS`` at both levels. Sign-off's static analysis, with the
+bumps as sources, reads the figures below. The SRAM power in it is an estimate
+(*grenadine-hre specification*, section Power and layers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - static IR drop, VDD / VSS
+     - share of the 3%
+   * - slice
+     - S8
+     - 0.478% / 0.455%
+     - 1.0%
+   * - top, from the bumps to the slices' pins
+     - T16
+     - 1.791% / 1.694%
+     - 2.0%
+   * - both, worst rail
+     - S8 and T16
+     - 2.269%
+     - 3.0%
 
 
 Sensor keep-out
 ===============
 
 A 20 x 20 um square at the center of the die is kept free for the chip's
-thermal sensor. In run T8 it spans 160.856 to 180.856 um in x
+thermal sensor. In run T16 it spans 160.856 to 180.856 um in x
 and 207.080 to 227.080 um in y. It holds no cell, tap or row, and no wire or
 via on M1 to M7. Only the M8 and M9 power mesh and the vias between them cross
 it. The floorplan script puts it at the die center, which the chip-level thermal
@@ -544,19 +572,13 @@ each direction when nothing stalls, which ``checks/latency`` confirms on the
 RTL.
 
 
-Not yet closed
-==============
+Limits and open points
+======================
 
 The project overview (*grenadine-hre*, section Status) gives the state of the
-design and its targets against measured results. For integration, these points
-are open:
+design and its targets against measured results. For integration, note these
+points:
 
-- The top is not signed off (run T15's sign-off had not finished), so its
-  layout and views can still change. The slice is signed off (run S8).
-- The pin tables, the floorplan drawing and the hand-off manifest are from
-  runs S6 and T8 and have not been written again from S8 and T15.
-- Flat timing with extracted parasitics across both levels does not yet meet
-  every target, so the port budgets are not yet confirmed.
 - The bump positions drawn in section Outline and placement are those that the
   top's sign-off assumes. If the chip's bumps stand elsewhere, the IR-drop
   figures of both levels no longer hold.
