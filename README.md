@@ -13,47 +13,90 @@ buffer.
 
 ![Routed top level: four slices around the spine, with the sensor keep-out at its center](doc/pictures/hre_final.png)
 
-The picture shows the routed top level (`make top-gds`): the four slices
-west and east of the spine, the slices on the east turned MY, and the sensor
-keep-out at the spine's center.
+The picture shows the routed top level of run T16 (`make top-gds`): the four
+slices west and east of the spine, the slices on the east turned MY, and the
+sensor keep-out at the spine's center.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not made. The slice is
-signed off: run S8 gives SIGNOFF PASS (28 checks), recorded in
-`runs/signoff.csv`, and SIGNOFF PASS (29 checks) under `signoff run --release`. The top's final run T15 is routed to GDS on S8's views
-with zero router violations (flow report: setup +18.5 ps, hold +9.0 ps at
-extraction), and its sign-off and flat timing had not finished when this
-was written. The last top signed off in full, T12, failed slack and
-electrical. The RTL is frozen at commit `78c8dc9` (`rtl/` and `sim/`): any
-later change to them needs a reason from a report, a review or a failing
-test. Every open item stands in `signoff/pending`, and the run records are
-under `runs/` (*Closure*).
+Both levels are signed off on the same slice run. The slice's run S8 and the
+top's run T16, built on S8's views, each give SIGNOFF PASS with `--record`
+(`runs/signoff.csv`): 28 checks at the slice and 29 at the top. Flat timing of
+T16 with S8, with extracted parasitics, passes in `func` and `shift` at SS, TT
+and FF, and every slice and top port meets its budget share in it.
+Both levels also pass `signoff run --release`: SIGNOFF PASS with 29 checks at
+the slice (S8) and 30 at the top (T16).
+
+The RTL is frozen at commit `78c8dc9` (`rtl/` and `sim/`): any later change to
+them needs a reason from a report, a review or a failing test. `signoff/pending`
+is empty. The run records are under `runs/` (*Closure*), the hand-off is
+described in the *grenadine-hre integration notes*, and the limits and open
+points are listed below the targets.
 
 ## Targets and results
+
+Unless a row names another run, the figures come from the final layouts of
+runs S8 (slice) and T16 (top) and from `signoff run` with `--record` on them.
+T16 is T15's placement, tree and route with the post-route repair run again
+(flow of commit `d9637d7`).
 
 | target | limit | measured | from |
 |---|---|---|---|
 | replies, cycles per request on the slowest port | at most 7.0 | 7.0, no drop | bench run `test=workload` |
-| slice setup, all corners and modes, extracted | no violation | +10.2 ps | `signoff run signoff/hre_slice.toml --record`, run S8 |
-| slice hold, all corners and modes, extracted | no violation | +8.5 ps | `signoff run signoff/hre_slice.toml --record`, run S8 |
-| slice static IR drop | 1.0% | 0.478% (VDD), 0.455% (VSS) | `signoff run signoff/hre_slice.toml --record`, run S8 |
-| slice DRC, LVS, routing | clean | clean, 0 router violations | run S8 |
-| slice equivalence with its RTL | proved | proved, every register matched | `signoff run signoff/hre_slice.toml` |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run S8, commit `02786a9` flow |
-| top sign-off | SIGNOFF PASS | not finished for T15 (flow report +18.5 ps setup, +9.0 ps hold, 0 router violations); T12: FAIL, setup -11.7 ps, hold -4.04 ps, slew 253.8 ps | `signoff run signoff/hre.toml`, runs T15 and T12 |
-| flat timing across both levels, port budgets | no violation | final T15 with S8: hold +9.04 ps at FF and +13.41 ps at SS, func setup -28.02 ps at SS; shift not finished | `checks/flat_timing` |
-| placed setup at SS (5% OCV, 30 ps uncertainty) | no worse than -47 ps | slice +81.7 ps, top +4.9 ps | `make slice-place top-place` |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/hre_slice.toml --record`, run S8 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff run signoff/hre.toml --record`, run T16 |
+| slice setup and hold, all corners and modes, extracted | no violation | +10.2 ps, +8.5 ps | run S8 |
+| top setup and hold, all corners and modes, extracted | no violation | +19.8 ps (output `scan_out[109]`), +8.2 ps (FF) | run T16 |
+| top port-register skew, SS / TT / FF | at most 47.1 ps | 20.0 / 21.3 / 24.8 ps, 1,249 registers | run T16 |
+| clock-pin slew at TT | at most 60 ps | slice 44.8 ps, top 26.3 ps | runs S8 and T16 |
+| static IR drop, VDD | slice 1.0%, top 2.0%, 3.0% in all | 0.478%, 1.791%, 2.269% | runs S8 and T16, `checks/ir_split` |
+| DRC, LVS, routing | clean | clean at both levels, 0 router violations | runs S8 and T16 |
+| equivalence with the RTL | proved | every register, output and macro input proved at both levels | runs S8 and T16 |
+| flat timing across both levels, func and shift, SS / TT / FF | no violation | setup +15.35 ps (func SS), hold +8.19 ps (FF), +14.36 ps (func SS) | `make flat-timing` on T16 with S8 |
+| port budgets in flat timing | every port within its share | 2,037 of 2,037 ports; worst slice port `tx_tvalid`, 525.8 of 564.7 ps outside | `make budgets`, the budget table under `runs/` |
+| placed setup at SS (5% OCV, 30 ps uncertainty) | no worse than -47 ps | slice +55.8 ps, top +4.6 ps | placement of runs S8 and T15 |
+| slice die area | at most 30,100 um2 | 29,811 um2 | run S8 |
 | slice height over width, starting utilization | 1.5, 54% | 1.500, 54.1% | `checks/floorplan` |
 | spine latency, receive and reply, every port | 4 cycles, equal | 4 and 4 on all ports | `checks/latency` |
-| scan chains | at most 250 flops | 168 chains of the routed top, longest 232 | `checks/scanshift` |
-| SLVT share | at most 32% of cells | 7.5% (slice), 2.5% (top), 6.8% overall, routed | `checks/slvt` |
-| line coverage, branch coverage | at least 90% | 98.4%, 97.4% | `signoff run signoff/hre_slice.toml` |
-| mutants | 85% of all, 70% of control | 93.3%, 95.0% | `signoff run signoff/hre_slice.toml` |
+| scan chains | at most 250 flops | 168 chains, longest 232, 37,875 flops, every chain shifts | `checks/scanshift` on S8 and T16 |
+| four-state reset check on the netlists | no unknown control output | 224 checks pass | `checks/fourstate` on S8 and T16 |
+| SLVT share | at most 32% of cells | 8.16% (slice), 2.04% (top), 7.18% overall | `checks/slvt` on S8 and T16 |
+| line and branch coverage | at least 90% | slice 98.4%, 97.4%; top 98.4%, 97.1% | runs S8 and T16 |
+| mutants, all and control | at least 85%, 70% | slice 93.3%, 95.0%; top 93.3%, 90.0% | runs S8 and T16 |
+| power, `test=workload` at TT | reported | slice 49.7 mW, top with four slices 201.5 mW | runs S8 and T16 |
 
 Cell counts: a slice has 34,355 cells after synthesis at four lookup contexts
-(planned 25,000), and the top's own logic 21,928 (planned 14,000). The reasons
-are in the run record *First synthesis and the context count* under `runs/`.
+(planned 25,000) and 40,139 when routed, and the top's own logic 21,928 after
+synthesis (planned 14,000) and 30,677 when routed. The reasons for the growth
+over the plan are in the run record *First synthesis and the context count*
+under `runs/`.
+
+### Limits and open points
+
+- The SRAMs are the kit's fakeram macros: abstracts and timing views
+  without a layout, so they stand as empty cells in both GDS files, and their
+  power in the IR-drop and power figures is an estimate.
+- The bump positions are those of the top's sign-off configuration. Bumps
+  placed elsewhere change the IR-drop figures of both levels.
+- The scan stitching moves a synchronizer's first stage back one place only,
+  so a chain can still end on such a stage where two of them meet at its end.
+  The top's post-route repair moves the chain's last other flop to its end
+  (chain 167 in T16). The slice's chains end on no first stage, and S8 passes
+  the crossings check, so the slice was not built again for this.
+- The post-route repair times the nets that it creates without their wires
+  (OpenROAD's EST-0027). Each new delay cell is set beside its one load, and
+  the final sign-off reads the routed result, but the repair's own figures on
+  those nets are estimates.
+- Hold at the top is met by 8.2 ps at FF in sign-off and flat timing, and
+  1,206 hold cells stand on the 588 stream inputs.
+- Seven mutants survived the bench in the final sign-off runs, while both
+  levels stay above the mutant limits: at the slice, the pad test of
+  `rx_parser.own_entry` (line 563), the options window enable (line 518) and
+  bit 6 of counter 5's high word in `mgmt_regs`; at the top, the bank match of
+  `cuckoo_table.bank_ce` (line 123, twice), an insert-path position bit
+  (`insert_engine`, line 229) and the `access` condition of
+  `mgmt_regs.rec_req_host` (line 294). The bench has no test that kills them
+  yet.
 
 ## Tools
 
@@ -75,6 +118,9 @@ package `rumur` and a C compiler, which `.ci/run` installs.
 | `make slice-place`, `make top-place` | the flow of each level through placement |
 | `make slice-gds slice-abstract top-gds` | each level to GDS, with the slice's hand-off views |
 | `make signoff` | every level to GDS, then `signoff` at both levels and the own checks on the final layouts (`checks/run_all.sh`); outside CI |
+| `make flat-timing` | flat timing of both final levels with extracted parasitics, both modes at SS, TT and FF, two sessions at a time, about 15 minutes; outside CI |
+| `make budgets` | the port budget table from the last flat-timing run and the top's layout; outside CI |
+| `make handoff` | the pin tables, the pin check, and the hand-off folder `build/handoff/` with its manifest, from the final databases (`TOP_RUN`, `SLICE_RUN` name their runs); outside CI |
 
 ## Layout of the repository
 
@@ -87,7 +133,8 @@ package `rumur` and a C compiler, which `.ci/run` installs.
 | `tests/` | model tests and the generated cases |
 | `constraints/` | SDC of each level, by mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `flow/flow.mk` |
-| `checks/` | the project's own checks: four-state simulation, spine latency, scan shift, floorplan and scan targets, placed-design gate, flat timing, SLVT share, IR-drop split |
+| `checks/` | the project's own checks: four-state simulation, spine latency, scan shift, floorplan and scan targets, placed-design gate, flat timing, port budgets, pin assignment, SLVT share, IR-drop split |
+| `handoff/` | scripts of `make handoff`: pin tables, floorplan drawing, flat SDC, scan description and manifest |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review and model check |
 | `runs/` | the run table and a record of each deciding run |
