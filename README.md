@@ -37,8 +37,9 @@ points are listed below the targets.
 
 Unless a row names another run, the figures come from the final layouts of
 runs S8 (slice) and T16 (top) and from `signoff run` with `--record` on them.
-T16 is T15's placement, tree and route with the post-route repair run again
-(flow of commit `d9637d7`).
+S8 was built with the flow as it stands since commit `50518e6`, whose later
+changes touch only the top's stages, and T16 with the flow of commit `d9637d7`:
+T16 is T15's placement, tree and route with the post-route repair run again.
 
 | target | limit | measured | from |
 |---|---|---|---|
