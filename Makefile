@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= /usr/bin/python3
 export TMPDIR ?= /tmp
 
-.PHONY: all test test-model cases check-cases model bench bench-no-clear signoff-ci flow-ci own-checks signoff flat-timing \
+.PHONY: all test test-model cases check-cases model bench bench-no-clear bench-mutants signoff-ci flow-ci own-checks signoff flat-timing \
   budgets clean
 
 all: test
@@ -37,6 +37,10 @@ bench:
 # Bench runs on RTL copies without the clear after reset, outside CI
 bench-no-clear:
 	bash tb/no_clear.sh
+
+# Bench runs on RTL copies with each mutant that sign-off left alive, outside CI
+bench-mutants:
+	bash tb/mutants.sh
 
 # Sign-off groups that CI runs
 SIGNOFF_JOBS ?= 8
