@@ -28,8 +28,9 @@ Both levels also pass `signoff run --release`: SIGNOFF PASS with 29 checks at
 the slice (S8) and 30 at the top (T16).
 
 The RTL is frozen at commit `78c8dc9` (`rtl/` and `sim/`): any later change to
-them needs a reason from a report, a review or a failing test. `signoff/pending`
-is empty. The run records are under `runs/` (*Closure*), the hand-off is
+them needs a reason from a report, a review or a failing test.
+`signoff/pending` holds one row of the project's own, `bench_mutants`, and none
+for either level or for flat timing. The run records are under `runs/` (*Closure*), the hand-off is
 described in the *grenadine-hre integration notes*, and the limits and open
 points are listed below the targets.
 
@@ -91,13 +92,20 @@ under `runs/`.
 - Hold at the top is met by 8.2 ps at FF in sign-off and flat timing, and
   1,206 hold cells stand on the 588 stream inputs.
 - Seven mutants survived the bench in the final sign-off runs, while both
-  levels stay above the mutant limits: at the slice, the pad test of
-  `rx_parser.own_entry` (line 563), the options window enable (line 518) and
-  bit 6 of counter 5's high word in `mgmt_regs`; at the top, the bank match of
-  `cuckoo_table.bank_ce` (line 123, twice), an insert-path position bit
-  (`insert_engine`, line 229) and the `access` condition of
-  `mgmt_regs.rec_req_host` (line 294). The bench has no test that kills them
-  yet.
+  levels stay above the mutant limits. `make bench-mutants` applies each to a
+  copy of the RTL and catches three: the two bank-match faults of
+  `cuckoo_table.bank_ce` (line 123) by the slice probe's bank-enable check,
+  and bit 6 of counter 5's high word in `mgmt_regs` by a slice bench of
+  4,194,404 dropped frames (about 4 minutes). Sign-off's bench leaves the
+  probe out and does not run the long bench, so it still lists them. The
+  other four change nothing that a bench can see through the interface: the
+  pad test of `rx_parser.own_entry` (line 563) acts only on the last byte of a
+  frame, the options window enable (line 518) only loads a register that is
+  not read, the insert-path position bit (`insert_engine`, line 229) is read
+  only at step 8, when no victim is chosen, and the `access` condition of
+  `mgmt_regs.rec_req_host` (line 294) matters only for two record accesses in
+  consecutive cycles, which the management port never makes. They stay open
+  in `signoff/pending` (`bench_mutants`).
 
 ## Tools
 
@@ -114,6 +122,7 @@ package `rumur` and a C compiler, which `.ci/run` installs.
 |---|---|
 | `make test` | the test command of CI: model tests, generated cases, the Murphi model check in full, the thirteen testbench runs with the slice probe, the own checks on the RTL, `signoff run --only lock,design,bench,coverage,mutants` for both levels, the slice flow through global placement with its gates, and `signoff run --early` on both levels |
 | `make bench` | the thirteen testbench runs with Verilator, one of them (`test=table +sram_seed=1`) from random SRAM contents |
+| `make bench-mutants` | the bench on RTL copies with each mutant that sign-off left alive, 3 of 7 caught; outside CI |
 | `make bench-no-clear` | full_table and chain_reset on RTL copies without the clear after reset, which must fail from random SRAM contents; outside CI |
 | `make model` | the Murphi model check, 95 to 110 s on two threads |
 | `make slice-place`, `make top-place` | the flow of each level through placement |
