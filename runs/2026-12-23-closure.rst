@@ -569,3 +569,45 @@ passes 13 checks. The budget table judges 2,037 ports with no failure.
    :width: 480
 
 The routed top, run T16 (``make top-gds``).
+
+Surviving mutants
+-----------------
+
+The final sign-off runs left seven mutants alive, three at the slice (S8) and
+four at the top (T16), with both levels above the mutant limits.
+``make bench-mutants`` applies each to a copy of the RTL, a top-level one to
+its named slice instance alone, and runs the bench runs that reach it; the
+unchanged copy passes the same runs first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - fault
+     - result
+   * - 9, 106
+     - bank match of ``cuckoo_table.bank_ce`` stuck (line 123)
+     - caught by the probe's bank-enable check (``slice 3: banks enabled 0101
+       with we 0000``)
+   * - 92
+     - bit 6 of counter 5's high word stuck at 0 (``mgmt_regs``, line 91)
+     - caught by the slice counter bench after 4,194,304 dropped frames
+       (``DROP_OTHER reads 0``)
+   * - 2
+     - pad test of ``rx_parser.own_entry`` stuck (line 563)
+     - survives: it acts only on the last byte of a frame
+   * - 19
+     - options window enable stuck at 1 (``rx_parser``, line 518)
+     - survives: the extra loads are never read
+   * - 31
+     - position bit of path entry 7 inverted (``insert_engine``, line 229)
+     - survives: read only at step 8, where no victim is chosen
+   * - 99
+     - ``access`` inverted for ``rec_req_host`` (``mgmt_regs``, line 294)
+     - survives: needs two record accesses in consecutive cycles, which the
+       management port never makes
+
+The run ends ``mutants: FAIL, 3 of 7 caught, survived: s2 s19 s31 s99``, and
+the four stay open as ``bench_mutants``. Sign-off's bench leaves the probe out
+and does not run the four-minute counter bench, so its mutants check still
+lists 9, 106 and 92 when it draws them.
