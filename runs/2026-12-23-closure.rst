@@ -611,3 +611,12 @@ The run ends ``mutants: FAIL, 3 of 7 caught, survived: s2 s19 s31 s99``, and
 the four stay open as ``bench_mutants``. Sign-off's bench leaves the probe out
 and does not run the four-minute counter bench, so its mutants check still
 lists 9, 106 and 92 when it draws them.
+
+Release 1.0
+-----------
+
+With the bench of the mutant tests in place, ``signoff run --release`` gave
+SIGNOFF PASS at both levels on the final databases: 29 checks at the slice
+(S8) and 30 at the top (T16), whose levels check read the slice's release
+report. A clean-clone run of ``.ci/run`` with an empty home folder passed in
+32.5 minutes on the same bench and flow.
