@@ -29,7 +29,7 @@ the slice (S8) and 30 at the top (T16). This is release 1.0, tagged `v1.0`.
 Its hand-off folder is built by `make handoff` and listed in
 `doc/handoff_manifest.txt`. A full `make signoff` from a clean checkout, which
 takes about five hours, was not run again after the last flow change (the
-post-route repair of T16): S8 was built by it from synthesis, and T16 by
+post-route repair of T16). S8 was built by `make slice-gds slice-abstract` from synthesis, and T16 by
 `make top-gds` from T15's stages.
 
 The RTL is frozen at commit `78c8dc9` (`rtl/` and `sim/`): any later change to
