@@ -620,3 +620,37 @@ SIGNOFF PASS at both levels on the final databases: 29 checks at the slice
 (S8) and 30 at the top (T16), whose levels check read the slice's release
 report. A clean-clone run of ``.ci/run`` with an empty home folder passed in
 32.5 minutes on the same bench and flow.
+
+Reproduction of the top
+-----------------------
+
+``make top-gds`` in a fresh clone of ``v1.0``, with the slice's build folder
+of S8 copied in, rebuilt the slice's timing views (each identical to S8's) and
+the top from synthesis at twelve threads in 62 minutes, routing and repairing
+to zero violations. It did not repeat T16 bit for bit. Synthesis, the views,
+placement and the scan chains came out identical, but the tree stage left
+29,782 cells against T15's 29,779 at the same slack, and the later stages
+differ from there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow report
+     - T15 / T16
+     - clone of ``v1.0``
+   * - tree, SS setup / hold
+     - +1.1 / +7.3 ps
+     - +1.1 / +7.3 ps
+   * - global route, SS setup / hold
+     - +8.4 / +1.9 ps
+     - +8.1 / +1.6 ps
+   * - post-route repair: hold cells inserted, on stream inputs
+     - 564, 1,206
+     - 630, 1,173
+   * - final, SS setup / hold
+     - +18.8 / +8.2 ps
+     - +17.3 / +7.6 ps
+
+So the hand-off manifest's checksums of the top's layout files hold for the
+databases of T16 and not for a rebuild. The clone's layout was not run
+through ``signoff``.

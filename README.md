@@ -30,7 +30,11 @@ Its hand-off folder is built by `make handoff` and listed in
 `doc/handoff_manifest.txt`. A full `make signoff` from a clean checkout, which
 takes about five hours, was not run again after the last flow change (the
 post-route repair of T16). S8 was built by `make slice-gds slice-abstract` from synthesis, and T16 by
-`make top-gds` from T15's stages.
+`make top-gds` from T15's stages. Rebuilt from synthesis in a clean clone of
+`v1.0` on S8's views, the top came out at +17.3 ps of setup and +7.6 ps of
+hold in the flow's final report (T16: +18.8 ps and +8.2 ps), at zero router
+violations, but not bit for bit, since its tree stage differed by three cells
+at twelve threads. That rebuild was not run through `signoff`.
 
 The RTL is frozen at commit `78c8dc9` (`rtl/` and `sim/`): any later change to
 them needs a reason from a report, a review or a failing test.
