@@ -19,8 +19,9 @@ step() {
 }
 
 # Run the command, slice first, into the folders that the top's levels check reads
-step "signoff hre_slice" signoff run signoff/hre_slice.toml -j 8
-step "signoff hre" signoff run signoff/hre.toml -j 8
+# Each run writes its figures to runs/signoff.csv, which is committed with the run's record.
+step "signoff hre_slice" signoff run signoff/hre_slice.toml -j 8 --record
+step "signoff hre" signoff run signoff/hre.toml -j 8 --record
 
 # Run the own checks on the final databases and netlists
 step "four-state, netlists" bash checks/fourstate/run.sh --netlist build/flow/hre/final.v build/flow/hre_slice/final.v

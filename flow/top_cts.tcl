@@ -607,8 +607,9 @@ foreach slice [dict keys $branches] {
 puts "cts: $slice_buffers buffers on long wires into the slices"
 
 # Legalize
+# optimize_mirroring is left out here: on one placed database it mirrored 13,235 to 13,240 cells from run
+# to run, at one thread as at twelve, so that no two rebuilds of the top matched.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 global_connect

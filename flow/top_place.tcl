@@ -137,8 +137,9 @@ repair_timing -setup
 puts "place: timing repaired"
 
 # Legalize
+# optimize_mirroring is left out here: on one floorplan it mirrored 11,843 to 11,848 cells from run to
+# run, so that no two rebuilds of the top matched.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
