@@ -84,7 +84,7 @@ clean:
 # The pin tables, the floorplan drawing and the manifest are generated and committed. TOP_RUN and
 # SLICE_RUN name the runs of the final databases, and BUDGET_TABLE is the port budget table that make
 # signoff writes. None of these targets builds a layout; make signoff does.
-TOP_RUN ?= T16
+TOP_RUN ?= T17
 SLICE_RUN ?= S8
 BUDGET_TABLE ?= build/checks/budgets/budgets.tsv
 HANDOFF_ENV = TOP_RUN=$(TOP_RUN) SLICE_RUN=$(SLICE_RUN) BUDGET_TABLE=$(BUDGET_TABLE)

@@ -345,10 +345,10 @@ tap a stop for the clock gates and clusters of free flops, delay chains that
 even the groups at SS and FF, and one branch a slice pin set to the slice's
 register latency. Run C1 (T8's placement with the new tree, routed) gave
 -17.1/+19.6 ps at SS and 22.7 ps of clock-pin slew at TT. Run T12 passes
-sign-off's clocks check (16 of 16 items). The final top, T16 (T15's tree and
-route), passes the clocks check with every one of the 1,249 port registers
-within 20.0 ps of the mean at SS, 21.3 ps at TT and 24.8 ps at FF, and a
-clock-pin slew of 26.3 ps at TT.
+sign-off's clocks check (16 of 16 items). The final top, T17, passes the
+clocks check with every one of the 1,249 port registers within 19.4 ps of the
+mean at SS, 18.2 ps at TT and 20.2 ps at FF, and a clock-pin slew of 27.8 ps
+at TT.
 
 LR-2: hold on the stream inputs, and its cost in setup and slew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -366,10 +366,10 @@ extraction, so the budgets' reference came from the old one (T10: +7.8 ps
 repaired, -2.4 ps final), and it now reads them again after each extraction
 (T11). In T15 the repair aims the core inputs 12 ps further above hold,
 and sets each new delay cell beside its one load: one left at
-``tx3_tready``'s input buffer had cost -53.9 ps of setup. T16 passes sign-off's
-slack check at +19.8 ps of setup and +8.2 ps of hold (FF), with 1,206 hold
+``tx3_tready``'s input buffer had cost -53.9 ps of setup. T17 passes sign-off's
+slack check at +18.9 ps of setup and +9.0 ps of hold (FF), with 1,309 hold
 cells on the 588 stream inputs, and its electrical check with a worst slew of
-226 ps against 250 ps.
+232 ps against 250 ps.
 
 LR-3: routing at the spine's north end
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -383,9 +383,9 @@ read a report file that the router never wrote. Pins now go only on tracks
 clear of the straps, the register band is held to 45% in global placement
 (from the congestion map, ``make top-congestion``), and the check counts the
 router's markers. T9 to T12 routed to zero violations in 5 to 11 passes, with
-no pass limit, and T12's routing and LVS pass. T15's route and T16's
-post-route repair both ended at zero violations, and T16 passes sign-off's
-routing, DRC and LVS checks.
+no pass limit, and T12's routing and LVS pass. T17's route and post-route
+repair both ended at zero violations, and T17 passes sign-off's routing, DRC
+and LVS checks.
 
 LR-4: the slices' scan inputs in func mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -404,8 +404,8 @@ the final netlists (T15 with S8: -28.0 ps from ``scan_in[30]`` to an SI pin in
 ``u_slice0``), because the flat netlist keeps every SI check. The check now
 cuts each scan input from the SI pins it reaches in func, only where constant
 propagation under the mode's case analysis holds every such SE at 0, and
-stops otherwise; with ``scan_en`` released it is seen to refuse. On T16 with S8
-it cut 168 scan inputs from 168 SI pins, and func setup at SS reads +15.35 ps.
+stops otherwise; with ``scan_en`` released it is seen to refuse. On T17 with S8
+it cut 168 scan inputs from 168 SI pins, and func setup at SS reads +15.10 ps.
 
 LR-5: the final database built by the flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -413,8 +413,10 @@ LR-5: the final database built by the flow
 Shown by T8, whose ``final.odb`` was copied from ``route.odb``. The
 post-route repair runs as the make stage ``eco.odb``, fails unless routing
 ends at zero violations, and ``make top-gds`` ran it with no step by hand in
-T9 to T16. The same stage moves a chain's last flop off a synchronizer's first
-stage, which T15's sign-off failed in crossings (chain 167); T16 passes it.
+T9 to T17. The same stage moves a chain's last flop off a synchronizer's first
+stage, which T15's sign-off failed in crossings (chain 167); T16 and T17 pass
+it. T17 was built by ``make signoff`` from a clean checkout, and a second clean
+build of the top gave the same databases byte for byte.
 
 LR-6: flat timing across both levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -429,8 +431,8 @@ register latency, which the views write, and the top's repair stages derate
 the slices' early output delays to 0.89. On T12 with S7 every slice port meets
 its share in flat timing. On T15's second repair with S8 flat timing passes
 every hold check (func FF +8.2 ps) and fails func setup at SS by -44.9 ps at
-``tx3_tready``. The final T16 with S8 passes flat timing in func and shift at
-SS, TT and FF (setup +15.35 ps at SS, hold +8.19 ps at FF and +14.36 ps at SS),
+``tx3_tready``. The final T17 with S8 passes flat timing in func and shift at
+SS, TT and FF (setup +15.10 ps at SS, hold +6.83 ps at FF and +16.14 ps at SS),
 and every one of the 2,037 slice and top ports meets its budget share in the
 budget table of that run (``runs/``).
 

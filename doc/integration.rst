@@ -12,8 +12,9 @@ ports is given in the *grenadine-hre interface*, and how it is built in the
 clock, test and time the block in the chip.
 
 Both levels are signed off on the same slice run: the slice's run S8 and the
-top's run T16, built on S8's views, each give SIGNOFF PASS, and flat timing of
-T16 with S8 passes in both modes at SS, TT and FF. The figures, pin tables and
+top's run T17, built on S8's views by one ``make signoff`` from a clean
+checkout, each give SIGNOFF PASS, and flat timing of T17 with S8 passes in
+both modes at SS, TT and FF. The figures, pin tables and
 floorplan drawing below come from those two runs unless a figure names another.
 The project overview (*grenadine-hre*, section Status) lists the release and
 what is open.
@@ -103,12 +104,12 @@ Outline and placement
 The block is a rectangle with the spine at its center. The slices stand in two
 rows, the west pair unmirrored (R0) and the east pair mirrored about the
 vertical axis (MY), so all four face the spine. The figures below are from the
-final databases of runs S8 and T16.
+final databases of runs S8 and T17.
 
 .. figure:: pictures/hre_floorplan.svg
    :width: 100%
 
-   Floorplan of run T16 with slice run S8, drawn by ``make pins`` from both
+   Floorplan of run T17 with slice run S8, drawn by ``make pins`` from both
    final databases and the bump list of the top's sign-off configuration. The
    F in each slice shows its orientation.
 
@@ -190,7 +191,7 @@ Pins
 the pin's name, direction, edge, layer and the center of its shape in um from
 the die origin. The tables are generated files and are committed with the run
 that made them named at their head. ``checks/pins`` reads both final databases
-and checks every rule of this section, and on runs T16 and S8 it passes all 13
+and checks every rule of this section, and on runs T17 and S8 it passes all 13
 checks. It also swaps two pins in a copy of each database and must fail there.
 
 Top
@@ -339,10 +340,9 @@ every group to the same arrival at the slow and fast corners. Each slice's
 ``clk_core`` pin has a branch of its own, set so that the pin's arrival plus
 the slice's register latency meets the mean arrival at the top's own
 registers. ``clk_reg`` has a trunk of two stops from its west-edge pin to the
-register crossing. The figures below are from the tree stage of run T15, whose
-tree run T16 keeps (top), and the views of run S8 (slice). Sign-off of T16 puts
-every port register within 20.0 ps of the mean at SS, 21.3 ps at TT and 24.8 ps
-at FF (limit 47.1 ps).
+register crossing. The figures below are from the tree stage of run T17 (top) and the views of
+run S8 (slice). Sign-off of T17 puts every port register within 19.4 ps of the
+mean at SS, 18.2 ps at TT and 20.2 ps at FF (limit 47.1 ps).
 
 .. list-table:: Clock latency from the block's pins
    :header-rows: 1
@@ -353,17 +353,17 @@ at FF (limit 47.1 ps).
      - TT
      - FF
    * - ``clk_core`` pin to the top's port registers (1,249)
-     - 582.8 to 610.2 ps, mean 596.0
+     - 583.1 to 614.9 ps, mean 600.2
      - not reported
-     - 340.7 to 357.3 ps, mean 346.6
+     - 341.4 to 358.9 ps, mean 349.0
    * - slice ``clk_core`` pin to the slice's registers (7,393)
      - 205.1 to 322.8 ps, mean 253.9
      - 153.4 to 245.2 ps, mean 188.7
      - 123.6 to 201.2 ps, mean 151.4
    * - ``clk_reg`` pin to the register-port registers (88)
-     - 228.2 to 238.3 ps, mean 234.6
+     - 228.9 to 240.3 ps, mean 236.3
      - not reported
-     - 132.7 to 135.4 ps, mean 134.3
+     - 133.5 to 136.5 ps, mean 135.0
 
 For the chip's clock plan, take the mean arrival at the port registers as the
 block's insertion delay of ``clk_core``: the port budgets of section Port
@@ -394,7 +394,7 @@ only, so no lockup latch is needed, and the chains shift at 100 MHz.
      - ``clk_reg``
 
 The figures are traced from each ``scan_in`` to its ``scan_out`` in the final
-netlists of runs S8 and T16 (168 chains, 37,875 scan flops), with the
+netlists of runs S8 and T17 (168 chains, 37,875 scan flops), with the
 tracer of ``checks/scanshift``. The chains are stitched after global
 placement, clock gate by clock gate: each domain's flops are grouped by the
 gate behind them and taken group after group in placement order, so they
@@ -406,7 +406,7 @@ length and inversion count of every chain, and the order of its flops from
 Every scan flop is an ``SDFH`` cell, which has only an inverting output, and
 that output feeds the scan input of the next flop. The data therefore inverts
 once at every flop of a chain. Take the polarity of each flop from the chain
-order when you generate patterns. In runs S8 and T16 no chain holds an inverter
+order when you generate patterns. In runs S8 and T17 no chain holds an inverter
 between its flops, so the inversion count of every chain equals its length.
 
 .. list-table::
@@ -472,12 +472,12 @@ sits next to the north edge.
      - also held constant by case analysis in each mode
 
 The slice budgets concern you only if you time the block flat. Flat timing of
-T16 with S8, with extracted parasitics, meets every one of them: the budget
+T17 with S8, with extracted parasitics, meets every one of them: the budget
 table in the hand-off folder (``budgets/``) gives, for each of the 442 slice
 ports and 1,602 top ports, its share, the route length on the top, the clock
 latency at the slice's register, and its slack at SS setup and at SS and FF
 hold. In flat timing the worst slice port is ``tx_tvalid``, which uses
-525.8 ps of its 564.7 ps outside share at SS. The register crossing inside the block is bounded to one ``clk_core``
+516.1 ps of its 564.7 ps outside share at SS. The register crossing inside the block is bounded to one ``clk_core``
 period in both directions and needs nothing from you.
 
 
@@ -526,11 +526,11 @@ bumps as sources, reads the figures below. The SRAM power in it is an estimate
      - 0.478% / 0.455%
      - 1.0%
    * - top, from the bumps to the slices' pins
-     - T16
+     - T17
      - 1.791% / 1.694%
      - 2.0%
    * - both, worst rail
-     - S8 and T16
+     - S8 and T17
      - 2.269%
      - 3.0%
 
@@ -539,7 +539,7 @@ Sensor keep-out
 ===============
 
 A 20 x 20 um square at the center of the die is kept free for the chip's
-thermal sensor. In run T16 it spans 160.856 to 180.856 um in x
+thermal sensor. In run T17 it spans 160.856 to 180.856 um in x
 and 207.080 to 227.080 um in y. It holds no cell, tap or row, and no wire or
 via on M1 to M7. Only the M8 and M9 power mesh and the vias between them cross
 it. The floorplan script puts it at the die center, which the chip-level thermal

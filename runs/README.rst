@@ -218,7 +218,7 @@ table.
      - `Closure`_
    * - S8
      - hre_slice
-     - GDS and full sign-off, as S7 with a hold margin of 14 ps, SIGNOFF PASS
+     - GDS and full sign-off, as S7 with a hold margin of 14 ps, SIGNOFF PASS; rebuilt bit for bit by T17's ``make signoff``
      - +10.2 (sign-off)
      - 0
      - +8.5 (sign-off)
@@ -246,9 +246,20 @@ table.
      - 0
      - 30,677, 5,052.1 (post-route repair)
      - `Closure`_
+   * - T17
+     - hre
+     - GDS and full sign-off on slice S8, from synthesis by ``make signoff`` in a clean checkout, placement and tree without ``optimize_mirroring``; a second clean build repeats it bit for bit
+     - +18.9 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 0
+     - 0
+     - 30,829, 5,070.4 (post-route repair)
+     - `Repeatable top`_
 
 .. _First placements: 2026-12-22-first-placements.rst
 .. _Slice back end: 2026-12-22-slice-back-end.rst
 .. _Top back end: 2026-12-22-top-back-end.rst
 .. _Second layouts: 2026-12-22-second-layouts.rst
 .. _Closure: 2026-12-23-closure.rst
+.. _Repeatable top: 2026-12-23-repeatable-top.rst

@@ -13,19 +13,19 @@ hre,bench_throttle_cycles_per_reply,7
 hre,bench_throttle_drops_no_resource,0
 hre,bench_traffic_end_ns,16188.8
 hre,bench_traffic_start_ns,15175.1
-hre,cell_area_um2,5052.12
+hre,cell_area_um2,5070.44
 hre,core_area_um2,146139
 hre,die_area_um2,148358
 hre,excepted_endpoints,352
 hre,exceptions,6
-hre,hold_slack_ns,0.008188
+hre,hold_slack_ns,0.009044
 hre,max_delays_ns,0.94118
 hre,period_ns,0.94118
-hre,power_mw,201.476
-hre,setup_slack_ns,0.019829
+hre,power_mw,201.531
+hre,setup_slack_ns,0.018921
 hre,synth_cells,21928
 hre,timed_endpoints,36608
-hre,wire_length_um,474750
+hre,wire_length_um,474295
 hre_slice,bench_cycles,21381
 hre_slice,bench_cycles_per_reply,7
 hre_slice,bench_drops_no_resource,0

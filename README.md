@@ -13,72 +13,75 @@ buffer.
 
 ![Routed top level: four slices around the spine, with the sensor keep-out at its center](doc/pictures/hre_final.png)
 
-The picture shows the routed top level of run T16 (`make top-gds`): the four
+The picture shows the routed top level of run T17 (`make signoff`): the four
 slices west and east of the spine, the slices on the east turned MY, and the
 sensor keep-out at the spine's center.
 
 ## Status
 
-Both levels are signed off on the same slice run. The slice's run S8 and the
-top's run T16, built on S8's views, each give SIGNOFF PASS with `--record`
-(`runs/signoff.csv`): 28 checks at the slice and 29 at the top. Flat timing of
-T16 with S8, with extracted parasitics, passes in `func` and `shift` at SS, TT
-and FF, and every slice and top port meets its budget share in it.
-Both levels also pass `signoff run --release`: SIGNOFF PASS with 29 checks at
-the slice (S8) and 30 at the top (T16). This is release 1.0, tagged `v1.0`.
-Its hand-off folder is built by `make handoff` and listed in
-`doc/handoff_manifest.txt`. A full `make signoff` from a clean checkout, which
-takes about five hours, was not run again after the last flow change (the
-post-route repair of T16). S8 was built by `make slice-gds slice-abstract` from synthesis, and T16 by
-`make top-gds` from T15's stages. Rebuilt from synthesis in a clean clone of
-`v1.0` on S8's views, the top came out at +17.3 ps of setup and +7.6 ps of
-hold in the flow's final report (T16: +18.8 ps and +8.2 ps), at zero router
-violations, but not bit for bit, since its tree stage differed by three cells
-at twelve threads. That rebuild was not run through `signoff`.
+Both levels are signed off by one `make signoff` from a clean checkout of
+commit `1464bd0`. It rebuilt the slice from synthesis (run S8, which came out
+bit for bit as before) and the top on S8's views (run T17), ran `signoff` with
+`--record` at both levels, SIGNOFF PASS with 27 checks at the slice and 28 at
+the top, and passed every one of the project's own checks on the final
+layouts, flat timing and port budgets among them. The lock check had nothing
+to compare in that clone. In this checkout, `signoff run --release` gives
+SIGNOFF PASS with 29 checks at the slice and 30 at the top. This is
+release 1.1, tagged `v1.1`. Its hand-off folder is built by `make handoff` and
+listed in `doc/handoff_manifest.txt`.
+
+Release 1.0 (tag `v1.0`, top run T16) could not be rebuilt bit for bit,
+because OpenROAD's `optimize_mirroring` chose a different set of cells on
+every run of the top's placement and tree stages. Both stages now go without
+it. A second clean clone rebuilt the top from synthesis by `make top-gds`
+with every database and the final netlist byte for byte the same as T17's,
+and its `make flat-timing` and `make handoff` gave the same budget table and
+the same manifest, apart from the lines that the manifest names as varying
+(*Repeatable top* under `runs/`). A `make signoff` took about three hours on
+15 cores: the slice 75 minutes at six threads, the top 32 minutes at twelve,
+sign-off and the own checks 70 minutes.
 
 The RTL is frozen at commit `78c8dc9` (`rtl/` and `sim/`): any later change to
 them needs a reason from a report, a review or a failing test.
 `signoff/pending` holds one row of the project's own, `bench_mutants`, and none
-for either level or for flat timing. The run records are under `runs/` (*Closure*), the hand-off is
+for either level or for flat timing. The run records are under `runs/` (*Closure*, *Repeatable top*), the hand-off is
 described in the *grenadine-hre integration notes*, and the limits and open
 points are listed below the targets.
 
 ## Targets and results
 
 Unless a row names another run, the figures come from the final layouts of
-runs S8 (slice) and T16 (top) and from `signoff run` with `--record` on them.
-S8 was built with the flow as it stands since commit `50518e6`, whose later
-changes touch only the top's stages, and T16 with the flow of commit `d9637d7`:
-T16 is T15's placement, tree and route with the post-route repair run again.
+runs S8 (slice) and T17 (top) and from `signoff run` with `--record` on them,
+all made by `make signoff` in a clean checkout of commit `1464bd0`.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | replies, cycles per request on the slowest port | at most 7.0 | 7.0, no drop | bench run `test=workload` |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/hre_slice.toml --record`, run S8 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff run signoff/hre.toml --record`, run T16 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/hre_slice.toml --record`, run S8 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/hre.toml --record`, run T17 |
 | slice setup and hold, all corners and modes, extracted | no violation | +10.2 ps, +8.5 ps | run S8 |
-| top setup and hold, all corners and modes, extracted | no violation | +19.8 ps (output `scan_out[109]`), +8.2 ps (FF) | run T16 |
-| top port-register skew, SS / TT / FF | at most 47.1 ps | 20.0 / 21.3 / 24.8 ps, 1,249 registers | run T16 |
-| clock-pin slew at TT | at most 60 ps | slice 44.8 ps, top 26.3 ps | runs S8 and T16 |
-| static IR drop, VDD | slice 1.0%, top 2.0%, 3.0% in all | 0.478%, 1.791%, 2.269% | runs S8 and T16, `checks/ir_split` |
-| DRC, LVS, routing | clean | clean at both levels, 0 router violations | runs S8 and T16 |
-| equivalence with the RTL | proved | every register, output and macro input proved at both levels | runs S8 and T16 |
-| flat timing across both levels, func and shift, SS / TT / FF | no violation | setup +15.35 ps (func SS), hold +8.19 ps (FF), +14.36 ps (func SS) | `make flat-timing` on T16 with S8 |
-| port budgets in flat timing | every port within its share | 2,037 of 2,037 ports; worst slice port `tx_tvalid`, 525.8 of 564.7 ps outside | `make budgets`, the budget table under `runs/` |
-| placed setup at SS (5% OCV, 30 ps uncertainty) | no worse than -47 ps | slice +55.8 ps, top +4.6 ps | placement of runs S8 and T15 |
+| top setup and hold, all corners and modes, extracted | no violation | +18.9 ps (output `scan_out[106]`), +9.0 ps (FF) | run T17 |
+| top port-register skew, SS / TT / FF | at most 47.1 ps | 19.4 / 18.2 / 20.2 ps, 1,249 registers | run T17 |
+| clock-pin slew at TT | at most 60 ps | slice 44.8 ps, top 27.8 ps | runs S8 and T17 |
+| static IR drop, VDD | slice 1.0%, top 2.0%, 3.0% in all | 0.478%, 1.791%, 2.269% | runs S8 and T17, `checks/ir_split` |
+| DRC, LVS, routing | clean | clean at both levels, 0 router violations | runs S8 and T17 |
+| equivalence with the RTL | proved | every register, output and macro input proved at both levels | runs S8 and T17 |
+| flat timing across both levels, func and shift, SS / TT / FF | no violation | setup +15.10 ps (func SS), hold +6.83 ps (func FF), +16.14 ps (func SS) | `make flat-timing` on T17 with S8 |
+| port budgets in flat timing | every port within its share | 2,037 of 2,037 ports; worst slice port `tx_tvalid`, 516.1 of 564.7 ps outside | `make budgets`, the budget table under `runs/` |
+| placed setup at SS (5% OCV, 30 ps uncertainty) | no worse than -47 ps | slice +55.8 ps, top +4.6 ps | placement of runs S8 and T17 |
 | slice die area | at most 30,100 um2 | 29,811 um2 | run S8 |
 | slice height over width, starting utilization | 1.5, 54% | 1.500, 54.1% | `checks/floorplan` |
 | spine latency, receive and reply, every port | 4 cycles, equal | 4 and 4 on all ports | `checks/latency` |
-| scan chains | at most 250 flops | 168 chains, longest 232, 37,875 flops, every chain shifts | `checks/scanshift` on S8 and T16 |
-| four-state reset check on the netlists | no unknown control output | 224 checks pass | `checks/fourstate` on S8 and T16 |
-| SLVT share | at most 32% of cells | 8.16% (slice), 2.04% (top), 7.18% overall | `checks/slvt` on S8 and T16 |
-| line and branch coverage | at least 90% | slice 98.4%, 97.4%; top 98.4%, 97.1% | runs S8 and T16 |
-| mutants, all and control | at least 85%, 70% | slice 93.3%, 95.0%; top 93.3%, 90.0% | runs S8 and T16 |
-| power, `test=workload` at TT | reported | slice 49.7 mW, top with four slices 201.5 mW | runs S8 and T16 |
+| scan chains | at most 250 flops | 168 chains, longest 232, 37,875 flops, every chain shifts | `checks/scanshift` on S8 and T17 |
+| four-state reset check on the netlists | no unknown control output | 224 checks pass | `checks/fourstate` on S8 and T17 |
+| SLVT share | at most 32% of cells | 8.16% (slice), 2.02% (top), 7.18% overall | `checks/slvt` on S8 and T17 |
+| line and branch coverage | at least 90% | slice 98.4%, 97.4%; top 98.4%, 97.1% | runs S8 and T17 |
+| mutants, all and control | at least 85%, 70% | slice 93.3%, 95.0%; top 93.3%, 90.0% | runs S8 and T17 |
+| power, `test=workload` at TT | reported | slice 49.7 mW, top with four slices 201.5 mW | runs S8 and T17 |
 
 Cell counts: a slice has 34,355 cells after synthesis at four lookup contexts
 (planned 25,000) and 40,139 when routed, and the top's own logic 21,928 after
-synthesis (planned 14,000) and 30,677 when routed. The reasons for the growth
+synthesis (planned 14,000) and 30,829 when routed. The reasons for the growth
 over the plan are in the run record *First synthesis and the context count*
 under `runs/`.
 
@@ -92,14 +95,20 @@ under `runs/`.
 - The scan stitching moves a synchronizer's first stage back one place only,
   so a chain can still end on such a stage where two of them meet at its end.
   The top's post-route repair moves the chain's last other flop to its end
-  (chain 167 in T16). The slice's chains end on no first stage, and S8 passes
+  (chain 167 in T16 and T17). The slice's chains end on no first stage, and S8 passes
   the crossings check, so the slice was not built again for this.
 - The post-route repair times the nets that it creates without their wires
   (OpenROAD's EST-0027). Each new delay cell is set beside its one load, and
   the final sign-off reads the routed result, but the repair's own figures on
   those nets are estimates.
-- Hold at the top is met by 8.2 ps at FF in sign-off and flat timing, and
-  1,206 hold cells stand on the 588 stream inputs.
+- Hold at the top is met by 9.0 ps at FF in sign-off and by 6.8 ps in flat
+  timing, at the input `tx1_tready`. Why flat timing reads that input 2.2 ps
+  lower than sign-off was not traced. 1,309 hold cells stand on the 588
+  stream inputs.
+- The slice's placement and tree stages still run `optimize_mirroring`, which
+  is not repeatable at the top. S8 came out of the clean checkout bit for bit,
+  so its runs repeated, but a second slice build was not compared beyond that
+  one.
 - Seven mutants survived the bench in the final sign-off runs, while both
   levels stay above the mutant limits. `make bench-mutants` applies each to a
   copy of the RTL and catches three: the two bank-match faults of
@@ -136,7 +145,7 @@ package `rumur` and a C compiler, which `.ci/run` installs.
 | `make model` | the Murphi model check, 95 to 110 s on two threads |
 | `make slice-place`, `make top-place` | the flow of each level through placement |
 | `make slice-gds slice-abstract top-gds` | each level to GDS, with the slice's hand-off views |
-| `make signoff` | every level to GDS, then `signoff` at both levels and the own checks on the final layouts (`checks/run_all.sh`); outside CI |
+| `make signoff` | every level to GDS, then `signoff run --record` at both levels, which writes `runs/signoff.csv`, and the own checks on the final layouts (`checks/run_all.sh`), about three hours; outside CI |
 | `make flat-timing` | flat timing of both final levels with extracted parasitics, both modes at SS, TT and FF, two sessions at a time, about 15 minutes; outside CI |
 | `make budgets` | the port budget table from the last flat-timing run and the top's layout; outside CI |
 | `make handoff` | the pin tables, the pin check, and the hand-off folder `build/handoff/` with its manifest, from the final databases (`TOP_RUN`, `SLICE_RUN` name their runs); outside CI |
