@@ -189,3 +189,6 @@ The second clean clone ran ``make flat-timing`` and ``make handoff`` on its own
 databases. Its budget table equals the first's, and its manifest equals the
 first's in every line of a hand-off file; only the commit line and the lines
 of run records edited since differ.
+Its ``checks/run_all.sh`` then ran ``signoff run --record`` at both levels on
+its own databases, SIGNOFF PASS with 27 and 28 checks, and left
+``runs/signoff.csv`` unchanged, so every recorded figure repeated.

@@ -36,7 +36,8 @@ every run of the top's placement and tree stages. Both stages now go without
 it. A second clean clone rebuilt the top from synthesis by `make top-gds`
 with every database and the final netlist byte for byte the same as T17's,
 and its `make flat-timing` and `make handoff` gave the same budget table and
-the same manifest, apart from the lines that the manifest names as varying
+the same manifest, apart from the lines that the manifest names as varying.
+Its sign-off with `--record` left `runs/signoff.csv` unchanged at both levels
 (*Repeatable top* under `runs/`). A `make signoff` took about three hours on
 15 cores: the slice 75 minutes at six threads, the top 32 minutes at twelve,
 sign-off and the own checks 70 minutes.
