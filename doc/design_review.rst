@@ -456,3 +456,60 @@ That row's rails had no via for 27 um, because the cell grid's M5 straps
 stopped 2 um from the macro, as the rows do. The grid now stops at 1 um, and
 S7 reads 0.479%, with no cell more than 5.03 um from a rail via, and S8
 0.478%.
+
+Review of ECO echo_ttl
+----------------------
+
+The section Reply TTL and hop limit of the *grenadine-hre interface* was
+reviewed against the requirements and the rest of that document alone, before
+the patch was written. Every row of its worked cases was recomputed, and the
+rule was run over every TTL and every old checksum and over random headers.
+The findings below were shown with concrete frames. No arithmetic error was
+found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 29 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - ER-1
+     - A request with TTL 63 and a correct header checksum of 0x00FF sums to
+       0x1FFFF. A single fold gives 0xFFFF, where the rule gives 0xFFFE. The 64
+       checksums (64 - TTL) * 256 - 1 for TTL 0 to 63 all need the second fold,
+       and no worked case showed one.
+     - medium
+     - The section states that two folds are needed and gives the row for TTL
+       63. The patch folds twice.
+     - test=frames (echo_ttl: 10 frames whose sum is 0x1FFFF, which a copy of
+       the RTL that folds once fails) and the second-fold tests of
+       ``tests/test_model.py``
+   * - ER-2
+     - The section said that no correct header has checksum 0xFFFF. A TTL 64
+       header whose other words sum to 0xFFFF passes the check with 0xFFFF.
+     - low
+     - Reworded as a checksum that no sender computes. The reply's 0x0000 equals
+       a full recomputation.
+     - test=frames (echo_ttl: TTL 64 with old checksums 0x0000 and 0xFFFF)
+   * - ER-3
+     - An ICMPv4 echo request with identifier 0, sequence 0 and no data: the
+       update of the ICMP checksum by equation 3 gives 0x0000 for the all-zero
+       reply message, where a full recomputation gives 0xFFFF, so a receiver
+       drops the reply. The rule is release 1.1's, and the ECO keeps it.
+     - medium
+     - None in this ECO, which leaves the ICMP checksum as it is. The
+       one's complement sum of the old checksum and 0x0800 never gives 0x0000
+       and is the fix for a later change.
+     - none, open (the reference model follows the interface, so the bench
+       expects 0x0000)
+   * - ER-4
+     - A TTL 128 request gets TTL 128 from release 1.1 and 64 from release 1.2,
+       and ``TOP_ID`` and ``ID`` read the same in both.
+     - low
+     - The ECO changes no register. The section says so and tells software to
+       read an echo reply's TTL. The testbench takes the release from the
+       patches it is built with.
+     - test=frames (echo_ttl, on the patched testbench)

@@ -353,7 +353,8 @@ the MAC of the host that verified. On the last beat of a reply, the bytes whose
      - ICMP checksum, updated for the type change by equation 3 of RFC 1624
        (*Computation of the Internet Checksum via Incremental Update*)
 
-The TTL and the IPv4 header checksum are copied.
+In release 1.1 the TTL and the IPv4 header checksum are copied. Release 1.2
+changes them (section Reply TTL and hop limit).
 
 .. list-table:: ICMPv6 echo reply, the length of the request
    :header-rows: 1
@@ -374,7 +375,8 @@ The TTL and the IPv4 header checksum are copied.
    * - 60 to 61
      - ICMPv6 checksum, updated for the type change as for ICMPv4
 
-The hop limit is copied.
+In release 1.1 the hop limit is copied. Release 1.2 sets it to 64 (section Reply
+TTL and hop limit).
 
 .. list-table:: Neighbor advertisement (NA), always 90 bytes
    :header-rows: 1
@@ -421,6 +423,117 @@ A solicitation is a DAD probe when its IPv6 source address is the unspecified
 address (::). The advertisement always carries the target link-layer option,
 also when the solicitation had no source link-layer option, and bytes of the
 solicitation beyond byte 81 are never sent.
+
+
+
+Reply TTL and hop limit (ECO echo_ttl)
+======================================
+
+Release 1.2 is release 1.1 with the functional ECO ``echo_ttl``. It changes only
+the two echo replies, which then leave with a fresh TTL or hop limit, as a
+host's own stack sends them. Under this ECO the rows below replace the
+sentences "The TTL and the IPv4 header checksum are copied" and "The hop limit
+is copied" of section Replies. Every other byte, every other reply, the drop
+rules, the counters, the registers and the timing at the ports stay as in
+release 1.1. Because no register changes, ``TOP_ID`` and ``ID`` read the same in
+both releases, and software that must tell them apart has to send an echo
+request and read the reply's TTL.
+
+.. list-table:: Bytes that ECO echo_ttl changes
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - reply
+     - bytes
+     - content
+   * - ICMPv4 echo reply
+     - 26
+     - TTL 64
+   * - ICMPv4 echo reply
+     - 28 to 29
+     - IPv4 header checksum, the request's updated for the new TTL
+   * - ICMPv6 echo reply
+     - 25
+     - hop limit 64
+
+The new header checksum HC' follows equation 3 of RFC 1624 (*Computation of
+the Internet Checksum via Incremental Update*) from the request's checksum HC
+(bytes 28 and 29) and the 16-bit header word m that holds the TTL (byte 26,
+high) and the protocol (byte 27, low):
+
+.. code-block:: text
+
+   HC' = ~(~HC + ~m + m')      m = TTL * 256 + protocol,  m' = 64 * 256 + protocol
+
+The sum is a one's complement sum of 16-bit words, so each carry out of bit 15
+is added back at bit 0 (end-around carry) until none is left, and ``~`` is the
+16-bit complement. The three words can carry 2 out of bit 15, and adding that
+back can carry once more (the row for TTL 63 below), so two folds are needed. The protocol byte cancels, because ~m + m' does not depend
+on it. The ICMP checksum (bytes 40 to 41) and the ICMPv6 checksum are
+updated for the type change as before and do not change with the TTL, since
+neither sum covers the TTL and the IPv6 pseudo-header holds no hop limit.
+
+The request's header checksum is never checked, so the rule is applied to
+whatever the request carries. A request with a correct checksum gets a reply
+with a correct checksum. A request with a wrong one gets a reply that is wrong
+by the same one's complement difference. The rule never gives 0xFFFF, because
+m' is not zero, so the sum is never 0x0000. The cases that you meet at the
+edges of the rule are these:
+
+.. list-table:: Worked cases (protocol 1)
+   :header-rows: 1
+   :widths: 14 16 18 52
+
+   * - TTL
+     - HC
+     - HC'
+     - note
+   * - 128
+     - 0xB861
+     - 0xF861
+     - one carry out of bit 15 (sum 0x1079D)
+   * - 0
+     - 0x0000
+     - 0xBFFF
+     - a carry of 2 out of bit 15 (sum 0x23FFE)
+   * - 0
+     - 0xFFFF
+     - 0xBFFF
+     - the two forms of zero in HC give the same HC'
+   * - 1
+     - 0x0001
+     - 0xC100
+     - a carry of 2 (sum 0x23EFD)
+   * - 63
+     - 0x00FF
+     - 0xFFFE
+     - the first fold gives 0x10000 (sum 0x1FFFF), so a second fold is needed
+   * - 255
+     - 0x0000
+     - 0xBF00
+     - old checksum 0x0000, one carry
+   * - 255
+     - 0x4000
+     - 0xFF00
+     - one carry (sum 0x100FE)
+   * - 64
+     - 0x1234
+     - 0x1234
+     - TTL already 64: ~m + m' is 0xFFFF, the reply equals the request
+   * - 64
+     - 0x0000
+     - 0x0000
+     - TTL already 64, old checksum 0x0000
+   * - 64
+     - 0xFFFF
+     - 0x0000
+     - TTL already 64 with checksum 0xFFFF, which no sender computes: the
+       reply carries 0x0000, the other form of the same value
+
+So a request that already carries TTL 64 is answered with its own TTL and
+header checksum, except for the checksum 0xFFFF, which becomes 0x0000. An
+ICMPv6 echo request that carries hop limit 64 gets hop limit 64, as every
+other one does. A neighbor advertisement keeps hop limit 255.
 
 
 DHCP offers and acks
