@@ -45,9 +45,11 @@ bench-mutants:
 # Sign-off groups that CI runs
 SIGNOFF_JOBS ?= 8
 
-signoff-ci:
+signoff-ci: eco-echo-ttl-src
 	signoff run signoff/hre_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-hre_slice
 	signoff run signoff/hre.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-hre
+	signoff run signoff/hre_slice_echo_ttl.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/ci-hre_slice_echo_ttl
 
 # Own checks on the RTL
 own-checks:
@@ -64,10 +66,11 @@ flow-ci: slice-place top-synth
 include flow/flow.mk
 include flow/backend.mk
 include flow/top_backend.mk
+include eco/echo_ttl.mk
 
-# Full sign-off of both levels from a clean checkout, outside CI
-signoff: slice-gds slice-abstract top-gds
-	TOP_RUN=$(TOP_RUN) SLICE_RUN=$(SLICE_RUN) bash checks/run_all.sh
+# Full sign-off of both levels from a clean checkout, release 1.1 and then ECO echo_ttl, outside CI
+signoff: slice-gds slice-abstract top-gds eco-echo-ttl
+	TOP_RUN=$(TOP_RUN) SLICE_RUN=$(BASE_SLICE_RUN) ECO_SLICE_RUN=$(SLICE_RUN) bash checks/run_all.sh
 
 # Flat timing of both final levels, every mode and corner, outside CI
 flat-timing:
@@ -81,13 +84,17 @@ clean:
 	rm -rf build/*
 
 # Hand-off
-# The pin tables, the floorplan drawing and the manifest are generated and committed. TOP_RUN and
-# SLICE_RUN name the runs of the final databases, and BUDGET_TABLE is the port budget table that make
-# signoff writes. None of these targets builds a layout; make signoff does.
+# The pin tables, the floorplan drawing and the manifest are generated and committed. The hand-off is
+# release 1.2: the top of run T17 with the slice of ECO run E1 (echo_ttl on S8), whose pins, abstract
+# and top layout are release 1.1's. TOP_RUN and SLICE_RUN name the runs of the final databases, and
+# BUDGET_TABLE is the port budget table that make signoff writes. None of these targets builds a
+# layout; make signoff does.
 TOP_RUN ?= T17
-SLICE_RUN ?= S8
-BUDGET_TABLE ?= build/checks/budgets/budgets.tsv
-HANDOFF_ENV = TOP_RUN=$(TOP_RUN) SLICE_RUN=$(SLICE_RUN) BUDGET_TABLE=$(BUDGET_TABLE)
+SLICE_RUN ?= E1
+BASE_SLICE_RUN ?= S8
+BUDGET_TABLE ?= build/checks/budgets/echo_ttl/budgets.tsv
+HANDOFF_ENV = TOP_RUN=$(TOP_RUN) SLICE_RUN=$(SLICE_RUN) BUDGET_TABLE=$(BUDGET_TABLE) SLICE_DIR=$(ECO_TTL_SLICE) \
+  TOP_GDS=$(ECO_TTL_TOP)/final.gds
 
 .PHONY: pins pin-check handoff
 

@@ -10,7 +10,8 @@ budget_table=${BUDGET_TABLE:-}
 platform=${FLOW_HOME:-}/platforms/asap7
 python_klayout=${PYTHON_EXE:-python3}
 top=build/flow/hre
-slice=build/flow/hre_slice
+slice=${SLICE_DIR:-build/flow/hre_slice}
+top_gds=${TOP_GDS:-$top/final.gds}
 views=$slice/abstract
 out=build/handoff
 work=build/handoff-work
@@ -37,7 +38,7 @@ for tool in openroad python3 "$python_klayout" sha256sum; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
 [ -d "$platform/lib/NLDM" ] || fail "no ASAP7 Liberty under $platform/lib/NLDM"
-for file in $top/final.{odb,v,spef,gds} $slice/final.{odb,v,spef,gds} $views/hre_slice.lef \
+for file in $top/final.{odb,v,spef} $top_gds $slice/final.{odb,v,spef,gds} $views/hre_slice.lef \
     $slice/reports/scan_chains.txt $top/reports/scan_chains.txt doc/pins/hre_pins.csv doc/pins/hre_slice_pins.csv \
     doc/pictures/hre_floorplan.svg constraints/hre.sdc constraints/hre_slice.sdc /opt/signoff/sdc.tcl; do
   [ -f "$file" ] || fail "missing input $file"
@@ -112,17 +113,19 @@ done
 progress "copying the layout streams"
 for level in hre hre_slice; do
   run=$([ $level = hre ] && echo "$top_run" || echo "$slice_run")
-  "$python_klayout" handoff/gds_copy.py build/flow/$level/final.gds "$out/$level/$level.gds" \
-    > "$work/gds_$level.log" 2>&1 || { cat "$work/gds_$level.log"; fail "could not copy build/flow/$level/final.gds"; }
+  gds=$([ $level = hre ] && echo "$top_gds" || echo "$slice/final.gds")
+  "$python_klayout" handoff/gds_copy.py "$gds" "$out/$level/$level.gds" \
+    > "$work/gds_$level.log" 2>&1 || { cat "$work/gds_$level.log"; fail "could not copy $gds"; }
   sed 's/^/    /' "$work/gds_$level.log"
-  record "$level/$level.gds" "$run" "build/flow/$level/final.gds, dates zeroed"
+  record "$level/$level.gds" "$run" "$gds, dates zeroed"
 done
 
 # Copy the netlists
 for level in hre hre_slice; do
   run=$([ $level = hre ] && echo "$top_run" || echo "$slice_run")
-  cp build/flow/$level/final.v "$out/$level/$level.v"
-  record "$level/$level.v" "$run" "build/flow/$level/final.v"
+  folder=$([ $level = hre ] && echo "$top" || echo "$slice")
+  cp $folder/final.v "$out/$level/$level.v"
+  record "$level/$level.v" "$run" "$folder/final.v"
 done
 
 # Write the parasitics of each corner
@@ -131,9 +134,10 @@ done
 progress "writing the parasitics of each corner"
 for level in hre hre_slice; do
   run=$([ $level = hre ] && echo "$top_run" || echo "$slice_run")
+  folder=$([ $level = hre ] && echo "$top" || echo "$slice")
   for corner in SS TT FF; do
-    sed '1,20s/^\*DATE ".*"$/*DATE ""/' build/flow/$level/final.spef > "$out/$level/${level}_$corner.spef"
-    record "$level/${level}_$corner.spef" "$run" "build/flow/$level/final.spef, one rule set for every corner"
+    sed '1,20s/^\*DATE ".*"$/*DATE ""/' $folder/final.spef > "$out/$level/${level}_$corner.spef"
+    record "$level/${level}_$corner.spef" "$run" "$folder/final.spef, one rule set for every corner"
   done
 done
 

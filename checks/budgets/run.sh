@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../.."
 
 flat=${FLAT:-build/checks/flat_timing/final}
 odb=${ODB:-build/flow/hre/final.odb}
-out=build/checks/budgets
+out=${OUT:-build/checks/budgets}
 table=${TABLE:-$out/budgets.tsv}
 check=checks/budgets
 mkdir -p "$out"

@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 inputs=${INPUTS:-final}
-out=build/checks/flat_timing/$inputs
+out=${OUT:-build/checks/flat_timing/$inputs}
 check=checks/flat_timing
 platform=${FLOW_HOME:-}/platforms/asap7
 

@@ -10,7 +10,8 @@ case $level in
   hre) settings="flow/top_place.tcl"; faults="pin_side routing_layer keepout" ;;
   *) echo "floorplan-check: FAIL unknown level $level"; exit 1 ;;
 esac
-mkdir -p build/checks/floorplan
+out=${OUT:-build/checks/floorplan}
+mkdir -p "$out"
 if [ ! -f "$odb" ]; then
   echo "floorplan-check: FAIL $odb does not exist"
   exit 1
@@ -18,14 +19,14 @@ fi
 
 run() {
   LEVEL=$level ODB=$odb SETTINGS="$settings" FAULT=$1 \
-    openroad -no_init -no_splash -exit checks/floorplan/floorplan_check.tcl > build/checks/floorplan/$level-${1:-clean}.log 2>&1
+    openroad -no_init -no_splash -exit checks/floorplan/floorplan_check.tcl > $out/$level-${1:-clean}.log 2>&1
 }
 
 # Check the design as built
 echo "floorplan-check: $level on $odb"
 run ""
 status=$?
-grep '^floorplan-check:' build/checks/floorplan/$level-clean.log
+grep '^floorplan-check:' $out/$level-clean.log
 if [ $status -ne 0 ]; then
   echo "floorplan-check: FAIL $level"
 fi
@@ -35,8 +36,8 @@ for fault in $faults; do
   if run $fault; then
     echo "floorplan-check: FAIL fault $fault was not caught"
     status=1
-  elif grep -q "checks, [1-9][0-9]* failed" build/checks/floorplan/$level-$fault.log; then
-    caught=$(grep '^floorplan-check: FAIL' build/checks/floorplan/$level-$fault.log | grep -vxF -f <(grep '^floorplan-check: FAIL' build/checks/floorplan/$level-clean.log) | head -1)
+  elif grep -q "checks, [1-9][0-9]* failed" $out/$level-$fault.log; then
+    caught=$(grep '^floorplan-check: FAIL' $out/$level-$fault.log | grep -vxF -f <(grep '^floorplan-check: FAIL' $out/$level-clean.log) | head -1)
     if [ -n "$caught" ]; then
       echo "floorplan-check: fault $fault caught: ${caught#floorplan-check: }"
     else

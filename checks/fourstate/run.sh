@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-out=build/checks/fourstate
+out=${OUT:-build/checks/fourstate}
 bench=checks/fourstate/hre_fourstate_tb.sv
 defines=()
 

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../.."
 
 report_slice=${REPORT_SLICE:-build/signoff/full-hre_slice/report.json}
 report_top=${REPORT_TOP:-build/signoff/full-hre/report.json}
-out=build/checks/ir_split
+out=${OUT:-build/checks/ir_split}
 
 command -v python3 > /dev/null || { echo "ir-split: FAIL python3 not found"; echo "ir-split: 1 checks, 1 failed"; exit 1; }
 mkdir -p "$out/fault_over" "$out/fault_top" "$out/fault_missing"

@@ -9,7 +9,7 @@ stage=${STAGE:-place}
 fault=${FAULT:-swap}
 iverilog=${IVERILOG:-/usr/local/bin/iverilog}
 vvp=$(dirname "$iverilog")/vvp
-out=build/checks/scanshift/$level
+out=${OUT:-build/checks/scanshift/$level}
 cells=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell
 macro_models=(sim/fakeram_256x64.v sim/fakeram_256x128.v sim/fakeram7_64x256.v)
 bench=checks/scanshift/scanshift_tb.sv
@@ -53,8 +53,12 @@ mkdir -p "$out"
 netlists=()
 reports=()
 for design in "${databases[@]}"; do
-  database=build/flow/$design/$stage.odb
-  report=build/flow/$design/reports/scan_chains.txt
+  # Take a level from another build when SLICE_DIR or TOP_DIR names one
+  folder=build/flow/$design
+  [ $design = hre_slice ] && folder=${SLICE_DIR:-$folder}
+  [ $design = hre ] && folder=${TOP_DIR:-$folder}
+  database=$folder/$stage.odb
+  report=$folder/reports/scan_chains.txt
   [ -f "$database" ] || fail "no stitched database $database"
   [ -f "$report" ] || fail "no chain report $report"
   echo "scanshift: writing the $design netlist from $database"

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../.."
 
 inputs=${INPUTS:-final}
 limit=${LIMIT:-32}
-out=build/checks/slvt/$inputs
+out=${OUT:-build/checks/slvt/$inputs}
 
 fail() {
   echo "slvt: FAIL $*"

@@ -1,0 +1,145 @@
+# ECO echo_ttl: release 1.2
+
+# The ECO starts from the signed-off databases of release 1.1 (SLICE_BUILD and TOP_BUILD) and
+# leaves them as they are. Its own results go to ECO_TTL.
+ECO_TTL := build/eco/echo_ttl
+ECO_TTL_SRC := $(ECO_TTL)/src
+ECO_TTL_SLICE := $(ECO_TTL)/flow/hre_slice
+ECO_TTL_TOP := $(ECO_TTL)/flow/hre
+ECO_TTL_PATCH := $(ECO_TTL)/patch
+ECO_TTL_VIEWS := $(ECO_TTL_SLICE)/abstract
+ECO_TTL_THREADS := 8
+ECO_TTL_RTL := $(patsubst rtl/%,$(ECO_TTL_SRC)/rtl/%,$(RTL_FILES))
+ECO_TTL_SLICE_ENV = $(FLOW_ENV) DESIGN=hre_slice OUT_DIR=$(ECO_TTL_SLICE) MACROS="$(SLICE_MACROS)" \
+  SDC=constraints/hre_slice.sdc NUM_THREADS=$(ECO_TTL_THREADS)
+
+.PHONY: eco-echo-ttl-src eco-echo-ttl-synth eco-echo-ttl-slice eco-echo-ttl-views eco-echo-ttl-top eco-echo-ttl \
+  eco-echo-ttl-bench eco-echo-ttl-mutants
+
+eco-echo-ttl-src: $(ECO_TTL)/src.done
+eco-echo-ttl-synth: $(ECO_TTL_SLICE)/synth.v
+eco-echo-ttl-slice: $(ECO_TTL_SLICE)/final.gds $(ECO_TTL_SLICE)/final.png $(ECO_TTL_SLICE)/reports/scan_chains.txt
+eco-echo-ttl-views: $(ECO_TTL_VIEWS)/hre_slice.lef \
+  $(foreach corner,$(SLICE_CORNERS),$(ECO_TTL_VIEWS)/hre_slice_$(corner).lib)
+eco-echo-ttl-top: $(ECO_TTL_TOP)/final.gds $(ECO_TTL_TOP)/final.png
+eco-echo-ttl: eco-echo-ttl-slice eco-echo-ttl-views eco-echo-ttl-top
+
+# Patched copy of the sources
+$(ECO_TTL)/src.stamp: FORCE
+	$(call stamp,eco/apply.sh $(sort $(wildcard eco/echo_ttl/*.patch)) \
+	  $(shell find rtl model tb tests sim -type f | LC_ALL=C sort),)
+
+$(ECO_TTL)/src.done: $(ECO_TTL)/src.stamp
+	bash eco/apply.sh echo_ttl $(ECO_TTL_SRC)
+	touch $@
+
+# Bench on the patched RTL, every run of the project's list
+eco-echo-ttl-bench: $(ECO_TTL)/src.done
+	cd $(ECO_TTL_SRC) && TB_OUT=../tb bash tb/run.sh
+
+# Bench on mutants of the ECO's new RTL lines, each in its own patched copy
+eco-echo-ttl-mutants:
+	bash eco/echo_ttl/mutants.sh
+
+# Resynthesis of the patched RTL, which the ECO's equivalence check compares with
+$(ECO_TTL_SLICE)/synth.stamp: $(ECO_TTL)/src.done FORCE
+	$(call stamp,$(ECO_TTL_RTL) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script,$(VT_LIST) $(CLOCK_PERIOD_PS) \
+	  $(SLICE_MACROS))
+
+$(ECO_TTL_SLICE)/synth.v: $(ECO_TTL_SLICE)/synth.stamp
+	$(call run_stage,$(ECO_TTL_SLICE),synth,$(ECO_TTL_SLICE_ENV) RTL_FILES="$(ECO_TTL_RTL)" BLACKBOXES="" \
+	  ABC_SCRIPT=$(FLOW_DIR)/abc.script CLOCK_PERIOD=$(CLOCK_PERIOD_PS),$(YOSYS) -c $(FLOW_DIR)/synth.tcl)
+
+# Patch logic, mapped to the kit's cells
+$(ECO_TTL_PATCH)/synth.stamp: FORCE
+	$(call stamp,eco/echo_ttl/slice_patch.sv $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script,$(VT_LIST) \
+	  $(CLOCK_PERIOD_PS))
+
+$(ECO_TTL_PATCH)/synth.v: $(ECO_TTL_PATCH)/synth.stamp
+	$(call run_stage,$(ECO_TTL_PATCH),synth,$(FLOW_ENV) DESIGN=echo_ttl_patch OUT_DIR=$(ECO_TTL_PATCH) MACROS="" \
+	  RTL_FILES=eco/echo_ttl/slice_patch.sv BLACKBOXES="" ABC_SCRIPT=$(FLOW_DIR)/abc.script \
+	  CLOCK_PERIOD=$(CLOCK_PERIOD_PS),$(YOSYS) -c $(FLOW_DIR)/synth.tcl)
+
+# The ECO on the signed-off slice, in three sessions: the patch cells placed in free sites with every
+# start cell locked, the changed nets routed in a scratch session that holds every other net as a
+# special net, and their routing spliced into the patched DEF, which is filled, written and reported.
+$(ECO_TTL_SLICE)/final.stamp: $(SLICE_BUILD)/final.odb $(ECO_TTL_PATCH)/synth.v FORCE
+	$(call stamp,$(SLICE_BUILD)/final.odb $(ECO_TTL_PATCH)/synth.v constraints/hre_slice.sdc \
+	  $(addprefix eco/echo_ttl/,slice_eco.tcl slice_eco_route.tcl slice_eco_route.sh slice_eco_final.tcl \
+	  splice_routes.py) \
+	  $(addprefix $(FLOW_DIR)/,platform.tcl report.tcl),$(VT_LIST) $(ECO_TTL_THREADS))
+
+$(ECO_TTL_SLICE)/final.def $(ECO_TTL_SLICE)/final.v $(ECO_TTL_SLICE)/final.spef: $(ECO_TTL_SLICE)/final.odb
+
+ECO_TTL_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(ECO_TTL_THREADS)
+
+$(ECO_TTL_SLICE)/final.odb: $(ECO_TTL_SLICE)/final.stamp
+	$(call run_stage,$(ECO_TTL_SLICE),eco_patch,$(ECO_TTL_SLICE_ENV) START_ODB=$(SLICE_BUILD)/final.odb \
+	  PATCH_NETLIST=$(ECO_TTL_PATCH)/synth.v,$(ECO_TTL_OPENROAD) eco/echo_ttl/slice_eco.tcl)
+	@grep -E '^eco:' $(ECO_TTL_SLICE)/logs/eco_patch.log || true
+	$(call run_stage,$(ECO_TTL_SLICE),eco_route,$(ECO_TTL_SLICE_ENV),bash eco/echo_ttl/slice_eco_route.sh)
+	@grep -E '^eco:' $(ECO_TTL_SLICE)/logs/eco_route.log || true
+	$(PYTHON) eco/echo_ttl/splice_routes.py --placed $(ECO_TTL_SLICE)/eco_placed.def \
+	  --routed $(ECO_TTL_SLICE)/eco_scratch.def --nets $(ECO_TTL_SLICE)/eco_routed_nets.txt \
+	  --out $(ECO_TTL_SLICE)/eco_routed.def
+	$(call run_stage,$(ECO_TTL_SLICE),eco_final,$(ECO_TTL_SLICE_ENV),$(ECO_TTL_OPENROAD) eco/echo_ttl/slice_eco_final.tcl)
+	@grep -E '^ *(eco|report):' $(ECO_TTL_SLICE)/logs/eco_final.log || true
+
+# The ECO keeps every chain, so the scan check traces the ECO slice with release 1.1's chain report
+$(ECO_TTL_SLICE)/reports/scan_chains.txt: $(SLICE_BUILD)/reports/scan_chains.txt $(ECO_TTL_SLICE)/final.odb
+	cp $< $@
+
+# Layout stream and picture of the ECO slice
+$(ECO_TTL_SLICE)/final.gds: $(ECO_TTL_SLICE)/final.odb $(FLOW_DIR)/slice_gds.py
+	$(call run_stage,$(ECO_TTL_SLICE),gds,$(ECO_TTL_SLICE_ENV),$(PYTHON_EXE) $(FLOW_DIR)/slice_gds.py \
+	  --def $(ECO_TTL_SLICE)/final.def --out $@)
+
+$(ECO_TTL_SLICE)/final.png: $(ECO_TTL_SLICE)/final.gds $(FLOW_DIR)/slice_gds.py
+	$(call run_stage,$(ECO_TTL_SLICE),final_picture,$(ECO_TTL_SLICE_ENV),$(PYTHON_EXE) $(FLOW_DIR)/slice_gds.py \
+	  --picture $(ECO_TTL_SLICE)/final.gds --out $@)
+
+# Views of the ECO slice, one session a mode and corner as for release 1.1
+$(ECO_TTL_SLICE)/abstract.stamp: $(ECO_TTL_SLICE)/final.odb FORCE
+	$(call stamp,$(ECO_TTL_SLICE)/final.odb constraints/hre_slice.sdc $(addprefix $(FLOW_DIR)/,platform.tcl \
+	  slice_abstract.tcl slice_view_merge.py),$(VT_LIST) $(ECO_TTL_THREADS))
+
+$(ECO_TTL_VIEWS)/hre_slice.spef: $(ECO_TTL_SLICE)/abstract.stamp
+	@mkdir -p $(@D)
+	$(call run_stage,$(ECO_TTL_SLICE),abstract,$(ECO_TTL_SLICE_ENV) VIEW=layout,$(OPENROAD_RUN) \
+	  $(FLOW_DIR)/slice_abstract.tcl)
+
+$(ECO_TTL_VIEWS)/hre_slice.lef $(ECO_TTL_VIEWS)/hre_slice.v: $(ECO_TTL_VIEWS)/hre_slice.spef
+
+$(ECO_TTL_VIEWS)/hre_slice_func_%.lib: $(ECO_TTL_VIEWS)/hre_slice.spef $(FLOW_DIR)/slice_view_merge.py
+	$(call run_stage,$(ECO_TTL_SLICE),abstract_func_$*,$(ECO_TTL_SLICE_ENV) VIEW=timing CORNER=$* SIGNOFF_MODE=func \
+	  PYTHON_EXE=$(PYTHON_EXE),$(OPENROAD_RUN) $(FLOW_DIR)/slice_abstract.tcl)
+
+$(addprefix $(ECO_TTL_VIEWS)/hre_slice_,$(addsuffix .latency,$(SLICE_CORNERS))): \
+  $(ECO_TTL_VIEWS)/hre_slice_%.latency: $(ECO_TTL_VIEWS)/hre_slice_func_%.lib ;
+
+$(ECO_TTL_VIEWS)/hre_slice_shift_%.lib: $(ECO_TTL_VIEWS)/hre_slice.spef $(FLOW_DIR)/slice_view_merge.py
+	$(call run_stage,$(ECO_TTL_SLICE),abstract_shift_$*,$(ECO_TTL_SLICE_ENV) VIEW=timing CORNER=$* SIGNOFF_MODE=shift \
+	  PYTHON_EXE=$(PYTHON_EXE),$(OPENROAD_RUN) $(FLOW_DIR)/slice_abstract.tcl)
+
+$(ECO_TTL_VIEWS)/hre_slice_%.lib: $(ECO_TTL_VIEWS)/hre_slice_func_%.lib $(ECO_TTL_VIEWS)/hre_slice_shift_%.lib
+	$(PYTHON_EXE) $(FLOW_DIR)/slice_view_merge.py modes --func $(ECO_TTL_VIEWS)/hre_slice_func_$*.lib \
+	  --shift $(ECO_TTL_VIEWS)/hre_slice_shift_$*.lib \
+	  --scan-pins $(ECO_TTL_VIEWS)/hre_slice_func_$*.no_arcs --out $@
+
+# The top keeps release 1.1's layout, which was placed and routed with release 1.1's slice abstract.
+# The ECO changes no pin, so its abstract must equal that one, or the top's layout would not fit it.
+$(ECO_TTL)/abstract_check.txt: $(ECO_TTL_VIEWS)/hre_slice.lef $(SLICE_VIEWS)/hre_slice.lef
+	cmp $(SLICE_VIEWS)/hre_slice.lef $(ECO_TTL_VIEWS)/hre_slice.lef
+	echo "the ECO slice abstract equals release 1.1's" > $@
+
+# Layout stream of the top: release 1.1's layout with the ECO slice's layout merged
+$(ECO_TTL_TOP)/final.gds: $(TOP_BUILD)/final.def $(ECO_TTL)/abstract_check.txt $(ECO_TTL_SLICE)/final.gds \
+  $(FLOW_DIR)/top_gds.py
+	@mkdir -p $(@D)/logs $(@D)/reports
+	$(call run_stage,$(ECO_TTL_TOP),gds,$(TOP_BACKEND_ENV) OUT_DIR=$(ECO_TTL_TOP) MACROS="$(SLICE_MACROS)", \
+	  $(PYTHON_EXE) $(FLOW_DIR)/top_gds.py --def $(TOP_BUILD)/final.def --slice-lef $(ECO_TTL_VIEWS)/hre_slice.lef \
+	  --slice-gds $(ECO_TTL_SLICE)/final.gds --out $@)
+
+$(ECO_TTL_TOP)/final.png: $(ECO_TTL_TOP)/final.gds
+	$(call run_stage,$(ECO_TTL_TOP),final_picture,$(TOP_BACKEND_ENV) OUT_DIR=$(ECO_TTL_TOP),$(PYTHON_EXE) \
+	  $(FLOW_DIR)/top_gds.py --picture $(ECO_TTL_TOP)/final.gds --out $@)

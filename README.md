@@ -102,10 +102,22 @@ under `runs/`.
   (OpenROAD's EST-0027). Each new delay cell is set beside its one load, and
   the final sign-off reads the routed result, but the repair's own figures on
   those nets are estimates.
-- Hold at the top is met by 9.0 ps at FF in sign-off and by 6.8 ps in flat
-  timing, at the input `tx1_tready`. Why flat timing reads that input 2.2 ps
-  lower than sign-off was not traced. 1,309 hold cells stand on the 588
-  stream inputs.
+- Hold at the top is met by 9.0 ps at FF in sign-off (the register path into
+  `g_port[3].u_rx.u_stage2`) and by 6.8 ps in flat timing, at the input
+  `tx1_tready`. Sign-off reads `tx1_tready` at +13.1 ps, 6.3 ps above flat
+  timing, because flat timing counts that input's budget from the register
+  nearest the mean clock arrival of all 37,812 clock pins, the slices'
+  included (342.06 ps at FF), where sign-off takes the register nearest the
+  mean of the top's own 8,204 (349.81 ps), whose early arrival is 6.26 ps
+  later (*Release 1.1 hold review* under `runs/`). 1,309 hold cells stand on
+  the 588 stream inputs.
+- The top's route stage reports its timing without wire parasitics, so its
+  hold of -73.9 ps in T17 is not a real figure. Read with the routed wires and
+  with the constraints read after them, the route stage misses hold by 7.6 ps
+  at FF on 68 receive input registers, which the post-route repair then
+  mends. Reading the constraints again after the parasitics in both steps of
+  `flow/top_route.tcl` is left for a later change, because release 1.1's
+  scripts are frozen (*Release 1.1 hold review*).
 - The slice's placement and tree stages still run `optimize_mirroring`, which
   is not repeatable at the top. S8 came out of the clean checkout bit for bit,
   so its runs repeated, but a second slice build was not compared beyond that
