@@ -18,7 +18,7 @@ for round in $(seq 1 $rounds); do
   if [ $code -eq 0 ] && [ -s "$out/eco_scratch.def" ]; then
     exit 0
   fi
-  if [ $code -ne 3 ] || [ ! -s "$out/eco_release_next.txt" ]; then
+  if [ $code -ne 3 ] || ! grep -q . "$out/eco_release_next.txt"; then
     tail -20 "$out/logs/eco_route_$round.log"
     echo "eco: routing round $round failed, see $out/logs/eco_route_$round.log"
     exit 1

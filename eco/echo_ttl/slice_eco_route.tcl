@@ -63,8 +63,18 @@ proc box_is_near {x1 y1 x2 y2} {
   return 0
 }
 
+proc net_has_macro_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set held 0
 set shapes 0
+set macro_held 0
 set neighbours {}
 foreach net [$block getNets] {
   set wire [$net getWire]
@@ -96,6 +106,13 @@ foreach net [$block getNets] {
   }
 
   # Route a neighbour of the patch again, and hold every other net as a copy of its wire
+  # A net on a macro pin is held even beside the patch: its access at the macro's edge is the tightest
+  # part of the slice's route, and in a session that routed such nets again the last violations stayed
+  # at a macro corner. Where a held macro net blocks a patch pin, a later round releases it by name.
+  if {$is_near && [net_has_macro_pin $net]} {
+    set is_near 0
+    incr macro_held
+  }
   if {$is_near} {
     odb::dbWire_destroy $wire
     lappend neighbours [$net getName]
@@ -120,7 +137,7 @@ set file [open $out_dir/eco_neighbour_nets.txt w]
 puts $file [join $neighbours "\n"]
 close $file
 puts "eco: [llength $neighbours] neighbours of the patch cells routed again"
-puts "eco: $held nets held as special nets with $shapes shapes"
+puts "eco: $held nets held as special nets with $shapes shapes, $macro_held of them macro nets beside the patch"
 
 # Route the changed and released nets, which are the only regular nets left
 # Where such a net cannot pass a held one, the router reports a violation between the two. The session
@@ -136,7 +153,7 @@ if {[file exists $congestion]} {
 }
 set round $::env(ROUND)
 set report $out_dir/reports/eco_route_drc_$round.rpt
-detailed_route -output_drc $report -droute_end_iter 12 -verbose 1
+detailed_route -output_drc $report -droute_end_iter 40 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "eco: round $round of the detailed route ends with $violations violations"
 if {$violations > 0} {
