@@ -63,22 +63,38 @@ $(ECO_TTL_PATCH)/synth.v: $(ECO_TTL_PATCH)/synth.stamp
 # The ECO on the signed-off slice, in three sessions: the patch cells placed in free sites with every
 # start cell locked, the changed nets routed in a scratch session that holds every other net as a
 # special net, and their routing spliced into the patched DEF, which is filled, written and reported.
-$(ECO_TTL_SLICE)/final.stamp: $(SLICE_BUILD)/final.odb $(ECO_TTL_PATCH)/synth.v FORCE
-	$(call stamp,$(SLICE_BUILD)/final.odb $(ECO_TTL_PATCH)/synth.v constraints/hre_slice.sdc \
-	  $(addprefix eco/echo_ttl/,slice_eco.tcl slice_eco_route.tcl slice_eco_route.sh slice_eco_final.tcl \
-	  splice_routes.py) \
+# Each session keeps its result, so a change to a later one starts from there.
+ECO_TTL_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(ECO_TTL_THREADS)
+
+$(ECO_TTL_SLICE)/eco_patch.stamp: $(SLICE_BUILD)/final.odb $(ECO_TTL_PATCH)/synth.v FORCE
+	$(call stamp,$(SLICE_BUILD)/final.odb $(ECO_TTL_PATCH)/synth.v eco/echo_ttl/slice_eco.tcl \
+	  $(FLOW_DIR)/platform.tcl,$(VT_LIST) $(ECO_TTL_THREADS))
+
+$(ECO_TTL_SLICE)/eco_placed.odb: $(ECO_TTL_SLICE)/eco_patch.stamp
+	$(call run_stage,$(ECO_TTL_SLICE),eco_patch,$(ECO_TTL_SLICE_ENV) START_ODB=$(SLICE_BUILD)/final.odb \
+	  PATCH_NETLIST=$(ECO_TTL_PATCH)/synth.v,$(ECO_TTL_OPENROAD) eco/echo_ttl/slice_eco.tcl)
+	@grep -E '^eco:' $(ECO_TTL_SLICE)/logs/eco_patch.log || true
+
+$(ECO_TTL_SLICE)/eco_placed.def $(ECO_TTL_SLICE)/eco_changed_nets.txt: $(ECO_TTL_SLICE)/eco_placed.odb
+
+$(ECO_TTL_SLICE)/eco_route.stamp: $(ECO_TTL_SLICE)/eco_placed.odb FORCE
+	$(call stamp,$(ECO_TTL_SLICE)/eco_placed.def $(addprefix eco/echo_ttl/,slice_eco_route.tcl \
+	  slice_eco_route.sh) $(FLOW_DIR)/platform.tcl,$(VT_LIST) $(ECO_TTL_THREADS))
+
+$(ECO_TTL_SLICE)/eco_scratch.def: $(ECO_TTL_SLICE)/eco_route.stamp
+	$(call run_stage,$(ECO_TTL_SLICE),eco_route,$(ECO_TTL_SLICE_ENV),bash eco/echo_ttl/slice_eco_route.sh)
+	@grep -E '^eco:' $(ECO_TTL_SLICE)/logs/eco_route.log || true
+
+$(ECO_TTL_SLICE)/eco_routed_nets.txt: $(ECO_TTL_SLICE)/eco_scratch.def
+
+$(ECO_TTL_SLICE)/final.stamp: $(ECO_TTL_SLICE)/eco_scratch.def FORCE
+	$(call stamp,$(addprefix $(ECO_TTL_SLICE)/,eco_placed.def eco_scratch.def eco_routed_nets.txt) \
+	  $(addprefix eco/echo_ttl/,splice_routes.py slice_eco_final.tcl) constraints/hre_slice.sdc \
 	  $(addprefix $(FLOW_DIR)/,platform.tcl report.tcl),$(VT_LIST) $(ECO_TTL_THREADS))
 
 $(ECO_TTL_SLICE)/final.def $(ECO_TTL_SLICE)/final.v $(ECO_TTL_SLICE)/final.spef: $(ECO_TTL_SLICE)/final.odb
 
-ECO_TTL_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(ECO_TTL_THREADS)
-
 $(ECO_TTL_SLICE)/final.odb: $(ECO_TTL_SLICE)/final.stamp
-	$(call run_stage,$(ECO_TTL_SLICE),eco_patch,$(ECO_TTL_SLICE_ENV) START_ODB=$(SLICE_BUILD)/final.odb \
-	  PATCH_NETLIST=$(ECO_TTL_PATCH)/synth.v,$(ECO_TTL_OPENROAD) eco/echo_ttl/slice_eco.tcl)
-	@grep -E '^eco:' $(ECO_TTL_SLICE)/logs/eco_patch.log || true
-	$(call run_stage,$(ECO_TTL_SLICE),eco_route,$(ECO_TTL_SLICE_ENV),bash eco/echo_ttl/slice_eco_route.sh)
-	@grep -E '^eco:' $(ECO_TTL_SLICE)/logs/eco_route.log || true
 	$(PYTHON) eco/echo_ttl/splice_routes.py --placed $(ECO_TTL_SLICE)/eco_placed.def \
 	  --routed $(ECO_TTL_SLICE)/eco_scratch.def --nets $(ECO_TTL_SLICE)/eco_routed_nets.txt \
 	  --out $(ECO_TTL_SLICE)/eco_routed.def

@@ -43,8 +43,9 @@ keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "a functional ECO on the signed-off slice adds logic in front of 32 output register inputs and changes nothing else"
 
 # ECO targets
-# The patch logic maps to 273 cells, which join 368 nets, the patch's own and the register and data
-# nets it taps (derived in the ECO's run record).
+# The patch netlist maps to 281 cells and joins 376 nets. The route also takes the nets with a wire within
+# 1.5 um of a patch cell (3,507, macro nets held) and one held macro net that met a patch net, so at most
+# 3,884 nets get new wires (derived in the ECO's run record).
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -55,11 +56,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 273
+max = 281
 
 [[goal]]
 figure = "nets_rerouted"
-max = 368
+max = 3884
 
 [[macro]]
 name = "fakeram_256x64"

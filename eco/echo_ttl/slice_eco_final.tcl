@@ -7,6 +7,10 @@ read_def $out_dir/eco_routed.def
 set block [ord::get_db_block]
 check_antennas -report_file $out_dir/reports/eco_antennas.txt
 
+# Join the supply pins, which a DEF does not carry
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+
 # Fill the rows as the slice's final stage does
 set fillers {}
 foreach vt $vts {

@@ -15,7 +15,7 @@ def section(text, name):
 
 def net_blocks(body):
     blocks = {}
-    for block in re.split(r"\n(?=- )", "\n" + body.strip("\n")):
+    for block in re.split(r"\n(?=\s*- )", "\n" + body.strip("\n")):
         block = block.strip("\n")
         if not block:
             continue
@@ -40,7 +40,7 @@ def main():
     placed_vias = section(placed, "VIAS")
     routed_vias = section(routed, "VIAS")
     print("splice: %d via lines in the patched DEF, %d after routing"
-          % (placed_vias.group(1).count("\n- "), routed_vias.group(1).count("\n- ")))
+          % (len(re.findall(r"^\s*- ", placed_vias.group(1), re.M)), len(re.findall(r"^\s*- ", routed_vias.group(1), re.M))))
 
     # Replace each changed net with its routed block
     placed_nets = section(placed, "NETS")
