@@ -68,9 +68,11 @@ include flow/backend.mk
 include flow/top_backend.mk
 include eco/echo_ttl.mk
 
-# Full sign-off of both levels from a clean checkout, release 1.1 and then ECO echo_ttl, outside CI
-signoff: slice-gds slice-abstract top-gds eco-echo-ttl
-	TOP_RUN=$(TOP_RUN) SLICE_RUN=$(BASE_SLICE_RUN) ECO_SLICE_RUN=$(SLICE_RUN) bash checks/run_all.sh
+# Full sign-off of both levels from a clean checkout, outside CI
+# The ECO echo_ttl is built and checked after release 1.1's sign-off and own checks, so that a failure in
+# the ECO leaves release 1.1's results complete.
+signoff: slice-gds slice-abstract top-gds
+	TOP_RUN=$(TOP_RUN) SLICE_RUN=$(BASE_SLICE_RUN) ECO_SLICE_RUN=$(ECO_SLICE_RUN) bash checks/run_all.sh
 
 # Flat timing of both final levels, every mode and corner, outside CI
 flat-timing:
@@ -84,17 +86,24 @@ clean:
 	rm -rf build/*
 
 # Hand-off
-# The pin tables, the floorplan drawing and the manifest are generated and committed. The hand-off is
-# release 1.2: the top of run T17 with the slice of ECO run E1 (echo_ttl on S8), whose pins, abstract
-# and top layout are release 1.1's. TOP_RUN and SLICE_RUN name the runs of the final databases, and
-# BUDGET_TABLE is the port budget table that make signoff writes. None of these targets builds a
-# layout; make signoff does.
+# The pin tables, the floorplan drawing and the manifest are generated and committed. TOP_RUN and
+# SLICE_RUN name the runs of the final databases, and BUDGET_TABLE is the port budget table that make
+# signoff writes. None of these targets builds a layout; make signoff does. RELEASE=1.2 gathers the top of
+# T17 with the slice of the ECO echo_ttl, whose pins, abstract and top layout are release 1.1's.
+RELEASE ?= 1.1
 TOP_RUN ?= T17
-SLICE_RUN ?= E1
 BASE_SLICE_RUN ?= S8
+ECO_SLICE_RUN ?= E1
+ifeq ($(RELEASE),1.2)
+SLICE_RUN ?= $(ECO_SLICE_RUN)
 BUDGET_TABLE ?= build/checks/budgets/echo_ttl/budgets.tsv
 HANDOFF_ENV = TOP_RUN=$(TOP_RUN) SLICE_RUN=$(SLICE_RUN) BUDGET_TABLE=$(BUDGET_TABLE) SLICE_DIR=$(ECO_TTL_SLICE) \
   TOP_GDS=$(ECO_TTL_TOP)/final.gds
+else
+SLICE_RUN ?= $(BASE_SLICE_RUN)
+BUDGET_TABLE ?= build/checks/budgets/budgets.tsv
+HANDOFF_ENV = TOP_RUN=$(TOP_RUN) SLICE_RUN=$(SLICE_RUN) BUDGET_TABLE=$(BUDGET_TABLE)
+endif
 
 .PHONY: pins pin-check handoff
 

@@ -39,6 +39,7 @@ step "IR-drop split" env REPORT_SLICE=build/signoff/hre_slice/report.json REPORT
 # Release 1.2: the ECO echo_ttl on release 1.1's databases, with the same checks into folders of its own
 eco=build/eco/echo_ttl
 eco_slice=$eco/flow/hre_slice
+step "ECO echo_ttl layout and views" make --no-print-directory eco-echo-ttl
 step "ECO bench, project runs" make --no-print-directory eco-echo-ttl-bench
 step "ECO mutants of the new logic" make --no-print-directory eco-echo-ttl-mutants
 step "signoff hre_slice_echo_ttl" signoff run signoff/hre_slice_echo_ttl.toml -j 8 --record

@@ -572,6 +572,28 @@ each direction when nothing stalls, which ``checks/latency`` confirms on the
 RTL.
 
 
+ECO echo_ttl (release 1.2)
+==========================
+
+Release 1.2 is to be release 1.1 with the functional ECO ``echo_ttl``, which
+changes only the TTL, hop limit and IPv4 header checksum of echo replies
+(*grenadine-hre interface*, section Reply TTL and hop limit). It is not built
+yet, so the hand-off stays release 1.1. The ECO is made inside the slice
+alone, on S8's routed database, and leaves the following as they are:
+
+- Every pin of the slice and of the top, with its order and shape, and the
+  outline of both levels.
+- The slice abstract, which the ECO's make stage compares byte for byte with
+  release 1.1's before it builds the top's stream.
+- The top's netlist, placement, clock tree, routing and SPEF.
+
+For the chip, the ECO brings a new slice netlist, slice SPEF, slice GDS and
+slice timing models (Liberty), and a new top GDS with the ECO slice merged.
+The registers, the register map, the port timing budgets and the latency
+through the spine do not change. ``make handoff RELEASE=1.2`` gathers that
+hand-off once the ECO is signed off.
+
+
 Limits and open points
 ======================
 

@@ -87,8 +87,17 @@ $(ECO_TTL_SLICE)/eco_scratch.def: $(ECO_TTL_SLICE)/eco_route.stamp
 
 $(ECO_TTL_SLICE)/eco_routed_nets.txt: $(ECO_TTL_SLICE)/eco_scratch.def
 
-$(ECO_TTL_SLICE)/final.stamp: $(ECO_TTL_SLICE)/eco_scratch.def FORCE
-	$(call stamp,$(addprefix $(ECO_TTL_SLICE)/,eco_placed.def eco_scratch.def eco_routed_nets.txt) \
+# Router rule check of release 1.1's slice, which the final session compares with
+# The check takes about 24 GB.
+$(ECO_TTL_SLICE)/reports/start_drc.rpt: $(SLICE_BUILD)/final.odb eco/echo_ttl/slice_start_drc.tcl
+	@mkdir -p $(@D) $(ECO_TTL_SLICE)/logs
+	$(call run_stage,$(ECO_TTL_SLICE),start_drc,$(ECO_TTL_SLICE_ENV) START_ODB=$(SLICE_BUILD)/final.odb, \
+	  $(ECO_TTL_OPENROAD) eco/echo_ttl/slice_start_drc.tcl)
+	@grep -E '^eco:' $(ECO_TTL_SLICE)/logs/start_drc.log || true
+
+$(ECO_TTL_SLICE)/final.stamp: $(ECO_TTL_SLICE)/eco_scratch.def $(ECO_TTL_SLICE)/reports/start_drc.rpt FORCE
+	$(call stamp,$(addprefix $(ECO_TTL_SLICE)/,eco_placed.def eco_scratch.def eco_routed_nets.txt \
+	  reports/start_drc.rpt) \
 	  $(addprefix eco/echo_ttl/,splice_routes.py slice_eco_final.tcl) constraints/hre_slice.sdc \
 	  $(addprefix $(FLOW_DIR)/,platform.tcl report.tcl),$(VT_LIST) $(ECO_TTL_THREADS))
 

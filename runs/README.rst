@@ -256,6 +256,16 @@ table.
      - 0
      - 30,829, 5,070.4 (post-route repair)
      - `Repeatable top`_
+   * - E1
+     - hre_slice
+     - ECO ``echo_ttl`` on S8: 281 patch cells placed, no S8 cell moved, two routing rounds ending with no violation; stopped in the final session on 399 new markers of the router's rule check
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 0 in the routing session, 399 markers beyond S8's 556 on the spliced layout
+     - S8 and 281 cells
+     - `ECO echo_ttl`_
 
 .. _First placements: 2026-12-22-first-placements.rst
 .. _Slice back end: 2026-12-22-slice-back-end.rst
@@ -263,3 +273,4 @@ table.
 .. _Second layouts: 2026-12-22-second-layouts.rst
 .. _Closure: 2026-12-23-closure.rst
 .. _Repeatable top: 2026-12-23-repeatable-top.rst
+.. _ECO echo_ttl: 2026-12-24-eco-echo-ttl.rst

@@ -51,15 +51,41 @@ puts "eco: every net routed, every supply pin joined"
 
 # Check the routing of the whole slice with the router's own rules
 # The spliced wires met only the held nets' copies in the routing session, so the whole layout is
-# checked again here. The stage fails on any violation.
+# checked again here. The check reads 556 markers on S8's own final database, whose detailed route ended
+# with none and which passed sign-off's deck, so the stage fails on every marker that the same check
+# does not find on the start layout.
+proc drc_markers {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set markers [dict create]
+  set matches [regexp -all -inline \
+      {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = (\([^\n]*\)) on Layer (\S+)} $text]
+  if {[llength $matches] / 5 != [regexp -all {violation type} $text]} {
+    error "eco: [regexp -all {violation type} $text] markers in $path, [expr {[llength $matches] / 5}] read"
+  }
+  foreach {match type sources box layer} $matches {
+    dict set markers [list $type [string trim $sources] $box $layer] 1
+  }
+  return $markers
+}
 set report $out_dir/reports/eco_final_drc.rpt
 drt::check_drc -output_file $report
-set file [open $report]
-set violations [regexp -all {violation type} [read $file]]
+set start_markers [drc_markers $out_dir/reports/start_drc.rpt]
+set markers [drc_markers $report]
+set new_markers {}
+dict for {marker value} $markers {
+  if {![dict exists $start_markers $marker]} {
+    lappend new_markers $marker
+  }
+}
+puts "eco: router's check finds [dict size $markers] markers, [dict size $start_markers] on the start layout,\
+  [llength $new_markers] new"
+set file [open $out_dir/reports/eco_new_drc.txt w]
+puts $file [join $new_markers "\n"]
 close $file
-puts "eco: router's check of the spliced layout finds $violations violations"
-if {$violations > 0} {
-  error "eco: $violations violations in the spliced layout, see $report"
+if {[llength $new_markers] > 0} {
+  error "eco: [llength $new_markers] markers that the start layout does not have, see $out_dir/reports/eco_new_drc.txt"
 }
 
 # Write the database, DEF and netlist before extraction

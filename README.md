@@ -42,10 +42,21 @@ Its sign-off with `--record` left `runs/signoff.csv` unchanged at both levels
 15 cores: the slice 75 minutes at six threads, the top 32 minutes at twelve,
 sign-off and the own checks 70 minutes.
 
+Release 1.2 is to be release 1.1 with the functional ECO `echo_ttl`, which
+sends echo replies with TTL and hop limit 64 and updates the IPv4 header
+checksum (*grenadine-hre interface*, section Reply TTL and hop limit). It is
+not built and not signed off. The patched RTL passes the bench with the new
+case, and CI runs the ECO slice's configuration through bench, coverage and
+mutants. The ECO's layout stage on S8 (run E1) placed its 281 cells with no S8
+cell moved and routed its nets with no violation in the routing session, but its final
+session stops on 399 markers of OpenROAD's rule check that S8's own layout does
+not have (*ECO echo_ttl* under `runs/`). `signoff/pending` lists it as
+`eco_echo_ttl`, and `v1.2` is not tagged.
+
 The RTL is frozen at commit `78c8dc9` (`rtl/` and `sim/`): any later change to
 them needs a reason from a report, a review or a failing test.
-`signoff/pending` holds one row of the project's own, `bench_mutants`, and none
-for either level or for flat timing. The run records are under `runs/` (*Closure*, *Repeatable top*), the hand-off is
+`signoff/pending` holds two rows of the project's own, `bench_mutants` and
+`eco_echo_ttl`, and none for either level of release 1.1 or for flat timing. The run records are under `runs/` (*Closure*, *Repeatable top*), the hand-off is
 described in the *grenadine-hre integration notes*, and the limits and open
 points are listed below the targets.
 
@@ -137,13 +148,26 @@ under `runs/`.
   `mgmt_regs.rec_req_host` (line 294) matters only for two record accesses in
   consecutive cycles, which the management port never makes. They stay open
   in `signoff/pending` (`bench_mutants`).
+- The ECO `echo_ttl` has no final layout. Its routing session holds every
+  other net as special wires, and the router did not keep its corner-spacing
+  and end-of-line rules against those, so the spliced layout has 399 markers
+  of OpenROAD's rule check beyond S8's 556, most of them between a new wire and
+  a held one. The final session fails on them, so the ECO's sign-off, flat
+  timing, budget table, own checks and hand-off did not run. Routing the whole
+  database with the other wires kept stopped twice in its third pass on a pin
+  without access point (DRT-1231) of a net that the ECO had not touched. The
+  next steps are given in the run record *ECO echo_ttl*.
+- `make signoff` now runs the ECO after release 1.1's sign-off and own checks,
+  and lists the ECO's steps as failed while its final session fails. It was
+  not run from a clean checkout after that change.
 
 ## Tools
 
 The project needs the installed ASAP7 flow tools: Yosys with `read_slang`,
 OpenROAD, Verilator 5, Icarus Verilog 13, KLayout and Python 3 with pytest
 (Debian package `python3-pytest`). Sign-off is the machine's `signoff` command,
-configured in `signoff/hre_slice.toml` and `signoff/hre.toml`; only its verdict
+configured in `signoff/hre_slice.toml` and `signoff/hre.toml`, and for the ECO
+in `signoff/hre_slice_echo_ttl.toml` and `signoff/hre_echo_ttl.toml`; only its verdict
 SIGNOFF PASS counts as signed off. The protocol model check needs the Debian
 package `rumur` and a C compiler, which `.ci/run` installs.
 
@@ -158,10 +182,12 @@ package `rumur` and a C compiler, which `.ci/run` installs.
 | `make model` | the Murphi model check, 95 to 110 s on two threads |
 | `make slice-place`, `make top-place` | the flow of each level through placement |
 | `make slice-gds slice-abstract top-gds` | each level to GDS, with the slice's hand-off views |
-| `make signoff` | every level to GDS, then `signoff run --record` at both levels, which writes `runs/signoff.csv`, and the own checks on the final layouts (`checks/run_all.sh`), about three hours; outside CI |
+| `make signoff` | every level to GDS, then `signoff run --record` at both levels, which writes `runs/signoff.csv`, and the own checks on the final layouts (`checks/run_all.sh`), about three hours; then the ECO `echo_ttl` and its own sign-off and checks as further steps; outside CI |
+| `make eco-echo-ttl` | the ECO on release 1.1's databases: the patched copy of the sources, the patch netlist, the slice stages (placement, routing rounds, splice and final session), the slice views and the top's stream; outside CI |
+| `make eco-echo-ttl-bench`, `make eco-echo-ttl-mutants` | the bench runs on the patched RTL, and the 20 mutants of the ECO's new lines |
 | `make flat-timing` | flat timing of both final levels with extracted parasitics, both modes at SS, TT and FF, two sessions at a time, about 15 minutes; outside CI |
 | `make budgets` | the port budget table from the last flat-timing run and the top's layout; outside CI |
-| `make handoff` | the pin tables, the pin check, and the hand-off folder `build/handoff/` with its manifest, from the final databases (`TOP_RUN`, `SLICE_RUN` name their runs); outside CI |
+| `make handoff` | the pin tables, the pin check, and the hand-off folder `build/handoff/` with its manifest, from the final databases of release 1.1 (`TOP_RUN`, `SLICE_RUN` name their runs), or of release 1.2 with `RELEASE=1.2`; outside CI |
 
 ## Layout of the repository
 
@@ -177,5 +203,6 @@ package `rumur` and a C compiler, which `.ci/run` installs.
 | `checks/` | the project's own checks: four-state simulation, spine latency, scan shift, floorplan and scan targets, placed-design gate, flat timing, port budgets, pin assignment, SLVT share, IR-drop split |
 | `handoff/` | scripts of `make handoff`: pin tables, floorplan drawing, flat SDC, scan description and manifest |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `eco/` | the ECO `echo_ttl`: RTL, model and testbench patches, the patch logic, and the scripts of its layout stages |
 | `doc/` | specification, interface, integration notes, design review and model check |
 | `runs/` | the run table and a record of each deciding run |
