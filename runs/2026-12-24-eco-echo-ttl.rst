@@ -211,12 +211,16 @@ Not checked
 - Sign-off of both ECO configurations, flat timing and the budget table on
   E1, the ECO's own checks in ``checks/run_all.sh`` and ``make handoff
   RELEASE=1.2``: none ran, because E1 has no final database.
-- A route of the changed nets that meets every rule. Two ways are left open.
-  One routes the spliced layout once more in a session of its own, with the
-  new markers' nets (256 of them) taken off and global routing giving them
-  guides, as the stage's next step. The other routes the whole database with
-  the other wires kept, taking off the wire of each net that DRT-1231 names,
-  as often as it takes.
+- A route of the changed nets that meets every rule. A scratch session, not
+  part of the flow, read the spliced layout, took off the wires of the 256
+  routed nets that the new markers name and of the two nets that DRT-1231 had
+  named, gave them guides by a global route and routed in detail with every
+  other wire kept. It passed the third pass without DRT-1231, but its
+  violations went from 4,198 after the first pass to 778, 551 and 542, and
+  stayed at 542 from the eighth pass to the eleventh. Two ways are left open:
+  to find what those 542 are against S8's own 556 markers, or to route the
+  whole database with the other wires kept, taking off the wire of each net
+  that DRT-1231 names, as often as it takes.
 - ``make signoff`` from a clean checkout was not run this session. It now
   builds and checks release 1.1 first, and then tries the ECO as a step of
   its own.

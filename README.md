@@ -45,20 +45,23 @@ sign-off and the own checks 70 minutes.
 Release 1.2 is to be release 1.1 with the functional ECO `echo_ttl`, which
 sends echo replies with TTL and hop limit 64 and updates the IPv4 header
 checksum (*grenadine-hre interface*, section Reply TTL and hop limit). It is
-not built and not signed off. The patched RTL passes the bench with the new
-case, and CI runs the ECO slice's configuration through bench, coverage and
-mutants. The ECO's layout stage on S8 (run E1) placed its 281 cells with no S8
-cell moved and routed its nets with no violation in the routing session, but its final
-session stops on 399 markers of OpenROAD's rule check that S8's own layout does
-not have (*ECO echo_ttl* under `runs/`). `signoff/pending` lists it as
-`eco_echo_ttl`, and `v1.2` is not tagged.
+not built and not signed off. On the patched RTL, the CI run of the ECO slice's
+configuration (`--only lock,design,bench,coverage,mutants` in a clean clone of
+commit `d072998`) passes the bench, 15 of 15 runs at 7.0 cycles per reply,
+with 98.4% line and 97.4% branch coverage, and catches 93.3% of all mutants
+and 95.0% of the control mutants. The ECO's layout stage on S8 (run E1) placed its 281 cells with no S8
+cell moved and routed its nets with no violation in the routing session, but
+its final session stops on 399 markers of OpenROAD's rule check that S8's own
+layout does not have (*ECO echo_ttl* under `runs/`). `signoff/pending` lists it
+as `eco_echo_ttl`, and `v1.2` is not tagged.
 
 The RTL is frozen at commit `78c8dc9` (`rtl/` and `sim/`): any later change to
 them needs a reason from a report, a review or a failing test.
 `signoff/pending` holds two rows of the project's own, `bench_mutants` and
-`eco_echo_ttl`, and none for either level of release 1.1 or for flat timing. The run records are under `runs/` (*Closure*, *Repeatable top*), the hand-off is
-described in the *grenadine-hre integration notes*, and the limits and open
-points are listed below the targets.
+`eco_echo_ttl`, and none for either level of release 1.1 or for flat timing.
+The run records are under `runs/` (*Closure*, *Repeatable top*, *ECO
+echo_ttl*), the hand-off is described in the *grenadine-hre integration
+notes*, and the limits and open points are listed below the targets.
 
 ## Targets and results
 
