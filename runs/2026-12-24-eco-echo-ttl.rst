@@ -215,12 +215,18 @@ Not checked
   part of the flow, read the spliced layout, took off the wires of the 256
   routed nets that the new markers name and of the two nets that DRT-1231 had
   named, gave them guides by a global route and routed in detail with every
-  other wire kept. It passed the third pass without DRT-1231, but its
-  violations went from 4,198 after the first pass to 778, 551 and 542, and
-  stayed at 542 from the eighth pass to the eleventh. Two ways are left open:
-  to find what those 542 are against S8's own 556 markers, or to route the
-  whole database with the other wires kept, taking off the wire of each net
-  that DRT-1231 names, as often as it takes.
+  other wire kept. It passed the third pass without DRT-1231. Its violations
+  went from 4,198 after the first pass to 778, 639, 551 and 547, and stayed at
+  542 from the sixth pass to the eleventh. All 542 are metal spacing on M1 and
+  M2 between clock nets and the supply rails, at gated clocks and the roots of
+  the slice's clock trees all over the slice, and none names a net that the
+  session routed or is among S8's 556 markers. They look like the clock nets'
+  non-default spacing rule applied against the rails after the layout went
+  through a DEF, which S8's own route did not meet, but this was not traced.
+  Two ways are left open: to run that repair as a step of the final session
+  once the clock-net markers are understood, or to route the whole database
+  with the other wires kept, taking off the wire of each net that DRT-1231
+  names, as often as it takes.
 - ``make signoff`` from a clean checkout was not run this session. It now
   builds and checks release 1.1 first, and then tries the ECO as a step of
   its own.
