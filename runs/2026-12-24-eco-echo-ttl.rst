@@ -8,7 +8,7 @@ equation 3 of RFC 1624, as the *grenadine-hre interface* gives in its section
 Reply TTL and hop limit. Release 1.1's RTL, scripts and databases stay as they
 are, so ``make signoff`` still rebuilds S8 and T17. The ECO is a set of patches
 in ``eco/echo_ttl/`` and a scripted stage on S8's final database (run E1). The
-top keeps T17's layout, with E1 merged into its stream. Release 1.2 is T17
+top keeps T17's layout, with E1 merged into its stream. Release 1.2 is to be T17
 with E1.
 
 Change
