@@ -21,7 +21,7 @@ eco-echo-ttl-synth: $(ECO_TTL_SLICE)/synth.v
 eco-echo-ttl-slice: $(ECO_TTL_SLICE)/final.gds $(ECO_TTL_SLICE)/final.png $(ECO_TTL_SLICE)/reports/scan_chains.txt
 eco-echo-ttl-views: $(ECO_TTL_VIEWS)/hre_slice.lef \
   $(foreach corner,$(SLICE_CORNERS),$(ECO_TTL_VIEWS)/hre_slice_$(corner).lib)
-eco-echo-ttl-top: $(ECO_TTL_TOP)/final.gds $(ECO_TTL_TOP)/final.png
+eco-echo-ttl-top: $(ECO_TTL_TOP)/final.odb $(ECO_TTL_TOP)/final.gds $(ECO_TTL_TOP)/final.png
 eco-echo-ttl: eco-echo-ttl-slice eco-echo-ttl-views eco-echo-ttl-top
 
 # Patched copy of the sources
@@ -61,9 +61,9 @@ $(ECO_TTL_PATCH)/synth.v: $(ECO_TTL_PATCH)/synth.stamp
 	  CLOCK_PERIOD=$(CLOCK_PERIOD_PS),$(YOSYS) -c $(FLOW_DIR)/synth.tcl)
 
 # The ECO on the signed-off slice, in three sessions: the patch cells placed in free sites with every
-# start cell locked, the changed nets routed in a scratch session that holds every other net as a
-# special net, and their routing spliced into the patched DEF, which is filled, written and reported.
-# Each session keeps its result, so a change to a later one starts from there.
+# start cell locked, the changed nets and the patch's neighbours routed in the whole database with every
+# other wire kept, and the routed database filled, checked, written and reported. Each session keeps its
+# result, so a change to a later one starts from there.
 ECO_TTL_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(ECO_TTL_THREADS)
 
 $(ECO_TTL_SLICE)/eco_patch.stamp: $(SLICE_BUILD)/final.odb $(ECO_TTL_PATCH)/synth.v FORCE
@@ -75,17 +75,17 @@ $(ECO_TTL_SLICE)/eco_placed.odb: $(ECO_TTL_SLICE)/eco_patch.stamp
 	  PATCH_NETLIST=$(ECO_TTL_PATCH)/synth.v,$(ECO_TTL_OPENROAD) eco/echo_ttl/slice_eco.tcl)
 	@grep -E '^eco:' $(ECO_TTL_SLICE)/logs/eco_patch.log || true
 
-$(ECO_TTL_SLICE)/eco_placed.def $(ECO_TTL_SLICE)/eco_changed_nets.txt: $(ECO_TTL_SLICE)/eco_placed.odb
+$(ECO_TTL_SLICE)/eco_changed_nets.txt: $(ECO_TTL_SLICE)/eco_placed.odb
 
 $(ECO_TTL_SLICE)/eco_route.stamp: $(ECO_TTL_SLICE)/eco_placed.odb FORCE
-	$(call stamp,$(ECO_TTL_SLICE)/eco_placed.def $(addprefix eco/echo_ttl/,slice_eco_route.tcl \
+	$(call stamp,$(ECO_TTL_SLICE)/eco_placed.odb $(addprefix eco/echo_ttl/,slice_eco_route.tcl route_release.txt \
 	  slice_eco_route.sh) $(FLOW_DIR)/platform.tcl,$(VT_LIST) $(ECO_TTL_THREADS))
 
-$(ECO_TTL_SLICE)/eco_scratch.def: $(ECO_TTL_SLICE)/eco_route.stamp
+$(ECO_TTL_SLICE)/eco_routed.odb: $(ECO_TTL_SLICE)/eco_route.stamp
 	$(call run_stage,$(ECO_TTL_SLICE),eco_route,$(ECO_TTL_SLICE_ENV),bash eco/echo_ttl/slice_eco_route.sh)
 	@grep -E '^eco:' $(ECO_TTL_SLICE)/logs/eco_route.log || true
 
-$(ECO_TTL_SLICE)/eco_routed_nets.txt: $(ECO_TTL_SLICE)/eco_scratch.def
+$(ECO_TTL_SLICE)/eco_routed_nets.txt: $(ECO_TTL_SLICE)/eco_routed.odb
 
 # Router rule check of release 1.1's slice, which the final session compares with
 # The check takes about 24 GB.
@@ -95,18 +95,14 @@ $(ECO_TTL_SLICE)/reports/start_drc.rpt: $(SLICE_BUILD)/final.odb eco/echo_ttl/sl
 	  $(ECO_TTL_OPENROAD) eco/echo_ttl/slice_start_drc.tcl)
 	@grep -E '^eco:' $(ECO_TTL_SLICE)/logs/start_drc.log || true
 
-$(ECO_TTL_SLICE)/final.stamp: $(ECO_TTL_SLICE)/eco_scratch.def $(ECO_TTL_SLICE)/reports/start_drc.rpt FORCE
-	$(call stamp,$(addprefix $(ECO_TTL_SLICE)/,eco_placed.def eco_scratch.def eco_routed_nets.txt \
-	  reports/start_drc.rpt) \
-	  $(addprefix eco/echo_ttl/,splice_routes.py slice_eco_final.tcl) constraints/hre_slice.sdc \
+$(ECO_TTL_SLICE)/final.stamp: $(ECO_TTL_SLICE)/eco_routed.odb $(ECO_TTL_SLICE)/reports/start_drc.rpt FORCE
+	$(call stamp,$(addprefix $(ECO_TTL_SLICE)/,eco_routed.odb reports/start_drc.rpt) \
+	  eco/echo_ttl/slice_eco_final.tcl constraints/hre_slice.sdc \
 	  $(addprefix $(FLOW_DIR)/,platform.tcl report.tcl),$(VT_LIST) $(ECO_TTL_THREADS))
 
 $(ECO_TTL_SLICE)/final.def $(ECO_TTL_SLICE)/final.v $(ECO_TTL_SLICE)/final.spef: $(ECO_TTL_SLICE)/final.odb
 
 $(ECO_TTL_SLICE)/final.odb: $(ECO_TTL_SLICE)/final.stamp
-	$(PYTHON) eco/echo_ttl/splice_routes.py --placed $(ECO_TTL_SLICE)/eco_placed.def \
-	  --routed $(ECO_TTL_SLICE)/eco_scratch.def --nets $(ECO_TTL_SLICE)/eco_routed_nets.txt \
-	  --out $(ECO_TTL_SLICE)/eco_routed.def
 	$(call run_stage,$(ECO_TTL_SLICE),eco_final,$(ECO_TTL_SLICE_ENV),$(ECO_TTL_OPENROAD) eco/echo_ttl/slice_eco_final.tcl)
 	@grep -E '^ *(eco|report):' $(ECO_TTL_SLICE)/logs/eco_final.log || true
 
@@ -156,6 +152,12 @@ $(ECO_TTL_VIEWS)/hre_slice_%.lib: $(ECO_TTL_VIEWS)/hre_slice_func_%.lib $(ECO_TT
 $(ECO_TTL)/abstract_check.txt: $(ECO_TTL_VIEWS)/hre_slice.lef $(SLICE_VIEWS)/hre_slice.lef
 	cmp $(SLICE_VIEWS)/hre_slice.lef $(ECO_TTL_VIEWS)/hre_slice.lef
 	echo "the ECO slice abstract equals release 1.1's" > $@
+
+# Database of the top: release 1.1's, which the ECO leaves as it is
+# Sign-off of the ECO's top reads this copy and compares it with release 1.1's in its [frozen] table.
+$(ECO_TTL_TOP)/final.odb: $(TOP_BUILD)/final.odb $(ECO_TTL)/abstract_check.txt
+	@mkdir -p $(@D)
+	cp $(TOP_BUILD)/final.odb $@
 
 # Layout stream of the top: release 1.1's layout with the ECO slice's layout merged
 $(ECO_TTL_TOP)/final.gds: $(TOP_BUILD)/final.def $(ECO_TTL)/abstract_check.txt $(ECO_TTL_SLICE)/final.gds \

@@ -14,7 +14,7 @@ sdc = ["constraints/hre.sdc"]
 # layout merged into the stream change.
 [files]
 synth = "build/flow/hre/synth.v"
-odb = "build/flow/hre/final.odb"
+odb = "build/eco/echo_ttl/flow/hre/final.odb"
 gds = "build/eco/echo_ttl/flow/hre/final.gds"
 
 [frozen]

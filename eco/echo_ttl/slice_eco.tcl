@@ -239,8 +239,7 @@ if {$moved > 0} {
 }
 
 # Take the wires off every changed net
-# A net whose pins the patch changed is routed again as a whole, in the routing session. Every other
-# net keeps its wires.
+# A net whose pins the patch changed is routed again as a whole, in the routing session.
 set rerouted {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -259,7 +258,6 @@ puts $file [join [lsort $rerouted] "\n"]
 close $file
 puts "eco: [llength $rerouted] changed nets to route"
 
-# Write the patched database and its DEF for the routing session
+# Write the patched database for the routing session
 write_db $out_dir/eco_placed.odb
-write_def $out_dir/eco_placed.def
-puts "eco: wrote $out_dir/eco_placed.odb and eco_placed.def"
+puts "eco: wrote $out_dir/eco_placed.odb"

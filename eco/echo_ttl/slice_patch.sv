@@ -33,6 +33,7 @@ module echo_ttl_patch (
   logic [16:0] folded;
   logic [15:0] checksum_new;
   logic [31:0] value;
+  logic [3:0]  pass_lane;
   logic [31:0] pass;
 
   // Buffer the control registers, which already drive the reply port's own logic
@@ -75,7 +76,15 @@ module echo_ttl_patch (
   assign value[15:8] = REPLY_TTL & {8{echo4 & keep[1]}};
   assign value[23:16] = checksum_new[15:8] & {8{echo4 & keep[2]}};
   assign value[31:24] = checksum_new[7:0] & {8{echo4 & keep[3]}};
-  assign pass = {{24{~echo4}}, {8{~echo6}}};
+
+  // Buffer the pass enable of each byte lane, whose eight gates stand beside that lane's registers
+  // One driver for all 24 gates of lanes 10, 12 and 13 gave their inputs 305 ps of slew at SS (run E2).
+  for (genvar lane = 0; lane < 4; lane++) begin : g_pass
+    BUFx4f_ASAP7_75t_SL u_buffer (.A(lane == 0 ? ~echo6 : ~echo4), .Y(pass_lane[lane]));
+  end
+  for (genvar index = 0; index < 32; index++) begin : g_pass_bit
+    assign pass[index] = pass_lane[index / 8];
+  end
 
   // Pass or replace each bit in one cell
   // A bit that the reply TTL holds at 0 needs only the pass enable.
