@@ -103,7 +103,11 @@ $(ECO_TTL_SLICE)/final.stamp: $(ECO_TTL_SLICE)/eco_routed.odb $(ECO_TTL_SLICE)/r
 $(ECO_TTL_SLICE)/final.def $(ECO_TTL_SLICE)/final.v $(ECO_TTL_SLICE)/final.spef: $(ECO_TTL_SLICE)/final.odb
 
 $(ECO_TTL_SLICE)/final.odb: $(ECO_TTL_SLICE)/final.stamp
-	$(call run_stage,$(ECO_TTL_SLICE),eco_final,$(ECO_TTL_SLICE_ENV),$(ECO_TTL_OPENROAD) eco/echo_ttl/slice_eco_final.tcl)
+	$(call run_stage,$(ECO_TTL_SLICE),eco_swaps,$(ECO_TTL_SLICE_ENV) FINAL_STEP=swaps,$(ECO_TTL_OPENROAD) \
+	  eco/echo_ttl/slice_eco_final.tcl)
+	@grep -E '^eco:' $(ECO_TTL_SLICE)/logs/eco_swaps.log || true
+	$(call run_stage,$(ECO_TTL_SLICE),eco_final,$(ECO_TTL_SLICE_ENV) FINAL_STEP=final,$(ECO_TTL_OPENROAD) \
+	  eco/echo_ttl/slice_eco_final.tcl)
 	@grep -E '^ *(eco|report):' $(ECO_TTL_SLICE)/logs/eco_final.log || true
 
 # The ECO keeps every chain, so the scan check traces the ECO slice with release 1.1's chain report

@@ -45,29 +45,37 @@ buffer only. A first patch of 273 cells hung six more loads on
 ``fifo_head``'s QN (81 to 152 ps) and passed the data through AO32 and OR3,
 and read -73.7 ps at ``tx_tdata[99]`` on the placement estimate.
 
-The stage has three sessions (``make eco-echo-ttl-slice``):
+The stage has three sessions (``make eco-echo-ttl-slice``). Runs E2 and E3
+use the route described here; E1 used a scratch session, described under
+*Run E1* below.
 
 #. ``slice_eco.tcl`` reads S8's ``final.odb``, takes the fill out, creates the
    patch cells and nets, and sets each cell at the mean place of the pins that
    it joins. It then legalizes the patch cells alone, with every S8 cell
    locked and two free sites on each side of a patch cell, checks that no S8
-   cell moved, and takes the wires off the 376 nets whose pins changed.
-#. ``slice_eco_route.tcl`` is a scratch session on the patched DEF. Every net
-   that keeps its wires is turned into a special net, its segments and vias
-   copied as special shapes, which the router neither rips up nor moves. The
-   changed nets and the patch's neighbours (each net with a wire within 1.5 um
-   of a patch cell, except nets on a macro pin) are routed. A held net that a
-   remaining violation names is released in a further round, which routes
-   again from the patched DEF.
-#. ``splice_routes.py`` copies the routed nets' wiring into the patched DEF,
-   and ``slice_eco_final.tcl`` reads it, checks the whole layout with the
-   router's own rules, fills the rows and writes the final database, netlist,
-   parasitics and reports.
+   cell moved, and takes the wires off the nets whose pins changed.
+#. ``slice_eco_route.tcl`` reads the patched database. It takes the wires off
+   the patch's neighbours (each net with a wire within 1.5 um of a patch cell,
+   except nets on a macro pin or a port) and off the nets listed in
+   ``eco/echo_ttl/route_release.txt``, gives the nets without wires guides by
+   a global route, and clears the guides of every other net. The detailed
+   router routes only nets with guides; a kept net's wire stays as it is and
+   counts as a fixed shape, checked under every rule. The kept nets'
+   non-default rules are off during the route and restored before the
+   database is written. A DRT-1231 (a pin without access point) on a kept net
+   releases that net and routes again; a violation between a routed net and a
+   kept one releases the kept one for a further round.
+#. ``slice_eco_final.tcl`` reads the routed database, fills the rows, runs
+   OpenROAD's ``check_drc`` and lists the markers that S8's own layout does
+   not have, and writes the final database, netlist, parasitics and reports.
 
-Routing
--------
+Run E1: a scratch routing session
+---------------------------------
 
-The route of E1 took two rounds at eight threads, 93 and 70 minutes. Round 1
+E1 routed in a scratch session on the patched DEF, in which every net that
+kept its wires was turned into a special net, its segments and vias copied as
+special shapes, which the router neither rips up nor moves; the routed nets'
+wiring was then spliced into the patched DEF. The route of E1 took two rounds at eight threads, 93 and 70 minutes. Round 1
 routed the 376 changed nets and 3,507 neighbours, and held 37,114 nets, 312 of
 them macro nets beside the patch::
 
@@ -138,6 +146,79 @@ Earlier tries, which did not reach the final session:
   and 103 released nets after round 1, and 311 in round 2, with up to 54 patch
   cells in one 5 by 5 um bin at (130, 175).
 
+
+Run E2: the whole database
+--------------------------
+
+E2 routed in S8's own database, rebuilt bit for bit on a new machine (the
+final netlists, slice abstract and SS view equal the hand-off manifest's
+checksums). Three tries came first:
+
+- A plain global route gives every net guides (402,829, against 395,008 in
+  S8's own route), and the detailed router then routes every net that has
+  guides again: its first pass took 16 minutes over the whole slice and left
+  6,343 violations, and the third stopped with DRT-1231 on
+  ``u_rx_parser.held_busy$_DFF_P_/D`` (net ``u_rx_parser.frame_busy``), as
+  E1's whole-database tries had.
+- With the kept nets' guides cleared after the global route, 3,881 nets had
+  guides (52,970) and the passes read 7,331 and 952, and the third stopped
+  with the same DRT-1231. The session caught it, took that net's wire off and
+  routed again in the same session, which worked.
+- With that net and ``_03367_`` (E1's second DRT-1231) released from the
+  start, the passes read 7,242, 991, 764, 450 and then 426 three times over.
+  Of those 426, 425 named kept nets, cells and the supply nets alone: the
+  clock nets' non-default spacing on M1 and M2 against the rails and the
+  clock gates' pins, at gated clocks all over the slice (353 of them between
+  a clock net and VDD or VSS). S8's own route ended with none there, and
+  ``check_drc`` reads none of them on S8. The last one was the short of E1
+  again, between ``eco_echo_ttl_net_185`` and the kept macro net
+  ``u_reply_rewrite.sram_rdata[195]``. The try was stopped.
+
+E2 released those three nets from the start and routed with the kept nets'
+non-default rules off (on 144 nets), as the stage now does::
+
+    eco: round 1, 3504 neighbours of the patch cells and 3 released nets lose their wires, 311 macro nets beside the patch keep theirs
+    eco: 3883 nets to route, 37114 nets keep their wires
+    eco: round 1 of the detailed route ends with 0 violations
+    eco: 3885 nets routed: 3504 neighbours, 3 released, the rest changed by the patch or ripped up by the router
+
+The passes read 6,986, 489, 308, 29, 14, 14 and 0: 15.5 minutes of detailed
+route and 18 minutes for the stage, at eight threads. The 3,885 nets are the
+376 changed ones, the 3,504 neighbours, the 3 released nets and two kept nets
+whose wires the router changed (``_20745_`` and ``beat_data[48]``); 104 of
+them are clock nets beside the patch.
+
+The final session's ``check_drc`` reads 560 markers, 57 of them not on S8's
+layout, 10 of those between two nets; sign-off's deck passed E2's GDS. The
+flow's own final report read +7.0 ps setup and +3.1 ps hold (S8: +10.0 and
++8.2), the hold at ``tx_tlast``'s scan input at FF.
+
+Sign-off of E2 without ``--record`` (``signoff run
+signoff/hre_slice_echo_ttl.toml``) gave SIGNOFF FAIL with 27 checks passed,
+frozen, drc, goals, slack (+7.07 ps setup, +3.10 ps hold), routing, lvs and
+ir among them, and three that did not pass:
+
+- electrical: 46 pins over the 0.25 ns slew limit at SS in both modes. 29 are
+  the patch gates on the one net of ``~echo4`` (27 loads, 0.305 ns). Of the
+  other 17, up to 0.279 ns at ``tx_tdata[36]``'s scan input (net
+  ``_01264_``), the eleven that were traced lie on six nets that E2 routed
+  again, which S8's sign-off passed.
+- equiv: one register of 7,393, ``u_insert_engine.u_key_hash.out_tag[3]``,
+  was left undecided. The ECO does not touch the key hash; the layout keeps
+  S8's structure there and the patched RTL is synthesized anew.
+- record: no row in ``runs/signoff.csv`` yet.
+
+Sign-off of the top on E2's views failed on its configuration: its
+``files.odb`` was T17's database itself, which ``[frozen]`` may not compare
+with itself (so the goals had no figures); the macros check found the E2
+abstract's obstructions on twelve layers ending at y = 210.659 um where T17
+was routed with 210.947; and the levels check wants a recorded run of the
+slice. Setup and hold at the top read +4.4 ps and +9.04 ps.
+
+For E3 the patch buffers each byte lane's pass enable (285 cells), nets on a
+port keep their wires (85 port nets beside the patch were routed again in
+E2), the slice configuration gives the equivalence check patience 2, and the
+top's ECO stage writes its own copy of T17's database for sign-off to compare.
 
 Goals
 -----

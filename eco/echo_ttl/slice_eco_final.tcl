@@ -22,6 +22,83 @@ global_connect
 check_placement -verbose
 puts "eco: rows filled"
 
+# Speed up the drivers of nets near the slew limit, as the slice's final stage does
+# A net that the route took a longer way can pass the limit at its loads. Each driver within 10 ps of
+# the limit at SS takes the SLVT cell of its kind, which keeps the footprint, the pins and the routing.
+# The swaps are found on the extracted routing in a session of their own, because extraction drops the
+# router's patches from the database, and the final session applies them.
+set swap_file $out_dir/eco_swaps.txt
+if {$::env(FINAL_STEP) eq "swaps"} {
+  set_routing_layers -signal M2-M6 -clock M4-M6
+  global_route -start_incremental
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out_dir/eco_swaps.spef
+  foreach corner $corners {
+    read_spef -corner $corner $out_dir/eco_swaps.spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set_max_transition 240 [current_design]
+  report_check_types -max_slew -violators > $out_dir/reports/eco_swaps_slew.txt
+  set_max_transition 250 [current_design]
+  set drivers {}
+  set file [open $out_dir/reports/eco_swaps_slew.txt]
+  while {[gets $file line] >= 0} {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    set pin [sta::find_pin [lindex $line 0]]
+    if {$pin eq "NULL"} {
+      error "eco: slew report names [lindex $line 0], which is not a pin"
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $cell] $cell
+    }
+  }
+  close $file
+  dict for {name cell} $drivers {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    set faster [regsub {_(L|R)$} $master _SL]
+    if {$faster ne $master} {
+      $inst swapMaster [[ord::get_db] findMaster $faster]
+      puts "eco: $name $master -> $faster for slew"
+    }
+  }
+  report_check_types -max_slew -violators
+  set file [open $swap_file w]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] ne $master} {
+      puts $file "[$inst getName] $master"
+    }
+  }
+  close $file
+  puts "eco: wrote [exec wc -l < $swap_file] Vt swaps to $swap_file"
+  exit
+}
+
+# Apply the Vt swaps
+set_routing_layers -signal M2-M6 -clock M4-M6
+global_route -start_incremental
+set db [ord::get_db]
+set file [open $swap_file]
+set swaps 0
+while {[gets $file line] >= 0} {
+  # Split the line as text, because odb names keep their escaped brackets
+  lassign [split $line " "] name master
+  [$block findInst $name] swapMaster [$db findMaster $master]
+  incr swaps
+}
+close $file
+puts "eco: $swaps Vt swaps applied"
+
 # Check that every net is routed and every supply pin joined
 set floating 0
 foreach inst [$block getInsts] {

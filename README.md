@@ -186,7 +186,7 @@ package `rumur` and a C compiler, which `.ci/run` installs.
 | `make slice-place`, `make top-place` | the flow of each level through placement |
 | `make slice-gds slice-abstract top-gds` | each level to GDS, with the slice's hand-off views |
 | `make signoff` | every level to GDS, then `signoff run --record` at both levels, which writes `runs/signoff.csv`, and the own checks on the final layouts (`checks/run_all.sh`), about three hours; then the ECO `echo_ttl` and its own sign-off and checks as further steps; outside CI |
-| `make eco-echo-ttl` | the ECO on release 1.1's databases: the patched copy of the sources, the patch netlist, the slice stages (placement, routing rounds, splice and final session), the slice views and the top's stream; outside CI |
+| `make eco-echo-ttl` | the ECO on release 1.1's databases: the patched copy of the sources, the patch netlist, the slice stages (placement, routing in the whole slice database, Vt swaps for slew, final session), the slice views and the top's stream; outside CI |
 | `make eco-echo-ttl-bench`, `make eco-echo-ttl-mutants` | the bench runs on the patched RTL, and the 20 mutants of the ECO's new lines |
 | `make flat-timing` | flat timing of both final levels with extracted parasitics, both modes at SS, TT and FF, two sessions at a time, about 15 minutes; outside CI |
 | `make budgets` | the port budget table from the last flat-timing run and the top's layout; outside CI |
