@@ -8,6 +8,7 @@ ECO_TTL_SLICE := $(ECO_TTL)/flow/hre_slice
 ECO_TTL_TOP := $(ECO_TTL)/flow/hre
 ECO_TTL_PATCH := $(ECO_TTL)/patch
 ECO_TTL_VIEWS := $(ECO_TTL_SLICE)/abstract
+ECO_TTL_TOP_LEF := $(ECO_TTL)/views/hre_slice.lef
 ECO_TTL_THREADS := 8
 ECO_TTL_RTL := $(patsubst rtl/%,$(ECO_TTL_SRC)/rtl/%,$(RTL_FILES))
 ECO_TTL_SLICE_ENV = $(FLOW_ENV) DESIGN=hre_slice OUT_DIR=$(ECO_TTL_SLICE) MACROS="$(SLICE_MACROS)" \
@@ -21,7 +22,7 @@ eco-echo-ttl-synth: $(ECO_TTL_SLICE)/synth.v
 eco-echo-ttl-slice: $(ECO_TTL_SLICE)/final.gds $(ECO_TTL_SLICE)/final.png $(ECO_TTL_SLICE)/reports/scan_chains.txt
 eco-echo-ttl-views: $(ECO_TTL_VIEWS)/hre_slice.lef \
   $(foreach corner,$(SLICE_CORNERS),$(ECO_TTL_VIEWS)/hre_slice_$(corner).lib)
-eco-echo-ttl-top: $(ECO_TTL_TOP)/final.odb $(ECO_TTL_TOP)/final.gds $(ECO_TTL_TOP)/final.png
+eco-echo-ttl-top: $(ECO_TTL_TOP_LEF) $(ECO_TTL_TOP)/final.odb $(ECO_TTL_TOP)/final.gds $(ECO_TTL_TOP)/final.png
 eco-echo-ttl: eco-echo-ttl-slice eco-echo-ttl-views eco-echo-ttl-top
 
 # Patched copy of the sources
@@ -152,23 +153,32 @@ $(ECO_TTL_VIEWS)/hre_slice_%.lib: $(ECO_TTL_VIEWS)/hre_slice_func_%.lib $(ECO_TT
 	  --scan-pins $(ECO_TTL_VIEWS)/hre_slice_func_$*.no_arcs --out $@
 
 # The top keeps release 1.1's layout, which was placed and routed with release 1.1's slice abstract.
-# The ECO changes no pin, so its abstract must equal that one, or the top's layout would not fit it.
-$(ECO_TTL)/abstract_check.txt: $(ECO_TTL_VIEWS)/hre_slice.lef $(SLICE_VIEWS)/hre_slice.lef
-	cmp $(SLICE_VIEWS)/hre_slice.lef $(ECO_TTL_VIEWS)/hre_slice.lef
-	echo "the ECO slice abstract equals release 1.1's" > $@
+# Abstract of the ECO slice for the top: release 1.1's, which the top was routed with
+# The ECO changes no pin. Its own abstract takes its obstructions from the extent of the wires, and a
+# rerouted net near the slice's edge can shrink them (run E2: the top edge from 210.947 to 210.659 um), so
+# the check passes when every line but the obstructions is equal and each obstruction of the ECO lies
+# inside release 1.1's. Release 1.1's abstract then covers every shape of the ECO slice, and the top
+# keeps it.
+$(ECO_TTL)/abstract_check.txt: $(ECO_TTL_VIEWS)/hre_slice.lef $(SLICE_VIEWS)/hre_slice.lef \
+  eco/echo_ttl/abstract_check.py
+	$(PYTHON) eco/echo_ttl/abstract_check.py $(SLICE_VIEWS)/hre_slice.lef $(ECO_TTL_VIEWS)/hre_slice.lef $@
+
+$(ECO_TTL_TOP_LEF): $(ECO_TTL)/abstract_check.txt
+	@mkdir -p $(@D)
+	cp $(SLICE_VIEWS)/hre_slice.lef $@
 
 # Database of the top: release 1.1's, which the ECO leaves as it is
 # Sign-off of the ECO's top reads this copy and compares it with release 1.1's in its [frozen] table.
-$(ECO_TTL_TOP)/final.odb: $(TOP_BUILD)/final.odb $(ECO_TTL)/abstract_check.txt
+$(ECO_TTL_TOP)/final.odb: $(TOP_BUILD)/final.odb $(ECO_TTL_TOP_LEF)
 	@mkdir -p $(@D)
 	cp $(TOP_BUILD)/final.odb $@
 
 # Layout stream of the top: release 1.1's layout with the ECO slice's layout merged
-$(ECO_TTL_TOP)/final.gds: $(TOP_BUILD)/final.def $(ECO_TTL)/abstract_check.txt $(ECO_TTL_SLICE)/final.gds \
+$(ECO_TTL_TOP)/final.gds: $(TOP_BUILD)/final.def $(ECO_TTL_TOP_LEF) $(ECO_TTL_SLICE)/final.gds \
   $(FLOW_DIR)/top_gds.py
 	@mkdir -p $(@D)/logs $(@D)/reports
 	$(call run_stage,$(ECO_TTL_TOP),gds,$(TOP_BACKEND_ENV) OUT_DIR=$(ECO_TTL_TOP) MACROS="$(SLICE_MACROS)", \
-	  $(PYTHON_EXE) $(FLOW_DIR)/top_gds.py --def $(TOP_BUILD)/final.def --slice-lef $(ECO_TTL_VIEWS)/hre_slice.lef \
+	  $(PYTHON_EXE) $(FLOW_DIR)/top_gds.py --def $(TOP_BUILD)/final.def --slice-lef $(ECO_TTL_TOP_LEF) \
 	  --slice-gds $(ECO_TTL_SLICE)/final.gds --out $@)
 
 $(ECO_TTL_TOP)/final.png: $(ECO_TTL_TOP)/final.gds

@@ -48,11 +48,11 @@ name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.v"]
 
 # Slice views
-# Abstract and timing models of the ECO slice. Its abstract equals release 1.1's, which the top was
-# laid out with.
+# Abstract and timing models of the ECO slice. The abstract is release 1.1's, which the top was laid out
+# with; the ECO stage checks that it covers every shape of the ECO slice.
 [[macro]]
 name = "hre_slice"
-lef = "build/eco/echo_ttl/flow/hre_slice/abstract/hre_slice.lef"
+lef = "build/eco/echo_ttl/views/hre_slice.lef"
 gds = "build/eco/echo_ttl/flow/hre_slice/final.gds"
 lib = { slow = "build/eco/echo_ttl/flow/hre_slice/abstract/hre_slice_SS.lib", typical = "build/eco/echo_ttl/flow/hre_slice/abstract/hre_slice_TT.lib", fast = "build/eco/echo_ttl/flow/hre_slice/abstract/hre_slice_FF.lib" }
 
