@@ -114,9 +114,8 @@ proc net_has_port {net} {
 
 # Take the wires off the neighbours and the released nets, and note every other net's wire
 # A net on a macro pin keeps its wire even beside the patch: its access at the macro's edge is the
-# tightest part of the slice's route. A net on a port keeps its wire too, since the slice's abstract,
-# which the top was routed with, takes its obstructions from the extent of the wires (run E2 moved a
-# port net's wire and shrank them).
+# tightest part of the slice's route. A net on a port keeps its wire too, so that the wiring at the
+# slice's pins, which the top was routed against, stays as it is.
 set released [read_names $out_dir/eco_released_nets.txt]
 foreach name $released {
   if {[$block findNet $name] eq "NULL"} {
