@@ -93,7 +93,7 @@ clean:
 RELEASE ?= 1.1
 TOP_RUN ?= T17
 BASE_SLICE_RUN ?= S8
-ECO_SLICE_RUN ?= E2
+ECO_SLICE_RUN ?= E3
 ifeq ($(RELEASE),1.2)
 SLICE_RUN ?= $(ECO_SLICE_RUN)
 BUDGET_TABLE ?= build/checks/budgets/echo_ttl/budgets.tsv

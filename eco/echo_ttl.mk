@@ -169,9 +169,12 @@ $(ECO_TTL_TOP_LEF): $(ECO_TTL)/abstract_check.txt
 
 # Database of the top: release 1.1's, which the ECO leaves as it is
 # Sign-off of the ECO's top reads this copy and compares it with release 1.1's in its [frozen] table.
+# Sign-off's [frozen] does not judge a database equal to its start, so the stage itself compares the two.
 $(ECO_TTL_TOP)/final.odb: $(TOP_BUILD)/final.odb $(ECO_TTL_TOP_LEF)
 	@mkdir -p $(@D)
 	cp $(TOP_BUILD)/final.odb $@
+	cmp $(TOP_BUILD)/final.odb $@
+	@echo "eco: the ECO top's database equals T17's, byte for byte"
 
 # Layout stream of the top: release 1.1's layout with the ECO slice's layout merged
 $(ECO_TTL_TOP)/final.gds: $(TOP_BUILD)/final.def $(ECO_TTL_TOP_LEF) $(ECO_TTL_SLICE)/final.gds \

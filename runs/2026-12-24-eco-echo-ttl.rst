@@ -220,6 +220,44 @@ port keep their wires (85 port nets beside the patch were routed again in
 E2), the slice configuration gives the equivalence check patience 2, and the
 top's ECO stage writes its own copy of T17's database for sign-off to compare.
 
+Run E3
+------
+
+E3 is the ECO of release 1.2's candidate: the patch with a buffer for each
+byte lane's pass enable (285 cells, 380 changed nets), port nets kept, and
+the final session's Vt swaps. Its route took two rounds at eight threads::
+
+    eco: round 1, 3793 neighbours of the patch cells and 3 released nets lose their wires, 317 macro nets and 101 port nets beside the patch keep theirs
+    eco: round 1 of the detailed route ends with 2 violations
+    eco: 2 violations of the ECO's nets name 2 kept nets, released next
+    eco: round 2 of the detailed route ends with 0 violations
+    eco: 4181 nets routed: 3793 neighbours, 5 released, the rest changed by the patch or ripped up by the router
+
+Round 1's passes read 6,944, 498, 318, 22, 14, 12, 12 and then 2 for the
+other eleven: a metal spacing between ``beat_data[86]`` and the routed clock
+net ``clknet_0_u_reply_rewrite.source_clk`` on M3, and a short between the
+patch net ``eco_echo_ttl_net_162`` and the kept macro net
+``u_reply_rewrite.sram_rdata[190]`` on M2. Round 2 released both kept nets
+and read 7,097, 521, 350, 22, 11, 11, 1, 1 and 0 (21.7 minutes); the stage
+took 50 minutes. The 4,181 nets are the 380 changed ones, 3,793 neighbours
+(116 of all of them clock nets), the 5 released nets and three that the
+router changed (``net4652``, ``net7895``, ``net7971``).
+
+The swap session found seven pins within 10 ps of the slew limit at SS, the
+worst 257.8 ps at ``place4452/A``, and moved their three drivers to SLVT
+(``hold8697``, ``beat_data[10]``, ``tx_tdata[122]``); with those no pin read
+over 250 ps. The final session's ``check_drc`` reads 567 markers, 61 of them
+not on S8's layout, 14 of those between two nets. The flow's own final report
+read +3.9 ps setup and -3.0 ps hold (S8: +10.0 and +8.2); sign-off's figures
+follow.
+
+E3's own abstract again ends at y = 210.659 um on twelve layers where
+release 1.1's ends at 210.947: the via of ``net4533`` at the top edge, a
+neighbour of the patch, is gone. Every pin line is equal and each obstruction
+lies inside release 1.1's, so the top keeps release 1.1's abstract, which
+covers every shape of E3 (``eco/echo_ttl/abstract_check.py``, seen to fail on
+a grown obstruction and on a changed pin shape).
+
 Goals
 -----
 

@@ -52,3 +52,29 @@ hre_slice,setup_slack_ns,0.01019
 hre_slice,synth_cells,34355
 hre_slice,timed_endpoints,32316
 hre_slice,wire_length_um,341950
+hre_slice_echo_ttl,bench_cycles,21381
+hre_slice_echo_ttl,bench_cycles_per_reply,7
+hre_slice_echo_ttl,bench_drops_no_resource,0
+hre_slice_echo_ttl,bench_overload_cycles_per_reply,9.8
+hre_slice_echo_ttl,bench_overload_drops_no_resource,134
+hre_slice_echo_ttl,bench_reply_latency_max_cycles,39
+hre_slice_echo_ttl,bench_reply_turnaround_max_cycles,30
+hre_slice_echo_ttl,bench_reply_turnaround_min_cycles,26
+hre_slice_echo_ttl,bench_request_spacing_cycles,7
+hre_slice_echo_ttl,bench_requests_in_flight_max,6
+hre_slice_echo_ttl,bench_throttle_cycles_per_reply,7
+hre_slice_echo_ttl,bench_throttle_drops_no_resource,0
+hre_slice_echo_ttl,bench_traffic_end_ns,16188.8
+hre_slice_echo_ttl,bench_traffic_start_ns,15175.1
+hre_slice_echo_ttl,cell_area_um2,6149.13
+hre_slice_echo_ttl,core_area_um2,28844.6
+hre_slice_echo_ttl,die_area_um2,29811.3
+hre_slice_echo_ttl,excepted_endpoints,0
+hre_slice_echo_ttl,exceptions,2
+hre_slice_echo_ttl,hold_slack_ns,-0.003041
+hre_slice_echo_ttl,period_ns,0.94118
+hre_slice_echo_ttl,power_mw,49.7565
+hre_slice_echo_ttl,setup_slack_ns,0.004776
+hre_slice_echo_ttl,synth_cells,34551
+hre_slice_echo_ttl,timed_endpoints,32316
+hre_slice_echo_ttl,wire_length_um,347601

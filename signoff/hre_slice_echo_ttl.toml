@@ -48,10 +48,10 @@ keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "a functional ECO on the signed-off slice adds logic in front of 32 output register inputs and changes nothing else"
 
 # ECO targets
-# The patch netlist maps to 285 cells and joins 376 nets. The route of run E2 also takes the wires off
-# the nets with a wire within 1.5 um of a patch cell (3,504, macro nets kept) and off three kept nets
-# that earlier routes named, and the router changed the wires of two more, so 3,885 nets get new wires
-# (derived in the ECO's run record).
+# The patch netlist maps to 285 cells and changes 380 nets. The route of run E3 also takes the wires off
+# the nets with a wire within 1.5 um of a patch cell (3,793, macro and port nets kept) and off five kept
+# nets that routes named, and the router changed the wires of three more, so at most 4,181 nets get new
+# wires (derived in the ECO's run record). The final session's Vt swaps resize cells in place.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -66,7 +66,7 @@ max = 285
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3885
+max = 4181
 
 [[macro]]
 name = "fakeram_256x64"

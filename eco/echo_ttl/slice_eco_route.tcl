@@ -112,10 +112,16 @@ proc net_has_port {net} {
   return [expr {[llength [$net getBTerms]] > 0}]
 }
 
+proc net_is_clock {net} {
+  return [expr {[$net getSigType] eq "CLOCK"}]
+}
+
 # Take the wires off the neighbours and the released nets, and note every other net's wire
 # A net on a macro pin keeps its wire even beside the patch: its access at the macro's edge is the
 # tightest part of the slice's route. A net on a port keeps its wire too, so that the wiring at the
-# slice's pins, which the top was routed against, stays as it is.
+# slice's pins, which the top was routed against, stays as it is, and so does a clock net: runs E2 and E3 routed
+# the leaf net of u_reply_rewrite.target[116] again, the launching flop of the worst hold path (into
+# tx_tlast's scan input, +3.1 ps and -3.0 ps at FF, against the clock arrivals of S8).
 set released [read_names $out_dir/eco_released_nets.txt]
 foreach name $released {
   if {[$block findNet $name] eq "NULL"} {
@@ -126,6 +132,7 @@ set before [dict create]
 set neighbours {}
 set macro_kept 0
 set port_kept 0
+set clock_kept 0
 set released_count 0
 foreach net [signal_nets] {
   set wire [$net getWire]
@@ -154,6 +161,10 @@ foreach net [signal_nets] {
     incr port_kept
     set is_near 0
   }
+  if {$is_near && [net_is_clock $net]} {
+    incr clock_kept
+    set is_near 0
+  }
   if {$is_near} {
     odb::dbWire_destroy $wire
     lappend neighbours $name
@@ -171,7 +182,7 @@ set unwired [llength [lmap net [signal_nets] {
   set net
 }]]
 puts "eco: round $round, [llength $neighbours] neighbours of the patch cells and $released_count released nets\
-  lose their wires, $macro_kept macro nets and $port_kept port nets beside the patch keep theirs"
+  lose their wires, $macro_kept macro, $port_kept port and $clock_kept clock nets beside the patch keep theirs"
 puts "eco: $unwired nets to route, [dict size $before] nets keep their wires"
 
 # Guides for the nets without wires, and the detailed route of the whole slice
