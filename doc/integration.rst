@@ -577,14 +577,17 @@ ECO echo_ttl (release 1.2)
 
 Release 1.2 is to be release 1.1 with the functional ECO ``echo_ttl``, which
 changes only the TTL, hop limit and IPv4 header checksum of echo replies
-(*grenadine-hre interface*, section Reply TTL and hop limit). It is not built
-yet, so the hand-off stays release 1.1. The ECO is made inside the slice
+(*grenadine-hre interface*, section Reply TTL and hop limit). It is built but
+not signed off, so the hand-off stays release 1.1. The ECO is made inside the slice
 alone, on S8's routed database, and leaves the following as they are:
 
 - Every pin of the slice and of the top, with its order and shape, and the
   outline of both levels.
-- The slice abstract, which the ECO's make stage compares byte for byte with
-  release 1.1's before it builds the top's stream.
+- The slice abstract: the ECO hands on release 1.1's. The ECO's make stage
+  checks that the ECO slice's own abstract has the same pins and that each of
+  its obstructions lies inside release 1.1's (run E3's ends 0.288 um lower at
+  the top edge), so release 1.1's abstract covers every shape of the ECO
+  slice.
 - The top's netlist, placement, clock tree, routing and SPEF.
 
 For the chip, the ECO brings a new slice netlist, slice SPEF, slice GDS and

@@ -7,9 +7,9 @@ limit 64 (ICMPv6), and updates the IPv4 header checksum for the new TTL by
 equation 3 of RFC 1624, as the *grenadine-hre interface* gives in its section
 Reply TTL and hop limit. Release 1.1's RTL, scripts and databases stay as they
 are, so ``make signoff`` still rebuilds S8 and T17. The ECO is a set of patches
-in ``eco/echo_ttl/`` and a scripted stage on S8's final database (run E1). The
-top keeps T17's layout, with E1 merged into its stream. Release 1.2 is to be T17
-with E1.
+in ``eco/echo_ttl/`` and a scripted stage on S8's final database (runs E1 to
+E4). The top keeps T17's layout, with the ECO slice merged into its stream.
+Release 1.2 is to be T17 with the first ECO run that signs off; none has yet.
 
 Change
 ------
@@ -34,7 +34,8 @@ No tool here derives a functional patch from two netlists, so the patch logic
 is written as a module of its own (``eco/echo_ttl/slice_patch.sv``). Its
 inputs are the QN pins of the registers that it reads and the nets now on the
 32 D pins of lanes 9, 10, 12 and 13, and its 32 outputs move to those D pins.
-The flow's own synthesis script maps it to 281 kit cells. Sign-off's
+The flow's own synthesis script maps it to 285 kit cells (281 in E1 and E2,
+before each byte lane got a buffer for its pass enable). Sign-off's
 equivalence check compares the ECO's layout, register by register, with the
 resynthesized patched RTL.
 
@@ -248,8 +249,7 @@ worst 257.8 ps at ``place4452/A``, and moved their three drivers to SLVT
 (``hold8697``, ``beat_data[10]``, ``tx_tdata[122]``); with those no pin read
 over 250 ps. The final session's ``check_drc`` reads 567 markers, 61 of them
 not on S8's layout, 14 of those between two nets. The flow's own final report
-read +3.9 ps setup and -3.0 ps hold (S8: +10.0 and +8.2); sign-off's figures
-follow.
+read +3.9 ps setup and -3.0 ps hold (S8: +10.0 and +8.2).
 
 E3's own abstract again ends at y = 210.659 um on twelve layers where
 release 1.1's ends at 210.947: the via of ``net4533`` at the top edge, a
@@ -258,15 +258,40 @@ lies inside release 1.1's, so the top keeps release 1.1's abstract, which
 covers every shape of E3 (``eco/echo_ttl/abstract_check.py``, seen to fail on
 a grown obstruction and on a changed pin shape).
 
+E3's slice sign-off, ``signoff run signoff/hre_slice_echo_ttl.toml -j 8
+--record``, gave SIGNOFF FAIL: 27 checks passed, frozen, electrical, drc,
+lvs, routing, ir, goals, bench, coverage and mutants among them, and two
+failed::
+
+    FAIL  slack        34 of 36 items passed, 154 s
+            fail hold/func/FF: -0.003041 ns (at least 0), u_reply_rewrite.target[116]$_DFF_P_/QN to tx_tlast$_SDFF_PP0_/SI; 2 of 15955 endpoints miss, by 0.003145 ns in all
+    ERROR equiv        5 of 6 items passed, 297 s
+            error registers: 1 of 7393 registers' next states are undecided: u_insert_engine.u_key_hash.out_tag[3]
+    SIGNOFF FAIL hre_slice_echo_ttl (not signed off): 27 passed; failed: equiv, slack; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures are in ``runs/signoff.csv`` (rows ``hre_slice_echo_ttl``). The
+hold path runs from ``u_reply_rewrite.target[116]``, whose leaf clock net
+``clknet_4_5__leaf_u_reply_rewrite.target_clk`` E2 and E3 both routed again,
+into ``tx_tlast``'s scan input, whose clock nets neither touched; the launch
+clock arrives at 161.3 ps and the capture clock at 197.2 ps at FF. Flat timing
+of E3 with T17 (``checks/flat_timing/run.sh`` into
+``build/checks/flat_timing/echo_ttl``) fails at the same place, -3.04 ps in
+func and shift at FF, and passes the other 9,814 checks. The equivalence check
+left the same key-hash register undecided with ``patience = 2``.
+
+E3's final layout, drawn by ``flow/slice_gds.py --picture`` from its GDS, is
+``doc/pictures/hre_slice_eco_E3.png``; at that scale it looks as S8's does,
+since the patch stands in a few groups beside the output registers.
+
+For E4 the route keeps every clock net's wire, as it keeps macro and port
+nets, and releases from the start the two kept nets that E3's round 1 named.
+E4 was started at the end of this record's session and had not finished.
+
 Goals
 -----
 
-The patch netlist has 281 cells and joins 376 nets: its 249 own nets, the 32
-new nets on the D pins, the 32 nets that were on those D pins and now feed the
-patch, and the 63 register nets that it reads (``emit_beat``,
-``emit_last_beat``, ``emit_kind``, ``emit_last_keep``, ``fifo_head`` and 48
-bits of the two FIFO words). Those are the ECO's own goals in
-``signoff/hre_slice_echo_ttl.toml``:
+The patch netlist has 285 cells and changes 380 nets. Those are the ECO's own
+goals in ``signoff/hre_slice_echo_ttl.toml``:
 
 .. list-table::
    :header-rows: 1
@@ -274,78 +299,99 @@ bits of the two FIFO words). Those are the ECO's own goals in
    * - figure
      - goal
      - derivation
+     - E3, sign-off's figure
    * - ``cells_moved``
      - 0
      - every S8 cell locked in the placement session
+     - 0
    * - ``cells_removed``
      - 0
      - the patch leaves every S8 cell with its loads
+     - 0
    * - ``cells_added``
-     - at most 281
+     - at most 285
      - the patch netlist's cells
+     - 285
    * - ``nets_rerouted``
-     - at most 3,884
-     - 376 changed, 3,507 neighbours and one released net of E1's route
+     - at most 4,181
+     - E3's route: 380 changed, 3,793 neighbours, 5 released and 3 that the router changed
+     - 3,877
 
-The neighbours and the released net come from the route, not from the patch's
-synthesis, so the last goal bounds E1 and not a new placement of the patch.
+Sign-off counts 3,877 nets with new wires, fewer than the 4,181 that the
+route took up: some came back on their old wires. It also counts 3 cells
+resized, the final session's Vt swaps. The neighbours and the released nets
+come from the route, not from the patch's synthesis, so the last goal bounds
+E3 and needs a new derivation for E4, which keeps the clock nets.
 
 Results
 -------
 
-E1 has no final database, so no sign-off ran on it and release 1.2 is not built.
-
-.. list-table:: Release 1.1 against E1
+.. list-table:: Release 1.1 against the ECO runs
    :header-rows: 1
 
    * - figure
      - S8 (release 1.1)
      - E1
-   * - cells added, moved, removed
+     - E2
+     - E3
+   * - cells added, moved, removed, resized
      - none
-     - 281, 0, 0
-   * - nets with new wires
+     - 281, 0, 0, 0
+     - 281, 0, 0, 0
+     - 285, 0, 0, 3
+   * - nets with new wires (route's count)
      - none
      - 3,884
+     - 3,885
+     - 4,181 (sign-off: 3,877)
    * - router's detailed-route violations
      - 0
-     - 0 in the routing session
+     - 0 in the scratch session
+     - 0
+     - 0
    * - ``check_drc`` markers on the final layout
      - 556
      - 898, 399 of them new
+     - 560, 57 new
+     - 567, 61 new
+   * - sign-off's DRC deck
+     - pass
+     - not reached
+     - pass
+     - pass
    * - sign-off setup and hold
      - +10.2 ps, +8.5 ps
      - not reached
+     - +7.1 ps, +3.1 ps
+     - +4.8 ps, -3.0 ps
+   * - worst slew at SS
+     - within 250 ps
+     - not reached
+     - 305.5 ps
+     - within 250 ps
    * - state
      - SIGNOFF PASS
      - stopped at the final session's rule check
-
-The patch's timing is known only from the placement estimate of a scratch
-session on the same patch: +36.5 ps setup and +48.5 ps hold on its worst paths
-at SS and FF, against 38 to 187 ps of setup slack on the 32 D pins in S8.
+     - SIGNOFF FAIL (electrical, equiv)
+     - SIGNOFF FAIL (slack, equiv)
 
 Not checked
 -----------
 
-- Sign-off of both ECO configurations, flat timing and the budget table on
-  E1, the ECO's own checks in ``checks/run_all.sh`` and ``make handoff
-  RELEASE=1.2``: none ran, because E1 has no final database.
-- A route of the changed nets that meets every rule. A scratch session, not
-  part of the flow, read the spliced layout, took off the wires of the 256
-  routed nets that the new markers name and of the two nets that DRT-1231 had
-  named, gave them guides by a global route and routed in detail with every
-  other wire kept. It passed the third pass without DRT-1231. Its violations
-  went from 4,198 after the first pass to 778, 639, 551 and 547, and stayed at
-  542 from the sixth pass to the eleventh. All 542 are metal spacing on M1 and
-  M2 between clock nets and the supply rails, at gated clocks and the roots of
-  the slice's clock trees all over the slice, and none names a net that the
-  session routed or is among S8's 556 markers. They look like the clock nets'
-  non-default spacing rule applied against the rails after the layout went
-  through a DEF, which S8's own route did not meet, but this was not traced.
-  Two ways are left open: to run that repair as a step of the final session
-  once the clock-net markers are understood, or to route the whole database
-  with the other wires kept, taking off the wire of each net that DRT-1231
-  names, as often as it takes.
-- ``make signoff`` from a clean checkout was not run this session. It now
-  builds and checks release 1.1 first, and then tries the ECO as a step of
-  its own.
+- Sign-off of the ECO top with ``--record``: a run without it on E2's views
+  failed on its configuration (see *Run E2*), and a run on E3's views passed
+  every check that had reported when this record was written but
+  ``[frozen]``, which stops with "frozen.start is the final layout itself":
+  the ECO leaves T17's database as it is, so the start and the final database
+  are equal. ``signoff/pending`` lists it as a tool row, and the ECO stage
+  compares the two databases byte for byte instead.
+- ``signoff run --release`` on either ECO configuration, the budget table on
+  E3, the ECO's scan-shift, four-state and floorplan checks, ``make handoff
+  RELEASE=1.2`` and ``make signoff`` from a clean checkout: not run.
+- Why the equivalence check cannot decide ``out_tag[3]`` of the key hash,
+  which the ECO does not touch, was not traced; a larger patience than 2 was
+  not tried.
+- E1's trial repair route and its 542 clock-net markers: not followed up,
+  since the whole-database route replaced the scratch session. The 425
+  clock-net spacing violations of E2's third try look like the same rule,
+  which the route now turns off on kept nets.

@@ -266,6 +266,26 @@ table.
      - 0 in the routing session, 399 markers beyond S8's 556 on the spliced layout
      - S8 and 281 cells
      - `ECO echo_ttl`_
+   * - E2
+     - hre_slice
+     - ECO ``echo_ttl`` on S8 routed in the whole database, 281 patch cells; sign-off FAIL (slew on the patch's pass enable and rerouted neighbours, one register undecided in the equivalence check)
+     - +7.1 (sign-off)
+     - 0
+     - +3.1 (sign-off)
+     - 0
+     - 0
+     - S8 and 281 cells
+     - `ECO echo_ttl`_
+   * - E3
+     - hre_slice
+     - as E2 with a buffer for each lane's pass enable, port nets kept and Vt swaps for slew; sign-off with ``--record`` FAIL (hold -3.0 ps at FF, the same undecided register)
+     - +4.8 (sign-off)
+     - 0
+     - -3.0 (sign-off)
+     - 0
+     - 0
+     - S8 and 285 cells, 3 resized
+     - `ECO echo_ttl`_
 
 .. _First placements: 2026-12-22-first-placements.rst
 .. _Slice back end: 2026-12-22-slice-back-end.rst

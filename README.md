@@ -49,16 +49,23 @@ not built and not signed off. On the patched RTL, the CI run of the ECO slice's
 configuration (`--only lock,design,bench,coverage,mutants` in a clean clone of
 commit `d072998`) passes the bench, 15 of 15 runs at 7.0 cycles per reply,
 with 98.4% line and 97.4% branch coverage, and catches 93.3% of all mutants
-and 95.0% of the control mutants. The ECO's layout stage on S8 (run E1) placed its 281 cells with no S8
-cell moved and routed its nets with no violation in the routing session, but
-its final session stops on 399 markers of OpenROAD's rule check that S8's own
-layout does not have (*ECO echo_ttl* under `runs/`). `signoff/pending` lists it
-as `eco_echo_ttl`, and `v1.2` is not tagged.
+and 95.0% of the control mutants. The ECO's layout stage routes the changed
+nets and the patch's neighbours in S8's own database with every other wire
+kept. Its run E3 added 285 cells, moved and removed none, resized 3 by Vt swaps,
+and gave 3,877 nets new wires with no router violation; its slice sign-off with
+`--record` passes 27 checks, DRC, LVS, slew and `[frozen]` among them, and
+fails two: hold misses by 3.0 ps at FF (setup +4.8 ps; S8: +10.2 and +8.5),
+on a path whose launching leaf clock net the route took again, and the
+equivalence check leaves one key-hash register undecided (*ECO echo_ttl*
+under `runs/`). Run E4, which keeps every clock net's wire, was started and
+had not finished. `signoff/pending` lists the ECO as `eco_echo_ttl`, and
+`v1.2` is not tagged.
 
 The RTL is frozen at commit `78c8dc9` (`rtl/` and `sim/`): any later change to
 them needs a reason from a report, a review or a failing test.
 `signoff/pending` holds two rows of the project's own, `bench_mutants` and
-`eco_echo_ttl`, and none for either level of release 1.1 or for flat timing.
+`eco_echo_ttl`, two tool rows for the ECO top's `[frozen]` and goals, and
+none for either level of release 1.1 or for flat timing.
 The run records are under `runs/` (*Closure*, *Repeatable top*, *ECO
 echo_ttl*), the hand-off is described in the *grenadine-hre integration
 notes*, and the limits and open points are listed below the targets.
@@ -151,15 +158,18 @@ under `runs/`.
   `mgmt_regs.rec_req_host` (line 294) matters only for two record accesses in
   consecutive cycles, which the management port never makes. They stay open
   in `signoff/pending` (`bench_mutants`).
-- The ECO `echo_ttl` has no final layout. Its routing session holds every
-  other net as special wires, and the router did not keep its corner-spacing
-  and end-of-line rules against those, so the spliced layout has 399 markers
-  of OpenROAD's rule check beyond S8's 556, most of them between a new wire and
-  a held one. The final session fails on them, so the ECO's sign-off, flat
-  timing, budget table, own checks and hand-off did not run. Routing the whole
-  database with the other wires kept stopped twice in its third pass on a pin
-  without access point (DRT-1231) of a net that the ECO had not touched. The
-  next steps are given in the run record *ECO echo_ttl*.
+- The ECO `echo_ttl` is not signed off. Run E3's slice misses hold by 3.0 ps
+  at FF (`u_reply_rewrite.target[116]` into `tx_tlast`'s scan input), and so
+  does flat timing of E3 with T17 (-3.04 ps, 2 of 9,816 checks); the
+  equivalence check cannot decide `u_insert_engine.u_key_hash.out_tag[3]`,
+  which the ECO does not touch, with `patience = 2`; and sign-off's `[frozen]`
+  stops on the top, whose database the ECO leaves equal to T17's
+  (`signoff/pending` row `eco_top_frozen`, a tool row; the ECO stage compares
+  the two databases byte for byte instead). The ECO top keeps release 1.1's
+  slice abstract, which covers E3's shapes: E3's own abstract ends 0.288 um
+  lower at the top edge. `signoff run --release`, the ECO's own checks and
+  `make handoff RELEASE=1.2` did not run. The next steps are in the run record
+  *ECO echo_ttl*.
 - `make signoff` now runs the ECO after release 1.1's sign-off and own checks,
   and lists the ECO's steps as failed while its final session fails. It was
   not run from a clean checkout after that change.
@@ -171,7 +181,10 @@ OpenROAD, Verilator 5, Icarus Verilog 13, KLayout and Python 3 with pytest
 (Debian package `python3-pytest`). Sign-off is the machine's `signoff` command,
 configured in `signoff/hre_slice.toml` and `signoff/hre.toml`, and for the ECO
 in `signoff/hre_slice_echo_ttl.toml` and `signoff/hre_echo_ttl.toml`; only its verdict
-SIGNOFF PASS counts as signed off. The protocol model check needs the Debian
+SIGNOFF PASS counts as signed off. Where the command cannot judge the ECO top's
+`[frozen]` table (its database equals the start), the rows beginning 'tool:' in
+`signoff/pending` say so, and the ECO stage's byte comparison of the two
+databases stands in. The protocol model check needs the Debian
 package `rumur` and a C compiler, which `.ci/run` installs.
 
 ## Commands
