@@ -378,13 +378,17 @@ Results
 Not checked
 -----------
 
-- Sign-off of the ECO top with ``--record``: a run without it on E2's views
-  failed on its configuration (see *Run E2*), and a run on E3's views passed
-  every check that had reported when this record was written but
-  ``[frozen]``, which stops with "frozen.start is the final layout itself":
-  the ECO leaves T17's database as it is, so the start and the final database
-  are equal. ``signoff/pending`` lists it as a tool row, and the ECO stage
-  compares the two databases byte for byte instead.
+- Sign-off of the ECO top with ``--record``. A run without it on E3's views
+  (``signoff run signoff/hre_echo_ttl.toml -j 6``) gave SIGNOFF FAIL with 27
+  checks passed, drc, lvs, macros, slack (setup +1.8 ps, hold +9.0 ps; T17 on
+  S8's views: +18.9 and +9.0) and the flat-equivalence checks among them, and
+  four that did not pass: ``[frozen]`` stops with "frozen.start is the final
+  layout itself", since the ECO leaves T17's database as it is, and so the
+  goals, which are its figures, have none (``signoff/pending`` lists both as
+  tool rows, and the ECO stage compares the two databases byte for byte
+  instead); levels, since no passing run of the slice has judged E3's GDS;
+  and record. Where the top's setup slack went from +18.9 to +1.8 ps on E3's
+  views was not traced.
 - ``signoff run --release`` on either ECO configuration, the budget table on
   E3, the ECO's scan-shift, four-state and floorplan checks, ``make handoff
   RELEASE=1.2`` and ``make signoff`` from a clean checkout: not run.
