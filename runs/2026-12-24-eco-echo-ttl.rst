@@ -285,7 +285,14 @@ since the patch stands in a few groups beside the output registers.
 
 For E4 the route keeps every clock net's wire, as it keeps macro and port
 nets, and releases from the start the two kept nets that E3's round 1 named.
-E4 was started at the end of this record's session and had not finished.
+E4 routed in two rounds with no violation (4,065 nets: 3,677 neighbours, 6
+released, the rest changed by the patch or by the router; round 1 left one
+violation that released one more kept net). Its final session made 6 Vt swaps
+for slew, and its ``check_drc`` reads 564 markers, 64 of them new, 7 between
+two nets. The flow's own final report reads +5.6 ps setup and +9.1 ps hold
+(E3: +3.9 and -3.0), the worst hold now at
+``u_lookup_ctx.g_context[0].entry_hosts[29]``'s scan input at FF. Its sign-off
+was started at the end of this record's session and had not finished.
 
 Goals
 -----
