@@ -291,8 +291,13 @@ violation that released one more kept net). Its final session made 6 Vt swaps
 for slew, and its ``check_drc`` reads 564 markers, 64 of them new, 7 between
 two nets. The flow's own final report reads +5.6 ps setup and +9.1 ps hold
 (E3: +3.9 and -3.0), the worst hold now at
-``u_lookup_ctx.g_context[0].entry_hosts[29]``'s scan input at FF. Its sign-off
-was started at the end of this record's session and had not finished.
+``u_lookup_ctx.g_context[0].entry_hosts[29]``'s scan input at FF. Its slice sign-off
+without ``--record`` (``--out build/signoff/e4-hre_slice_echo_ttl``) gave
+SIGNOFF FAIL with 29 checks passed, slack among them (setup +5.6 ps, hold
++9.0 ps), 285 cells added, 6 resized, none moved and 3,742 nets with new
+wires; only the equivalence check failed, on the same undecided key-hash
+register. Its row in ``runs/signoff.csv`` and the top's sign-off on its views
+are still to be made.
 
 Goals
 -----

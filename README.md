@@ -57,8 +57,9 @@ and gave 3,877 nets new wires with no router violation; its slice sign-off with
 fails two: hold misses by 3.0 ps at FF (setup +4.8 ps; S8: +10.2 and +8.5),
 on a path whose launching leaf clock net the route took again, and the
 equivalence check leaves one key-hash register undecided (*ECO echo_ttl*
-under `runs/`). Run E4, which keeps every clock net's wire, was started and
-had not finished. `signoff/pending` lists the ECO as `eco_echo_ttl`, and
+under `runs/`). Run E4, which keeps every clock net's wire, passes 29 checks
+of its slice sign-off (without `--record`), hold +9.0 ps among them, and fails
+only the equivalence check on that register. `signoff/pending` lists the ECO as `eco_echo_ttl`, and
 `v1.2` is not tagged.
 
 The RTL is frozen at commit `78c8dc9` (`rtl/` and `sim/`): any later change to
