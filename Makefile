@@ -89,16 +89,16 @@ clean:
 # The pin tables, the floorplan drawing and the manifest are generated and committed. TOP_RUN and
 # SLICE_RUN name the runs of the final databases, and BUDGET_TABLE is the port budget table that make
 # signoff writes. None of these targets builds a layout; make signoff does. RELEASE=1.2 gathers the top of
-# T17 with the slice of the ECO echo_ttl, whose pins, abstract and top layout are release 1.1's.
+# T17 with the slice of the ECO echo_ttl, whose pins and top layout are release 1.1's.
 RELEASE ?= 1.1
 TOP_RUN ?= T17
 BASE_SLICE_RUN ?= S8
-ECO_SLICE_RUN ?= E3
+ECO_SLICE_RUN ?= E4
 ifeq ($(RELEASE),1.2)
 SLICE_RUN ?= $(ECO_SLICE_RUN)
 BUDGET_TABLE ?= build/checks/budgets/echo_ttl/budgets.tsv
 HANDOFF_ENV = TOP_RUN=$(TOP_RUN) SLICE_RUN=$(SLICE_RUN) BUDGET_TABLE=$(BUDGET_TABLE) SLICE_DIR=$(ECO_TTL_SLICE) \
-  TOP_GDS=$(ECO_TTL_TOP)/final.gds
+  TOP_GDS=$(ECO_TTL_TOP)/final.gds MANIFEST=doc/handoff_manifest_1.2.txt
 else
 SLICE_RUN ?= $(BASE_SLICE_RUN)
 BUDGET_TABLE ?= build/checks/budgets/budgets.tsv

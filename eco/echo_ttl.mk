@@ -15,7 +15,7 @@ ECO_TTL_SLICE_ENV = $(FLOW_ENV) DESIGN=hre_slice OUT_DIR=$(ECO_TTL_SLICE) MACROS
   SDC=constraints/hre_slice.sdc NUM_THREADS=$(ECO_TTL_THREADS)
 
 .PHONY: eco-echo-ttl-src eco-echo-ttl-synth eco-echo-ttl-slice eco-echo-ttl-views eco-echo-ttl-top eco-echo-ttl \
-  eco-echo-ttl-bench eco-echo-ttl-mutants
+  eco-echo-ttl-bench eco-echo-ttl-mutants eco-echo-ttl-equiv
 
 eco-echo-ttl-src: $(ECO_TTL)/src.done
 eco-echo-ttl-synth: $(ECO_TTL_SLICE)/synth.v
@@ -152,29 +152,30 @@ $(ECO_TTL_VIEWS)/hre_slice_%.lib: $(ECO_TTL_VIEWS)/hre_slice_func_%.lib $(ECO_TT
 	  --shift $(ECO_TTL_VIEWS)/hre_slice_shift_$*.lib \
 	  --scan-pins $(ECO_TTL_VIEWS)/hre_slice_func_$*.no_arcs --out $@
 
-# The top keeps release 1.1's layout, which was placed and routed with release 1.1's slice abstract.
-# Abstract of the ECO slice for the top: release 1.1's, which the top was routed with
+# Abstract of the ECO slice for the top
 # The ECO changes no pin. Its own abstract takes its obstructions from the extent of the wires, and a
 # rerouted net near the slice's edge can shrink them (run E2: the top edge from 210.947 to 210.659 um), so
 # the check passes when every line but the obstructions is equal and each obstruction of the ECO lies
-# inside release 1.1's. Release 1.1's abstract then covers every shape of the ECO slice, and the top
-# keeps it.
+# inside release 1.1's. T17's wires, which were routed against release 1.1's abstract, then clear every
+# shape of the ECO slice, and the top needs no repair.
 $(ECO_TTL)/abstract_check.txt: $(ECO_TTL_VIEWS)/hre_slice.lef $(SLICE_VIEWS)/hre_slice.lef \
   eco/echo_ttl/abstract_check.py
 	$(PYTHON) eco/echo_ttl/abstract_check.py $(SLICE_VIEWS)/hre_slice.lef $(ECO_TTL_VIEWS)/hre_slice.lef $@
 
 $(ECO_TTL_TOP_LEF): $(ECO_TTL)/abstract_check.txt
 	@mkdir -p $(@D)
-	cp $(SLICE_VIEWS)/hre_slice.lef $@
+	cp $(ECO_TTL_VIEWS)/hre_slice.lef $@
 
-# Database of the top: release 1.1's, which the ECO leaves as it is
-# Sign-off of the ECO's top reads this copy and compares it with release 1.1's in its [frozen] table.
-# Sign-off's [frozen] does not judge a database equal to its start, so the stage itself compares the two.
-$(ECO_TTL_TOP)/final.odb: $(TOP_BUILD)/final.odb $(ECO_TTL_TOP_LEF)
-	@mkdir -p $(@D)
-	cp $(TOP_BUILD)/final.odb $@
-	cmp $(TOP_BUILD)/final.odb $@
-	@echo "eco: the ECO top's database equals T17's, byte for byte"
+# Database of the top: T17's layout on the ECO slice's abstract
+# The stage reads T17's final DEF with the ECO slice's own abstract and changes nothing else, and the
+# top's [frozen] table compares the result with T17's database.
+$(ECO_TTL_TOP)/final.stamp: $(TOP_BUILD)/final.def $(ECO_TTL_TOP_LEF) FORCE
+	$(call stamp,$(TOP_BUILD)/final.def $(ECO_TTL_TOP_LEF) eco/echo_ttl/top_eco_db.tcl $(FLOW_DIR)/platform.tcl,$(VT_LIST))
+
+$(ECO_TTL_TOP)/final.odb: $(ECO_TTL_TOP)/final.stamp
+	$(call run_stage,$(ECO_TTL_TOP),final_db,$(TOP_BACKEND_ENV) OUT_DIR=$(ECO_TTL_TOP) SLICE_LEF=$(ECO_TTL_TOP_LEF) \
+	  TOP_DEF=$(TOP_BUILD)/final.def,$(TOP_OPENROAD_RUN) eco/echo_ttl/top_eco_db.tcl)
+	@grep -E '^eco:' $(ECO_TTL_TOP)/logs/final_db.log || true
 
 # Layout stream of the top: release 1.1's layout with the ECO slice's layout merged
 $(ECO_TTL_TOP)/final.gds: $(TOP_BUILD)/final.def $(ECO_TTL_TOP_LEF) $(ECO_TTL_SLICE)/final.gds \
@@ -187,3 +188,18 @@ $(ECO_TTL_TOP)/final.gds: $(TOP_BUILD)/final.def $(ECO_TTL_TOP_LEF) $(ECO_TTL_SL
 $(ECO_TTL_TOP)/final.png: $(ECO_TTL_TOP)/final.gds
 	$(call run_stage,$(ECO_TTL_TOP),final_picture,$(TOP_BACKEND_ENV) OUT_DIR=$(ECO_TTL_TOP),$(PYTHON_EXE) \
 	  $(FLOW_DIR)/top_gds.py --picture $(ECO_TTL_TOP)/final.gds --out $@)
+
+# Own proof of the register that sign-off's equivalence check leaves undecided
+# The self-test mutates one gate of the layout's cone, and the prover must reject it.
+ECO_TTL_EQUIV_REGISTER := u_insert_engine.u_key_hash.out_tag[3]
+ECO_TTL_EQUIV_ARGS = '$(ECO_TTL_EQUIV_REGISTER)' --gold $(ECO_TTL_SLICE)/synth.v --gate $(ECO_TTL_SLICE)/final.v
+
+eco-echo-ttl-equiv: $(ECO_TTL_SLICE)/synth.v $(ECO_TTL_SLICE)/final.v
+	$(PYTHON) eco/echo_ttl/equiv_register.py $(ECO_TTL_EQUIV_ARGS) --work $(ECO_TTL)/equiv_register/proof \
+	  --report $(ECO_TTL)/reports/equiv_register.txt
+	@if $(PYTHON) eco/echo_ttl/equiv_register.py $(ECO_TTL_EQUIV_ARGS) --self-test \
+	  --work $(ECO_TTL)/equiv_register/self_test --report $(ECO_TTL)/reports/equiv_register_self_test.txt; then \
+	  echo "equiv-register: the self-test's mutant was not rejected"; exit 1; fi
+	@grep -q '^self-test passed' $(ECO_TTL)/reports/equiv_register_self_test.txt
+	@grep -q '^verdict Networks are NOT EQUIVALENT' $(ECO_TTL)/reports/equiv_register_self_test.txt
+	@echo "equiv-register: $(ECO_TTL_EQUIV_REGISTER) proved, and the self-test's mutant rejected"

@@ -12,6 +12,7 @@ python_klayout=${PYTHON_EXE:-python3}
 top=build/flow/hre
 slice=${SLICE_DIR:-build/flow/hre_slice}
 top_gds=${TOP_GDS:-$top/final.gds}
+manifest=${MANIFEST:-doc/handoff_manifest.txt}
 views=$slice/abstract
 out=build/handoff
 work=build/handoff-work
@@ -198,8 +199,8 @@ done
 progress "writing the manifest"
 python3 handoff/manifest.py --root "$out" --sources "$sources" --commit "$commit" \
   --run "hre=$top_run" --run "hre_slice=$slice_run" --out "$out/MANIFEST.txt" || fail "the manifest could not be written"
-cp "$out/MANIFEST.txt" doc/handoff_manifest.txt
-progress "wrote $out with $(grep -c '^[a-z]' "$out/MANIFEST.txt") entries, copied the manifest to doc/handoff_manifest.txt"
+cp "$out/MANIFEST.txt" "$manifest"
+progress "wrote $out with $(grep -c '^[a-z]' "$out/MANIFEST.txt") entries, copied the manifest to $manifest"
 if [ $budget_missing -eq 1 ]; then
   fail "the budget table is missing${budget_table:+ ($budget_table does not exist)}, so the hand-off is incomplete"
 fi

@@ -48,8 +48,8 @@ name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.v"]
 
 # Slice views
-# Abstract and timing models of the ECO slice. The abstract is release 1.1's, which the top was laid out
-# with; the ECO stage checks that it covers every shape of the ECO slice.
+# Abstract and timing models of the ECO slice. Each obstruction of its abstract lies inside release
+# 1.1's, which the top was routed against, so T17's wires clear the ECO slice.
 [[macro]]
 name = "hre_slice"
 lef = "build/eco/echo_ttl/views/hre_slice.lef"

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""Check that release 1.1's slice abstract serves the ECO slice.
+"""Check that the ECO slice's abstract lies inside release 1.1's.
 
 Every line outside the obstruction blocks must be equal: the macro, its size, every pin and its shapes.
 Each obstruction rectangle of the ECO's own abstract must lie inside the one at the same place in
-release 1.1's, on the same layer, so that release 1.1's abstract covers every shape of the ECO slice.
+release 1.1's, on the same layer, so that wires routed against release 1.1's abstract clear the ECO slice.
 """
 
 import re
@@ -49,7 +49,7 @@ def main():
         sys.exit("abstract check: " + "; ".join(errors))
     with open(out_path, "w") as out:
         out.write("the ECO slice's own abstract equals release 1.1's but for %d obstruction rectangles, each "
-                  "inside release 1.1's, so release 1.1's abstract serves the ECO slice\n" % inside)
+                  "inside release 1.1's, so the top's wires clear the ECO slice\n" % inside)
     print(open(out_path).read().strip())
 
 
