@@ -44,6 +44,7 @@ step "ECO bench, project runs" make --no-print-directory eco-echo-ttl-bench
 step "ECO mutants of the new logic" make --no-print-directory eco-echo-ttl-mutants
 step "signoff hre_slice_echo_ttl" signoff run signoff/hre_slice_echo_ttl.toml -j 8 --record
 step "signoff hre_echo_ttl" signoff run signoff/hre_echo_ttl.toml -j 8 --record
+step "ECO equivalence of the undecided register" make --no-print-directory eco-echo-ttl-equiv
 step "ECO four-state, netlists" env OUT=build/checks/fourstate/echo_ttl \
   bash checks/fourstate/run.sh --netlist build/flow/hre/final.v $eco_slice/final.v
 step "ECO scan shift, slice" env LEVEL=hre_slice STAGE=final SLICE_DIR=$eco_slice \
