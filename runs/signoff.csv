@@ -71,10 +71,10 @@ hre_slice_echo_ttl,core_area_um2,28844.6
 hre_slice_echo_ttl,die_area_um2,29811.3
 hre_slice_echo_ttl,excepted_endpoints,0
 hre_slice_echo_ttl,exceptions,2
-hre_slice_echo_ttl,hold_slack_ns,-0.003041
+hre_slice_echo_ttl,hold_slack_ns,0.009015
 hre_slice_echo_ttl,period_ns,0.94118
-hre_slice_echo_ttl,power_mw,49.7565
-hre_slice_echo_ttl,setup_slack_ns,0.004776
+hre_slice_echo_ttl,power_mw,49.7488
+hre_slice_echo_ttl,setup_slack_ns,0.005649
 hre_slice_echo_ttl,synth_cells,34551
 hre_slice_echo_ttl,timed_endpoints,32316
-hre_slice_echo_ttl,wire_length_um,347601
+hre_slice_echo_ttl,wire_length_um,347996

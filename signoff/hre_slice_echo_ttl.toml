@@ -3,7 +3,7 @@ design = "designs/hre_slice_echo_ttl.json"
 
 # The equivalence check left one register of the key hash, which the ECO does not touch, undecided within
 # the default time in run E2: the layout keeps S8's structure there, and the patched RTL is synthesized
-# anew.
+# anew. A patience of 8 left it undecided as well.
 patience = 2
 
 [[mode]]
@@ -48,9 +48,9 @@ keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "a functional ECO on the signed-off slice adds logic in front of 32 output register inputs and changes nothing else"
 
 # ECO targets
-# The patch netlist maps to 285 cells and changes 380 nets. The route of run E3 also takes the wires off
-# the nets with a wire within 1.5 um of a patch cell (3,793, macro and port nets kept) and off five kept
-# nets that routes named, and the router changed the wires of three more, so at most 4,181 nets get new
+# The patch netlist maps to 285 cells and changes 380 nets. The route of run E4 also takes the wires off
+# the nets with a wire within 1.5 um of a patch cell (3,677, macro, port and clock nets kept) and off six
+# kept nets that routes named, and the router changed the wires of two more, so at most 4,065 nets get new
 # wires (derived in the ECO's run record). The final session's Vt swaps resize cells in place.
 [[goal]]
 figure = "cells_moved"
@@ -66,7 +66,7 @@ max = 285
 
 [[goal]]
 figure = "nets_rerouted"
-max = 4181
+max = 4065
 
 [[macro]]
 name = "fakeram_256x64"
