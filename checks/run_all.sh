@@ -60,7 +60,8 @@ step "ECO port budgets" env SOURCE="top ${TOP_RUN:-unnamed}, slice ${ECO_SLICE_R
 step "ECO SLVT share" env INPUTS=final NETLIST_SLICE=$eco_slice/final.v OUT=build/checks/slvt/echo_ttl \
   bash checks/slvt/run.sh
 step "ECO IR-drop split" env REPORT_SLICE=build/signoff/hre_slice_echo_ttl/report.json \
-  REPORT_TOP=build/signoff/hre_echo_ttl/report.json OUT=build/checks/ir_split/echo_ttl bash checks/ir_split/run.sh
+  REPORT_TOP=build/signoff/hre_echo_ttl/report.json NAME_SLICE=hre_slice_echo_ttl NAME_TOP=hre_echo_ttl \
+  OUT=build/checks/ir_split/echo_ttl bash checks/ir_split/run.sh
 
 echo "run-all: results"
 for line in "${results[@]}"; do

@@ -26,6 +26,33 @@ hre,setup_slack_ns,0.018921
 hre,synth_cells,21928
 hre,timed_endpoints,36608
 hre,wire_length_um,474295
+hre_echo_ttl,bench_cycles,21381
+hre_echo_ttl,bench_cycles_per_reply,7
+hre_echo_ttl,bench_drops_no_resource,0
+hre_echo_ttl,bench_overload_cycles_per_reply,9.8
+hre_echo_ttl,bench_overload_drops_no_resource,134
+hre_echo_ttl,bench_reply_latency_max_cycles,39
+hre_echo_ttl,bench_reply_turnaround_max_cycles,30
+hre_echo_ttl,bench_reply_turnaround_min_cycles,26
+hre_echo_ttl,bench_request_spacing_cycles,7
+hre_echo_ttl,bench_requests_in_flight_max,6
+hre_echo_ttl,bench_throttle_cycles_per_reply,7
+hre_echo_ttl,bench_throttle_drops_no_resource,0
+hre_echo_ttl,bench_traffic_end_ns,16188.8
+hre_echo_ttl,bench_traffic_start_ns,15175.1
+hre_echo_ttl,cell_area_um2,5070.44
+hre_echo_ttl,core_area_um2,146139
+hre_echo_ttl,die_area_um2,148358
+hre_echo_ttl,excepted_endpoints,352
+hre_echo_ttl,exceptions,6
+hre_echo_ttl,hold_slack_ns,0.009044
+hre_echo_ttl,max_delays_ns,0.94118
+hre_echo_ttl,period_ns,0.94118
+hre_echo_ttl,power_mw,201.558
+hre_echo_ttl,setup_slack_ns,0.015304
+hre_echo_ttl,synth_cells,21928
+hre_echo_ttl,timed_endpoints,36608
+hre_echo_ttl,wire_length_um,474295
 hre_slice,bench_cycles,21381
 hre_slice,bench_cycles_per_reply,7
 hre_slice,bench_drops_no_resource,0

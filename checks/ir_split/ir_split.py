@@ -39,6 +39,8 @@ def main():
     parser.add_argument("--limits-slice", type=Path, default=Path("signoff/hre_slice.limits.toml"))
     parser.add_argument("--limits-top", type=Path, default=Path("signoff/hre.limits.toml"))
     parser.add_argument("--total", type=float, required=True)
+    parser.add_argument("--name-slice", default="hre_slice", help="configuration name in the slice report")
+    parser.add_argument("--name-top", default="hre", help="configuration name in the top report")
     arguments = parser.parse_args()
     checks = 0
     failures = []
@@ -46,12 +48,13 @@ def main():
 
     # Read each level's figure and limit
     rows = []
-    for name, report, limits in (("hre_slice", arguments.report_slice, arguments.limits_slice),
-                                 ("hre", arguments.report_top, arguments.limits_top)):
+    levels = (("hre_slice", arguments.name_slice, arguments.report_slice, arguments.limits_slice),
+              ("hre", arguments.name_top, arguments.report_top, arguments.limits_top))
+    for name, configuration, report, limits in levels:
         checks += 1
         try:
             limit = level_limit(limits)
-            value, verdict = drop(report, name)
+            value, verdict = drop(report, configuration)
         except (OSError, ValueError, json.JSONDecodeError, tomllib.TOMLDecodeError) as error:
             failures.append(f"{name}: {error}")
             rows.append((name, str(report), "none", "", "FAIL"))

@@ -7,6 +7,8 @@ cd "$(dirname "$0")/../.."
 report_slice=${REPORT_SLICE:-build/signoff/full-hre_slice/report.json}
 report_top=${REPORT_TOP:-build/signoff/full-hre/report.json}
 out=${OUT:-build/checks/ir_split}
+name_slice=${NAME_SLICE:-hre_slice}
+name_top=${NAME_TOP:-hre}
 
 command -v python3 > /dev/null || { echo "ir-split: FAIL python3 not found"; echo "ir-split: 1 checks, 1 failed"; exit 1; }
 mkdir -p "$out/fault_over" "$out/fault_top" "$out/fault_missing"
@@ -15,7 +17,7 @@ mkdir -p "$out/fault_over" "$out/fault_top" "$out/fault_missing"
 # The 3% static drop of each rail is split between the levels, because the slice's drop adds to the top's.
 echo "ir-split: slice $report_slice, top $report_top"
 python3 checks/ir_split/ir_split.py --report-slice "$report_slice" --report-top "$report_top" --total 3.0 \
-  | tee "$out/clean.log"
+  --name-slice "$name_slice" --name-top "$name_top" | tee "$out/clean.log"
 clean=${PIPESTATUS[0]}
 
 # Write made-up reports: a slice over its share, a top within its own, and a slice report without the figure
