@@ -575,26 +575,31 @@ RTL.
 ECO echo_ttl (release 1.2)
 ==========================
 
-Release 1.2 is to be release 1.1 with the functional ECO ``echo_ttl``, which
+Release 1.2 is release 1.1 with the functional ECO ``echo_ttl``, which
 changes only the TTL, hop limit and IPv4 header checksum of echo replies
-(*grenadine-hre interface*, section Reply TTL and hop limit). It is built but
-not signed off, so the hand-off stays release 1.1. The ECO is made inside the slice
-alone, on S8's routed database, and leaves the following as they are:
+(*grenadine-hre interface*, section Reply TTL and hop limit). It is the slice
+of ECO run E4 in T17's top layout. It is not signed off: sign-off gives
+SIGNOFF OPEN at both levels, because its equivalence check leaves one slice
+register undecided, which the project's own proof covers (*grenadine-hre*,
+section Status). The ECO is made inside the slice alone, on S8's routed
+database, and leaves the following as they are:
 
 - Every pin of the slice and of the top, with its order and shape, and the
   outline of both levels.
-- The slice abstract: the ECO hands on release 1.1's. The ECO's make stage
-  checks that the ECO slice's own abstract has the same pins and that each of
-  its obstructions lies inside release 1.1's (run E3's ends 0.288 um lower at
-  the top edge), so release 1.1's abstract covers every shape of the ECO
-  slice.
-- The top's netlist, placement, clock tree, routing and SPEF.
+- The top's netlist, placement, clock tree, routing, fill and SPEF. The top's
+  sign-off compares its database with T17's and finds all of them equal.
+- The registers, the register map, the port timing budgets and the latency
+  through the spine.
 
-For the chip, the ECO brings a new slice netlist, slice SPEF, slice GDS and
-slice timing models (Liberty), and a new top GDS with the ECO slice merged.
-The registers, the register map, the port timing budgets and the latency
-through the spine do not change. ``make handoff RELEASE=1.2`` gathers that
-hand-off once the ECO is signed off.
+For the chip, the ECO brings a new slice netlist, SPEF, GDS, abstract and
+timing models (Liberty), and a new top GDS with the ECO slice merged. The
+slice abstract has the same pins as release 1.1's; its obstructions on twelve
+layers end 0.288 um lower at the top edge, inside release 1.1's. A top routed
+against release 1.1's abstract therefore clears the ECO slice. Flat timing of
+T17 with the ECO slice passes in both modes at SS, TT and FF (setup +5.65 ps,
+hold +6.37 ps), and every port stays within its budget share.
+``make handoff RELEASE=1.2`` gathers that hand-off into ``build/handoff/``,
+and its manifest is committed as ``doc/handoff_manifest_1.2.txt``.
 
 
 Limits and open points

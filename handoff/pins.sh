@@ -15,9 +15,10 @@ fail() {
 }
 
 # Write the table and the geometry of each level
-for entry in "hre $top_run" "hre_slice $slice_run"; do
+slice_dir=${SLICE_DIR:-build/flow/hre_slice}
+for entry in "hre $top_run build/flow/hre" "hre_slice $slice_run $slice_dir"; do
   set -- $entry
-  odb=build/flow/$1/final.odb
+  odb=$3/final.odb
   [ -f "$odb" ] || fail "$odb does not exist; build it with make signoff"
   env ODB="$odb" TABLE="$out/$1_pins.csv" GEOMETRY="$out/$1.tsv" RUN="$2" \
     timeout 300 openroad -no_init -no_splash -exit -threads 1 handoff/layout_dump.tcl > "$out/$1.log" 2>&1 \

@@ -9,7 +9,9 @@ Reply TTL and hop limit. Release 1.1's RTL, scripts and databases stay as they
 are, so ``make signoff`` still rebuilds S8 and T17. The ECO is a set of patches
 in ``eco/echo_ttl/`` and a scripted stage on S8's final database (runs E1 to
 E4). The top keeps T17's layout, with the ECO slice merged into its stream.
-Release 1.2 is to be T17 with the first ECO run that signs off; none has yet.
+Release 1.2 is T17 with E4's slice. It is not signed off, because sign-off's
+equivalence check leaves one slice register undecided, for which an own proof
+stands in.
 
 Change
 ------
@@ -46,7 +48,7 @@ buffer only. A first patch of 273 cells hung six more loads on
 ``fifo_head``'s QN (81 to 152 ps) and passed the data through AO32 and OR3,
 and read -73.7 ps at ``tx_tdata[99]`` on the placement estimate.
 
-The stage has three sessions (``make eco-echo-ttl-slice``). Runs E2 and E3
+The stage has three sessions (``make eco-echo-ttl-slice``). Runs E2 to E4
 use the route described here; E1 used a scratch session, described under
 *Run E1* below.
 
@@ -57,7 +59,8 @@ use the route described here; E1 used a scratch session, described under
    cell moved, and takes the wires off the nets whose pins changed.
 #. ``slice_eco_route.tcl`` reads the patched database. It takes the wires off
    the patch's neighbours (each net with a wire within 1.5 um of a patch cell,
-   except nets on a macro pin or a port) and off the nets listed in
+   except nets on a macro pin or a port and, from E4 on, clock nets) and off
+   the nets listed in
    ``eco/echo_ttl/route_release.txt``, gives the nets without wires guides by
    a global route, and clears the guides of every other net. The detailed
    router routes only nets with guides; a kept net's wire stays as it is and
@@ -285,19 +288,138 @@ since the patch stands in a few groups beside the output registers.
 
 For E4 the route keeps every clock net's wire, as it keeps macro and port
 nets, and releases from the start the two kept nets that E3's round 1 named.
-E4 routed in two rounds with no violation (4,065 nets: 3,677 neighbours, 6
-released, the rest changed by the patch or by the router; round 1 left one
-violation that released one more kept net). Its final session made 6 Vt swaps
-for slew, and its ``check_drc`` reads 564 markers, 64 of them new, 7 between
-two nets. The flow's own final report reads +5.6 ps setup and +9.1 ps hold
-(E3: +3.9 and -3.0), the worst hold now at
-``u_lookup_ctx.g_context[0].entry_hosts[29]``'s scan input at FF. Its slice sign-off
-without ``--record`` (``--out build/signoff/e4-hre_slice_echo_ttl``) gave
-SIGNOFF FAIL with 29 checks passed, slack among them (setup +5.6 ps, hold
-+9.0 ps), 285 cells added, 6 resized, none moved and 3,742 nets with new
-wires; only the equivalence check failed, on the same undecided key-hash
-register. Its row in ``runs/signoff.csv`` and the top's sign-off on its views
-are still to be made.
+
+Run E4
+------
+
+E4 is release 1.2's slice. Its route took two rounds at eight threads::
+
+    eco: round 1, 3677 neighbours of the patch cells and 5 released nets lose their wires, 316 macro, 101 port and 116 clock nets beside the patch keep theirs
+    eco: round 1 of the detailed route ends with 1 violations
+    eco: 1 violations of the ECO's nets name 1 kept nets, released next
+    eco: round 2 of the detailed route ends with 0 violations
+    eco: 4065 nets routed: 3677 neighbours, 6 released, the rest changed by the patch or ripped up by the router
+
+Round 1 named the leaf clock net ``clknet_leaf_16_u_reply_rewrite.fifo_clk[0]``,
+which round 2 released; its passes read 6,999, 461, 344, 25, 7, 7 and 0. The
+stage took 33 minutes. The 4,065 nets are the 380 changed ones, the 3,677
+neighbours, the 6 released nets and two that the router changed.
+
+The swap session moved six drivers to SLVT for slew (``_53135_``,
+``_44320_``, ``_43742_``, ``_36540_``, ``input5208`` and
+``u_reply_rewrite.source_tail[33]``). The final session's ``check_drc`` reads
+564 markers, 64 of them not on S8's layout, 7 of those between two nets, and
+the flow's own final report reads::
+
+    report: eco_final wns_ps 5.6 tns_ps 0.0 worst_hold_ps 9.1 cells 395979 slvt_pct 5.1 ...
+
+E4's slice sign-off, ``signoff run signoff/hre_slice_echo_ttl.toml -j 8
+--record``, gave SIGNOFF OPEN: 28 checks passed, slack (+5.6 ps setup, +9.0 ps
+hold), electrical, drc, lvs, routing, ir, frozen, goals, bench, coverage and
+mutants among them, and equiv stayed open as the tool row
+``hre_slice_echo_ttl:equiv`` of ``signoff/pending``::
+
+    OPEN  equiv        5 of 6 items passed, 221 s
+            error registers: 1 of 7393 registers' next states are undecided: u_insert_engine.u_key_hash.out_tag[3]
+    SIGNOFF OPEN hre_slice_echo_ttl (not signed off): 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures replace E3's rows in ``runs/signoff.csv``. The picture of E4's
+final layout is ``doc/pictures/hre_slice_eco_E4.png``.
+
+Equivalence of ``out_tag[3]``
+-----------------------------
+
+The check's prover is ABC, run as ``&fraig -x -C 50000; &sat -a -z -C
+50000``. A run with ``patience = 8`` in place of 2 used the same command and
+left the same register undecided, so the patience multiplies the time-outs
+but not the conflict limit. The register's next state is an exclusive-OR of 45
+bits of ``u_host_records.eng_rsp_key``, a tree of 44 two-input XOR and XNOR
+cells in both netlists, but of another shape in the patched synthesis, which
+maps the whole slice anew for delay. Exclusive-OR trees of different shape are
+a hard case for SAT sweeping, and the ECO does not touch the cone.
+
+``eco/echo_ttl/equiv_register.py`` (``make eco-echo-ttl-equiv``) stands in for
+that one register. It walks the register's D cone in both netlists back to
+register outputs, macro outputs and ports, with ``scan_en`` and
+``test_mode`` at 0, checks that the cut points match by instance name, builds a
+miter of the two cones in Yosys with the cells' Liberty functions, and proves
+it with ABC's ``&cec`` at a limit of 10,000,000 conflicts::
+
+    cut points 45 shared, 0 gold only, 0 gate only
+    verdict Networks are equivalent.  Time =     0.59 sec
+    result PASS
+
+It compares the D function alone, since sign-off's check proved the clock and
+enable of every register. Its self-test complements one XNOR of the layout's
+cone, and the prover rejects that miter. Sign-off's verdict stays OPEN, since
+only the command's own proof counts.
+
+ECO top
+-------
+
+T17's database equals itself, and ``[frozen]`` does not compare a database
+with itself (E3). The ECO's top stage (``eco/echo_ttl/top_eco_db.tcl``) now
+reads T17's final DEF with the ECO slice's own abstract and writes the ECO
+top's database, whose slice master is the ECO slice's. Every obstruction of
+that abstract lies inside release 1.1's (``eco/echo_ttl/abstract_check.py``),
+so T17's wires clear the ECO slice and the top needs no repair. The top's
+stream merges E4's GDS into T17's layout as before.
+
+The top's sign-off on E4's views, ``signoff run signoff/hre_echo_ttl.toml -j 8
+--record``, gave SIGNOFF OPEN with 29 checks passed, drc (30 minutes), lvs,
+macros, routing, ir, equiv and rtl among them. ``[frozen]`` now compares the
+two databases and passes every item of the table (netlist, clock tree,
+placement, pins, pin order, outline and the layers M1 to M9 and V1 to V8), and
+the goals read 0 cells moved, 0 added and 0 nets rerouted. The levels check
+stays open while the slice's own run is OPEN::
+
+    PASS  frozen       24 of 24 items passed, 158 s
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail hre_slice: build/signoff/hre_slice_echo_ttl/report.json says OPEN [open: listed at the block's level]
+    SIGNOFF OPEN hre_echo_ttl (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
+
+Setup reads +15.3 ps at SS, on the output ``scan_out[7]`` from ``u_slice0``'s
+model, and hold +9.0 ps at FF (T17 on S8's views: +18.9 ps at ``scan_out[106]``
+and +9.0 ps). On E3's views the same run had read +1.8 ps; that figure was
+not traced, and E3's views are no longer built.
+
+Own checks on E4 and T17
+------------------------
+
+The steps of ``checks/run_all.sh`` for the ECO were run by hand on E4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - four-state simulation of both netlists
+     - 224 checks pass; the fault run without the clear fails as it must
+   * - scan shift, slice and top
+     - every chain shifts; the swapped-chain fault fails as it must
+   * - floorplan of the ECO slice
+     - 18 checks pass
+   * - flat timing of T17 with E4, func and shift at SS, TT and FF
+     - 9,816 checks pass; setup +5.65 ps (func SS), hold +6.37 ps (func FF)
+   * - port budgets
+     - 2,037 of 2,037 ports within their share
+   * - SLVT share
+     - 8.51% (slice), 2.02% (top), 7.47% overall, against 32%
+   * - IR-drop split
+     - slice 0.478%, top 1.791%, 2.269% in all, against 1%, 2% and 3%
+   * - own proof of ``out_tag[3]``
+     - proved; the self-test's mutant is rejected
+
+The IR-drop split first failed on the ECO's reports, since it accepted only
+the configuration names ``hre_slice`` and ``hre``; it now takes the names as
+settings.
+
+``make handoff RELEASE=1.2`` gathers 41 files from T17 and E4 into
+``build/handoff/``, with their manifest in ``doc/handoff_manifest_1.2.txt``.
+The slice pin table that it writes from E4's database equals S8's line for
+line but for its title line. The pin tables first came from S8's database for
+either release; ``handoff/pins.sh`` now reads the slice of the release that
+it gathers.
 
 Goals
 -----
@@ -312,28 +434,33 @@ goals in ``signoff/hre_slice_echo_ttl.toml``:
      - goal
      - derivation
      - E3, sign-off's figure
+     - E4, sign-off's figure
    * - ``cells_moved``
      - 0
      - every S8 cell locked in the placement session
+     - 0
      - 0
    * - ``cells_removed``
      - 0
      - the patch leaves every S8 cell with its loads
      - 0
+     - 0
    * - ``cells_added``
      - at most 285
      - the patch netlist's cells
      - 285
+     - 285
    * - ``nets_rerouted``
-     - at most 4,181
-     - E3's route: 380 changed, 3,793 neighbours, 5 released and 3 that the router changed
-     - 3,877
+     - at most 4,065
+     - E4's route: 380 changed, 3,677 neighbours, 6 released and 2 that the router changed
+     - 3,877 (goal then 4,181)
+     - 3,742
 
-Sign-off counts 3,877 nets with new wires, fewer than the 4,181 that the
-route took up: some came back on their old wires. It also counts 3 cells
-resized, the final session's Vt swaps. The neighbours and the released nets
-come from the route, not from the patch's synthesis, so the last goal bounds
-E3 and needs a new derivation for E4, which keeps the clock nets.
+Sign-off counts fewer nets with new wires than the route took up, because
+some came back on their old wires. It also counts the final session's Vt swaps
+as resized cells (3 in E3, 6 in E4). The neighbours and the released nets come
+from the route, not from the patch's synthesis, so the last goal bounds the
+run it was derived from: E3 kept no clock net and took up 4,181 nets.
 
 Results
 -------
@@ -343,70 +470,71 @@ Results
 
    * - figure
      - S8 (release 1.1)
-     - E1
      - E2
      - E3
+     - E4 (release 1.2)
    * - cells added, moved, removed, resized
      - none
      - 281, 0, 0, 0
-     - 281, 0, 0, 0
      - 285, 0, 0, 3
+     - 285, 0, 0, 6
    * - nets with new wires (route's count)
      - none
-     - 3,884
      - 3,885
      - 4,181 (sign-off: 3,877)
+     - 4,065 (sign-off: 3,742)
    * - router's detailed-route violations
      - 0
-     - 0 in the scratch session
+     - 0
      - 0
      - 0
    * - ``check_drc`` markers on the final layout
      - 556
-     - 898, 399 of them new
      - 560, 57 new
      - 567, 61 new
+     - 564, 64 new
    * - sign-off's DRC deck
      - pass
-     - not reached
+     - pass
      - pass
      - pass
    * - sign-off setup and hold
      - +10.2 ps, +8.5 ps
-     - not reached
      - +7.1 ps, +3.1 ps
      - +4.8 ps, -3.0 ps
+     - +5.6 ps, +9.0 ps
    * - worst slew at SS
      - within 250 ps
-     - not reached
      - 305.5 ps
+     - within 250 ps
      - within 250 ps
    * - state
      - SIGNOFF PASS
-     - stopped at the final session's rule check
      - SIGNOFF FAIL (electrical, equiv)
      - SIGNOFF FAIL (slack, equiv)
+     - SIGNOFF OPEN (equiv, tool row)
 
-Not checked
------------
+E1 stopped at its final session's rule check (898 markers, 399 new), so it
+has no sign-off figures.
 
-- Sign-off of the ECO top with ``--record``. A run without it on E3's views
-  (``signoff run signoff/hre_echo_ttl.toml -j 6``) gave SIGNOFF FAIL with 27
-  checks passed, drc, lvs, macros, slack (setup +1.8 ps, hold +9.0 ps; T17 on
-  S8's views: +18.9 and +9.0) and the flat-equivalence checks among them, and
-  four that did not pass: ``[frozen]`` stops with "frozen.start is the final
-  layout itself", since the ECO leaves T17's database as it is, and so the
-  goals, which are its figures, have none (``signoff/pending`` lists both as
-  tool rows, and the ECO stage compares the two databases byte for byte
-  instead); levels, since no passing run of the slice has judged E3's GDS;
-  and record. Where the top's setup slack went from +18.9 to +1.8 ps on E3's
-  views was not traced.
-- ``signoff run --release`` on either ECO configuration, the budget table on
-  E3, the ECO's scan-shift, four-state and floorplan checks, ``make handoff
-  RELEASE=1.2`` and ``make signoff`` from a clean checkout: not run.
-- Why the equivalence check cannot decide ``out_tag[3]`` of the key hash,
-  which the ECO does not touch, was not traced; a larger patience than 2 was
-  not tried.
+Open and not checked
+--------------------
+
+- Sign-off's equivalence check leaves ``out_tag[3]`` undecided, so the slice
+  is OPEN, and the top's levels check is open with it. Neither ECO
+  configuration can pass ``signoff run --release`` while that row is open.
+  ``--release`` runs of both (``--out build/signoff/release-*``) gave SIGNOFF
+  FAIL: the slice with 29 checks passed and equiv failed, the top with 30
+  passed and levels failed on the slice's result. Both record checks compared
+  every figure with ``runs/signoff.csv`` and passed (28 and 29 items).
+- The own proof covers the one register's D function. Its self-test
+  complements a gate, which a prover rejects at once; a mutant that changes a
+  gate's function (an AND in place of an XNOR) was rejected in a trial run
+  but is not part of the self-test.
+- ``make signoff`` from a clean checkout of commit ``5ae698e``, which builds
+  release 1.1 and then the ECO, was started and had not finished when this
+  record was written.
+- Where the top's setup read +1.8 ps on E3's views was not traced.
 - E1's trial repair route and its 542 clock-net markers: not followed up,
   since the whole-database route replaced the scratch session. The 425
   clock-net spacing violations of E2's third try look like the same rule,

@@ -286,6 +286,16 @@ table.
      - 0
      - S8 and 285 cells, 3 resized
      - `ECO echo_ttl`_
+   * - E4
+     - hre_slice
+     - as E3 with every clock net's wire kept; release 1.2's slice; sign-off with ``--record`` OPEN (the undecided register, a tool row)
+     - +5.6 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 0
+     - 0
+     - S8 and 285 cells, 6 resized
+     - `ECO echo_ttl`_
 
 .. _First placements: 2026-12-22-first-placements.rst
 .. _Slice back end: 2026-12-22-slice-back-end.rst

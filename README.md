@@ -42,31 +42,51 @@ Its sign-off with `--record` left `runs/signoff.csv` unchanged at both levels
 15 cores: the slice 75 minutes at six threads, the top 32 minutes at twelve,
 sign-off and the own checks 70 minutes.
 
-Release 1.2 is to be release 1.1 with the functional ECO `echo_ttl`, which
-sends echo replies with TTL and hop limit 64 and updates the IPv4 header
-checksum (*grenadine-hre interface*, section Reply TTL and hop limit). It is
-not built and not signed off. On the patched RTL, the CI run of the ECO slice's
-configuration (`--only lock,design,bench,coverage,mutants` in a clean clone of
-commit `d072998`) passes the bench, 15 of 15 runs at 7.0 cycles per reply,
-with 98.4% line and 97.4% branch coverage, and catches 93.3% of all mutants
-and 95.0% of the control mutants. The ECO's layout stage routes the changed
-nets and the patch's neighbours in S8's own database with every other wire
-kept. Its run E3 added 285 cells, moved and removed none, resized 3 by Vt swaps,
-and gave 3,877 nets new wires with no router violation; its slice sign-off with
-`--record` passes 27 checks, DRC, LVS, slew and `[frozen]` among them, and
-fails two: hold misses by 3.0 ps at FF (setup +4.8 ps; S8: +10.2 and +8.5),
-on a path whose launching leaf clock net the route took again, and the
-equivalence check leaves one key-hash register undecided (*ECO echo_ttl*
-under `runs/`). Run E4, which keeps every clock net's wire, passes 29 checks
-of its slice sign-off (without `--record`), hold +9.0 ps among them, and fails
-only the equivalence check on that register. `signoff/pending` lists the ECO as `eco_echo_ttl`, and
-`v1.2` is not tagged.
+Release 1.2 is release 1.1 with the functional ECO `echo_ttl`, which sends
+echo replies with TTL and hop limit 64 and updates the IPv4 header checksum
+(*grenadine-hre interface*, section Reply TTL and hop limit). It is T17's top
+layout with the slice of ECO run E4, tagged `v1.2`, and it is not signed off:
+sign-off gives SIGNOFF OPEN at both levels, because its equivalence check
+leaves one key-hash register of the slice undecided (below). The ECO is a
+scripted stage on S8's routed database. It adds 285 cells in free sites, moves
+and removes none, resizes 6 by Vt swaps and gives 3,742 nets new wires, with
+no router violation (*ECO echo_ttl* under `runs/`).
+
+| figure | release 1.1 (S8, T17) | release 1.2 (E4, T17) | from |
+|---|---|---|---|
+| slice sign-off | SIGNOFF PASS, 27 checks | SIGNOFF OPEN, 28 checks pass, equiv open | `signoff run signoff/hre_slice_echo_ttl.toml --record` |
+| top sign-off | SIGNOFF PASS, 28 checks | SIGNOFF OPEN, 29 checks pass, levels open while the slice's run is OPEN | `signoff run signoff/hre_echo_ttl.toml --record` |
+| slice setup and hold | +10.2 ps, +8.5 ps | +5.6 ps, +9.0 ps | slice sign-off |
+| top setup and hold | +18.9 ps, +9.0 ps | +15.3 ps (output `scan_out[7]`, launched in `u_slice0`), +9.0 ps (FF) | top sign-off |
+| flat timing, setup and hold | +15.10 ps, +6.83 ps | +5.65 ps (func SS), +6.37 ps (func FF), 9,816 checks pass | `checks/flat_timing` on T17 with E4 |
+| port budgets in flat timing | 2,037 of 2,037 ports | 2,037 of 2,037 ports | `checks/budgets` on T17 with E4 |
+| cells added, moved, removed, resized | | 285, 0, 0, 6 | `[frozen]` of the slice sign-off |
+| nets with new wires | | 3,742 (the route took up 4,065) | the same |
+| top layout against T17 | | netlist, placement, clock tree, pins and every layer equal, 24 of 24 items | `[frozen]` of the top sign-off |
+| bench on the patched RTL | 15 of 15 runs | 15 of 15 runs, 7.0 cycles per reply | slice sign-off |
+| SLVT share, slice | 8.16% | 8.51% | `checks/slvt` |
+| static IR drop, slice, top, both | 0.478%, 1.791%, 2.269% | 0.478%, 1.791%, 2.269% | `checks/ir_split` |
+
+Sign-off's equivalence check proves 7,392 of the slice's 7,393 registers, its
+outputs and macro inputs, but leaves `u_insert_engine.u_key_hash.out_tag[3]`,
+which the ECO does not touch, undecided, because its SAT passes stop at
+50,000 conflicts (with `patience` 2 and 8 alike). It stays open in
+`signoff/pending` as the tool row `hre_slice_echo_ttl:equiv`, so `signoff run
+--release` fails at both ECO levels (the slice on equiv, the top on levels). `make eco-echo-ttl-equiv` proves that
+register's next state on its own (`eco/echo_ttl/equiv_register.py`: the two D
+cones over 45 shared register outputs, equal by ABC's `&cec`). Flat setup
+falls from +15.10 to +5.65 ps because its worst path now lies inside the ECO
+slice (`beat_data[2]` into `u_rx_parser.stage1_entry`), where the slice's own
+sign-off reads +5.6 ps. The earlier ECO runs' misses, slew in E2 and hold in
+E3, are closed in E4. The hand-off of
+release 1.2 is built by `make handoff RELEASE=1.2` and listed in
+`doc/handoff_manifest_1.2.txt`.
 
 The RTL is frozen at commit `78c8dc9` (`rtl/` and `sim/`): any later change to
 them needs a reason from a report, a review or a failing test.
-`signoff/pending` holds two rows of the project's own, `bench_mutants` and
-`eco_echo_ttl`, two tool rows for the ECO top's `[frozen]` and goals, and
-none for either level of release 1.1 or for flat timing.
+`signoff/pending` holds one row of the project's own, `bench_mutants`, and the
+tool row of the ECO slice's equivalence check, and none for either level of
+release 1.1 or for flat timing.
 The run records are under `runs/` (*Closure*, *Repeatable top*, *ECO
 echo_ttl*), the hand-off is described in the *grenadine-hre integration
 notes*, and the limits and open points are listed below the targets.
@@ -159,21 +179,18 @@ under `runs/`.
   `mgmt_regs.rec_req_host` (line 294) matters only for two record accesses in
   consecutive cycles, which the management port never makes. They stay open
   in `signoff/pending` (`bench_mutants`).
-- The ECO `echo_ttl` is not signed off. Run E3's slice misses hold by 3.0 ps
-  at FF (`u_reply_rewrite.target[116]` into `tx_tlast`'s scan input), and so
-  does flat timing of E3 with T17 (-3.04 ps, 2 of 9,816 checks); the
-  equivalence check cannot decide `u_insert_engine.u_key_hash.out_tag[3]`,
-  which the ECO does not touch, with `patience = 2`; and sign-off's `[frozen]`
-  stops on the top, whose database the ECO leaves equal to T17's
-  (`signoff/pending` row `eco_top_frozen`, a tool row; the ECO stage compares
-  the two databases byte for byte instead). The ECO top keeps release 1.1's
-  slice abstract, which covers E3's shapes: E3's own abstract ends 0.288 um
-  lower at the top edge. `signoff run --release`, the ECO's own checks and
-  `make handoff RELEASE=1.2` did not run. The next steps are in the run record
-  *ECO echo_ttl*.
-- `make signoff` now runs the ECO after release 1.1's sign-off and own checks,
-  and lists the ECO's steps as failed while its final session fails. It was
-  not run from a clean checkout after that change.
+- Release 1.2 is not signed off. Sign-off's equivalence check leaves one
+  register of the ECO slice undecided, and an own proof stands in for it (see
+  Status). Because a pending row is open, `signoff run --release` cannot pass
+  on either ECO configuration.
+- The ECO slice's own abstract ends 0.288 um lower at the top edge than release
+  1.1's, since a rerouted via of a neighbour net near that edge is gone. The
+  ECO top's database carries that abstract, and its obstructions all lie
+  inside release 1.1's, which T17 was routed against.
+- `make signoff` builds release 1.1 and then the ECO. A run from a clean
+  checkout of commit `5ae698e` was started for release 1.2 and had not
+  finished when this was written; the ECO's own checks above were run by hand
+  on the databases of this checkout.
 
 ## Tools
 
@@ -182,17 +199,16 @@ OpenROAD, Verilator 5, Icarus Verilog 13, KLayout and Python 3 with pytest
 (Debian package `python3-pytest`). Sign-off is the machine's `signoff` command,
 configured in `signoff/hre_slice.toml` and `signoff/hre.toml`, and for the ECO
 in `signoff/hre_slice_echo_ttl.toml` and `signoff/hre_echo_ttl.toml`; only its verdict
-SIGNOFF PASS counts as signed off. Where the command cannot judge the ECO top's
-`[frozen]` table (its database equals the start), the rows beginning 'tool:' in
-`signoff/pending` say so, and the ECO stage's byte comparison of the two
-databases stands in. The protocol model check needs the Debian
+SIGNOFF PASS counts as signed off. Where the command cannot decide a proof
+of the ECO slice, the row beginning 'tool:' in `signoff/pending` says so, and
+the own proof of `make eco-echo-ttl-equiv` stands in. The protocol model check needs the Debian
 package `rumur` and a C compiler, which `.ci/run` installs.
 
 ## Commands
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of CI: model tests, generated cases, the Murphi model check in full, the thirteen testbench runs with the slice probe, the own checks on the RTL, `signoff run --only lock,design,bench,coverage,mutants` for both levels, the slice flow through global placement with its gates, and `signoff run --early` on both levels |
+| `make test` | the test command of CI: model tests, generated cases, the Murphi model check in full, the thirteen testbench runs with the slice probe, the own checks on the RTL, `signoff run --only lock,design,bench,coverage,mutants` for both levels and for the ECO slice on the patched RTL, the slice flow through global placement with its gates, and `signoff run --early` on both levels |
 | `make bench` | the thirteen testbench runs with Verilator, one of them (`test=table +sram_seed=1`) from random SRAM contents |
 | `make bench-mutants` | the bench on RTL copies with each mutant that sign-off left alive, 3 of 7 caught; outside CI |
 | `make bench-no-clear` | full_table and chain_reset on RTL copies without the clear after reset, which must fail from random SRAM contents; outside CI |
@@ -202,6 +218,7 @@ package `rumur` and a C compiler, which `.ci/run` installs.
 | `make signoff` | every level to GDS, then `signoff run --record` at both levels, which writes `runs/signoff.csv`, and the own checks on the final layouts (`checks/run_all.sh`), about three hours; then the ECO `echo_ttl` and its own sign-off and checks as further steps; outside CI |
 | `make eco-echo-ttl` | the ECO on release 1.1's databases: the patched copy of the sources, the patch netlist, the slice stages (placement, routing in the whole slice database, Vt swaps for slew, final session), the slice views and the top's stream; outside CI |
 | `make eco-echo-ttl-bench`, `make eco-echo-ttl-mutants` | the bench runs on the patched RTL, and the 20 mutants of the ECO's new lines |
+| `make eco-echo-ttl-equiv` | the own proof of the slice register that sign-off's equivalence check leaves undecided, with its self-test |
 | `make flat-timing` | flat timing of both final levels with extracted parasitics, both modes at SS, TT and FF, two sessions at a time, about 15 minutes; outside CI |
 | `make budgets` | the port budget table from the last flat-timing run and the top's layout; outside CI |
 | `make handoff` | the pin tables, the pin check, and the hand-off folder `build/handoff/` with its manifest, from the final databases of release 1.1 (`TOP_RUN`, `SLICE_RUN` name their runs), or of release 1.2 with `RELEASE=1.2`; outside CI |
