@@ -23,7 +23,7 @@ eco-echo-ttl-slice: $(ECO_TTL_SLICE)/final.gds $(ECO_TTL_SLICE)/final.png $(ECO_
 eco-echo-ttl-views: $(ECO_TTL_VIEWS)/hre_slice.lef \
   $(foreach corner,$(SLICE_CORNERS),$(ECO_TTL_VIEWS)/hre_slice_$(corner).lib)
 eco-echo-ttl-top: $(ECO_TTL_TOP_LEF) $(ECO_TTL_TOP)/final.odb $(ECO_TTL_TOP)/final.gds $(ECO_TTL_TOP)/final.png
-eco-echo-ttl: eco-echo-ttl-slice eco-echo-ttl-views eco-echo-ttl-top
+eco-echo-ttl: eco-echo-ttl-synth eco-echo-ttl-slice eco-echo-ttl-views eco-echo-ttl-top
 
 # Patched copy of the sources
 $(ECO_TTL)/src.stamp: FORCE
