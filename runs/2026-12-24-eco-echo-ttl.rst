@@ -531,9 +531,16 @@ Open and not checked
   complements a gate, which a prover rejects at once; a mutant that changes a
   gate's function (an AND in place of an XNOR) was rejected in a trial run
   but is not part of the self-test.
-- ``make signoff`` from a clean checkout of commit ``5ae698e``, which builds
-  release 1.1 and then the ECO, was started and had not finished when this
-  record was written.
+- ``make signoff`` from a clean checkout of commit ``5ae698e`` (4 hours 17
+  minutes) passed release 1.1 at both levels, with all its own checks, and
+  rebuilt E4 with the same final netlist and abstract. The ECO slice's
+  sign-off then failed on size, gatesim and equiv, because no step built
+  ``files.synth`` (``make eco-echo-ttl`` now does). The top's levels check
+  failed with it, and the IR-drop split failed on the ECO's configuration
+  names. In that clone, the synthesis built afterwards equals this checkout's.
+  The redone slice run gave SIGNOFF OPEN with the figures of
+  ``runs/signoff.csv``, and the top's levels check read OPEN. No clean
+  ``make signoff`` was run after the fixes.
 - Where the top's setup read +1.8 ps on E3's views was not traced.
 - E1's trial repair route and its 542 clock-net markers: not followed up,
   since the whole-database route replaced the scratch session. The 425

@@ -188,9 +188,19 @@ under `runs/`.
   ECO top's database carries that abstract, and its obstructions all lie
   inside release 1.1's, which T17 was routed against.
 - `make signoff` builds release 1.1 and then the ECO. A run from a clean
-  checkout of commit `5ae698e` was started for release 1.2 and had not
-  finished when this was written; the ECO's own checks above were run by hand
-  on the databases of this checkout.
+  checkout of commit `5ae698e` took 4 hours 17 minutes, while other runs
+  shared the machine. It gave SIGNOFF PASS for release 1.1 at both levels with
+  every own check passing, and rebuilt S8, T17 and E4 with the final netlists
+  and slice abstracts equal to the two hand-off manifests' checksums. Three ECO
+  steps failed there, and each was mended afterwards. The ECO slice's sign-off
+  found no `files.synth`, because `make eco-echo-ttl` did not build the
+  patched RTL's synthesis (it does from commit `1dd5a5f`). Built in that
+  clone, the synthesis equals this checkout's, and the slice's run then gave
+  SIGNOFF OPEN with the same figures in `runs/signoff.csv`. The top's levels
+  check failed on that slice result and read OPEN once the slice run had been
+  redone. The IR-drop split did not yet take the ECO's configuration names; the
+  current script passes on that clone's reports. `make signoff` was not run
+  again from a clean checkout after these fixes.
 
 ## Tools
 
