@@ -183,6 +183,10 @@ under `runs/`.
   register of the ECO slice undecided, and an own proof stands in for it (see
   Status). Because a pending row is open, `signoff run --release` cannot pass
   on either ECO configuration.
+- While the tool row `hre_slice_echo_ttl:equiv` stands, sign-off reports any
+  failure of that check as open under the row. A clean run that lacked the
+  patched synthesis showed as `OPEN equiv` too, so read the check's own error
+  line, which must name `out_tag[3]` alone.
 - The ECO slice's own abstract ends 0.288 um lower at the top edge than release
   1.1's, since a rerouted via of a neighbour net near that edge is gone. The
   ECO top's database carries that abstract, and its obstructions all lie
