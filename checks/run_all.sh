@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 
 results=()
 failed=0
+open=0
 
 step() {
   local name=$1
@@ -18,10 +19,32 @@ step() {
   fi
 }
 
+# A sign-off run passes only on SIGNOFF PASS. SIGNOFF OPEN also exits 0, since all that failed is on the
+# pending list, but it is not signed off, so it is listed as open and make signoff fails on it.
+signoff_step() {
+  local name=$1 log rc verdict
+  shift
+  echo "run-all: $name started $(date -u +%FT%TZ)"
+  log=$(mktemp)
+  "$@" 2>&1 | tee "$log"
+  rc=${PIPESTATUS[0]}
+  verdict=$(grep -oE '^SIGNOFF [A-Z]+' "$log" | tail -n 1)
+  rm -f "$log"
+  if [ "$rc" -eq 0 ] && [ "$verdict" = "SIGNOFF PASS" ]; then
+    results+=("pass  $name")
+  elif [ "$rc" -eq 0 ] && [ "$verdict" = "SIGNOFF OPEN" ]; then
+    results+=("OPEN  $name")
+    open=$((open + 1))
+  else
+    results+=("FAIL  $name (${verdict:-no verdict}, exit $rc)")
+    failed=$((failed + 1))
+  fi
+}
+
 # Run the command, slice first, into the folders that the top's levels check reads
 # Each run writes its figures to runs/signoff.csv, which is committed with the run's record.
-step "signoff hre_slice" signoff run signoff/hre_slice.toml -j 8 --record
-step "signoff hre" signoff run signoff/hre.toml -j 8 --record
+signoff_step "signoff hre_slice" signoff run signoff/hre_slice.toml -j 8 --record
+signoff_step "signoff hre" signoff run signoff/hre.toml -j 8 --record
 
 # Run the own checks on the final databases and netlists
 step "four-state, netlists" bash checks/fourstate/run.sh --netlist build/flow/hre/final.v build/flow/hre_slice/final.v
@@ -42,8 +65,8 @@ eco_slice=$eco/flow/hre_slice
 step "ECO echo_ttl layout and views" make --no-print-directory eco-echo-ttl
 step "ECO bench, project runs" make --no-print-directory eco-echo-ttl-bench
 step "ECO mutants of the new logic" make --no-print-directory eco-echo-ttl-mutants
-step "signoff hre_slice_echo_ttl" signoff run signoff/hre_slice_echo_ttl.toml -j 8 --record
-step "signoff hre_echo_ttl" signoff run signoff/hre_echo_ttl.toml -j 8 --record
+signoff_step "signoff hre_slice_echo_ttl" signoff run signoff/hre_slice_echo_ttl.toml -j 8 --record
+signoff_step "signoff hre_echo_ttl" signoff run signoff/hre_echo_ttl.toml -j 8 --record
 step "ECO equivalence of the undecided register" make --no-print-directory eco-echo-ttl-equiv
 step "ECO four-state, netlists" env OUT=build/checks/fourstate/echo_ttl \
   bash checks/fourstate/run.sh --netlist build/flow/hre/final.v $eco_slice/final.v
@@ -67,5 +90,5 @@ echo "run-all: results"
 for line in "${results[@]}"; do
   echo "  $line"
 done
-echo "run-all: ${#results[@]} steps, $failed failed"
-[ $failed -eq 0 ]
+echo "run-all: ${#results[@]} steps, $failed failed, $open open (not signed off)"
+[ $failed -eq 0 ] && [ $open -eq 0 ]

@@ -229,7 +229,7 @@ package `rumur` and a C compiler, which `.ci/run` installs.
 | `make model` | the Murphi model check, 95 to 110 s on two threads |
 | `make slice-place`, `make top-place` | the flow of each level through placement |
 | `make slice-gds slice-abstract top-gds` | each level to GDS, with the slice's hand-off views |
-| `make signoff` | every level to GDS, then `signoff run --record` at both levels, which writes `runs/signoff.csv`, and the own checks on the final layouts (`checks/run_all.sh`), about three hours; then the ECO `echo_ttl` and its own sign-off and checks as further steps; outside CI |
+| `make signoff` | every level to GDS, then `signoff run --record` at both levels, which writes `runs/signoff.csv`, and the own checks on the final layouts (`checks/run_all.sh`), about three hours; then the ECO `echo_ttl` and its own sign-off and checks as further steps; a sign-off step counts as passed only on SIGNOFF PASS, and SIGNOFF OPEN is listed as open and fails the target; outside CI |
 | `make eco-echo-ttl` | the ECO on release 1.1's databases: the patched copy of the sources, the patch netlist, the slice stages (placement, routing in the whole slice database, Vt swaps for slew, final session), the slice views and the top's stream; outside CI |
 | `make eco-echo-ttl-bench`, `make eco-echo-ttl-mutants` | the bench runs on the patched RTL, and the 20 mutants of the ECO's new lines |
 | `make eco-echo-ttl-equiv` | the own proof of the slice register that sign-off's equivalence check leaves undecided, with its self-test |
