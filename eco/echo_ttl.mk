@@ -190,16 +190,21 @@ $(ECO_TTL_TOP)/final.png: $(ECO_TTL_TOP)/final.gds
 	  $(FLOW_DIR)/top_gds.py --picture $(ECO_TTL_TOP)/final.gds --out $@)
 
 # Own proof of the register that sign-off's equivalence check leaves undecided
-# The self-test mutates one gate of the layout's cone, and the prover must reject it.
+# Two self-tests mutate one gate of the layout's cone, an XOR and XNOR swapped and an AND in an XOR's
+# place, and the prover must reject each.
 ECO_TTL_EQUIV_REGISTER := u_insert_engine.u_key_hash.out_tag[3]
 ECO_TTL_EQUIV_ARGS = '$(ECO_TTL_EQUIV_REGISTER)' --gold $(ECO_TTL_SLICE)/synth.v --gate $(ECO_TTL_SLICE)/final.v
+ECO_TTL_EQUIV_MUTANTS := complement and
 
 eco-echo-ttl-equiv: $(ECO_TTL_SLICE)/synth.v $(ECO_TTL_SLICE)/final.v
 	$(PYTHON) eco/echo_ttl/equiv_register.py $(ECO_TTL_EQUIV_ARGS) --work $(ECO_TTL)/equiv_register/proof \
 	  --report $(ECO_TTL)/reports/equiv_register.txt
-	@if $(PYTHON) eco/echo_ttl/equiv_register.py $(ECO_TTL_EQUIV_ARGS) --self-test \
-	  --work $(ECO_TTL)/equiv_register/self_test --report $(ECO_TTL)/reports/equiv_register_self_test.txt; then \
-	  echo "equiv-register: the self-test's mutant was not rejected"; exit 1; fi
-	@grep -q '^self-test passed' $(ECO_TTL)/reports/equiv_register_self_test.txt
-	@grep -q '^verdict Networks are NOT EQUIVALENT' $(ECO_TTL)/reports/equiv_register_self_test.txt
-	@echo "equiv-register: $(ECO_TTL_EQUIV_REGISTER) proved, and the self-test's mutant rejected"
+	@for kind in $(ECO_TTL_EQUIV_MUTANTS); do \
+	  report=$(ECO_TTL)/reports/equiv_register_self_test_$$kind.txt; \
+	  if $(PYTHON) eco/echo_ttl/equiv_register.py $(ECO_TTL_EQUIV_ARGS) --self-test $$kind \
+	    --work $(ECO_TTL)/equiv_register/self_test_$$kind --report $$report; then \
+	    echo "equiv-register: the $$kind self-test's mutant was not rejected"; exit 1; fi; \
+	  grep -q '^self-test passed' $$report || exit 1; \
+	  grep -q '^verdict Networks are NOT EQUIVALENT' $$report || exit 1; \
+	done
+	@echo "equiv-register: $(ECO_TTL_EQUIV_REGISTER) proved, and both self-tests' mutants rejected"

@@ -309,7 +309,11 @@ The swap session moved six drivers to SLVT for slew (``_53135_``,
 ``_44320_``, ``_43742_``, ``_36540_``, ``input5208`` and
 ``u_reply_rewrite.source_tail[33]``). The final session's ``check_drc`` reads
 564 markers, 64 of them not on S8's layout, 7 of those between two nets, and
-the flow's own final report reads::
+the flow's own final report reads (the new markers, from the stage's
+``eco_new_drc.txt``, are 42 end-of-line keep-outs, 5 end-of-line spacings, 10
+metal spacings, 6 corner spacings and 1 minimum width, the five rule types of
+the 556 markers on S8's layout, whose sign-off DRC passed; sign-off's DRC
+passes on E4 as well)::
 
     report: eco_final wns_ps 5.6 tns_ps 0.0 worst_hold_ps 9.1 cells 395979 slvt_pct 5.1 ...
 
@@ -350,8 +354,22 @@ it with ABC's ``&cec`` at a limit of 10,000,000 conflicts::
     result PASS
 
 It compares the D function alone, since sign-off's check proved the clock and
-enable of every register. Its self-test complements one XNOR of the layout's
-cone, and the prover rejects that miter. Sign-off's verdict stays OPEN, since
+enable of every register. Two self-tests mutate one gate of the layout's
+cone, each of which the prover must reject: an XNOR swapped for an XOR, which
+complements the parity, and an AND2 in an XNOR's place (``--self-test
+and``), which differs from it only where both inputs are 1. Both miters are
+rejected.
+
+Where the two shapes come from was read with the same script, comparing S8's
+own synthesis with the patched resynthesis: S8's synthesis maps the cone to
+42 XNOR and 2 XOR cells of RVT, LVT and SLVT, the cells that E4's layout
+still has, and the patched resynthesis maps it to 40 XNOR and 4 XOR cells, all
+RVT. ABC maps the whole slice in one run, so the patch elsewhere changes the
+shape of a cone that it does not reach. The three cones are equal by the
+script's proof.
+
+The tool row was tried again on 2026-12-25 with the same ``signoff 1.6d``
+(``--only equiv``, 138 s) and gave the same undecided register. Sign-off's verdict stays OPEN, since
 only the command's own proof counts.
 
 ECO top
@@ -408,7 +426,7 @@ The steps of ``checks/run_all.sh`` for the ECO were run by hand on E4:
    * - IR-drop split
      - slice 0.478%, top 1.791%, 2.269% in all, against 1%, 2% and 3%
    * - own proof of ``out_tag[3]``
-     - proved; the self-test's mutant is rejected
+     - proved; both self-tests' mutants are rejected
 
 The IR-drop split first failed on the ECO's reports, since it accepted only
 the configuration names ``hre_slice`` and ``hre``; it now takes the names as
@@ -527,10 +545,10 @@ Open and not checked
   FAIL: the slice with 29 checks passed and equiv failed, the top with 30
   passed and levels failed on the slice's result. Both record checks compared
   every figure with ``runs/signoff.csv`` and passed (28 and 29 items).
-- The own proof covers the one register's D function. Its self-test
-  complements a gate, which a prover rejects at once; a mutant that changes a
-  gate's function (an AND in place of an XNOR) was rejected in a trial run
-  but is not part of the self-test.
+- The own proof covers the one register's D function alone. Its self-tests
+  mutate one gate of the layout's cone (an XOR for an XNOR, and an AND2 for an
+  XNOR); a mutant of the synthesized cone or of a cut point's pairing is not
+  among them.
 - ``make signoff`` from a clean checkout of commit ``5ae698e`` (4 hours 17
   minutes) passed release 1.1 at both levels, with all its own checks, and
   rebuilt E4 with the same final netlist and abstract. The ECO slice's

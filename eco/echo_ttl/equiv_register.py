@@ -433,11 +433,16 @@ def write_cone(path, module, netlist, cone, inputs, mutation):
         handle.write("\n".join(lines) + "\n")
 
 
-def choose_mutation(netlist, cone, liberty):
+def choose_mutation(netlist, cone, liberty, kind):
+    # "complement" swaps an XOR for an XNOR, which flips the whole parity; "and" puts a two-input AND in
+    # an XOR's place, which differs from it only where both inputs are 1
     for name in cone["cells"]:
         match = XOR_TYPE.match(netlist.instances[name][0])
         if match:
-            other = ("XNOR" if match.group(1) == "XOR" else "XOR") + match.group(2)
+            if kind == "and":
+                other = "AND2x2_ASAP7_75t_" + STANDARD_CELL.search(netlist.instances[name][0]).group(1)
+            else:
+                other = ("XNOR" if match.group(1) == "XOR" else "XOR") + match.group(2)
             if other in liberty:
                 return {"cell": name, "type": other,
                         "text": "%s (%s) replaced by %s" % (name, netlist.instances[name][0], other)}
@@ -546,7 +551,8 @@ def main():
     parser.add_argument("--corner", default="TT")
     parser.add_argument("--conflicts", type=int, default=10000000)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for the whole check")
-    parser.add_argument("--self-test", action="store_true", help="mutate the gate cone, which must then fail")
+    parser.add_argument("--self-test", choices=["complement", "and"],
+                        help="mutate the gate cone, which must then fail: an XOR and XNOR swapped, or an AND for an XOR")
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
     arguments.deadline = started + arguments.timeout
@@ -648,7 +654,7 @@ def check(arguments, report):
     # write the cones
     mutation = None
     if arguments.self_test:
-        mutation = choose_mutation(netlists["gate"], cones["gate"], liberty)
+        mutation = choose_mutation(netlists["gate"], cones["gate"], liberty, arguments.self_test)
         report.append("mutation %s" % mutation["text"])
         progress("self-test: %s" % mutation["text"])
     write_cone(os.path.join(arguments.work, "gold_cone.v"), "gold_cone", netlists["gold"], cones["gold"], inputs, None)

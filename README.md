@@ -232,7 +232,7 @@ package `rumur` and a C compiler, which `.ci/run` installs.
 | `make signoff` | every level to GDS, then `signoff run --record` at both levels, which writes `runs/signoff.csv`, and the own checks on the final layouts (`checks/run_all.sh`), about three hours; then the ECO `echo_ttl` and its own sign-off and checks as further steps; a sign-off step counts as passed only on SIGNOFF PASS, and SIGNOFF OPEN is listed as open and fails the target; outside CI |
 | `make eco-echo-ttl` | the ECO on release 1.1's databases: the patched copy of the sources, the patch netlist, the slice stages (placement, routing in the whole slice database, Vt swaps for slew, final session), the slice views and the top's stream; outside CI |
 | `make eco-echo-ttl-bench`, `make eco-echo-ttl-mutants` | the bench runs on the patched RTL, and the 20 mutants of the ECO's new lines |
-| `make eco-echo-ttl-equiv` | the own proof of the slice register that sign-off's equivalence check leaves undecided, with its self-test |
+| `make eco-echo-ttl-equiv` | the own proof of the slice register that sign-off's equivalence check leaves undecided, with its two self-tests (an XOR and an AND2 each in an XNOR's place) |
 | `make flat-timing` | flat timing of both final levels with extracted parasitics, both modes at SS, TT and FF, two sessions at a time, about 15 minutes; outside CI |
 | `make budgets` | the port budget table from the last flat-timing run and the top's layout; outside CI |
 | `make handoff` | the pin tables, the pin check, and the hand-off folder `build/handoff/` with its manifest, from the final databases of release 1.1 (`TOP_RUN`, `SLICE_RUN` name their runs), or of release 1.2 with `RELEASE=1.2`; outside CI |
