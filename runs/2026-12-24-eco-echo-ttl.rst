@@ -555,10 +555,25 @@ Open and not checked
   sign-off then failed on size, gatesim and equiv, because no step built
   ``files.synth`` (``make eco-echo-ttl`` now does). The top's levels check
   failed with it, and the IR-drop split failed on the ECO's configuration
-  names. In that clone, the synthesis built afterwards equals this checkout's.
-  The redone slice run gave SIGNOFF OPEN with the figures of
-  ``runs/signoff.csv``, and the top's levels check read OPEN. No clean
-  ``make signoff`` was run after the fixes.
+  names.
+- ``make signoff`` from a clean checkout of commit ``55ed833``, after those
+  fixes and with the locked limits beside it, took 4 hours 14 minutes on
+  2026-12-25. Its summary::
+
+      run-all: 26 steps, 0 failed, 2 open (not signed off)
+
+  Release 1.1 gave SIGNOFF PASS at both levels (28 and 29 checks, the lock
+  comparison among them). The ECO gave SIGNOFF OPEN at both levels: 28 checks
+  passed at the slice with equiv open as its tool row, and 29 at the top with
+  levels open on the slice's result. Every own-check step of both releases
+  passed, among them flat timing at +15.10 and +6.83 ps for release 1.1 and
+  +5.65 and +6.37 ps for the ECO, and the ECO's own proof of ``out_tag[3]``
+  with its self-test. S8, T17 and E4's final netlists and the slice abstracts
+  equal the manifests' checksums, the patched synthesis equals the working
+  build's, and the four ``--record`` runs left ``runs/signoff.csv``
+  unchanged. That commit's ``make eco-echo-ttl-equiv`` ran the XOR-swap
+  self-test alone; the AND2 self-test came in the next commit and was run on
+  the working build.
 - Where the top's setup read +1.8 ps on E3's views was not traced.
 - E1's trial repair route and its 542 clock-net markers: not followed up,
   since the whole-database route replaced the scratch session. The 425

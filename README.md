@@ -192,19 +192,17 @@ under `runs/`.
   ECO top's database carries that abstract, and its obstructions all lie
   inside release 1.1's, which T17 was routed against.
 - `make signoff` builds release 1.1 and then the ECO. A run from a clean
-  checkout of commit `5ae698e` took 4 hours 17 minutes, while other runs
-  shared the machine. It gave SIGNOFF PASS for release 1.1 at both levels with
-  every own check passing, and rebuilt S8, T17 and E4 with the final netlists
-  and slice abstracts equal to the two hand-off manifests' checksums. Three ECO
-  steps failed there, and each was mended afterwards. The ECO slice's sign-off
-  found no `files.synth`, because `make eco-echo-ttl` did not build the
-  patched RTL's synthesis (it does from commit `1dd5a5f`). Built in that
-  clone, the synthesis equals this checkout's, and the slice's run then gave
-  SIGNOFF OPEN with the same figures in `runs/signoff.csv`. The top's levels
-  check failed on that slice result and read OPEN once the slice run had been
-  redone. The IR-drop split did not yet take the ECO's configuration names; the
-  current script passes on that clone's reports. `make signoff` was not run
-  again from a clean checkout after these fixes.
+  checkout of commit `55ed833`, with the locked limits beside it, took 4 hours
+  14 minutes on 2026-12-25. Its 26 steps gave SIGNOFF PASS for release 1.1 at
+  both levels (28 and 29 checks, the lock comparison among them), every own
+  check passing for both releases, and SIGNOFF OPEN at both ECO levels (28 and
+  29 checks passed; equiv at the slice as its tool row, levels at the top on
+  that result), which the target lists as open and fails on. S8, T17 and E4
+  were rebuilt with final netlists and slice abstracts equal to the two
+  hand-off manifests' checksums and the patched synthesis equal to the working
+  build's, and the four `--record` runs left `runs/signoff.csv` unchanged. An earlier run from `5ae698e` had failed three ECO
+  steps (no patched synthesis, the IR-drop split's configuration names, and
+  levels with them), which `1dd5a5f` and `99f3b4d` mended.
 
 ## Tools
 
