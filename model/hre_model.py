@@ -12,6 +12,8 @@ ETHERTYPE_IPV6 = 0x86DD
 DHCP_OPTIONS_START = 286
 MAX_REQUEST_BYTES = 256
 NA_LENGTH = 90
+ECHO_REPLY_TTL = 64
+ECHO_REPLY_HOP_LIMIT = 64
 
 KIND_ARP = 0
 KIND_NS = 1
@@ -557,6 +559,14 @@ def incremental_checksum(old_checksum, old_word, new_word):
     return ~total & 0xFFFF
 
 
+def reply_header_checksum(old_checksum, ttl, protocol):
+    """IPv4 header checksum after the TTL becomes ECHO_REPLY_TTL, by equation 3.
+
+    The request's checksum is updated whether or not it was correct.
+    """
+    return incremental_checksum(old_checksum, ttl << 8 | protocol, ECHO_REPLY_TTL << 8 | protocol)
+
+
 # Frame fields
 def be16(frame, offset):
     return frame[offset] << 8 | frame[offset + 1]
@@ -715,6 +725,8 @@ def build_reply(kind, request, host_mac, dad=False):
         reply = bytearray(request)
         reply[0:6] = request[6:12]
         reply[6:12] = host
+        reply[26] = ECHO_REPLY_TTL
+        reply[28:30] = reply_header_checksum(be16(request, 28), request[26], request[27]).to_bytes(2, "big")
         reply[30:34] = request[34:38]
         reply[34:38] = request[30:34]
         reply[38] = 0
@@ -725,6 +737,7 @@ def build_reply(kind, request, host_mac, dad=False):
         reply = bytearray(request)
         reply[0:6] = request[6:12]
         reply[6:12] = host
+        reply[25] = ECHO_REPLY_HOP_LIMIT
         reply[26:42] = request[42:58]
         reply[42:58] = request[26:42]
         reply[58] = 129

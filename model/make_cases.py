@@ -1538,6 +1538,102 @@ def case_classify():
     return case
 
 
+# TTL and old header checksum of the echo requests that meet the edges of the update: the
+# worked cases, three more whose sum is 0x1FFFF so that a second fold is needed, and a grid
+# of TTLs and checksums around 0, 64 and 255
+ECHO_TTL_WORKED = ((128, 0xB861), (0, 0x0000), (0, 0xFFFF), (1, 0x0001), (63, 0x00FF), (255, 0x0000),
+                   (255, 0x4000), (64, 0x1234), (64, 0x0000), (64, 0xFFFF))
+ECHO_TTL_SECOND_FOLD = ((0, 0x3FFF), (1, 0x3EFF), (32, 0x1FFF))
+ECHO_TTL_GRID = (0, 1, 63, 64, 65, 128, 254, 255)
+ECHO_CHECKSUM_GRID = (0x0000, 0xFFFF, 0x0001, 0xFFFE, 0x3FFF, 0x4000, 0x7FFF, 0xBFFF)
+
+
+def with_header_checksum(frame, checksum, correct):
+    """The echo request with the given IPv4 header checksum. A correct header gets the
+    identification that makes the checksum right."""
+    frame = bytearray(frame)
+    frame[28:30] = checksum.to_bytes(2, "big")
+    if correct:
+        frame[22:24] = bytes(2)
+        frame[22:24] = (0xFFFF - model.ones_sum(frame[18:38])).to_bytes(2, "big")
+    return bytes(frame)
+
+
+def cut_echo6(frame, length):
+    """An ICMPv6 echo request cut to length bytes, with the payload length to match."""
+    frame = bytearray(frame[:length])
+    frame[22:24] = (length - 58).to_bytes(2, "big")
+    return bytes(frame)
+
+
+# Case: echo replies with TTL and hop limit 64 (run test=frames)
+def case_echo_ttl():
+    case = Case("echo_ttl", "frames", "echo requests of every TTL, hop limit and length, header checksums at the "
+                "edges of the update, between ARP requests and solicitations, all ports", 130)
+    case.begin()
+    rng = case.rng
+    vlans = [3500 + port for port in range(4)]
+    hosts = {port: configure_port_hosts(case, port, vlans[port], 2, 170 + port) for port in range(4)}
+    peers = [Requester(case, port, 37) for port in range(4)]
+
+    # List the echo requests as kind, length, TTL or hop limit, header checksum and whether it is right
+    echoes = []
+    edges = list(ECHO_TTL_WORKED + ECHO_TTL_SECOND_FOLD)
+    edges += [(ttl, checksum) for ttl in ECHO_TTL_GRID for checksum in ECHO_CHECKSUM_GRID]
+    for ttl, checksum in edges:
+        echoes.append(("echo4", rng.randrange(64, 257), ttl, checksum, False))
+        if checksum != 0xFFFF:
+            echoes.append(("echo4", rng.randrange(64, 257), ttl, checksum, True))
+
+    # Give every length from 64 to 256 bytes and every TTL and hop limit once, with correct headers
+    for kind in ("echo4", "echo6"):
+        limits = list(range(256))
+        rng.shuffle(limits)
+        lengths = list(range(64, 257))
+        lengths += [rng.randrange(64, 257) for _ in range(len(limits) - len(lengths))]
+        for length, limit in zip(lengths, limits):
+            echoes.append((kind, length, limit, None, True))
+    rng.shuffle(echoes)
+
+    # Send them round the ports at line rate, with an ARP request or a solicitation after every other one
+    case.start_traffic()
+    middle = len(echoes) // 8
+    for number, (kind, length, limit, checksum, correct) in enumerate(echoes):
+        port = number % 4
+        round_number = number // 4
+        peer = peers[port]
+        vlan = vlans[port]
+        index = hosts[port][round_number % 2]
+        mac = host_mac(port, index)
+        if kind == "echo4":
+            frame = peer.echo4(host_ipv4(port, index), mac, vlan, length, ttl=limit)
+            if checksum is not None:
+                frame = with_header_checksum(frame, checksum, correct)
+        else:
+            frame = peer.echo6(LINK_LOCAL_PREFIX, host_iid(port, index), mac, vlan, max(length, 66), hop_limit=limit)
+            if length < 66:
+                frame = cut_echo6(frame, length)
+        case.send(port, frame)
+        if round_number % 2:
+            if round_number % 4 == 1:
+                case.send(port, peer.arp(host_ipv4(port, index), vlan, length=rng.randrange(64, 257)))
+            else:
+                case.send(port, peer.ns(LINK_LOCAL_PREFIX, host_iid(port, index), vlan, trailing=bytes(rng.randrange(151))))
+
+        # Drop echo requests for no host and a long one halfway through
+        if round_number == middle:
+            stranger = 0x0A7F_0000 | port
+            case.send(port, peer.echo4(stranger, mac, vlan, ttl=0))
+            case.send(port, peer.echo6(LINK_LOCAL_PREFIX, host_iid(port, 99), mac, vlan, 66 + 16 * port, hop_limit=1))
+            case.send(port, peer.echo4(host_ipv4(port, index), mac, vlan, 257, ttl=255))
+    case.wait_replies()
+    for port in range(4):
+        for index in hosts[port]:
+            case.read_record(port, index, ("reply_count",))
+    case.finish()
+    return case
+
+
 # Case: counters past bit 13 (run test=frames)
 def case_flood():
     case = Case("flood", "frames", "8,200 frames a port, so the counters that they touch pass 8,192", 118)
@@ -2076,7 +2172,7 @@ CASES = [case_workload, case_echo256, case_dhcp, case_rmw, case_alias, case_move
          case_dr12, case_dr13, case_dr14, case_nd, case_classify, case_after_reset, case_delete_race, case_tready_late,
          case_reset_core, case_reset_reg, case_flood, case_dhcp_sweep, case_long_path, case_move_race, case_insert_race,
          case_duplicate_sweep, case_count_forward, case_record_address, case_throttle, case_overload, case_full_table,
-         case_chain_reset]
+         case_chain_reset, case_echo_ttl]
 
 
 def main():

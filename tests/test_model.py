@@ -147,6 +147,194 @@ def test_na_checksum_verifies():
         assert model.be16(reply, 60) == full_icmpv6_checksum(reply)
 
 
+# Header checksum after the TTL update
+def header_sum(header):
+    """One's complement sum of the 16-bit words, each carry added back at once."""
+    total = 0
+    for position in range(0, len(header), 2):
+        total += header[position] << 8 | header[position + 1]
+        if total >> 16:
+            total = (total & 0xFFFF) + 1
+    return total
+
+
+def full_header_checksum(header):
+    header = bytearray(header)
+    header[10:12] = b"\x00\x00"
+    return 0xFFFF - header_sum(header)
+
+
+def modular_update(checksum, ttl, protocol):
+    """Equation 3 as arithmetic modulo 0xFFFF, whose result never takes the form 0xFFFF."""
+    return (checksum + (ttl << 8 | protocol) - (64 << 8 | protocol)) % 0xFFFF
+
+
+def random_header(rng, ttl, protocol=1):
+    header = bytearray(rng.getrandbits(8) for _ in range(20))
+    header[0] = 0x45
+    header[8] = ttl
+    header[9] = protocol
+    header[10:12] = full_header_checksum(header).to_bytes(2, "big")
+    return bytes(header)
+
+
+def echo4_with_header_checksum(ttl, checksum, length=64):
+    request = bytearray(model.echo4_request(PEER_MAC, model.mac_bytes(HOST_MAC), 0x0A00_0001, 0x0A00_0105, 100,
+                                            length, ttl=ttl))
+    request[28:30] = checksum.to_bytes(2, "big")
+    return bytes(request)
+
+
+# Worked cases of the interface: TTL, old and new checksum, and the sum before its carries
+# are added back where the table states it
+WORKED_CASES = [
+    (128, 0xB861, 0xF861, 0x1079D),
+    (0, 0x0000, 0xBFFF, 0x23FFE),
+    (0, 0xFFFF, 0xBFFF, None),
+    (1, 0x0001, 0xC100, 0x23EFD),
+    (63, 0x00FF, 0xFFFE, 0x1FFFF),
+    (255, 0x0000, 0xBF00, None),
+    (255, 0x4000, 0xFF00, 0x100FE),
+    (64, 0x1234, 0x1234, None),
+    (64, 0x0000, 0x0000, None),
+    (64, 0xFFFF, 0x0000, None),
+]
+
+
+@pytest.mark.parametrize("ttl, old, new, total", WORKED_CASES,
+                         ids=["ttl%d-%04x" % (row[0], row[1]) for row in WORKED_CASES])
+def test_worked_cases_of_the_ttl_update(ttl, old, new, total):
+    assert model.reply_header_checksum(old, ttl, 1) == new
+    if total is not None:
+        assert (~old & 0xFFFF) + (~(ttl << 8 | 1) & 0xFFFF) + (64 << 8 | 1) == total
+    request = echo4_with_header_checksum(ttl, old, 100)
+    reply = model.build_reply(model.KIND_ECHO4, request, HOST_MAC)
+    assert reply[26] == 64 and reply[27] == 1
+    assert model.be16(reply, 28) == new
+    assert reply[18:26] == request[18:26] and reply[42:] == request[42:]
+
+
+@pytest.mark.parametrize("ttl", [0, 1, 32, 63])
+def test_second_fold(ttl):
+    # The sum is 0x1FFFF, so adding its carry back carries once more
+    old = (64 - ttl) * 256 - 1
+    assert (~old & 0xFFFF) + (~(ttl << 8 | 1) & 0xFFFF) + (64 << 8 | 1) == 0x1FFFF
+    assert model.reply_header_checksum(old, ttl, 1) == 0xFFFE == modular_update(old, ttl, 1)
+
+
+def test_ttl_update_against_modular_arithmetic():
+    rng = random.Random(41)
+    edges = [0x0000, 0x0001, 0x00FF, 0x3FFF, 0x4000, 0x7FFF, 0x8000, 0xBFFF, 0xC000, 0xFFFE, 0xFFFF]
+    for ttl in range(256):
+        for old in edges + [rng.getrandbits(16) for _ in range(64)]:
+            protocol = rng.getrandbits(8)
+            assert model.reply_header_checksum(old, ttl, protocol) == modular_update(old, ttl, protocol)
+
+
+@pytest.mark.parametrize("ttl", [0, 1, 63, 64, 65, 255])
+def test_ttl_update_every_old_checksum(ttl):
+    for old in range(0x10000):
+        new = model.reply_header_checksum(old, ttl, 1)
+        assert new != 0xFFFF
+        if ttl == 64:
+            assert new == (0 if old == 0xFFFF else old)
+        else:
+            assert new == modular_update(old, ttl, 1)
+
+
+def test_ttl_update_equals_full_recomputation():
+    rng = random.Random(42)
+    for ttl in range(256):
+        for _ in range(20):
+            protocol = 1 if rng.getrandbits(1) else rng.getrandbits(8)
+            header = random_header(rng, ttl, protocol)
+            assert header_sum(header) == 0xFFFF
+            updated = bytearray(header)
+            updated[8] = 64
+            old = model.be16(header, 10)
+            assert model.reply_header_checksum(old, ttl, protocol) == full_header_checksum(updated)
+
+
+def test_echo4_reply_header_equals_full_recomputation():
+    rng = random.Random(43)
+    for ttl in range(256):
+        request = model.echo4_request(PEER_MAC, model.mac_bytes(HOST_MAC), rng.getrandbits(32), rng.getrandbits(32),
+                                      rng.getrandbits(12), rng.randrange(64, 257), ident=rng.getrandbits(16),
+                                      sequence=rng.getrandbits(16), seed=rng.getrandbits(8), ttl=ttl)
+        reply = model.build_reply(model.KIND_ECHO4, request, HOST_MAC)
+        assert reply[26] == 64
+        assert model.be16(reply, 28) == full_header_checksum(reply[18:38])
+        assert header_sum(reply[18:38]) == 0xFFFF
+        assert model.be16(reply, 40) == full_icmpv4_checksum(reply)
+
+
+def test_wrong_header_checksum_stays_wrong_by_the_same_difference():
+    rng = random.Random(44)
+    for _ in range(2000):
+        ttl = rng.getrandbits(8)
+        request = echo4_with_header_checksum(ttl, rng.getrandbits(16), rng.randrange(64, 257))
+        reply = model.build_reply(model.KIND_ECHO4, request, HOST_MAC)
+        assert header_sum(reply[18:38]) % 0xFFFF == header_sum(request[18:38]) % 0xFFFF
+
+
+def test_echo6_reply_hop_limit_for_every_request_hop_limit():
+    source = model.ipv6_address(LINK_LOCAL, 0x99)
+    destination = model.ipv6_address(LINK_LOCAL, 0x0105)
+    for hop_limit in range(256):
+        request = model.echo6_request(PEER_MAC, model.mac_bytes(HOST_MAC), source, destination, 5, 66 + hop_limit % 191,
+                                      hop_limit=hop_limit)
+        reply = model.build_reply(model.KIND_ECHO6, request, HOST_MAC)
+        assert reply[25] == 64 and reply[24] == 58
+        assert model.be16(reply, 60) == full_icmpv6_checksum(reply)
+
+
+def test_arp_and_na_replies_keep_their_bytes():
+    arp = model.arp_request(PEER_MAC, 0x0A00_0001, 0x0A00_0105, 100, length=90)
+    reply = model.build_reply(model.KIND_ARP, arp, HOST_MAC)
+    assert reply[24:26] == bytes([0, 2]) and reply[26:32] == model.mac_bytes(HOST_MAC)
+    ns = model.ns_request(PEER_MAC, model.ipv6_address(LINK_LOCAL, 0x99), model.ipv6_address(LINK_LOCAL, 0x0105), 9)
+    assert model.build_reply(model.KIND_NS, ns, HOST_MAC)[25] == 255
+
+
+def sent_frames(case, port):
+    beats = [model.Beat(word & (1 << 128) - 1, word >> 128 & 0xFFFF, bool(word >> 150 & 1))
+             for word in case.streams[port].words if word >> 168 == make_cases.MARK_BEAT]
+    return model.beats_to_frames(beats)
+
+
+def test_echo_ttl_case_reaches_every_edge():
+    case = make_cases.case_echo_ttl()
+    frames = [frame for port in range(4) for frame in sent_frames(case, port)]
+    parsed = [model.classify(frame) for frame in frames]
+    echo4 = [frame for frame, item in zip(frames, parsed) if item.kind == model.KIND_ECHO4 and item.drop is None]
+    echo6 = [frame for frame, item in zip(frames, parsed) if item.kind == model.KIND_ECHO6 and item.drop is None]
+    kinds = {item.kind for item in parsed if item.drop is None}
+    assert {model.KIND_ARP, model.KIND_NS} <= kinds
+    assert any(item.drop == "error" for item in parsed)
+
+    # Every length, TTL and hop limit
+    assert {len(frame) for frame in echo4} == set(range(64, 257))
+    assert {len(frame) for frame in echo6} == set(range(64, 257))
+    assert {frame[26] for frame in echo4} == set(range(256))
+    assert {frame[25] for frame in echo6} == set(range(256))
+
+    # Worked cases, old checksums 0x0000 and 0xFFFF, carries of 1 and 2 and a second fold
+    pairs = {(frame[26], model.be16(frame, 28)) for frame in echo4}
+    assert {(ttl, old) for ttl, old, _, _ in WORKED_CASES} <= pairs
+    totals = {(~old & 0xFFFF) + (~(ttl << 8 | 1) & 0xFFFF) + (64 << 8 | 1) for ttl, old in pairs}
+    assert {total >> 16 for total in totals} == {0, 1, 2}
+    assert 0x1FFFF in totals
+    for old in (0x0000, 0xFFFF):
+        assert {ttl for ttl, checksum in pairs if checksum == old} >= {0, 1, 64, 255}
+
+    # Every worked case with a wrong header, and with a correct one where a header can have it
+    right = {(frame[26], model.be16(frame, 28)) for frame in echo4 if header_sum(frame[18:38]) == 0xFFFF}
+    wrong = {(frame[26], model.be16(frame, 28)) for frame in echo4 if header_sum(frame[18:38]) != 0xFFFF}
+    for ttl, old, _, _ in WORKED_CASES:
+        assert (ttl, old) in wrong
+        assert (ttl, old) in right or old == 0xFFFF
+
+
 # Replies
 def test_arp_reply_bytes():
     request = model.arp_request(PEER_MAC, 0x0A00_0001, 0x0A00_0105, 100)
@@ -168,12 +356,13 @@ def test_echo4_reply_bytes():
     reply = model.build_reply(model.KIND_ECHO4, request, HOST_MAC)
     assert len(reply) == len(request)
     assert reply[0:6] == PEER_MAC and reply[6:12] == model.mac_bytes(HOST_MAC)
-    assert reply[12:30] == request[12:30]
+    assert reply[12:26] == request[12:26] and reply[27] == request[27]
+    assert reply[26] == 64 and header_sum(reply[18:38]) == 0xFFFF
     assert reply[30:34] == request[34:38] and reply[34:38] == request[30:34]
     assert reply[38] == 0 and reply[39] == 0
     assert reply[42:] == request[42:]
     changed = [position for position in range(len(reply)) if reply[position] != request[position]]
-    assert all(position < 12 or 30 <= position < 42 for position in changed)
+    assert all(position < 12 or position in (26, 28, 29) or 30 <= position < 42 for position in changed)
 
 
 def test_echo6_reply_bytes():
@@ -182,8 +371,9 @@ def test_echo6_reply_bytes():
     request = model.echo6_request(PEER_MAC, model.mac_bytes(HOST_MAC), source, destination, 5, 80, hop_limit=3)
     reply = model.build_reply(model.KIND_ECHO6, request, HOST_MAC)
     assert len(reply) == 80
+    assert reply[12:25] == request[12:25]
     assert reply[26:42] == destination and reply[42:58] == source
-    assert reply[58] == 129 and reply[25] == 3
+    assert reply[58] == 129 and reply[25] == 64
     assert reply[62:] == request[62:]
 
 
