@@ -5,7 +5,7 @@ PYTHON ?= /usr/bin/python3
 export TMPDIR ?= /tmp
 
 .PHONY: all test test-model cases check-cases model bench bench-no-clear bench-mutants signoff-ci flow-ci own-checks signoff flat-timing \
-  budgets clean
+  scan-enable budgets clean
 
 all: test
 
@@ -38,18 +38,16 @@ bench:
 bench-no-clear:
 	bash tb/no_clear.sh
 
-# Bench runs on RTL copies with each mutant that sign-off left alive, outside CI
+# Bench runs on RTL copies with each mutant that sign-off left alive and each mutant of the echo_ttl logic, outside CI
 bench-mutants:
 	bash tb/mutants.sh
 
 # Sign-off groups that CI runs
 SIGNOFF_JOBS ?= 8
 
-signoff-ci: eco-echo-ttl-src
+signoff-ci:
 	signoff run signoff/hre_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-hre_slice
 	signoff run signoff/hre.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-hre
-	signoff run signoff/hre_slice_echo_ttl.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
-	  --out build/signoff/ci-hre_slice_echo_ttl
 
 # Own checks on the RTL
 own-checks:
@@ -66,17 +64,19 @@ flow-ci: slice-place top-synth
 include flow/flow.mk
 include flow/backend.mk
 include flow/top_backend.mk
-include eco/echo_ttl.mk
 
 # Full sign-off of both levels from a clean checkout, outside CI
-# The ECO echo_ttl is built and checked after release 1.1's sign-off and own checks, so that a failure in
-# the ECO leaves release 1.1's results complete.
 signoff: slice-gds slice-abstract top-gds
-	TOP_RUN=$(TOP_RUN) SLICE_RUN=$(BASE_SLICE_RUN) ECO_SLICE_RUN=$(ECO_SLICE_RUN) bash checks/run_all.sh
+	TOP_RUN=$(TOP_RUN) SLICE_RUN=$(SLICE_RUN) bash checks/run_all.sh
 
 # Flat timing of both final levels, every mode and corner, outside CI
 flat-timing:
 	env INPUTS=final bash checks/flat_timing/run.sh
+
+# Scan enable tree of both final levels in shift, outside CI
+scan-enable:
+	env LEVEL=hre_slice bash checks/scan_enable/run.sh
+	env LEVEL=hre bash checks/scan_enable/run.sh
 
 # Port budget table from the last flat timing run and the top's layout
 budgets:
@@ -88,22 +88,11 @@ clean:
 # Hand-off
 # The pin tables, the floorplan drawing and the manifest are generated and committed. TOP_RUN and
 # SLICE_RUN name the runs of the final databases, and BUDGET_TABLE is the port budget table that make
-# signoff writes. None of these targets builds a layout; make signoff does. RELEASE=1.2 gathers the top of
-# T17 with the slice of the ECO echo_ttl, whose pins and top layout are release 1.1's.
-RELEASE ?= 1.1
-TOP_RUN ?= T17
-BASE_SLICE_RUN ?= S8
-ECO_SLICE_RUN ?= E4
-ifeq ($(RELEASE),1.2)
-SLICE_RUN ?= $(ECO_SLICE_RUN)
-BUDGET_TABLE ?= build/checks/budgets/echo_ttl/budgets.tsv
-HANDOFF_ENV = TOP_RUN=$(TOP_RUN) SLICE_RUN=$(SLICE_RUN) BUDGET_TABLE=$(BUDGET_TABLE) SLICE_DIR=$(ECO_TTL_SLICE) \
-  TOP_GDS=$(ECO_TTL_TOP)/final.gds MANIFEST=doc/handoff_manifest_1.2.txt
-else
-SLICE_RUN ?= $(BASE_SLICE_RUN)
+# signoff writes. None of these targets builds a layout; make signoff does.
+TOP_RUN ?= T18
+SLICE_RUN ?= S9
 BUDGET_TABLE ?= build/checks/budgets/budgets.tsv
 HANDOFF_ENV = TOP_RUN=$(TOP_RUN) SLICE_RUN=$(SLICE_RUN) BUDGET_TABLE=$(BUDGET_TABLE)
-endif
 
 .PHONY: pins pin-check handoff
 

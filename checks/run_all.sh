@@ -53,38 +53,14 @@ step "scan shift, slice" env LEVEL=hre_slice STAGE=final bash checks/scanshift/r
 step "scan shift, top" env LEVEL=hre STAGE=final bash checks/scanshift/run.sh
 step "floorplan, slice" env LEVEL=hre_slice ODB=build/flow/hre_slice/final.odb bash checks/floorplan/run.sh
 step "floorplan, top" env LEVEL=hre ODB=build/flow/hre/final.odb bash checks/floorplan/run.sh
+step "pins and outline against release 1.1" bash checks/pins/against_release.sh
+step "scan enable in shift, slice" env LEVEL=hre_slice bash checks/scan_enable/run.sh
+step "scan enable in shift, top" env LEVEL=hre bash checks/scan_enable/run.sh
 step "flat timing" env INPUTS=final bash checks/flat_timing/run.sh
 step "port budgets" env SOURCE="top ${TOP_RUN:-unnamed}, slice ${SLICE_RUN:-unnamed}" bash checks/budgets/run.sh
 step "SLVT share" env INPUTS=final bash checks/slvt/run.sh
 step "IR-drop split" env REPORT_SLICE=build/signoff/hre_slice/report.json REPORT_TOP=build/signoff/hre/report.json \
   bash checks/ir_split/run.sh
-
-# Release 1.2: the ECO echo_ttl on release 1.1's databases, with the same checks into folders of its own
-eco=build/eco/echo_ttl
-eco_slice=$eco/flow/hre_slice
-step "ECO echo_ttl layout and views" make --no-print-directory eco-echo-ttl
-step "ECO bench, project runs" make --no-print-directory eco-echo-ttl-bench
-step "ECO mutants of the new logic" make --no-print-directory eco-echo-ttl-mutants
-signoff_step "signoff hre_slice_echo_ttl" signoff run signoff/hre_slice_echo_ttl.toml -j 8 --record
-signoff_step "signoff hre_echo_ttl" signoff run signoff/hre_echo_ttl.toml -j 8 --record
-step "ECO equivalence of the undecided register" make --no-print-directory eco-echo-ttl-equiv
-step "ECO four-state, netlists" env OUT=build/checks/fourstate/echo_ttl \
-  bash checks/fourstate/run.sh --netlist build/flow/hre/final.v $eco_slice/final.v
-step "ECO scan shift, slice" env LEVEL=hre_slice STAGE=final SLICE_DIR=$eco_slice \
-  OUT=build/checks/scanshift/echo_ttl-hre_slice bash checks/scanshift/run.sh
-step "ECO scan shift, top" env LEVEL=hre STAGE=final SLICE_DIR=$eco_slice OUT=build/checks/scanshift/echo_ttl-hre \
-  bash checks/scanshift/run.sh
-step "ECO floorplan, slice" env LEVEL=hre_slice ODB=$eco_slice/final.odb OUT=build/checks/floorplan/echo_ttl \
-  bash checks/floorplan/run.sh
-step "ECO flat timing" env INPUTS=final NETLIST_SLICE=$eco_slice/final.v SPEF_SLICE=$eco_slice/final.spef \
-  OUT=build/checks/flat_timing/echo_ttl bash checks/flat_timing/run.sh
-step "ECO port budgets" env SOURCE="top ${TOP_RUN:-unnamed}, slice ${ECO_SLICE_RUN:-unnamed} (ECO echo_ttl)" \
-  FLAT=build/checks/flat_timing/echo_ttl OUT=build/checks/budgets/echo_ttl bash checks/budgets/run.sh
-step "ECO SLVT share" env INPUTS=final NETLIST_SLICE=$eco_slice/final.v OUT=build/checks/slvt/echo_ttl \
-  bash checks/slvt/run.sh
-step "ECO IR-drop split" env REPORT_SLICE=build/signoff/hre_slice_echo_ttl/report.json \
-  REPORT_TOP=build/signoff/hre_echo_ttl/report.json NAME_SLICE=hre_slice_echo_ttl NAME_TOP=hre_echo_ttl \
-  OUT=build/checks/ir_split/echo_ttl bash checks/ir_split/run.sh
 
 echo "run-all: results"
 for line in "${results[@]}"; do

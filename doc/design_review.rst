@@ -483,7 +483,7 @@ found.
        and no worked case showed one.
      - medium
      - The section states that two folds are needed and gives the row for TTL
-       63. The patch folds twice.
+       63. ``reply_rewrite`` folds twice.
      - test=frames (echo_ttl: 10 frames whose sum is 0x1FFFF, which a copy of
        the RTL that folds once fails) and the second-fold tests of
        ``tests/test_model.py``
@@ -510,6 +510,6 @@ found.
        and ``TOP_ID`` and ``ID`` read the same in both.
      - low
      - The ECO changes no register. The section says so and tells software to
-       read an echo reply's TTL. The testbench takes the release from the
-       patches it is built with.
-     - test=frames (echo_ttl, on the patched testbench)
+       read an echo reply's TTL. The testbench expects TTL 64 in every echo
+       reply.
+     - test=frames (echo_ttl)

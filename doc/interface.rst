@@ -343,6 +343,11 @@ the MAC of the host that verified. On the last beat of a reply, the bytes whose
      - the request's source MAC
    * - 6 to 11
      - host MAC
+   * - 26
+     - TTL 64
+   * - 28 to 29
+     - IPv4 header checksum, the request's updated for the new TTL (section
+       Reply TTL and hop limit)
    * - 30 to 33
      - source address, the request's destination
    * - 34 to 37
@@ -352,9 +357,6 @@ the MAC of the host that verified. On the last beat of a reply, the bytes whose
    * - 40 to 41
      - ICMP checksum, updated for the type change by equation 3 of RFC 1624
        (*Computation of the Internet Checksum via Incremental Update*)
-
-In release 1.1 the TTL and the IPv4 header checksum are copied. Release 1.2
-changes them (section Reply TTL and hop limit).
 
 .. list-table:: ICMPv6 echo reply, the length of the request
    :header-rows: 1
@@ -366,6 +368,8 @@ changes them (section Reply TTL and hop limit).
      - the request's source MAC
    * - 6 to 11
      - host MAC
+   * - 25
+     - hop limit 64
    * - 26 to 41
      - source address, the request's destination
    * - 42 to 57
@@ -374,9 +378,6 @@ changes them (section Reply TTL and hop limit).
      - ICMPv6 type 129
    * - 60 to 61
      - ICMPv6 checksum, updated for the type change as for ICMPv4
-
-In release 1.1 the hop limit is copied. Release 1.2 sets it to 64 (section Reply
-TTL and hop limit).
 
 .. list-table:: Neighbor advertisement (NA), always 90 bytes
    :header-rows: 1
@@ -424,42 +425,17 @@ address (::). The advertisement always carries the target link-layer option,
 also when the solicitation had no source link-layer option, and bytes of the
 solicitation beyond byte 81 are never sent.
 
+Reply TTL and hop limit
+-----------------------
 
+An echo reply leaves with TTL 64 (ICMPv4) or hop limit 64 (ICMPv6), whatever
+the request carried, as a host's own stack sends it. A neighbor advertisement
+keeps hop limit 255.
 
-Reply TTL and hop limit (ECO echo_ttl)
-======================================
-
-Release 1.2 is release 1.1 with the functional ECO ``echo_ttl``. It changes only
-the two echo replies, which then leave with a fresh TTL or hop limit, as a
-host's own stack sends them. Under this ECO the rows below replace the
-sentences "The TTL and the IPv4 header checksum are copied" and "The hop limit
-is copied" of section Replies. Every other byte, every other reply, the drop
-rules, the counters, the registers and the timing at the ports stay as in
-release 1.1. Because no register changes, ``TOP_ID`` and ``ID`` read the same in
-both releases, and software that must tell them apart has to send an echo
-request and read the reply's TTL.
-
-.. list-table:: Bytes that ECO echo_ttl changes
-   :header-rows: 1
-   :widths: 20 20 60
-
-   * - reply
-     - bytes
-     - content
-   * - ICMPv4 echo reply
-     - 26
-     - TTL 64
-   * - ICMPv4 echo reply
-     - 28 to 29
-     - IPv4 header checksum, the request's updated for the new TTL
-   * - ICMPv6 echo reply
-     - 25
-     - hop limit 64
-
-The new header checksum HC' follows equation 3 of RFC 1624 (*Computation of
-the Internet Checksum via Incremental Update*) from the request's checksum HC
-(bytes 28 and 29) and the 16-bit header word m that holds the TTL (byte 26,
-high) and the protocol (byte 27, low):
+The ICMPv4 reply's header checksum HC' follows equation 3 of RFC 1624
+(*Computation of the Internet Checksum via Incremental Update*) from the
+request's checksum HC (bytes 28 and 29) and the 16-bit header word m that holds
+the TTL (byte 26, high) and the protocol (byte 27, low):
 
 .. code-block:: text
 
@@ -468,10 +444,11 @@ high) and the protocol (byte 27, low):
 The sum is a one's complement sum of 16-bit words, so each carry out of bit 15
 is added back at bit 0 (end-around carry) until none is left, and ``~`` is the
 16-bit complement. The three words can carry 2 out of bit 15, and adding that
-back can carry once more (the row for TTL 63 below), so two folds are needed. The protocol byte cancels, because ~m + m' does not depend
-on it. The ICMP checksum (bytes 40 to 41) and the ICMPv6 checksum are
-updated for the type change as before and do not change with the TTL, since
-neither sum covers the TTL and the IPv6 pseudo-header holds no hop limit.
+back can carry once more (the row for TTL 63 below), so two folds are needed.
+The protocol byte cancels, because ~m + m' does not depend on it. The ICMP
+checksum (bytes 40 to 41) and the ICMPv6 checksum are updated for the type
+change alone and do not change with the TTL, since neither sum covers the TTL
+and the IPv6 pseudo-header holds no hop limit.
 
 The request's header checksum is never checked, so the rule is applied to
 whatever the request carries. A request with a correct checksum gets a reply
@@ -533,7 +510,12 @@ edges of the rule are these:
 So a request that already carries TTL 64 is answered with its own TTL and
 header checksum, except for the checksum 0xFFFF, which becomes 0x0000. An
 ICMPv6 echo request that carries hop limit 64 gets hop limit 64, as every
-other one does. A neighbor advertisement keeps hop limit 255.
+other one does.
+
+This behavior was introduced in release 1.2 as the functional ECO ``echo_ttl``
+and merged into the RTL in release 1.3. No register shows it. ``TOP_ID`` and
+``ID`` read as in release 1.1, so software that must tell release 1.1 from a
+later release sends an echo request and reads the reply's TTL.
 
 
 DHCP offers and acks
