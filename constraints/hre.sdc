@@ -37,9 +37,13 @@ set_clock_uncertainty -setup 30 [get_clocks clk_reg]
 set_clock_uncertainty -hold 8 [get_clocks clk_reg]
 
 # Test controls
-# Hold the scan enable at the mode's value: 0 selects the functional data and opens the clock gates by
-# their enables, 1 shifts the chains and opens every gate.
-set_case_analysis $test_value [get_ports scan_en]
+# In func, hold the scan enable at 0, which selects the functional data and opens the clock gates by
+# their enables. In shift it is left free and timed as an input below, so that its tree to every scan
+# flop's SE pin, every clock gate's TE pin and the four slices' scan_en pins is timed and the capture
+# paths are timed as well.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 # Hold test_mode with the scan enable: 0 gives the flops the synchronized resets, 1 hands the resets to
 # the pins as the tester drives them in shift.
 set_case_analysis $test_value [get_ports test_mode]
@@ -59,7 +63,12 @@ for {set chain 0} {$chain < 167} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set core_inputs [get_ports [concat {rx*_t* tx*_tready rst_core_n scan_en test_mode} $core_scan_in]]
+# In shift the scan enable is left out here and given its own budget below.
+set core_input_names [concat {rx*_t* tx*_tready rst_core_n test_mode} $core_scan_in]
+if {$mode eq "func"} {
+  lappend core_input_names scan_en
+}
+set core_inputs [get_ports $core_input_names]
 set core_outputs [get_ports [concat {tx*_tdata[*] tx*_tkeep[*] tx*_tlast tx*_tvalid} $core_scan_out]]
 set_input_delay {*}$core_outside -max $core_budget $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
@@ -76,6 +85,16 @@ set_input_delay {*}$reg_outside -min 0 $reg_inputs
 set_output_delay {*}$reg_outside -max $reg_budget $reg_outputs
 set_output_delay {*}$reg_outside -min 0 $reg_outputs
 
+# Scan enable budget in shift
+# The scan enable has no register on either side. The tester changes it with the shift clock, and the
+# top carries it through buffers only to its own SE and TE pins and to the four slices' scan_en pins,
+# whose slice side takes 20% of the shift period. The tester's side takes 50% (5.0 ns), which leaves
+# the top's tree 30% (3.0 ns) to reach the slices' pins within their 80% outside.
+if {$mode eq "shift"} {
+  set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] [get_ports scan_en]
+  set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+}
+
 # Register port crossing
 set crossing_bound 941.18
 # Bound every path from the register side to the core to one core period. The request, flush and reset
@@ -90,6 +109,19 @@ set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # Skip hold on the same paths, as above.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+
+# Scan enable into the register clock in shift
+# The scan enable is timed against clk_core, and its tree also reaches the SE pins of chain 167 and the
+# TE pins of the clk_reg clock gates, where the one-period bound above would allow 941 ps after its
+# 5.0 ns input delay. Bound it there to 80% of the shift period instead, the point by which it must also
+# reach the slices' scan_en pins. The rest of the period covers the clk_reg tree and the flop's setup,
+# which a bound without clock latency leaves out.
+if {$mode eq "shift"} {
+  set_max_delay [expr {0.8 * $core_period}] -ignore_clock_latency -from [get_ports scan_en] \
+    -to [get_clocks clk_reg]
+  # Skip hold on the same paths, because clk_reg has no fixed phase to clk_core to measure it from.
+  set_false_path -hold -from [get_ports scan_en] -to [get_clocks clk_reg]
+}
 
 # Derates
 set_timing_derate -early -cell_delay 0.95

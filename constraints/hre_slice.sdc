@@ -30,10 +30,13 @@ set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # Test controls
-# Hold the scan enable at the mode's value: 0 selects the functional data and opens the clock gates by
-# their enables, 1 shifts the chains and opens every gate.
-set_case_analysis $test_value [get_ports scan_en]
-# Hold test_mode with the scan enable, as the tester does in each mode.
+# In func, hold the scan enable at 0, which selects the functional data and opens the clock gates by
+# their enables. In shift it is left free and timed as an input below, so that its tree to every scan
+# flop's SE pin and every clock gate's TE pin is timed and the capture paths are timed as well.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+# Hold test_mode at the mode's value, as the tester does in each mode.
 set_case_analysis $test_value [get_ports test_mode]
 
 # Port environment
@@ -51,9 +54,22 @@ set_load 5 [all_outputs]
 # 60% and the slice side the other 40%. The scan and test ports are held to the same rule.
 set outside [at_mean_arrival clk_core]
 set budget [expr {0.6 * $core_period}]
-set data_inputs [all_inputs -no_clocks]
+# In shift the scan enable is left out here and given its own budget below.
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {$mode eq "shift" && [get_name $port] eq "scan_en"} continue
+  lappend data_inputs $port
+}
 set_input_delay {*}$outside -max $budget $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
+# Scan enable budget in shift
+# The scan enable has no register on either side. The tester changes it with the shift clock and the
+# top carries it from its pin to the four slices through buffers only, so the outside takes 80% of the
+# shift period (8.0 ns) and the slice's own tree to every SE and TE pin the other 20% (2.0 ns).
+if {$mode eq "shift"} {
+  set_input_delay {*}$outside -max [expr {0.8 * $core_period}] [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+}
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 

@@ -68,7 +68,10 @@ own sign-off configuration in ``signoff/`` (``hre.toml`` and
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes. Setup and
 hold are met at SS with 5% on-chip variation, and hold also at FF. In ``func``
-the case analysis holds ``scan_en`` and ``test_mode`` at 0, and in ``shift`` at 1.
+the case analysis holds ``scan_en`` and ``test_mode`` at 0. In ``shift`` it holds
+``test_mode`` at 1 and leaves ``scan_en`` free, which is timed as an input of
+``clk_core`` with a budget of its own (section Top port budgets), so both the
+shift and the capture paths are timed.
 
 Every functional flop has a synchronous reset or none, because no ASAP7 scan
 flop has an asynchronous reset. ``rst_core_n`` and ``rst_reg_n`` enter
@@ -544,6 +547,17 @@ computes the new checksum at the end of the frame, so the rewrite only inserts
 it. Swapping source and destination changes neither the IPv4 header checksum nor
 the ICMPv6 pseudo-header sum.
 
+Echo replies leave with TTL 64 or hop limit 64 (``REPLY_TTL``), whatever the
+request carried. ``reply_rewrite`` updates the IPv4 header checksum for the new
+TTL itself, by the same equation, from the TTL, protocol and checksum in the
+first word of the slot while it forms the second beat. The three 16-bit words
+can carry 2 out of bit 15, and adding that back can carry once more, so the sum
+is folded twice. The header checksum of the request is never checked, so a
+wrong one is updated like a correct one and stays wrong by the same difference.
+Neither the ICMP checksum nor the ICMPv6 checksum covers the TTL or the hop
+limit, so the parser's checksums stand. The worked cases are in the interface
+specification (section Reply TTL and hop limit).
+
 A neighbor advertisement is always 90 bytes and always carries a target
 link-layer address option, whether or not the solicitation had a source
 link-layer option. Its checksum is computed afresh. The parser forms the
@@ -880,9 +894,12 @@ Top port budgets
    * - ``reg_*``
      - 50% of the ``clk_reg`` period
      - 0
-   * - ``rst_core_n``, ``scan_en``, ``test_mode``, ``scan_in[166:0]``,
-       ``scan_out[166:0]``
+   * - ``rst_core_n``, ``test_mode``, ``scan_in[166:0]``, ``scan_out[166:0]``,
+       and ``scan_en`` in ``func``
      - 40% of the ``clk_core`` period
+     - 0
+   * - ``scan_en`` in ``shift``
+     - 50% of the ``clk_core`` period (5.0 ns)
      - 0
    * - ``rst_reg_n``, ``scan_in[167]``, ``scan_out[167]``
      - 50% of the ``clk_reg`` period
@@ -894,6 +911,35 @@ follow the clock of the flops behind them. Chain 167 holds the ``clk_reg`` flops
 ``clk_reg``. In ``shift`` both clocks have the 10 ns period of that mode. The
 driver of every input is ``BUFx2_ASAP7_75t_R`` and the load of every output
 5 fF.
+
+In ``func`` the case analysis holds ``scan_en`` at 0, so its budget there binds
+nothing. In ``shift`` it is timed, and its 10 ns are shared out along its
+buffers, because no register stands at either end:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - part of the ``scan_en`` path in ``shift``
+     - share
+     - time
+   * - tester, up to the top pin
+     - 50%
+     - 5.0 ns
+   * - top buffer tree, to the slices' ``scan_en`` pins
+     - 30%
+     - 3.0 ns
+   * - slice buffer tree, to its own SE and TE pins
+     - 20%
+     - 2.0 ns
+
+The top's own ``clk_core`` SE and TE pins are timed against the whole shift
+period, so the top's tree has up to 5.0 ns to reach them, less setup and
+uncertainty. Those of ``clk_reg`` (chain 167 and the register side's clock
+gates) are bounded to 8.0 ns after the ``clk_core`` edge instead, without clock
+latency and without a hold check (section Crossings). The slices' ``scan_en``
+pins have no check in the slice's timing view, so ``checks/scan_enable``
+holds the top's arrival there to the slice's 80%.
 
 Slice port budgets
 ------------------
@@ -927,7 +973,11 @@ period outside the slice and 40% inside.
      - 565 ps (60%)
      - 6.0 ns (60%)
      - 0
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
+     - held by case analysis
+     - 8.0 ns (80%)
+     - 0
+   * - ``test_mode``
      - held by case analysis
      - held by case analysis
      -
@@ -938,8 +988,9 @@ period outside the slice and 40% inside.
 
 The delays count from the mean clock arrival at the slice's registers. The rule
 is the same for every registered port: 60% outside, 40% inside, minimum 0, in
-both modes. The 40% inside (376 ps in ``func``) covers a buffer, the flop's setup
-and the port-register skew that sign-off allows. The 60% outside covers the
+both modes, with ``scan_en`` as the one exception. The 40% inside (376 ps in
+``func``) covers a buffer, the flop's setup and the port-register skew that
+sign-off allows. The 60% outside covers the
 spine flop's clock-to-output, its route and the difference between the top's
 clock arrival and the slice's.
 
@@ -949,6 +1000,13 @@ the top's own 40% and its route from the south edge, well under 6 ns. In
 and load are those of the top ports, ``BUFx2_ASAP7_75t_R`` and 5 fF, which assumes
 that the top buffers each slice pin within a short distance. Flat timing with
 extracted parasitics across both levels confirms every budget.
+
+``scan_en`` has no register on either side of the boundary, and in ``shift`` it
+reaches every scan flop's SE pin and every clock gate's test enable (the ICG's
+SE pin) through buffers alone. Its outside in ``shift`` is the tester's 5.0 ns
+at the top pin and the top's buffer tree, 3.0 ns, which leaves the slice's own
+tree 2.0 ns of the 10 ns period (section Top port budgets). In ``func`` the case
+analysis holds it at 0.
 
 Crossings
 ---------
@@ -961,6 +1019,16 @@ qualifies it changes. The registers that hold the command and the result have
 no reset, and their clock gates leave the reset out of the enable, because a
 reset of the sending domain must not change data that the other domain may be
 sampling.
+
+In ``shift`` the scan enable is free, so the timer and the crossing search see
+the functional paths of every scan mux as well as the chains. The crossings
+above are therefore listed for ``shift`` too, with the same schemes and bounds,
+although they carry no data while the chains shift. ``scan_en`` itself is timed
+against ``clk_core`` and also reaches the SE pins of chain 167 and the test
+enables of the ``clk_reg`` clock gates. There it is bounded to 80% of the shift
+period (8.0 ns) after the ``clk_core`` edge, without clock latency, the same point
+by which it reaches the slices' pins, and it has no hold check against
+``clk_reg``.
 
 
 Test and clock gating
@@ -1002,6 +1070,16 @@ chain ends on the first stage of a synchronizer.
 ``clk_core``, ``scan_en``, ``test_mode`` and the scan ports of a slice are buffered
 only, because a flop there would break the case analysis of ``func`` and shift
 chain data into the scan enable. Chains shift at 100 MHz.
+
+In ``func`` the case analysis holds ``scan_en`` and ``test_mode`` at 0. In
+``shift`` it holds ``test_mode`` at 1 and leaves ``scan_en`` free, timed as an
+input of ``clk_core`` with a budget of its own (section Slice port budgets). Its
+buffer tree to every SE pin and every clock gate's test enable is then timed at
+the shift period for setup, hold, slew, capacitance and fanout, and so are both
+settings of every scan mux. ``checks/scan_enable`` reports the tree of a level in
+``shift`` at SS and FF: its buffers, the worst slew, capacitance and fanout
+against the SDC's 250 ps and 32, the first and last arrival at the SE and TE
+pins, and the worst setup and hold slack of the ``scan_en`` paths.
 
 Every register group with an enable and more than about 16 bits gets a clock
 gate through ``hre_clock_gate`` (``ICGx1_ASAP7_75t_R``). Its enable is the group's

@@ -36,12 +36,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# Release the scan enable in shift
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so the gated flops would lose their
-# arcs. Both settings of every scan mux are timed instead, as in the slice's own tree stage, and the
-# shift model gets arcs on scan_en too.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
+# The SDC leaves the scan enable free in shift and times it as an input, so both settings of every scan
+# mux are timed there and the shift model gets arcs on scan_en. Stop if it is held, because OpenSTA
+# passes no clock edge through an ICG whose SE is held at 1 and the gated flops would lose their arcs.
+if {$mode eq "shift" && [sta::pin_sim_logic_value [sta::find_pin scan_en]] ne "X"} {
+  error "abstract: the shift constraints hold scan_en at [sta::pin_sim_logic_value [sta::find_pin scan_en]]"
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -91,12 +91,21 @@ def merge_modes(arguments):
             indent = re.match(r"^(\s*)", group[1]).group(1)
             lines.extend([group[0], f'{indent}when : "{arguments.enable}";'] + group[1:])
         replaced[name] = lines
+    # Give the scan enable its shift arcs
+    # The top holds scan_en at 0 by case analysis in func, where no path starts from it, and times its
+    # tree into the slice's pin in shift.
+    if func_pins[arguments.enable][3]:
+        sys.exit(f"view-merge: {arguments.enable} has arcs in the func view, which should hold it")
+    enable_timings = shift_pins[arguments.enable][3]
+    if not enable_timings:
+        sys.exit(f"view-merge: {arguments.enable} has no arc in the shift view")
+    replaced[arguments.enable] = [line for first, last in enable_timings for line in shift[first:last + 1]]
     if not func[0].startswith("library ("):
         sys.exit(f"view-merge: {arguments.func} does not start with its library group")
     func[0] = f"library ({arguments.out.stem}) {{"
     write(arguments.out, func, func_pins, replaced)
     print(f"view-merge: {arguments.out}: func view, with the arcs of {len(scan_pins)} scan inputs "
-          f"from the shift view when {arguments.enable} is 1")
+          f"from the shift view when {arguments.enable} is 1, and the shift arcs of {arguments.enable}")
 
 
 def write(path, lines, found, replaced):

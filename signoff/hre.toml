@@ -391,6 +391,29 @@ from = ["u_reg_cdc.command_write", "u_reg_cdc.command_wdata", "u_reg_cdc.command
 to = ["u_core_regs.held_write", "u_core_regs.held_wdata", "u_core_regs.held_addr"]
 reason = "held command, sampled only after the synchronized request rises and loaded only while the request is low"
 
+# Register-port crossing in shift
+# With the scan enable left free in shift, the functional levels and held words reach their flops there
+# as in func. While the chains shift, scan_en selects the scan inputs and these paths carry no data.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_regs.acknowledge", "u_core_regs.core_reset_flag", "u_core_regs.reg_flush_ack", "u_reg_cdc.core_reset_ack", "u_reg_cdc.reg_flush", "u_reg_cdc.request"]
+modes = ["shift"]
+reason = "the functional handshake levels, timed in shift because scan_en is free there, each into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.result_rdata", "u_core_regs.result_err"]
+to = ["u_reg_cdc.reg_rdata", "u_reg_cdc.reg_err"]
+modes = ["shift"]
+reason = "the held read data, timed in shift because scan_en is free there, sampled only after the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_cdc.command_write", "u_reg_cdc.command_wdata", "u_reg_cdc.command_addr"]
+to = ["u_core_regs.held_write", "u_core_regs.held_wdata", "u_core_regs.held_addr"]
+modes = ["shift"]
+reason = "the held command, timed in shift because scan_en is free there, sampled only after the synchronized request rises"
+
 # Resets
 [[crossing]]
 scheme = "reset"

@@ -18,6 +18,13 @@ modes = ["func"]
 input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]
 
+# The scan enable has no register at either end in shift. The tester and the top's buffer tree take
+# 80% of the shift period, and the slice's own tree to every SE and TE pin the rest.
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_pct = [0.0, 80.0]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]

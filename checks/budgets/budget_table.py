@@ -10,10 +10,15 @@ from pathlib import Path
 SLICES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
 CORNERS = ["SS", "TT", "FF"]
 MODES = ["func", "shift"]
+HELD = {"func": {"scan_en", "test_mode"}, "shift": {"test_mode"}}
 
 
 def bus(name):
     return re.sub(r"\[\d+\]$", "", name)
+
+
+def held(name, mode):
+    return name in HELD[mode]
 
 
 def bit_key(name):
@@ -44,6 +49,10 @@ def sdc_shares(slice_sdc, top_sdc):
         "slice": number(r"set budget \[expr \{([0-9.]+) \* \$core_period\}\]", slice_text, slice_sdc),
         "core": number(r"set core_budget \[expr \{([0-9.]+) \* \$core_period\}\]", top_text, top_sdc),
         "reg": number(r"set reg_budget \[expr \{([0-9.]+) \* \$reg_period\}\]", top_text, top_sdc),
+        "slice_scan_enable": number(r"set_input_delay \{\*\}\$outside -max \[expr \{([0-9.]+) \* \$core_period\}\] "
+                                    r"\[get_ports scan_en\]", slice_text, slice_sdc),
+        "core_scan_enable": number(r"set_input_delay \{\*\}\$core_outside -max \[expr \{([0-9.]+) \* \$core_period\}\] "
+                                   r"\[get_ports scan_en\]", top_text, top_sdc),
     }
     periods = {}
     for mode in MODES:
@@ -65,7 +74,8 @@ def read_session(path):
     """Figures of one flat timing session, or None when the report is missing or cut short."""
     if not path.is_file():
         return None
-    session = {"ports": {}, "untimed": {}, "top": {}, "reference": {}, "clock": {}, "entry": {}, "counts": {}}
+    session = {"ports": {}, "untimed": {}, "top": {}, "reference": {}, "clock": {}, "entry": {}, "counts": {},
+               "fanout": {}}
     complete = False
     for line in path.read_text().splitlines():
         words = line.split()
@@ -96,6 +106,11 @@ def read_session(path):
                 "setup": None if fields["setup_ps"] == "none" else float(fields["setup_ps"]),
                 "hold": None if fields["hold_ps"] == "none" else float(fields["hold_ps"]),
             }
+        elif kind == "fanout":
+            fields = dict(zip(words[3::2], words[4::2]))
+            session["fanout"][words[1]] = {
+                "endpoints": int(fields["endpoints"]), "pins": fields["pins"],
+                "latest": None if fields["latest_ps"] == "none" else float(fields["latest_ps"])}
         elif kind == "entry":
             session["entry"][words[1]] = (float(words[5]), float(words[7]))
         elif kind == "clock" and len(words) > 5 and words[4] == "registers":
@@ -127,6 +142,26 @@ def clock_group(group):
             "scan": None, "management": None}.get(group)
 
 
+def scan_enable_note(sessions):
+    """The table's note on the test controls, with the reach of the slice's scan_en tree at SS."""
+    fanouts = sessions[("shift", "SS")]["fanout"]
+    arrivals = {slice_name: port["arrival"] for (slice_name, name), port in sessions[("shift", "SS")]["ports"].items()
+                if name == "scan_en"}
+    spans = [fanouts[slice_name]["latest"] - arrivals[slice_name] for slice_name in SLICES
+             if slice_name in fanouts and fanouts[slice_name]["latest"] is not None and slice_name in arrivals]
+    if len(spans) != len(SLICES):
+        raise ValueError("the shift SS report does not follow scan_en to its pins in every slice")
+    reach = sorted({f"{fanouts[slice_name]['endpoints']} endpoints ({fanouts[slice_name]['pins']})"
+                    for slice_name in SLICES})
+    return ("# test_mode is held by case analysis in both modes and scan_en in func. In shift scan_en is timed. "
+            "At the slice, used_outside is its arrival at the first cell inside, and used_inside the rest of its "
+            "worst setup path from there, to any endpoint of the slice's scan_en tree, with that endpoint's setup "
+            f"time and clock arrival. Each copy's tree reaches {' or '.join(reach)}, and its latest SE or TE "
+            f"arrival at SS comes {min(spans):.1f} to {max(spans):.1f} ps after the slice pin. At the top, "
+            "used_outside is the tester's share and used_inside the rest of the worst setup path from the pin, "
+            "through the top's tree and a slice's.")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--flat", required=True, type=Path, help="folder of the flat timing reports")
@@ -135,6 +170,8 @@ def main():
     parser.add_argument("--top-sdc", type=Path, default=Path("constraints/hre.sdc"))
     parser.add_argument("--out", required=True, type=Path, help="table to write")
     parser.add_argument("--slice-share", type=float, help="outside share of a slice port, in place of the SDC's")
+    parser.add_argument("--scan-enable-share", type=float,
+                        help="outside share of the slice's scan_en in shift, in place of the SDC's")
     parser.add_argument("--source", default="", help="runs that the figures come from, for the table's head")
     arguments = parser.parse_args()
     failures = []
@@ -148,8 +185,12 @@ def main():
     if arguments.slice_share is not None:
         print(f"budgets: fault: slice ports get {arguments.slice_share:g} of the period outside")
         shares["slice"] = arguments.slice_share
+    if arguments.scan_enable_share is not None:
+        print(f"budgets: fault: the slice's scan_en gets {arguments.scan_enable_share:g} of the period outside")
+        shares["slice_scan_enable"] = arguments.scan_enable_share
     print(f"budgets: slice ports {shares['slice'] * 100:g}% outside, top core ports {shares['core'] * 100:g}%, "
-          f"register port {shares['reg'] * 100:g}%")
+          f"register port {shares['reg'] * 100:g}%; scan_en in shift {shares['slice_scan_enable'] * 100:g}% "
+          f"outside the slice, {shares['core_scan_enable'] * 100:g}% outside the top")
     sessions = {}
     for mode in MODES:
         for corner in CORNERS:
@@ -213,15 +254,27 @@ def main():
                 entries = [entry for entry in entries if entry]
                 latency[corner] = (min(entry[0] for entry in entries), max(entry[1] for entry in entries)) \
                     if entries and group == "clock" else None
+            held_modes = [mode for mode in MODES if held(name, mode)]
+            both = group == "clock" or len(held_modes) == len(MODES)
+            result = "clock"
+            if group == "test":
+                # Check that the held control is untimed in every copy and corner of its modes
+                timed = [f"{slice_name} {mode} {corner}" for mode in held_modes for corner in CORNERS
+                         for slice_name in SLICES if (slice_name, name) in sessions[(mode, corner)]["ports"]]
+                result = "FAIL" if timed else "case analysis"
+                if timed:
+                    failures.append(f"slice {name}: timed where case analysis should hold it: {', '.join(timed)}")
             slice_rows.append({"port": name, "direction": direction, "interface": group, "clock": "clk_core",
-                               "mode": "both", "outside_ps": None, "inside_ps": None, "stage": "-",
+                               "mode": "both" if both else " ".join(held_modes),
+                               "outside_ps": None, "inside_ps": None, "stage": "-",
                                "route_um": None, "latency": latency, "used_outside_ps": None,
                                "used_inside_ps": None, "worst_copy": "-", "setup_ss_ps": None, "hold_ss_ps": None,
-                               "hold_ff_ps": None, "result": "clock" if group == "clock" else "case analysis"})
-            continue
-        mode = "shift" if group == "scan" else "func"
+                               "hold_ff_ps": None, "result": result})
+            if both:
+                continue
+        mode = "shift" if group in ("scan", "test") else "func"
         period = periods[mode]["clk_core"]
-        outside_share = shares["slice"] * period
+        outside_share = (shares["slice_scan_enable"] if name == "scan_en" else shares["slice"]) * period
         inside_share = period - outside_share
         setup = sessions[(mode, "SS")]
         worst = None
@@ -251,11 +304,11 @@ def main():
             values = [value for value in values if value is not None]
             holds[corner] = min(values) if values else None
         lengths = [routes[(slice_name, name)] for slice_name in SLICES if (slice_name, name) in routes]
-        latency = {}
+        latency = {corner: None for corner in CORNERS}
         clock_name = {"stream": "stream", "reply": "reply", "tx_tready": "tx_tready", "reset": "reset",
                       "scan": "scan_in" if direction == "input" else "scan_out",
-                      "management": "mgmt_req" if direction == "input" else "mgmt_rsp"}[group]
-        for corner in CORNERS:
+                      "management": "mgmt_req" if direction == "input" else "mgmt_rsp", "test": None}[group]
+        for corner in CORNERS if clock_name else []:
             found = [sessions[("func", corner)]["clock"].get((slice_name, clock_name, "inside"))
                      for slice_name in SLICES]
             found = [entry for entry in found if entry]
@@ -292,16 +345,26 @@ def main():
                              "mode": "both", "outside_ps": None, "result": "clock"})
             continue
         if name in ("scan_en", "test_mode"):
+            held_modes = [mode for mode in MODES if held(name, mode)]
+            timed = [f"{mode} {corner}" for mode in held_modes for corner in CORNERS
+                     if (sessions[(mode, corner)]["top"].get(name) or {}).get("setup") is not None]
+            if timed:
+                failures.append(f"top {name}: timed where case analysis should hold it: {', '.join(timed)}")
             top_rows.append({"port": name, "direction": "input", "interface": "test", "clock": "clk_core",
-                             "mode": "both", "outside_ps": None, "result": "case analysis"})
-            continue
+                             "mode": "both" if len(held_modes) == len(MODES) else " ".join(held_modes),
+                             "outside_ps": None,
+                             "result": "FAIL" if timed else "case analysis"})
+            if len(held_modes) == len(MODES):
+                continue
         register_side = base.startswith("reg_") or name == "rst_reg_n" or (base in ("scan_in", "scan_out")
                                                                            and index == 167)
         clock = "clk_reg" if register_side else "clk_core"
         share = shares["reg"] if register_side else shares["core"]
+        if name == "scan_en":
+            share = shares["core_scan_enable"]
         interface = ("register" if base.startswith("reg_") else "reset" if name.startswith("rst_")
-                     else "scan" if base.startswith("scan_") else "stream")
-        mode = "shift" if interface == "scan" else "func"
+                     else "test" if name == "scan_en" else "scan" if base.startswith("scan_") else "stream")
+        mode = "shift" if interface in ("scan", "test") else "func"
         period = periods[mode][clock]
         direction = any_session["top"][name]["direction"]
         sign = -1.0 if direction == "input" else 1.0
@@ -321,9 +384,15 @@ def main():
         if not passed:
             failures.append(f"top {name}: setup slack {setup_slack} ps at SS, hold {holds['SS']} ps at SS and "
                             f"{holds['FF']} ps at FF ({mode})")
+        # Split the worst scan_en path at the pin, because its outside is the tester's input delay alone
+        used_outside = used_inside = None
+        if name == "scan_en" and setup_slack is not None:
+            used_outside = share * period
+            used_inside = period - setup_slack - used_outside
         top_rows.append({"port": name, "direction": any_session["top"][name]["direction"], "interface": interface,
                          "clock": clock, "mode": mode, "outside_ps": share * period,
-                         "inside_ps": period - share * period, "setup_ss_ps": setup_slack,
+                         "inside_ps": period - share * period, "used_outside_ps": used_outside,
+                         "used_inside_ps": used_inside, "setup_ss_ps": setup_slack,
                          "hold_ss_ps": holds["SS"], "hold_ff_ps": holds["FF"],
                          "raw": (measured["SS"]["raw_setup"], measured["SS"]["raw_hold"], measured["FF"]["raw_hold"]),
                          "result": "pass" if passed else "FAIL"})
@@ -340,7 +409,8 @@ def main():
              "For clk_core it is the top's clock arrival at the slice's entry. "
              "Used shares and setup slack are those of the worst copy at SS; hold slack is the worst copy's. "
              "Top ports: setup_SS, hold_SS and hold_FF count from the mean of the top's own registers, as its "
-             "sign-off does; flat_* are the flat run's, whose mean takes in the slices' registers."]
+             "sign-off does; flat_* are the flat run's, whose mean takes in the slices' registers.",
+             scan_enable_note(sessions)]
     header = ["level", "port", "direction", "interface", "clock", "mode", "outside_share", "inside_share", "stage",
               "route_min", "route_max"] + [f"latency_{corner}_{side}" for corner in CORNERS for side in ("min", "max")] \
         + ["used_outside", "used_inside", "worst_copy", "setup_SS", "hold_SS", "hold_FF", "flat_setup_SS",
@@ -361,7 +431,8 @@ def main():
     for row in top_rows:
         cells = ["hre", row["port"], row["direction"], row["interface"], row["clock"], row["mode"],
                  figure(row.get("outside_ps")), figure(row.get("inside_ps")), "-", "-", "-"] + ["-"] * 6 \
-            + ["-", "-", "-", figure(row.get("setup_ss_ps")), figure(row.get("hold_ss_ps")),
+            + [figure(row.get("used_outside_ps")), figure(row.get("used_inside_ps")), "-",
+               figure(row.get("setup_ss_ps")), figure(row.get("hold_ss_ps")),
                figure(row.get("hold_ff_ps"))] + [figure(value) for value in row.get("raw", (None, None, None))] \
             + [row["result"]]
         lines.append("\t".join(cells))
@@ -372,7 +443,7 @@ def main():
     # Show the worst port of each bus
     by_bus = {}
     for row in slice_rows:
-        if row["result"] in ("clock", "case analysis"):
+        if row["result"] in ("clock", "case analysis") or row["outside_ps"] is None:
             continue
         key = ("hre_slice", bus(row["port"]))
         use = max(row["used_outside_ps"] / row["outside_ps"], row["used_inside_ps"] / row["inside_ps"])
@@ -381,7 +452,7 @@ def main():
         if key not in by_bus or rank > by_bus[key][0]:
             by_bus[key] = (rank, row)
     for row in top_rows:
-        if row["result"] in ("clock", "case analysis"):
+        if row["result"] in ("clock", "case analysis") or row["outside_ps"] is None:
             continue
         key = ("hre", re.sub(r"\d", "N", bus(row["port"])))
         rank = (row["result"] == "FAIL", -min(value for value in (row["hold_ss_ps"], row["hold_ff_ps"],

@@ -51,6 +51,21 @@ else
   echo "budgets: FAIL fault slice share 5% was not caught (exit $code, see $out/fault_slice_share.log)"
 fi
 
+# Show that too small a share of scan_en fails it, outside and then inside the slice
+for share in 0.05 0.99; do
+  log=$out/fault_scan_enable_$share.log
+  python3 $check/budget_table.py --flat "$flat" --routes "$routes" --out "$out/fault_scan_enable_$share.tsv" \
+    --scan-enable-share $share > "$log"
+  code=$?
+  if [ $code -eq 1 ] && grep -q '^budgets: FAIL slice scan_en ' "$log"; then
+    echo "budgets: fault scan_en share $share caught: $(grep -E '^budgets: FAIL slice scan_en ' "$log" \
+      | sed 's/^budgets: FAIL //')"
+  else
+    echo "budgets: FAIL fault scan_en share $share was not caught (exit $code, see $log)"
+    faults=$((faults + 1))
+  fi
+done
+
 # Write the table of the run
 python3 $check/budget_table.py --flat "$flat" --routes "$routes" --out "$table" \
   --source "${SOURCE:+ ($SOURCE)}" | tee "$out/budgets.log"

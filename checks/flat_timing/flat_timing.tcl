@@ -53,15 +53,6 @@ if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
 
-# Release the scan enable in shift
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so every gated flop would go
-# untimed. The case analysis on scan_en is lifted and paths from its port are cut instead, so both
-# settings of every scan mux are timed at the shift period, which covers the shift paths.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
-  progress "scan_en released from case analysis and cut as a start point"
-}
 progress "read $::env(SDC) in $mode, clocks $clocks"
 
 # Find the scan inputs' checks that func has no path for
@@ -225,19 +216,14 @@ proc record {report_file paths_file} {
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 2 >> $paths_file
 
   # Count the endpoints that no clock times
-  # In shift the scan enable pins are reached only from the cut scan_en port, so they are counted apart.
   with_output_to_variable setup_check { check_setup -verbose -unconstrained_endpoints }
   set unconstrained 0
-  set unconstrained_se 0
   foreach line [split $setup_check "\n"] {
-    if {![regexp {^\s+(\S+)$} $line -> name]} continue
-    if {$::mode eq "shift" && [string match */SE $name]} {
-      incr unconstrained_se
-    } else {
+    if {[regexp {^\s+(\S+)$} $line]} {
       incr unconstrained
     }
   }
-  puts $report "unconstrained $unconstrained se $unconstrained_se"
+  puts $report "unconstrained $unconstrained"
 
   # Take the mean clock arrival at each slice's flops
   # The reference of a slice's port budgets is the mean arrival at its own flops, midway between the
@@ -350,6 +336,64 @@ proc record {report_file paths_file} {
     set hold [worst_through $through min]
     puts $report "top_port $name $direction setup_ps [expr {$setup eq "" ? "none" : [figure [lindex $setup 0]]}]\
  hold_ps [expr {$hold eq "" ? "none" : [figure [lindex $hold 0]]}]"
+  }
+
+  # Record the values that case analysis gives the test controls
+  # The value is read at the first cells that the port drives, at the top and inside each slice.
+  foreach name {scan_en test_mode} {
+    foreach level [concat top $::slices] {
+      set net [get_nets -quiet [expr {$level eq "top" ? $name : "$level/$name"}]]
+      set values {}
+      foreach pin [get_pins -quiet -of_objects $net] {
+        if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"
+            && ($level eq "top" || [string match $level/* [get_full_name $pin]])} {
+          lappend values [sta::pin_sim_logic_value $pin]
+        }
+      }
+      set values [lsort -unique $values]
+      puts $report "case $level $name [expr {[llength $values] ? [join $values ,] : "none"}]"
+    }
+  }
+
+  # Follow the scan enable to its endpoints inside each slice
+  # In shift scan_en is timed, and its tree reaches every SE and TE pin of the slice. The latest arrival
+  # over those pins is recorded beside the port's worst path, along with the endpoints by pin name.
+  if {$::mode eq "shift"} {
+    foreach slice $::slices {
+      set starts {}
+      foreach pin [get_pins -quiet -of_objects [get_nets -quiet $slice/scan_en]] {
+        if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"
+            && [string match $slice/* [get_full_name $pin]]} {
+          lappend starts $pin
+        }
+      }
+      set kinds {}
+      set latest ""
+      set endpoints [expr {[llength $starts] ? [get_fanout -flat -endpoints_only -from $starts] : {}}]
+      foreach pin $endpoints {
+        if {[is_port_object $pin] || ![string match $slice/* [get_full_name $pin]]} {
+          dict incr kinds outside
+          continue
+        }
+        set kind [get_property $pin lib_pin_name]
+        dict incr kinds $kind
+        if {$kind ni {SE TE}} continue
+        foreach rf {rise fall} {
+          set arrival [get_property $pin arrival_max_$rf]
+          if {$arrival eq "" || abs($arrival) > 1e6} continue
+          if {$latest eq "" || $arrival > [lindex $latest 0]} {
+            set latest [list $arrival $pin]
+          }
+        }
+      }
+      set counts [join [lmap {kind count} $kinds {format %s=%d $kind $count}] ,]
+      set latest_text "latest_ps none latest_pin none"
+      if {$latest ne ""} {
+        set latest_text "latest_ps [figure [lindex $latest 0]] latest_pin [get_full_name [lindex $latest 1]]"
+      }
+      puts $report "fanout $slice scan_en endpoints [llength $endpoints]\
+ pins [expr {$counts eq "" ? "none" : $counts}] $latest_text"
+    }
   }
 
   # Record the clock arrivals at both sides of every slice port

@@ -8,7 +8,7 @@ import tomllib
 from pathlib import Path
 
 SLICES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
-CONSTANT_PORTS = {"clk_core", "scan_en", "test_mode"}
+HELD = {"func": {"scan_en": "0", "test_mode": "0"}, "shift": {"test_mode": "1"}}
 SCAN_PORT = re.compile(r"^scan_(in|out)\[")
 
 
@@ -24,17 +24,24 @@ class Verdict:
         return passed
 
 
-def outside_share(config, sdc, mode):
-    """Outside share of the period, in percent, from the sign-off configuration and the SDC."""
+def configured_share(config, mode, port):
+    """Outside share, in percent, of the sign-off configuration's entries that name the port in the mode."""
     shares = set()
     for entry in tomllib.loads(config.read_text()).get("timing", {}).get("port", []):
-        if mode in entry.get("modes", [mode]):
+        names = entry.get("name", [])
+        names = [names] if isinstance(names, str) else names
+        if port in names and mode in entry.get("modes", [mode]):
             for key in ("input_pct", "output_pct"):
                 if key in entry:
                     shares.add(float(entry[key][1]))
     if len(shares) != 1:
-        raise ValueError(f"{config} gives {sorted(shares) or 'no'} outside shares in {mode}")
-    share = shares.pop()
+        raise ValueError(f"{config} gives {sorted(shares) or 'no'} outside shares for {port} in {mode}")
+    return shares.pop()
+
+
+def outside_share(config, sdc, mode):
+    """Outside share of the period, in percent, from the sign-off configuration and the SDC."""
+    share = configured_share(config, mode, "*")
     factors = re.findall(r"set budget \[expr \{([0-9.]+) \* \$core_period\}\]", sdc.read_text())
     if len(factors) != 1:
         raise ValueError(f"{sdc} has no single 'set budget [expr {{F * $core_period}}]' line")
@@ -43,11 +50,24 @@ def outside_share(config, sdc, mode):
     return share
 
 
+def scan_enable_share(config, sdc):
+    """Outside share of the slice's scan_en in shift, in percent, from the SDC and the sign-off configuration."""
+    factors = re.findall(r"set_input_delay \{\*\}\$outside -max \[expr \{([0-9.]+) \* \$core_period\}\] "
+                         r"\[get_ports scan_en\]", sdc.read_text())
+    if len(factors) != 1:
+        raise ValueError(f"{sdc} has {len(factors)} lines 'set_input_delay {{*}}$outside -max "
+                         "[expr {F * $core_period}] [get_ports scan_en]', not one")
+    share = configured_share(config, "shift", "scan_en")
+    if abs(float(factors[0]) * 100.0 - share) > 1e-6:
+        raise ValueError(f"{sdc} gives scan_en {float(factors[0]) * 100.0:g}% outside, {config} {share:g}%")
+    return share
+
+
 def read_session(path):
     """The figures of one session report, or None when it is missing or cut short."""
     if not path.is_file():
         return None
-    session = {"link": {}, "reference": {}, "ports": []}
+    session = {"link": {}, "reference": {}, "ports": [], "case": {}, "fanout": {}}
     complete = False
     for line in path.read_text().splitlines():
         words = line.split()
@@ -69,7 +89,14 @@ def read_session(path):
             session[words[0]] = (float(words[2]), float(words[4]))
         elif words[0] == "unconstrained":
             session["unconstrained"] = int(words[1])
-            session["unconstrained_se"] = int(words[3])
+        elif words[0] == "case":
+            session["case"][(words[1], words[2])] = words[3]
+        elif words[0] == "fanout":
+            fields = dict(zip(words[3::2], words[4::2]))
+            session["fanout"][words[1]] = {
+                "endpoints": int(fields["endpoints"]), "pins": fields["pins"],
+                "latest": None if fields["latest_ps"] == "none" else float(fields["latest_ps"]),
+                "latest_pin": fields["latest_pin"]}
         elif words[0] == "reference":
             session["reference"][words[1]] = float(words[5])
         elif words[0] == "port":
@@ -112,6 +139,7 @@ def main():
     parser.add_argument("--config", type=Path, default=Path("signoff/hre_slice.toml"))
     parser.add_argument("--sdc", type=Path, default=Path("constraints/hre_slice.sdc"))
     parser.add_argument("--budget-pct", type=float, default=None)
+    parser.add_argument("--scan-enable-pct", type=float, default=None)
     parser.add_argument("--ports-out", type=Path, required=True)
     parser.add_argument("--shown-failures", type=int, default=12)
     parser.add_argument("--label", default="clean case")
@@ -124,6 +152,9 @@ def main():
 
     if arguments.budget_pct is not None:
         print(f"flat-timing: fault: the outside share is set to {arguments.budget_pct:g}% of the period")
+    if arguments.scan_enable_pct is not None:
+        print(f"flat-timing: fault: the outside share of the slices' scan_en in shift is set to "
+              f"{arguments.scan_enable_pct:g}% of the period")
     for path in arguments.reports:
         session = read_session(path)
         if not verdict.judge(session is not None, f"{path}: report missing or cut short"):
@@ -142,6 +173,14 @@ def main():
             share = None
         if share is not None and arguments.budget_pct is not None:
             share = arguments.budget_pct
+        scan_share = None
+        if mode == "shift":
+            try:
+                scan_share = scan_enable_share(arguments.config, arguments.sdc)
+            except (OSError, ValueError) as error:
+                verdict.judge(False, f"{label}: scan_en budget rule unread: {error}")
+            if scan_share is not None and arguments.scan_enable_pct is not None:
+                scan_share = arguments.scan_enable_pct
 
         # Judge the session as a whole
         links = session["link"]
@@ -164,9 +203,40 @@ def main():
         verdict.judge(setup_wns >= 0.0, f"{label}: setup WNS {setup_wns:.2f} ps, TNS {setup_tns:.2f} ps")
         verdict.judge(hold_wns >= 0.0, f"{label}: hold WNS {hold_wns:.2f} ps, TNS {hold_tns:.2f} ps")
 
+        # Check which test controls the mode holds
+        # A held control must carry its value to every cell that it drives, at the top and in each slice, and a
+        # released one must be free wherever it has a load. The slice leaves test_mode without a load.
+        held = HELD.get(mode, {})
+        for name in ("scan_en", "test_mode"):
+            expected = held.get(name, "X")
+            for level in ["top"] + SLICES:
+                value = session["case"].get((level, name), "missing")
+                allowed = {expected} if level == "top" or name == "scan_en" else {expected, "none"}
+                verdict.judge(value in allowed, f"{label}: {level} {name} is {value} under case analysis, "
+                              f"not {expected}")
+
+        # Check that the scan enable reaches its pins in every slice
+        if mode == "shift":
+            for slice_name in SLICES:
+                fanout = session["fanout"].get(slice_name)
+                reached = fanout is not None and fanout["latest"] is not None and fanout["endpoints"] > 0
+                verdict.judge(reached, f"{label}: {slice_name}/scan_en reaches no timed SE or TE pin "
+                              f"({'no record' if fanout is None else fanout['pins']})")
+            arrivals = {port["slice"]: port["arrival"] for port in session["ports"]
+                        if port["name"] == "scan_en" and "arrival" in port}
+            spans = [(fanout["latest"] - arrivals[slice_name], slice_name, fanout)
+                     for slice_name, fanout in session["fanout"].items()
+                     if fanout["latest"] is not None and slice_name in arrivals]
+            if spans:
+                span, slice_name, fanout = max(spans, key=lambda item: item[0])
+                notes.append(f"{label}: {slice_name}/scan_en reaches {fanout['endpoints']} endpoints "
+                             f"({fanout['pins']}), the latest SE or TE pin {span:.1f} ps after the slice pin "
+                             f"({fanout['latest_pin']})")
+
         # Judge every slice port of the mode
         judged = [port for port in session["ports"]
-                  if port["name"] not in CONSTANT_PORTS and (mode == "shift" or not SCAN_PORT.match(port["name"]))]
+                  if port["name"] != "clk_core" and port["name"] not in held
+                  and (mode == "shift" or not SCAN_PORT.match(port["name"]))]
         verdict.judge(len(judged) > 0, f"{label}: no slice port found")
         worst_slack = None
         worst_by_bus = {}
@@ -176,14 +246,16 @@ def main():
                 verdict.judge(False, f"{label}: port {name}: no timed path")
                 port_lines.append(f"{label} {name}: no timed path")
                 continue
-            if share is None:
+            port_share = scan_share if port["name"] == "scan_en" else share
+            if port_share is None:
                 verdict.judge(False, f"{label}: port {name}: no budget rule")
                 continue
             if port["slice"] not in session["reference"]:
                 verdict.judge(False, f"{label}: port {name}: no clock reference for {port['slice']}")
                 continue
             reference = session["reference"][port["slice"]]
-            outside, outside_budget, inside, inside_budget = port_budget(port, session["period"], reference, share)
+            outside, outside_budget, inside, inside_budget = port_budget(port, session["period"], reference,
+                                                                         port_share)
             hold = port["hold"]
             line = (f"port budget: {name} outside {outside:.1f} ps of {outside_budget:.1f}, "
                     f"inside {inside:.1f} ps of {inside_budget:.1f}, "

@@ -142,6 +142,24 @@ if [ "$faults" = 1 ]; then
     echo "flat-timing: FAIL fault period cut 25% was not caught (exit $code, see $out/fault_period_cut_judge.log)"
     fault_failures=$((fault_failures + 1))
   fi
+  # Give scan_en too small a share outside, then inside
+  for scan_enable_pct in 5 99; do
+    log=$out/fault_scan_enable_$scan_enable_pct.log
+    python3 $check/judge.py --label "fault SCAN_ENABLE_PCT=$scan_enable_pct" --scan-enable-pct $scan_enable_pct \
+      --shown-failures 100 --ports-out "$out/fault_scan_enable_${scan_enable_pct}_ports.txt" \
+      --reports "$out"/{func,shift}_{SS,TT,FF}.txt > "$log"
+    code=$?
+    fault_checks=$((fault_checks + 1))
+    caught=$(grep -cE '^flat-timing: FAIL shift (SS|TT|FF): port budget: u_slice[0-3]/scan_en ' "$log")
+    other=$(grep -E '^flat-timing: FAIL ' "$log" | grep -cvE ': port budget: u_slice[0-3]/scan_en ')
+    if [ $code -eq 1 ] && [ "$caught" -gt 0 ]; then
+      echo "flat-timing: fault SCAN_ENABLE_PCT=$scan_enable_pct caught: $caught scan_en port checks failed" \
+        "($other other checks)"
+    else
+      echo "flat-timing: FAIL fault SCAN_ENABLE_PCT=$scan_enable_pct was not caught (exit $code, see $log)"
+      fault_failures=$((fault_failures + 1))
+    fi
+  done
   fault_checks=$((fault_checks + 1))
   if grep -q "fault scan_en released: caught: flat-timing: .* which no scan enable holds at 0" "$out/func_SS.log"; then
     echo "flat-timing: fault scan_en released caught: the scan-input cut found no proof"
@@ -171,7 +189,7 @@ fi
 if [ "$clocks" = ideal ]; then
   echo "flat-timing: note: ideal clocks and placement estimates, so these figures are not sign-off figures"
 fi
-echo "flat-timing: note: in shift, scan_en is released from case analysis and cut as a start point, so both" \
-  "settings of every scan mux are timed at the shift period"
+echo "flat-timing: note: in shift, scan_en is timed as an input with its own share, and a slice's inside on it" \
+  "is its worst setup path from the slice pin to any SE, TE or other endpoint that its tree reaches"
 echo "flat-timing: $((checks + fault_checks)) checks, $((failed + fault_failures)) failed"
 [ $((failed + fault_failures)) -eq 0 ]
