@@ -37,7 +37,7 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
 # Global route and repair on its parasitics
 $(TOP_BUILD)/grt.stamp: $(TOP_BUILD)/cts.odb FORCE
 	$(call stamp,$(TOP_BUILD)/cts.odb $(TOP_VIEW_FILES) constraints/hre.sdc $(addprefix $(FLOW_DIR)/,platform.tcl \
-	  top_route.tcl top_port_hold.tcl report.tcl),$(VT_LIST) $(TOP_BACKEND_THREADS))
+	  top_route.tcl top_constraints.tcl top_port_hold.tcl report.tcl),$(VT_LIST) $(TOP_BACKEND_THREADS))
 
 $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.stamp
 	$(call run_stage,$(TOP_BUILD),grt,$(TOP_BACKEND_ENV) ROUTE_STEP=global,$(TOP_OPENROAD_RUN) $(FLOW_DIR)/top_route.tcl)
@@ -55,8 +55,9 @@ $(TOP_BUILD)/grt_congestion.png: $(TOP_BUILD)/grt_congestion.csv $(FLOW_DIR)/con
 
 # Detailed route
 # The router reads no timing, so new slice views that leave the global route unchanged keep the routing.
+# Only the stage's report, on the extracted wires, reads them.
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/grt.odb FORCE
-	$(call stamp,$(TOP_BUILD)/grt.odb $(addprefix $(FLOW_DIR)/,platform.tcl top_route.tcl),$(VT_LIST) \
+	$(call stamp,$(TOP_BUILD)/grt.odb $(addprefix $(FLOW_DIR)/,platform.tcl top_route.tcl top_constraints.tcl),$(VT_LIST) \
 	  $(TOP_BACKEND_THREADS))
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
@@ -69,7 +70,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
 # routes the whole top again in detail from those guides.
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route.odb FORCE
 	$(call stamp,$(TOP_BUILD)/route.odb $(TOP_VIEW_FILES) constraints/hre.sdc $(addprefix $(FLOW_DIR)/,platform.tcl \
-	  top_eco.tcl top_port_hold.tcl report.tcl),$(VT_LIST) $(TOP_BACKEND_THREADS))
+	  top_eco.tcl top_constraints.tcl top_port_hold.tcl report.tcl),$(VT_LIST) $(TOP_BACKEND_THREADS))
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
 	$(call run_stage,$(TOP_BUILD),eco_repair,$(TOP_BACKEND_ENV) ECO_STEP=repair,$(TOP_OPENROAD_RUN) \

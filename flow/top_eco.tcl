@@ -17,38 +17,7 @@ if {$step eq "repair"} {
 }
 set block [ord::get_db_block]
 
-# Read the constraints on the built tree
-# The port budgets count from the mean clock arrival at the registers, which the SDC measures as it is
-# read, so the constraints are read again on every new extraction. Read before it, the stream inputs
-# were repaired to +7.8 ps of hold and came out at -2.4 ps in the final database.
-proc read_constraints {} {
-  set ::clock_tree_built 1
-  # Read at global level, as the SDC's own variables expect.
-  uplevel #0 [list read_sdc $::env(SDC)]
-  set_propagated_clock [all_clocks]
-  # Derate the slices' early output delays to the flat figures
-  # The slice's timing model has one delay table an arc, near the late arrival, so hold from its outputs
-  # read 12 ps (FF) to 24 ps (SS) better here than in the flat netlist. Repair sees those arcs 11% faster,
-  # which matches the flat early delays at both corners.
-  set_timing_derate -early -cell_delay 0.89 [get_cells u_slice*]
-  # Leave scan_en and test_mode free, so that the shift paths get hold repair with the functional ones.
-  unset_case_analysis [get_ports scan_en]
-  unset_case_analysis [get_ports test_mode]
-  # Time nothing from them for setup here, because they are constants in func and shift runs at 10 ns.
-  # The port list is built without braces, which the timer's note of the calling line cannot parse here.
-  set_false_path -setup -from [get_ports [list scan_en test_mode]]
-  # Aim the core inputs 12 ps further above hold than the SDC asks
-  # Flat timing takes its reference register for the port budgets from every register of the chip,
-  # the slices' too, and in run T12 read hold at the stream inputs up to 10.8 ps worse than the top's
-  # own timing did (FF: -14.8 ps flat, -4.0 ps here). The scan enable and test mode, with thousands of
-  # loads, keep the SDC's figure, and so does tx*_tready, which enables the output clock gates through
-  # two gates: in T15's first repair a delay cell there took 157.6 ps at SS and left setup at -50.8 ps
-  # on g_port[3].u_tx.u_output.u_clock_gate. The sign-off constraints are unchanged.
-  set_input_delay {*}$::core_outside -min -12 [get_ports [concat {rx*_t* rst_core_n} $::core_scan_in]]
-  # Aim the core outputs 12 ps further above setup for the same reason: from the same reference, the
-  # slice scan outputs that cross the die to the south edge have the least room of any output.
-  set_output_delay {*}$::core_outside -max [expr {$::core_budget + 12}] $::core_outputs
-}
+source $::env(FLOW_DIR)/top_constraints.tcl
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 read_constraints
@@ -56,18 +25,6 @@ set_dont_use $dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 0.20
 set_global_routing_layer_adjustment M4-M7 0.11
-
-# Extract the routed wires and annotate every corner
-# The kit has one set of extraction rules, so one extraction serves both corners.
-proc read_extracted {name} {
-  global platform out_dir corners
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out_dir/$name.spef
-  foreach corner $corners {
-    read_spef -corner $corner $out_dir/$name.spef
-  }
-  read_constraints
-}
 
 # List each net's pins with their cells' masters and places
 proc net_pins {net} {
@@ -198,7 +155,7 @@ if {$step eq "repair"} {
   # The resizer times the nets that it changes without their wires (EST-0027), because its estimate from
   # the global routes stops at guides that the detailed route left short of some pins (RSZ-0074). The
   # second session extracts the new wires and reports on them.
-  read_extracted eco_route
+  read_extracted eco_route 1
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/eco_drv_before.txt

@@ -17,21 +17,10 @@ if {$step eq "global"} {
 }
 
 # Read the constraints on the built tree
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
+source $::env(FLOW_DIR)/top_constraints.tcl
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
-set_propagated_clock [all_clocks]
-# Derate the slices' early output delays to the flat figures
-# The slice's timing model has one delay table an arc, near the late arrival, so hold from its outputs
-# read 12 ps (FF) to 24 ps (SS) better here than in the flat netlist. Repair sees those arcs 11% faster,
-# which matches the flat early delays at both corners.
-set_timing_derate -early -cell_delay 0.89 [get_cells u_slice*]
-# Leave scan_en and test_mode free, so that the shift paths get hold repair with the functional ones.
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-# Time nothing from them for setup here, because they are constants in func and shift runs at 10 ns.
-set_false_path -setup -from [get_ports {scan_en test_mode}]
+read_constraints
 set_dont_use $dont_use
 source $::env(FLOW_DIR)/top_port_hold.tcl
 
@@ -79,7 +68,11 @@ if {$step eq "global"} {
   puts "route: global route done"
 
   # Repair on the global route's parasitics
+  # The constraints are read again on the estimate, because read without wires they took a register
+  # 12.6 ps early at FF as the reference of the port budgets, and T17's repair here missed 62 receive
+  # inputs that came out under the SDC's hold.
   estimate_parasitics -global_routing
+  read_constraints
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
 
@@ -102,6 +95,7 @@ if {$step eq "global"} {
   global_route -end_incremental -allow_congestion -congestion_report_file $incremental
   check_congestion [list $congestion $incremental]
   estimate_parasitics -global_routing
+  read_constraints
   global_connect
   set route_stage grt
 } else {
@@ -117,6 +111,16 @@ if {$step eq "global"} {
     error "route: $violations violations left, see $out_dir/reports/route_drc.rpt"
   }
   check_antennas -report_file $out_dir/reports/route_antennas.txt
+
+  # Time the routed wires
+  # Without parasitics the report would time every net by its pins alone, and the tree, balanced on
+  # wire estimates, falls out of balance there (T17: hold -73.9 ps without wires, +1.9 ps extracted).
+  # The figures without wires are kept in the log for comparison.
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+  puts [format "route: without wires, worst setup %.1f ps, worst hold %.1f ps" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  read_extracted route
   set route_stage route
 }
 
