@@ -87,7 +87,7 @@ $(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/floorplan.stamp
 # Slice placement, scan stitching and repair
 $(SLICE_BUILD)/place.stamp: $(SLICE_BUILD)/floorplan.odb FORCE
 	$(call stamp,$(SLICE_BUILD)/floorplan.odb constraints/hre_slice.sdc $(addprefix $(FLOW_DIR)/,platform.tcl \
-	  slice_place.tcl scan_stitch.tcl report.tcl),$(VT_LIST) $(NUM_THREADS))
+	  slice_place.tcl scan_stitch.tcl enable_tree.tcl report.tcl),$(VT_LIST) $(NUM_THREADS))
 
 $(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/place.stamp
 	$(call run_stage,$(SLICE_BUILD),place,$(SLICE_ENV),$(OPENROAD_RUN) $(FLOW_DIR)/slice_place.tcl)

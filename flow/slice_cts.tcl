@@ -212,7 +212,10 @@ foreach arrival [dict values $arrivals] {
   set total [expr {$total + $arrival}]
 }
 set mean [expr {$total / [dict size $arrivals]}]
-set moved 0
+# A net takes no more loads than the SDC's fanout limit, because in S9 48 management registers moved
+# onto one net and left it with 49.
+set moved {}
+set full 0
 dict for {name unused} $port_clocks {
   set arrival [dict get $arrivals $name]
   if {$arrival - $mean <= 25} {
@@ -229,12 +232,69 @@ dict for {name unused} $port_clocks {
     continue
   }
   set parent [input_net $driver]
+  if {[llength [$parent getITerms]] > 32} {
+    incr full
+    continue
+  }
+  set leaf [$iterm getNet]
   $iterm disconnect
   $iterm connect $parent
-  incr moved
+  lappend moved [list $name $iterm $leaf]
   puts [format "cts: %s clocked from %s, was %.1f ps against a mean of %.1f" $name [$parent getName] $arrival $mean]
 }
-puts "cts: [dict size $port_clocks] port registers, $moved moved up the tree"
+puts "cts: [dict size $port_clocks] port registers, [llength $moved] moved up the tree, $full left where the net above was full"
+
+# Take back a move that leaves the clock pin with a slow edge
+# A register far from the net above gets a long wire: in S9, u_host_records.eng_rsp_key[0] signed off
+# with 133.6 ps of clock slew at TT, against 60 ps.
+estimate_parasitics -placement
+set taken_back 0
+foreach move $moved {
+  lassign $move name iterm leaf
+  set slew [get_property [sta::find_pin $name/CLK] slew_max]
+  if {$slew > 40} {
+    $iterm disconnect
+    $iterm connect $leaf
+    incr taken_back
+    puts [format "cts: %s back on %s, its clock slew was %.1f ps" $name [$leaf getName] $slew]
+  }
+}
+puts "cts: $taken_back moves taken back"
+
+# Delay early port registers by one buffer
+# Sign-off reads the early side of the window as well: S9's u_host_records.write_data[174], 37 ps
+# ahead of the mean here, signed off 48.4 ps ahead at SS. A port register more than 30 ps ahead gets a
+# buffer of its own in front of its clock pin.
+estimate_parasitics -placement
+set total 0.0
+dict for {name unused} $port_clocks {
+  dict set arrivals $name [get_property [sta::find_pin $name/CLK] arrival_max_rise]
+  set total [expr {$total + [dict get $arrivals $name]}]
+}
+set mean [expr {$total / [dict size $arrivals]}]
+set delay_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set delayed 0
+dict for {name arrival} $arrivals {
+  if {$mean - $arrival <= 30} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin [sta::find_pin $name/CLK]]
+  set flop [$iterm getInst]
+  set cell_name [string map {. _ [ _ ] _ $ _} $name]
+  set buffer [odb::dbInst_create $block $delay_buffer clkbuf_port_$cell_name]
+  set net [odb::dbNet_create $block clknet_port_$cell_name]
+  $net setSigType CLOCK
+  $buffer setLocation {*}[$flop getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm Y] connect $net
+  incr delayed
+  puts [format "cts: %s behind a buffer of its own, was %.1f ps against a mean of %.1f" $name $arrival $mean]
+}
+puts "cts: $delayed early port registers delayed"
+global_connect
 estimate_parasitics -placement
 
 # Repair slew and capacitance

@@ -34,6 +34,12 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # Buffer the ports
 buffer_ports
+
+# Build the scan enable tree
+# In shift the enable must reach every SE and TE pin within the slice's 2.0 ns of the period.
+source $::env(FLOW_DIR)/enable_tree.tcl
+build_enable_tree [enable_root scan_en] [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R] \
+  [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] 24 12 enable
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1
