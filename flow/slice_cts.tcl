@@ -190,9 +190,10 @@ report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Clock late port registers one level up
+# Clock late port registers earlier
 # Sign-off holds every register at a port to within 5% of the period of the mean clock arrival, so a
-# port register more than 25 ps later than their mean at SS takes its clock from the net that feeds its leaf buffer.
+# port register more than 25 ps later than their mean at SS takes its clock from a nearby leaf net that
+# is early enough, or else from the net that feeds its own leaf buffer.
 set port_pins [concat \
   [get_fanout -flat -endpoints_only -from [get_ports -quiet [all_inputs -no_clocks] -filter {name != scan_en && name != test_mode}]] \
   [get_fanin -flat -startpoints_only -to [all_outputs]]]
@@ -231,18 +232,42 @@ dict for {name unused} $port_clocks {
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
     continue
   }
-  set parent [input_net $driver]
-  if {[llength [$parent getITerms]] > 32} {
-    incr full
-    continue
+  # Take the leaf within 20 um whose output is nearest the mean first, because its short wire keeps
+  # the edge fast. The whole branch around u_host_records.eng_rsp_key[0] in S9 was 55 ps late, and the
+  # net above it 30 um away gave that register 181 ps of clock slew.
+  set late [expr {$arrival - $mean}]
+  lassign [[$iterm getInst] getLocation] x y
+  set target ""
+  set best_offset [expr {$late - 10}]
+  # Only an ungated register may change leaf, since a gated one must stay behind its own clock gate.
+  set candidates [expr {[lsearch -exact $leaves $driver] >= 0 ? $leaves : {}}]
+  foreach leaf $candidates {
+    set net [[$leaf findITerm Y] getNet]
+    lassign [$leaf getLocation] leaf_x leaf_y
+    if {$leaf eq $driver || [llength [$net getITerms]] > 32
+        || abs($leaf_x - $x) + abs($leaf_y - $y) > 20 * $dbu} {
+      continue
+    }
+    set offset [expr {abs([get_property [sta::find_pin [$leaf getName]/Y] arrival_max_rise] - $mean)}]
+    if {$offset < $best_offset} {
+      set target $net
+      set best_offset $offset
+    }
+  }
+  if {$target eq ""} {
+    set target [input_net $driver]
+    if {[llength [$target getITerms]] > 32} {
+      incr full
+      continue
+    }
   }
   set leaf [$iterm getNet]
   $iterm disconnect
-  $iterm connect $parent
+  $iterm connect $target
   lappend moved [list $name $iterm $leaf]
-  puts [format "cts: %s clocked from %s, was %.1f ps against a mean of %.1f" $name [$parent getName] $arrival $mean]
+  puts [format "cts: %s clocked from %s, was %.1f ps against a mean of %.1f" $name [$target getName] $arrival $mean]
 }
-puts "cts: [dict size $port_clocks] port registers, [llength $moved] moved up the tree, $full left where the net above was full"
+puts "cts: [dict size $port_clocks] port registers, [llength $moved] moved, $full left where the net above was full"
 
 # Take back a move that leaves the clock pin with a slow edge
 # A register far from the net above gets a long wire: in S9, u_host_records.eng_rsp_key[0] signed off

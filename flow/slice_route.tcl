@@ -61,7 +61,10 @@ if {$step eq "global"} {
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
     global_route -start_incremental
-    repair_design
+    # Aim a fifth under the slew limit, because routed wires came out slower than this estimate: in S9
+    # the net into u_reply_rewrite.write_low[47] reached 270.7 ps and kept 255.6 ps at sign-off with its
+    # driver already swapped to SLVT.
+    repair_design -slew_margin 20
     repair_both_corners
     puts "route: timing repaired, pass $pass"
     detailed_placement
