@@ -11,10 +11,9 @@ ports is given in the *grenadine-hre interface*, and how it is built in the
 *grenadine-hre specification*. These notes give what you need to place, power,
 clock, test and time the block in the chip.
 
-Both levels are signed off on the same slice run: the slice's run S8 and the
-top's run T17, built on S8's views by one ``make signoff`` from a clean
-checkout, each give SIGNOFF PASS, and flat timing of T17 with S8 passes in
-both modes at SS, TT and FF. The figures, pin tables and
+Both levels of release 1.3 are signed off on the same slice run: the slice's
+run S9 and the top's run T18, built on S9's views, each give SIGNOFF PASS, and
+flat timing of T18 with S9 passes in both modes at SS, TT and FF. The figures, pin tables and
 floorplan drawing below come from those two runs unless a figure names another.
 The project overview (*grenadine-hre*, section Status) lists the release and
 what is open.
@@ -104,12 +103,12 @@ Outline and placement
 The block is a rectangle with the spine at its center. The slices stand in two
 rows, the west pair unmirrored (R0) and the east pair mirrored about the
 vertical axis (MY), so all four face the spine. The figures below are from the
-final databases of runs S8 and T17.
+final databases of runs S9 and T18.
 
 .. figure:: pictures/hre_floorplan.svg
    :width: 100%
 
-   Floorplan of run T17 with slice run S8, drawn by ``make pins`` from both
+   Floorplan of run T18 with slice run S9, drawn by ``make pins`` from both
    final databases and the bump list of the top's sign-off configuration. The
    F in each slice shows its orientation.
 
@@ -191,7 +190,7 @@ Pins
 the pin's name, direction, edge, layer and the center of its shape in um from
 the die origin. The tables are generated files and are committed with the run
 that made them named at their head. ``checks/pins`` reads both final databases
-and checks every rule of this section, and on runs T17 and S8 it passes all 13
+and checks every rule of this section, and on runs T18 and S9 it passes all 13
 checks. It also swaps two pins in a copy of each database and must fail there.
 
 Top
@@ -340,9 +339,9 @@ every group to the same arrival at the slow and fast corners. Each slice's
 ``clk_core`` pin has a branch of its own, set so that the pin's arrival plus
 the slice's register latency meets the mean arrival at the top's own
 registers. ``clk_reg`` has a trunk of two stops from its west-edge pin to the
-register crossing. The figures below are from the tree stage of run T17 (top) and the views of
-run S8 (slice). Sign-off of T17 puts every port register within 19.4 ps of the
-mean at SS, 18.2 ps at TT and 20.2 ps at FF (limit 47.1 ps).
+register crossing. The figures below are from the tree stage of run T18 (top)
+and the views of run S9 (slice). Sign-off of T18 puts every port register within 25.1 ps of the
+mean at SS, 27.0 ps at TT and 29.5 ps at FF (limit 47.1 ps).
 
 .. list-table:: Clock latency from the block's pins
    :header-rows: 1
@@ -353,17 +352,17 @@ mean at SS, 18.2 ps at TT and 20.2 ps at FF (limit 47.1 ps).
      - TT
      - FF
    * - ``clk_core`` pin to the top's port registers (1,249)
-     - 583.1 to 614.9 ps, mean 600.2
+     - 609.8 to 639.9 ps, mean 624.5
      - not reported
-     - 341.4 to 358.9 ps, mean 349.0
+     - 353.3 to 373.1 ps, mean 362.9
    * - slice ``clk_core`` pin to the slice's registers (7,393)
-     - 205.1 to 322.8 ps, mean 253.9
-     - 153.4 to 245.2 ps, mean 188.7
-     - 123.6 to 201.2 ps, mean 151.4
-   * - ``clk_reg`` pin to the register-port registers (88)
-     - 228.9 to 240.3 ps, mean 236.3
+     - 183.7 to 355.9 ps, mean 277.5
+     - 137.2 to 275.2 ps, mean 206.4
+     - 110.0 to 229.7 ps, mean 165.9
+   * - ``clk_reg`` pin to the register-port registers (87)
+     - 224.8 to 237.2 ps, mean 233.8
      - not reported
-     - 133.5 to 136.5 ps, mean 135.0
+     - 132.6 to 135.1 ps, mean 134.0
 
 For the chip's clock plan, take the mean arrival at the port registers as the
 block's insertion delay of ``clk_core``: the port budgets of section Port
@@ -394,7 +393,7 @@ only, so no lockup latch is needed, and the chains shift at 100 MHz.
      - ``clk_reg``
 
 The figures are traced from each ``scan_in`` to its ``scan_out`` in the final
-netlists of runs S8 and T17 (168 chains, 37,875 scan flops), with the
+netlists of runs S9 and T18 (168 chains, 37,875 scan flops), with the
 tracer of ``checks/scanshift``. The chains are stitched after global
 placement, clock gate by clock gate: each domain's flops are grouped by the
 gate behind them and taken group after group in placement order, so they
@@ -406,7 +405,7 @@ length and inversion count of every chain, and the order of its flops from
 Every scan flop is an ``SDFH`` cell, which has only an inverting output, and
 that output feeds the scan input of the next flop. The data therefore inverts
 once at every flop of a chain. Take the polarity of each flop from the chain
-order when you generate patterns. In runs S8 and T17 no chain holds an inverter
+order when you generate patterns. In runs S9 and T18 no chain holds an inverter
 between its flops, so the inversion count of every chain equals its length.
 
 .. list-table::
@@ -440,7 +439,8 @@ Port budgets
 Every budget counts from the mean clock arrival at the block's registers, with
 a minimum delay of 0. The input driver is ``BUFx2_ASAP7_75t_R`` and the output
 load 5 fF at both levels. In ``shift`` both clocks run at 10 ns and the same
-shares apply.
+shares apply, except for ``scan_en``, which is held at 0 in ``func`` and has a
+share of its own in ``shift``.
 
 .. list-table:: Top, share of the period outside the block
    :header-rows: 1
@@ -448,9 +448,11 @@ shares apply.
 
    * - ports
      - input and output delay, max
-   * - ``rx{p}_*``, ``tx{p}_*``, ``rst_core_n``, ``scan_en``, ``test_mode``,
+   * - ``rx{p}_*``, ``tx{p}_*``, ``rst_core_n``, ``test_mode``,
        ``scan_in[166:0]``, ``scan_out[166:0]``
      - 40% of the ``clk_core`` period
+   * - ``scan_en``, in ``shift``
+     - 50% of the ``clk_core`` period (5.0 ns)
    * - ``reg_*``, ``rst_reg_n``, ``scan_in[167]``, ``scan_out[167]``
      - 50% of the ``clk_reg`` period
 
@@ -458,7 +460,10 @@ The block takes the rest of each period for its own side. Every stream and
 register output leaves a flop, and every input reaches a flop next to its pin,
 through at most a little logic (``tx{p}_tready`` enables the output register,
 ``reg_req`` starts the register side). The stream budgets assume that the MAC
-sits next to the north edge.
+sits next to the north edge. ``scan_en`` has no register at either end: its
+tree inside the block reaches the slices' pins within 30% of the shift period
+and every SE and TE pin within the rest, and its path into the ``clk_reg``
+flops is bounded to 8.0 ns without clock latency.
 
 .. list-table:: Slice, share of the period outside the slice
    :header-rows: 1
@@ -466,18 +471,20 @@ sits next to the north edge.
 
    * - ports
      - input and output delay, max
-   * - every port but ``clk_core``
+   * - every port but ``clk_core`` and ``scan_en``
      - 60% of the ``clk_core`` period
-   * - ``scan_en``, ``test_mode``
-     - also held constant by case analysis in each mode
+   * - ``scan_en``, in ``shift``
+     - 80% of the ``clk_core`` period (8.0 ns)
+   * - ``test_mode``, and ``scan_en`` in ``func``
+     - also held constant by case analysis
 
 The slice budgets concern you only if you time the block flat. Flat timing of
-T17 with S8, with extracted parasitics, meets every one of them: the budget
+T18 with S9, with extracted parasitics, meets every one of them: the budget
 table in the hand-off folder (``budgets/``) gives, for each of the 442 slice
 ports and 1,602 top ports, its share, the route length on the top, the clock
 latency at the slice's register, and its slack at SS setup and at SS and FF
 hold. In flat timing the worst slice port is ``tx_tvalid``, which uses
-516.1 ps of its 564.7 ps outside share at SS. The register crossing inside the block is bounded to one ``clk_core``
+494.2 ps of its 564.7 ps outside share at SS. The register crossing inside the block is bounded to one ``clk_core``
 period in both directions and needs nothing from you.
 
 
@@ -522,16 +529,16 @@ bumps as sources, reads the figures below. The SRAM power in it is an estimate
      - static IR drop, VDD / VSS
      - share of the 3%
    * - slice
-     - S8
-     - 0.478% / 0.455%
+     - S9
+     - 0.493% / 0.557%
      - 1.0%
    * - top, from the bumps to the slices' pins
-     - T17
-     - 1.791% / 1.694%
+     - T18
+     - 1.795% / 1.698%
      - 2.0%
-   * - both, worst rail
-     - S8 and T17
-     - 2.269%
+   * - both, worst rails added
+     - S9 and T18
+     - 2.352%
      - 3.0%
 
 
@@ -539,7 +546,7 @@ Sensor keep-out
 ===============
 
 A 20 x 20 um square at the center of the die is kept free for the chip's
-thermal sensor. In run T17 it spans 160.856 to 180.856 um in x
+thermal sensor. In run T18 it spans 160.856 to 180.856 um in x
 and 207.080 to 227.080 um in y. It holds no cell, tap or row, and no wire or
 via on M1 to M7. Only the M8 and M9 power mesh and the vias between them cross
 it. The floorplan script puts it at the die center, which the chip-level thermal
@@ -572,34 +579,29 @@ each direction when nothing stalls, which ``checks/latency`` confirms on the
 RTL.
 
 
-ECO echo_ttl (release 1.2)
-==========================
+Changes in release 1.3
+======================
 
-Release 1.2 is release 1.1 with the functional ECO ``echo_ttl``, which
-changes only the TTL, hop limit and IPv4 header checksum of echo replies
-(*grenadine-hre interface*, section Reply TTL and hop limit). It is the slice
-of ECO run E4 in T17's top layout. It is not signed off: sign-off gives
-SIGNOFF OPEN at both levels, because its equivalence check leaves one slice
-register undecided, which the project's own proof covers (*grenadine-hre*,
-section Status). The ECO is made inside the slice alone, on S8's routed
-database, and leaves the following as they are:
+Release 1.3 is release 1.1's design with the change ``echo_ttl`` of release 1.2
+in the RTL, rebuilt from one synthesis at both levels (slice run S9, top run
+T18). For the chip it changes the following:
 
-- Every pin of the slice and of the top, with its order and shape, and the
-  outline of both levels.
-- The top's netlist, placement, clock tree, routing, fill and SPEF. The top's
-  sign-off compares its database with T17's and finds all of them equal.
-- The registers, the register map, the port timing budgets and the latency
-  through the spine.
-
-For the chip, the ECO brings a new slice netlist, SPEF, GDS, abstract and
-timing models (Liberty), and a new top GDS with the ECO slice merged. The
-slice abstract has the same pins as release 1.1's; its obstructions on twelve
-layers end 0.288 um lower at the top edge, inside release 1.1's. A top routed
-against release 1.1's abstract therefore clears the ECO slice. Flat timing of
-T17 with the ECO slice passes in both modes at SS, TT and FF (setup +5.65 ps,
-hold +6.37 ps), and every port stays within its budget share.
-``make handoff RELEASE=1.2`` gathers that hand-off into ``build/handoff/``,
-and its manifest is committed as ``doc/handoff_manifest_1.2.txt``.
+- The function is that of release 1.2: echo replies leave with TTL or hop limit
+  64 and an updated IPv4 header checksum (*grenadine-hre interface*, section
+  Reply TTL and hop limit). The registers, the register map and the latency
+  through the spine are unchanged.
+- The pins, their order and shapes, and the outline of both levels are those
+  of release 1.1. ``checks/pins/against_release.sh`` compares both final
+  databases with release 1.1's pin tables and the slice outline.
+- Every layout view is new: both GDS files, the slice abstract (LEF), the
+  slice timing models (Liberty), both netlists and both sets of parasitics
+  (SPEF).
+- The shift constraints now time ``scan_en``. In ``func`` it is held at 0 as
+  before. In ``shift`` it is an input of ``clk_core`` whose tester side takes
+  50% of the shift period (5.0 ns) up to the block's pin (section Port
+  budgets). Its tree inside the block must reach every SE and TE pin in the
+  rest of the period, and the slice's merged timing views carry its setup and
+  hold arcs.
 
 
 Limits and open points

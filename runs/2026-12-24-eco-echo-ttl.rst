@@ -11,7 +11,9 @@ in ``eco/echo_ttl/`` and a scripted stage on S8's final database (runs E1 to
 E4). The top keeps T17's layout, with the ECO slice merged into its stream.
 Release 1.2 is T17 with E4's slice. It is not signed off, because sign-off's
 equivalence check leaves one slice register undecided, for which an own proof
-stands in.
+stands in. From release 1.3 on, the change is part of the RTL, and the ECO's
+patches, scripts and sign-off configurations named here are found at tag
+``v1.2``.
 
 Change
 ------

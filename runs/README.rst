@@ -296,6 +296,76 @@ table.
      - 0
      - S8 and 285 cells, 6 resized
      - `ECO echo_ttl`_
+   * - S9a
+     - hre_slice
+     - GDS on the merged RTL with S8's flow; sign-off FAIL (scan_en chain of 31 buffers in shift, clock fanout 49, port skew, clock slew)
+     - +5.6 (flow)
+     - 0
+     - +3.8 (flow)
+     - 0
+     - 0
+     - 40,214
+     - `Release 1.3`_
+   * - S9b
+     - hre_slice
+     - as S9a with a clustered scan enable tree and capped port-register moves; sign-off FAIL (one data slew, one late port register)
+     - +10.2 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - 0
+     - 0
+     - 41,333, 6,201.2
+     - `Release 1.3`_
+   * - S9
+     - hre_slice
+     - as S9b with a 20% slew margin at global route and nearby leaves for late port registers; release 1.3's slice, SIGNOFF PASS
+     - +8.0 (sign-off)
+     - 0
+     - +0.5 (sign-off)
+     - 0
+     - 0
+     - 41,327, 6,207.7
+     - `Release 1.3`_
+   * - T18a
+     - hre
+     - GDS on S9a's views, route stage timed on its wires, derived aim of the post-route repair
+     - +22.8 (flow)
+     - 0
+     - +7.8 (flow)
+     - 0
+     - 0
+     - 30,613
+     - `Release 1.3`_
+   * - T18b
+     - hre
+     - GDS on S9b's views; partial sign-off, 13 groups pass
+     - +10.3 (sign-off)
+     - 0
+     - +1.9 (sign-off)
+     - 0
+     - 0
+     - 30,989
+     - `Release 1.3`_
+   * - T18c
+     - hre
+     - GDS on S9's views with tx*_tready left out of the aim; flat hold -0.15 ps at FF
+     - +12.3 (flow)
+     - 0
+     - +3.5 (flow)
+     - 0
+     - 0
+     - 30,738
+     - `Release 1.3`_
+   * - T18
+     - hre
+     - as T18c with tx*_tready aimed; release 1.3's top, SIGNOFF PASS
+     - +18.7 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - 0
+     - 0
+     - 30,739, 5,062.9
+     - `Release 1.3`_
 
 .. _First placements: 2026-12-22-first-placements.rst
 .. _Slice back end: 2026-12-22-slice-back-end.rst
@@ -304,3 +374,4 @@ table.
 .. _Closure: 2026-12-23-closure.rst
 .. _Repeatable top: 2026-12-23-repeatable-top.rst
 .. _ECO echo_ttl: 2026-12-24-eco-echo-ttl.rst
+.. _Release 1.3: 2026-12-25-release-1.3.rst

@@ -13,19 +13,19 @@ hre,bench_throttle_cycles_per_reply,7
 hre,bench_throttle_drops_no_resource,0
 hre,bench_traffic_end_ns,16188.8
 hre,bench_traffic_start_ns,15175.1
-hre,cell_area_um2,5070.44
+hre,cell_area_um2,5062.95
 hre,core_area_um2,146139
 hre,die_area_um2,148358
-hre,excepted_endpoints,352
-hre,exceptions,6
-hre,hold_slack_ns,0.009044
-hre,max_delays_ns,0.94118
+hre,excepted_endpoints,756
+hre,exceptions,8
+hre,hold_slack_ns,0.004262
+hre,max_delays_ns,8.94118
 hre,period_ns,0.94118
-hre,power_mw,201.531
-hre,setup_slack_ns,0.018921
+hre,power_mw,201.942
+hre,setup_slack_ns,0.018722
 hre,synth_cells,21928
-hre,timed_endpoints,36608
-hre,wire_length_um,474295
+hre,timed_endpoints,44983
+hre,wire_length_um,474731
 hre_echo_ttl,bench_cycles,21381
 hre_echo_ttl,bench_cycles_per_reply,7
 hre_echo_ttl,bench_drops_no_resource,0
@@ -67,18 +67,18 @@ hre_slice,bench_throttle_cycles_per_reply,7
 hre_slice,bench_throttle_drops_no_resource,0
 hre_slice,bench_traffic_end_ns,16188.8
 hre_slice,bench_traffic_start_ns,15175.1
-hre_slice,cell_area_um2,6118.06
+hre_slice,cell_area_um2,6207.74
 hre_slice,core_area_um2,28844.6
 hre_slice,die_area_um2,29811.3
 hre_slice,excepted_endpoints,0
 hre_slice,exceptions,2
-hre_slice,hold_slack_ns,0.008538
+hre_slice,hold_slack_ns,0.000489
 hre_slice,period_ns,0.94118
-hre_slice,power_mw,49.742
-hre_slice,setup_slack_ns,0.01019
-hre_slice,synth_cells,34355
-hre_slice,timed_endpoints,32316
-hre_slice,wire_length_um,341950
+hre_slice,power_mw,49.8502
+hre_slice,setup_slack_ns,0.008008
+hre_slice,synth_cells,34551
+hre_slice,timed_endpoints,39798
+hre_slice,wire_length_um,342800
 hre_slice_echo_ttl,bench_cycles,21381
 hre_slice_echo_ttl,bench_cycles_per_reply,7
 hre_slice_echo_ttl,bench_drops_no_resource,0
