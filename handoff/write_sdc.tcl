@@ -31,4 +31,24 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 write_sdc -no_timestamp $::env(OUT)
+
+# write_sdc gives the derates of library cells in the order of its own tables, which differs between
+# two sessions on the same inputs. Sort each run of such lines, so that equal inputs give an equal file.
+set channel [open $::env(OUT)]
+set lines [split [read $channel] "\n"]
+close $channel
+set sorted {}
+set run {}
+foreach line $lines {
+  if {[string match {set_timing_derate * \[get_lib_cells *} $line]} {
+    lappend run $line
+    continue
+  }
+  lappend sorted {*}[lsort $run] $line
+  set run {}
+}
+lappend sorted {*}[lsort $run]
+set channel [open $::env(OUT) w]
+puts -nonewline $channel [join $sorted "\n"]
+close $channel
 puts "sdc: wrote $::env(OUT) for mode $::env(MODE)"
