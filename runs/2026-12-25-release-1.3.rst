@@ -298,12 +298,50 @@ spine latency, scan shift at both levels (168 chains, longest 232), floorplan
 and 42 top checks), flat timing, port budgets, SLVT share and the IR-drop
 split.
 
+Clean rebuild
+-------------
+
+``make signoff`` ran in a clean checkout of the release commit ``6fe6770``
+(tag ``v1.3``), with an empty build folder and only the locked limits beside
+the checkout. It built S9 and T18 from synthesis and passed every step in
+132 min 29 s on 15 cores (691 min of processor time)::
+
+    flow: hre_slice route took 2642 s
+    flow: hre route took 417 s
+    flow: hre eco took 404 s
+    SIGNOFF PASS hre_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS hre: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    run-all: 15 steps, 0 failed, 0 open (not signed off)
+
+The slice took 58 minutes to its views, the top 22 minutes to its GDS,
+sign-off 38 minutes for both levels and the own checks 15 minutes.
+``signoff run --release`` on the rebuild, each into a folder of its own, gave
+SIGNOFF PASS at the slice (29 checks) and at the top (30 checks).
+
+The rebuild was compared file by file with the working build in which S9 and
+T18 were made:
+
+- Both levels' synthesis netlists, final netlists and abstract views are
+  equal byte for byte. The slice abstract's SPEF differs only in its
+  ``*DATE`` line.
+- Every stage report of both levels is equal, except the reports of run
+  time.
+- ``runs/signoff.csv``, which ``--record`` wrote again, is equal to the
+  committed file, so each of sign-off's figures in the README repeats.
+- The own checks' reports are equal, flat timing's and the budget table
+  included. The only exception is the scan shift check's list of netlist
+  paths, which names the build folder.
+- ``make handoff`` on the rebuild gave 48 of the manifest's 50 file lines
+  unchanged. The slice's flat SDC files of ``func`` and ``shift`` held the
+  same lines in another order: ``write_sdc`` gives the derates of library cells
+  in the order of its own tables, which differs between two sessions on equal
+  inputs. Commit ``67c24ef`` sorts each run of such lines. ``make handoff``
+  at ``67c24ef`` then wrote the same manifest on both builds, line for line,
+  and that manifest is committed with this record.
+
 Not checked
 -----------
 
-- ``make signoff`` was not run from a clean checkout of the release commit.
-  A clean run of ``7a9aa88`` was started and stopped once S9b had failed, and
-  S9 and T18 were built only in the working build, once each.
 - S9's hold at FF is +0.5 ps on the slice alone. Its hold cells grew by 693
   over S8's with the same margin, and they were not recovered.
 - The top's ``scan_en`` tree was left as the placement built it, a chain of

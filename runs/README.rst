@@ -318,7 +318,7 @@ table.
      - `Release 1.3`_
    * - S9
      - hre_slice
-     - as S9b with a 20% slew margin at global route and nearby leaves for late port registers; release 1.3's slice, SIGNOFF PASS
+     - as S9b with a 20% slew margin at global route and nearby leaves for late port registers; release 1.3's slice, SIGNOFF PASS; rebuilt with equal layout, netlist and views by ``make signoff`` in a clean checkout of ``v1.3``
      - +8.0 (sign-off)
      - 0
      - +0.5 (sign-off)
@@ -358,7 +358,7 @@ table.
      - `Release 1.3`_
    * - T18
      - hre
-     - as T18c with tx*_tready aimed; release 1.3's top, SIGNOFF PASS
+     - as T18c with tx*_tready aimed; release 1.3's top, SIGNOFF PASS; rebuilt with equal layout, netlist and views by ``make signoff`` in a clean checkout of ``v1.3``
      - +18.7 (sign-off)
      - 0
      - +4.3 (sign-off)

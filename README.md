@@ -46,7 +46,7 @@ configuration. What stays open is listed under Limits and open points.
 |---|---|---|---|---|---|---|
 | 1.1 | `v1.1` | frozen RTL | S8, T17 | SIGNOFF PASS at both levels (27 and 28 checks) | +15.10 ps, +6.83 ps | signed off |
 | 1.2 | `v1.2` | 1.1 with the ECO `echo_ttl` on S8's routed database | E4, T17 | SIGNOFF OPEN at both levels: the equivalence check leaves one register undecided, a tool fault for which an own proof stands in | +5.65 ps, +6.37 ps | not signed off |
-| 1.3 | `v1.3` | `echo_ttl` in the RTL | S9, T18 | SIGNOFF PASS at both levels (28 and 29 checks; 29 and 30 with `--release`) | +8.95 ps, +4.26 ps | signed off in the working build; not yet rebuilt from a clean checkout |
+| 1.3 | `v1.3` | `echo_ttl` in the RTL | S9, T18 | SIGNOFF PASS at both levels (28 and 29 checks; 29 and 30 with `--release`) | +8.95 ps, +4.26 ps | signed off; rebuilt by `make signoff` in a clean checkout of `v1.3` with equal layouts, netlists, views and figures |
 
 Each release is rebuilt from its tag: check the tag out, put the locked limits
 beside the checkout, and run `make signoff`. At `v1.1` that builds S8 and T17,
@@ -56,11 +56,18 @@ hand-off folder, whose manifest is committed as `doc/handoff_manifest.txt` at
 each tag (`doc/handoff_manifest_1.2.txt` at `v1.2`).
 
 Release 1.3's figures come from the working build, in which `make` built
-every stage of S9 and T18 from the committed scripts. `make signoff` from a
-clean checkout of the release commit, with the locked limits beside it, has
-not been run for release 1.3: a clean run started from `7a9aa88` was stopped
-when the second slice run failed sign-off, and no later one fitted in the
-time. Until that run is made, the hand-off manifest is the working build's.
+every stage of S9 and T18 from the committed scripts. `make signoff` in a
+clean checkout of the release commit `6fe6770` (tag `v1.3`), with only the
+locked limits beside it, then built both levels from synthesis and passed all
+15 steps in 133 minutes. Its netlists, views, stage reports, sign-off figures
+and own check reports equal the working build's, and `signoff run --release`
+passed on it at both levels. Its hand-off manifest first differed in two files,
+the slice's flat SDC files, whose library-cell derates `write_sdc` wrote in
+another order. Commit `67c24ef` sorts those lines, and the manifest that
+`make handoff` then wrote at `67c24ef` is the same on both builds, line for
+line. For the hand-off of release 1.3, run `make handoff` at `67c24ef` or
+later, which differs from `v1.3` only in that script and in documents. The run
+record *Release 1.3*, section Clean rebuild, gives the details.
 
 The RTL is frozen at the merge of `echo_ttl`, commit `ed22e74` (`rtl/` and
 `sim/`): any later change to them needs a reason from a report, a review or a
@@ -74,7 +81,7 @@ listed below the targets.
 Unless a row names another run, the figures come from the final layouts of
 runs S9 (slice) and T18 (top), from `signoff run` with `--record` on them and
 from the project's own checks on them, all in the working build of commit
-`286cf52`.
+`286cf52`. The clean rebuild of `v1.3` gave the same figures.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -133,8 +140,7 @@ under `runs/`.
   inputs. Hold-cell and power recovery is left for a later job.
 - The slice's placement and tree stages still run `optimize_mirroring`, which
   is not repeatable at the top. S8 came out of a clean checkout bit
-  for bit in release 1.1. S9 and T18 were built once, and no second build was
-  compared with them.
+  for bit in release 1.1, and S9 and T18 in release 1.3.
 - Seven mutants survived the bench in the final sign-off runs, while both
   levels stay above the mutant limits. `make bench-mutants` applies each to a
   copy of the RTL and catches three: the two bank-match faults of
@@ -162,8 +168,6 @@ under `runs/`.
   of the scan ports says, so the enable's path into the `clk_reg` flops in
   `shift` is not listed there. The SDC bounds it to 8.0 ns, which sign-off's
   `constrained` check and `checks/scan_enable` read.
-- `make signoff` was not run from a clean checkout of release 1.3 (see
-  Status).
 
 ## Tools
 
