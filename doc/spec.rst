@@ -251,6 +251,16 @@ are the project's own and behave as described above. Each wrapper holds the
 macro's ``ce_in`` and ``we_in`` low while ``scan_en`` is high, so that shifting
 never writes a macro.
 
+Each wrapper also clocks its macro through a clock gate of its own
+(``hre_clock_gate``), enabled by that ``ce_in``. The kit's Liberty charges the
+macro 1.345 pJ for each clock edge, whether ``ce_in`` is high or not, and a
+bank or a record macro is accessed in only a few cycles out of seven, so an
+ungated macro clock was most of a slice's power (26.9 mW of the 30.9 mW that
+the cells and macros draw on the workload in release 1.3, an estimate from
+the kit's abstract view). A cycle without an access gives the macro no edge,
+which leaves its contents and ``rdata`` as a cycle with ``ce_in`` low does.
+The gate's test enable is ``scan_en``, like every other gate's.
+
 
 Hash
 ====
@@ -1086,7 +1096,8 @@ gate through ``hre_clock_gate`` (``ICGx1_ASAP7_75t_R``). Its enable is the group
 enable ORed with the domain's reset, because a gated register would otherwise
 miss a synchronous reset, and its test enable is ``scan_en``, so that every gate
 is open while shifting. The held data of the register crossing is the one
-exception (section Crossings).
+exception (section Crossings). Each SRAM macro's clock has a gate of its own as
+well, enabled by the macro's ``ce_in`` (section Memories).
 
 
 Power and layers

@@ -17,8 +17,19 @@ module hre_sram_256x64 (
   assign ce_gated = ce & ~scan_en;
   assign we_gated = we & ~scan_en;
 
+  // Clock the macro only in a cycle with an access
+  // The macro draws its clock-edge energy whether or not ce_in is high, and most cycles have no access.
+  logic macro_clk;
+
+  hre_clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (ce_gated),
+    .test_enable(scan_en),
+    .gated_clk  (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk    (clk),
+    .clk    (macro_clk),
     .ce_in  (ce_gated),
     .we_in  (we_gated),
     .addr_in(addr),

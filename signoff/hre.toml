@@ -426,3 +426,8 @@ scheme = "other"
 from = ["rst_reg_n"]
 modes = ["shift"]
 reason = "in test mode the tester drives the register-port reset through the bypass mux, in step with the shift clock"
+
+# Release 1.4 power target, at TT on the workload's activity, four slices included
+[[goal]]
+figure = "power_mw"
+max = 194.5

@@ -68,3 +68,8 @@ reason = "scan flops and chains are added by the flow after synthesis"
 what = "unread_input"
 names = ["test_mode"]
 reason = "the top applies the test_mode reset bypass before the slice's reset pin"
+
+# Release 1.4 power target, at TT on the workload's activity with the SRAM estimates
+[[goal]]
+figure = "power_mw"
+max = 48.0
