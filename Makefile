@@ -5,7 +5,7 @@ PYTHON ?= /usr/bin/python3
 export TMPDIR ?= /tmp
 
 .PHONY: all test test-model cases check-cases model bench bench-no-clear bench-mutants signoff-ci flow-ci own-checks signoff flat-timing \
-  scan-enable budgets clean
+  scan-enable budgets hold-cells power-groups clean
 
 all: test
 
@@ -81,6 +81,16 @@ scan-enable:
 # Port budget table from the last flat timing run and the top's layout
 budgets:
 	bash checks/budgets/run.sh
+
+# Hold cells of both final levels by stage and cause, against the release's targets, outside CI
+hold-cells:
+	env LEVEL=hre_slice bash checks/hold_cells/run.sh
+	env LEVEL=hre bash checks/hold_cells/run.sh
+
+# Power of both levels by group, from the last sign-off runs, outside CI
+power-groups:
+	env LEVEL=hre_slice bash checks/power_groups/run.sh
+	env LEVEL=hre bash checks/power_groups/run.sh
 
 clean:
 	rm -rf build/*

@@ -61,6 +61,10 @@ step "port budgets" env SOURCE="top ${TOP_RUN:-unnamed}, slice ${SLICE_RUN:-unna
 step "SLVT share" env INPUTS=final bash checks/slvt/run.sh
 step "IR-drop split" env REPORT_SLICE=build/signoff/hre_slice/report.json REPORT_TOP=build/signoff/hre/report.json \
   bash checks/ir_split/run.sh
+step "hold cells, slice" env LEVEL=hre_slice bash checks/hold_cells/run.sh
+step "hold cells, top" env LEVEL=hre bash checks/hold_cells/run.sh
+step "power by group, slice" env LEVEL=hre_slice bash checks/power_groups/run.sh
+step "power by group, top" env LEVEL=hre bash checks/power_groups/run.sh
 
 echo "run-all: results"
 for line in "${results[@]}"; do
