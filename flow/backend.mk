@@ -18,7 +18,7 @@ backend_progress = @grep -E '^ *(cts|route|final|gds|abstract|report):' $(1)/log
 # Clock tree, timing repair at the slow and fast corners
 $(SLICE_BUILD)/cts.stamp: $(SLICE_BUILD)/place.odb FORCE
 	$(call stamp,$(SLICE_BUILD)/place.odb constraints/hre_slice.sdc $(addprefix $(FLOW_DIR)/,platform.tcl \
-	  slice_cts.tcl report.tcl),$(VT_LIST) $(NUM_THREADS))
+	  slice_cts.tcl scan_restitch.tcl report.tcl),$(VT_LIST) $(NUM_THREADS))
 
 $(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/cts.stamp
 	$(call run_stage,$(SLICE_BUILD),cts,$(SLICE_ENV),$(OPENROAD_RUN) $(FLOW_DIR)/slice_cts.tcl)

@@ -33,18 +33,28 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_dont_use $dont_use
 
-# Take the SRAM clock pins off the clock net
-# The tree builder would put the macros on a tree of their own and clock them well before the flops.
-# Their pins are hung on the register tree after it is built.
-set sram_clock_pins {}
+# Take the SRAM clock gates off the clock net
+# Each macro is clocked through a clock gate of its own in the SRAM wrapper. The tree builder would put
+# those gates on its macro tree and clock the macros well before the flops, so each gate is taken off the
+# clock net here and hung on the register tree after it is built.
+set sram_gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set iterm [$inst findITerm clk]
-    lappend sram_clock_pins $iterm
-    $iterm disconnect
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  set gate ""
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "cts: [$inst getName] is not clocked by a clock gate"
+  }
+  [$gate findITerm CLK] disconnect
+  lappend sram_gates [list $inst $gate]
 }
-puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
+puts "cts: [llength $sram_gates] SRAM clock gates taken off the tree"
 
 # Build the tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -96,11 +106,18 @@ foreach net $ungated {
 }
 puts "cts: [llength $leaves] ungated leaf buffers"
 
-# Hang each SRAM on the register tree
-# A buffer in front of each macro's clock pin is fed from the net one level above the nearest ungated
-# leaf buffer. The wire from that level to the macro takes the place of the leaf stage, so the macro is
-# clocked near the flops' median. Nets higher up are not used, because a long wire there slows the
-# whole tree below.
+# Stitch the chains again on the built tree
+# The placement's chains know only the clock gates. On the tree each chain follows the leaf groups, so
+# that a shift link stays on one leaf where it can, and ends at the flop nearest its scan_out pin.
+set scan_chain_count 32
+set scan_max_length 250
+source $::env(FLOW_DIR)/scan_restitch.tcl
+
+# Hang each SRAM clock gate on the register tree
+# The gate is fed from the net one level above the nearest ungated leaf buffer, and a BUFx8 between the
+# gate and the macro drives the macro's 25 fF clock pin, which a gate alone drives with a slow edge. The
+# wire from that level to the gate takes the place of the leaf stage, so the macro is clocked near the
+# flops' median. Nets higher up are tried below for macros that need an earlier clock for hold.
 set dbu [$block getDbUnitsPerMicron]
 set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 proc input_net {inst} {
@@ -111,8 +128,18 @@ proc input_net {inst} {
   }
   return ""
 }
-foreach iterm $sram_clock_pins {
-  set macro [$iterm getInst]
+proc net_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set sram_feeds [dict create]
+foreach entry $sram_gates {
+  lassign $entry macro gate
+  set iterm [$macro findITerm clk]
   set pin_box [$iterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -133,22 +160,31 @@ foreach iterm $sram_clock_pins {
     }
   }
 
-  # Place the buffer just outside the macro in front of its clock pin
+  # Set the gate and the buffer just outside the macro in front of its clock pin
   set name [string map {. _} [$macro getName]]
+  set gated_net [$iterm getNet]
+  $iterm disconnect
   set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$name]
   set net [odb::dbNet_create $block clknet_sram_$name]
   $net setSigType CLOCK
+  $gated_net setSigType CLOCK
   set macro_box [$macro getBBox]
   if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
     set x [expr {[$macro_box xMin] - int(3 * $dbu)}]
+    set gate_x [expr {$x - int(2 * $dbu)}]
   } else {
     set x [expr {[$macro_box xMax] + int(2 * $dbu)}]
+    set gate_x [expr {$x + int(2 * $dbu)}]
   }
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $feed
+  $gate setLocation $gate_x $pin_y
+  $gate setPlacementStatus PLACED
+  [$buffer findITerm A] connect $gated_net
   [$buffer findITerm Y] connect $net
   $iterm connect $net
+  [$gate findITerm CLK] connect $feed
+  dict set sram_feeds [$macro getName] [list $gate $feed]
   puts "cts: [$macro getName] fed from [$feed getName]"
 }
 global_connect
@@ -169,10 +205,54 @@ unset_case_analysis [get_ports test_mode]
 # Time nothing from them for setup here, because they are constants in func and shift runs at 10 ns.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-foreach iterm $sram_clock_pins {
-  set pin [get_pins [[$iterm getInst] getName]/clk]
-  puts [format "cts: %s clock at %.1f ps (SS) %.1f ps (FF)" [[$iterm getInst] getName] \
-    [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+
+# Clock an SRAM earlier where its inputs miss hold and have setup to spare
+# A macro's inputs need about 50 ps of hold after its clock, which buffers on every address and data bit
+# would pay for. Each step feeds the gate from the net one level higher, about one buffer stage earlier,
+# while the inputs keep 60 ps of setup at SS for the later stages.
+set sram_clock_names [lmap entry $sram_gates {string cat [[lindex $entry 0] getName] /clk}]
+proc sram_slacks {macro} {
+  set pins [get_pins -of_objects [get_cells $macro] -filter "direction == input && name != clk"]
+  set setup 1e9
+  set hold 1e9
+  foreach pin $pins {
+    set setup [expr {min($setup, [get_property $pin slack_max])}]
+    set hold [expr {min($hold, [get_property $pin slack_min])}]
+  }
+  return [list $setup $hold]
+}
+# Aim as high above hold as the repair below does
+set hold_margin 4
+set sram_hold_aim [expr {$hold_margin + 12}]
+foreach entry $sram_gates {
+  lassign $entry macro gate
+  set name [$macro getName]
+  lassign [sram_slacks $name] setup hold
+  set steps 0
+  while {$hold < $sram_hold_aim && $steps < 3} {
+    set feed [[$gate findITerm CLK] getNet]
+    set driver [net_driver_inst $feed]
+    if {$driver eq "" || [input_net $driver] eq ""} {
+      break
+    }
+    set higher [input_net $driver]
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $higher
+    estimate_parasitics -placement
+    lassign [sram_slacks $name] new_setup new_hold
+    if {$new_setup < 60 || $new_hold <= $hold} {
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $feed
+      estimate_parasitics -placement
+      break
+    }
+    set setup $new_setup
+    set hold $new_hold
+    incr steps
+  }
+  set pin [get_pins $name/clk]
+  puts [format "cts: %s clock at %.1f ps (SS) %.1f ps (FF), %d steps up, inputs' setup %.1f ps and hold %.1f ps" \
+    $name [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] $steps $setup $hold]
 }
 set latencies {}
 foreach pin [sta::all_registers -clock_pins] {
@@ -329,33 +409,23 @@ puts "cts: design repaired"
 # Repair setup and hold at the slow and fast corners together
 # Give the SRAM inputs 12 ps more hold margin than the flops, because the macros' hold window comes from a
 # typical view and their M4 pins sit at the end of long wires.
-set sram_clock_names {}
-foreach iterm $sram_clock_pins {
-  lappend sram_clock_names "[[$iterm getInst] getName]/clk"
-}
 set_clock_uncertainty -hold 20 [get_pins $sram_clock_names]
-# Aim 14 ps above hold
-# The sign-off command's notes on closing (signoff help closing) give hold inside an ASAP7 block 4 to
-# 6 ps worse in flat timing than in the block alone, and S7, repaired to 8 ps, signed off at +2.0 ps
-# at FF.
-# Repair inside the slice with the kit's delay cells first
-# Every SRAM data input needs 50 ps of hold after the macro's clock, more than the flops that write it
-# are ahead of it, so one delay cell there takes the place of a string of buffers. The input ports get
-# buffers instead, because a delay cell is four to five times slower at SS than at FF and their paths
-# are tight for setup as well. A hold false path from them keeps them out of the first pass only, and
-# is removed before the second. The slew repair never gets the delay cells, or it takes them as wire
-# buffers.
+# Aim 4 ps above hold
+# The margin covers what global and detailed routing take back from the repaired paths (derived in the
+# specification, section Clock trees). The final stage slows cells on the few paths that lose more.
+# Repair with the kit's delay cells first
+# One delay cell does the work of a string of buffers, at the SRAM inputs most of all, which need 50 ps
+# of hold after the macro's clock. The input ports take them too, because each is captured by a flop
+# next to its pin and has setup to spare. Buffers then take what the delay cells cannot mend without
+# breaking setup. The slew repair never gets the delay cells, or it takes them as wire buffers.
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-set inputs [all_inputs -no_clocks]
 unset_dont_use $hold_cells
-set_false_path -hold -from $inputs
-repair_timing -setup -hold -setup_margin 10 -hold_margin 14 -repair_tns 100
-unset_path_exceptions -hold -from $inputs
+repair_timing -setup -hold -setup_margin 10 -hold_margin $hold_margin -repair_tns 100
 set_dont_use $hold_cells
-repair_timing -setup -hold -setup_margin 10 -hold_margin 14 -repair_tns 100
+repair_timing -setup -hold -setup_margin 10 -hold_margin $hold_margin -repair_tns 100
 # Win back the setup that the hold buffers took, without removing any of them
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin 14
+repair_timing -hold -hold_margin $hold_margin
 puts "cts: timing repaired"
 
 # Legalize

@@ -33,52 +33,46 @@ if {$::env(FINAL_STEP) eq "swaps"} {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
 
-  # Slow the launching flops of the tightest hold paths
-  # Most of them are flop-to-SI paths with no cell between, so an RVT launching flop adds a few ps of
-  # hold margin where its own setup paths have time to spare. A path from a port gets its input buffer
-  # slowed instead.
-  set starts {}
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 400 -endpoint_path_count 1 \
-    -slack_max 14] {
-    lappend starts [get_full_name [get_property $path_end startpoint]]
+  # Slow the cells of the tightest hold paths
+  # The tree and route stages repair hold with a margin of 4 ps, which a few paths lose on the extracted
+  # wires. Each such path's launching flop and the cells along it that drive no clock take their RVT
+  # twin where their own setup paths keep 60 ps, which adds a few ps of hold with no new cell or wire.
+  # A path from a port has its input buffer slowed in the same way. The ends of every path are taken
+  # first, because any later query invalidates the paths found.
+  set slow_cells {}
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max 10] {
+    lappend ends [list [get_property $path_end startpoint] [get_property $path_end endpoint]]
   }
-  set slow_flops {}
-  foreach start [lsort -unique $starts] {
-    if {[llength [get_ports -quiet $start]]} {
-      # Slow the input buffer of a port that starts such a path
-      foreach load [get_pins -quiet -of_objects [get_nets -quiet $start]] {
-        set cell [get_cells -of_objects $load]
-        if {[string match BUF*_L [get_property $cell ref_name]] && [get_property $load direction] eq "input"} {
-          set output [get_pins -of_objects $cell -filter "direction == output"]
-          if {[get_property $output slack_max] > 60} {
-            dict set slow_flops [get_full_name $cell] [sta::sta_to_db_inst $cell]
-          }
-        }
+  foreach pair $ends {
+    lassign $pair start end
+    set ahead [dict create]
+    foreach cell [get_fanout -from $start -flat -only_cells -levels 12] {
+      dict set ahead [get_full_name $cell] 1
+    }
+    foreach cell [get_fanin -to $end -flat -only_cells -levels 12] {
+      set name [get_full_name $cell]
+      if {![dict exists $ahead $name] || [dict exists $slow_cells $name]} {
+        continue
       }
-      continue
-    }
-    set pin [sta::find_pin $start]
-    if {$pin eq "NULL"} {
-      continue
-    }
-    set cell [get_cells -of_objects $pin]
-    if {![string match SDFH*_L [get_property [get_lib_cells -of_objects $cell] name]]} {
-      continue
-    }
-    set setup_slack 1e9
-    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-      set setup_slack [expr {min($setup_slack, [get_property $output slack_max])}]
-    }
-    if {$setup_slack > 60} {
-      dict set slow_flops [get_full_name $cell] [sta::sta_to_db_inst $cell]
+      if {![regexp {^(SDFH|BUF|INV|AND|OR|NAND|NOR|XOR|XNOR|AO|OA|MAJ).*_(L|SL)$} [get_property $cell ref_name]]} {
+        continue
+      }
+      set setup_slack 1e9
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        set setup_slack [expr {min($setup_slack, [get_property $output slack_max])}]
+      }
+      if {$setup_slack > 60} {
+        dict set slow_cells $name [sta::sta_to_db_inst $cell]
+      }
     }
   }
-  # Swap only after the search, because a swap invalidates the paths found
-  dict for {name inst} $slow_flops {
-    $inst swapMaster [[ord::get_db] findMaster [regsub {_L$} [[$inst getMaster] getName] _R]]
+  # Swap only after the search
+  dict for {name inst} $slow_cells {
+    $inst swapMaster [[ord::get_db] findMaster [regsub {_(L|SL)$} [[$inst getMaster] getName] _R]]
   }
-  set slowed [dict size $slow_flops]
-  puts "final: $slowed launching flops and port buffers moved to RVT for hold"
+  puts "final: [dict size $slow_cells] cells on hold paths moved to RVT"
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100

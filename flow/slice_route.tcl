@@ -28,21 +28,19 @@ set_dont_use $dont_use
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 
-# Aim 14 ps above hold, as at the clock tree, and give the SRAM inputs 12 ps more than the flops
-# As there, the kit's delay cells repair inside the slice first, with the input ports held out by a hold
-# false path that is removed right after, and buffers then repair the input ports.
+# Aim as far above hold as at the clock tree, and give the SRAM inputs 12 ps more than the flops
+# As there, the kit's delay cells repair first, the input ports included, and buffers then take what
+# the delay cells cannot mend without breaking setup.
+set hold_margin 4
 set sram_clock_pins [get_pins -of_objects [get_cells -hier *u_macro] -filter "name == clk"]
 proc repair_both_corners {} {
-  global sram_clock_pins
+  global sram_clock_pins hold_margin
   set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-  set inputs [all_inputs -no_clocks]
   set_clock_uncertainty -hold 20 $sram_clock_pins
   unset_dont_use $hold_cells
-  set_false_path -hold -from $inputs
-  repair_timing -setup -hold -setup_margin 10 -hold_margin 14 -repair_tns 100
-  unset_path_exceptions -hold -from $inputs
+  repair_timing -setup -hold -setup_margin 10 -hold_margin $hold_margin -repair_tns 100
   set_dont_use $hold_cells
-  repair_timing -setup -hold -setup_margin 10 -hold_margin 14 -repair_tns 100
+  repair_timing -setup -hold -setup_margin 10 -hold_margin $hold_margin -repair_tns 100
   unset_clock_uncertainty -hold $sram_clock_pins
 }
 
