@@ -1070,13 +1070,22 @@ the LEF agree, and the flow connects them. Synthesis maps every flop to
 threshold voltage, then stitches the chains after global placement, at both
 levels: each clock domain's flops are grouped by the clock gate behind them,
 the groups follow each other by nearest centroid and the flops of a group by
-nearest neighbour, so that few shift links cross between two gated clock
-branches. ``SDFH`` has only an
-inverting output, which feeds the next flop's scan input, so the data inverts at
-every flop of a chain. The top's chains 128 to 166 hold its ``clk_core`` flops
-and chain 167 its ``clk_reg`` flops. Each chain ends at the flop nearest its
-``scan_out`` pin, because that last flop drives the pin on a functional path. No
-chain ends on the first stage of a synchronizer.
+nearest neighbour. ``SDFH`` has only an inverting output, which feeds the next
+flop's scan input, so the data inverts at every flop of a chain. The top's
+chains 128 to 166 hold its ``clk_core`` flops and chain 167 its ``clk_reg``
+flops. No chain ends on the first stage of a synchronizer.
+
+In a slice the tree stage stitches the chains again once the tree is built,
+because most flops are ungated and the placement knows nothing of the leaf
+clusters. The flops are grouped by the leaf buffer or clock gate that drives
+their clock pin, and the groups follow a depth-first walk of the tree, so a
+shift link stays on one leaf where it can and otherwise shares most of its
+clock path. The 32 flops nearest the slice's scan pins end the chains, matched
+to the pins in their order along the edge, because each last flop also drives
+its ``scan_out`` pin on a functional path. At the top each chain of
+``clk_core`` takes as its last flop the free flop nearest its ``scan_out`` pin,
+from any chain of that clock, the farthest chain end first, and chain 167 ends
+on its own flop nearest the pin.
 ``clk_core``, ``scan_en``, ``test_mode`` and the scan ports of a slice are buffered
 only, because a flop there would break the case analysis of ``func`` and shift
 chain data into the scan enable. Chains shift at 100 MHz.

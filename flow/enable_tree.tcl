@@ -45,12 +45,14 @@ proc enable_groups {pins size} {
 # 28 loads and the next buffer: in S9 the scan enable reached its last SE pins through 31 of them,
 # 2.4 ns at SS, beyond the slice's 2.0 ns of the shift period. Here the loads are split by place into
 # groups of at most leaf_size, each driven by a buffer at its center, and those buffers again in groups
-# of at most branch_size, until the root net drives one buffer.
-proc build_enable_tree {root leaf_master branch_master leaf_size branch_size prefix} {
+# of at most branch_size, until the root net drives one buffer. Pins listed in direct stay out of the
+# groups, and each is driven from the root net through a branch_master buffer of its own beside it.
+proc build_enable_tree {root leaf_master branch_master leaf_size branch_size prefix {direct {}}} {
   set block [ord::get_db_block]
 
   # Collect the loads and take off the buffers below the root
   set loads {}
+  set direct_loads {}
   set buffers {}
   set queue [list $root]
   while {[llength $queue]} {
@@ -64,6 +66,8 @@ proc build_enable_tree {root leaf_master branch_master leaf_size branch_size pre
       if {[llength $pins] == 2 && [lindex $pins 1] ne "" && [[lindex $pins 1] getNet] ne "NULL"} {
         lappend queue [[lindex $pins 1] getNet]
         lappend buffers [$iterm getInst]
+      } elseif {[lsearch -exact $direct $iterm] >= 0} {
+        lappend direct_loads $iterm
       } else {
         lappend loads $iterm
       }
@@ -76,7 +80,10 @@ proc build_enable_tree {root leaf_master branch_master leaf_size branch_size pre
       odb::dbNet_destroy $output
     }
   }
-  foreach iterm $loads {
+  if {[llength $direct_loads] != [llength $direct]} {
+    error "enable: [expr {[llength $direct] - [llength $direct_loads]}] direct loads are not below [$root getName]"
+  }
+  foreach iterm [concat $loads $direct_loads] {
     $iterm disconnect
   }
   puts "enable: [llength $loads] loads of [$root getName], [llength $buffers] buffers taken off"
@@ -118,6 +125,28 @@ proc build_enable_tree {root leaf_master branch_master leaf_size branch_size pre
     $pin connect $root
   }
   puts "enable: [$root getName] drives [llength $pins] buffers, $total buffers in $level levels"
+
+  # Drive each direct load through a buffer beside it
+  set index 0
+  foreach pin $direct_loads {
+    set name ${prefix}_direct_$index
+    set inst [odb::dbInst_create $block $branch_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    lassign [$pin getAvgXY] found x y
+    if {!$found} {
+      lassign [enable_pin_place $pin] x y
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lassign [enable_buffer_pins $inst] input output
+    $output connect $net
+    $pin connect $net
+    $input connect $root
+    incr index
+  }
+  if {[llength $direct_loads]} {
+    puts "enable: [$root getName] drives $index direct loads through one [$branch_master getName] each"
+  }
 }
 
 # Return the net below a port's single input buffer, or the port's own net

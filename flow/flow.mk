@@ -123,7 +123,7 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.stamp
 # Top placement of the spine
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/floorplan.odb FORCE
 	$(call stamp,$(TOP_BUILD)/floorplan.odb $(SLICE_VIEWS)/hre_slice_SS.lib constraints/hre.sdc \
-	  $(addprefix $(FLOW_DIR)/,platform.tcl top_place.tcl scan_stitch.tcl report.tcl),$(VT_LIST) $(NUM_THREADS))
+	  $(addprefix $(FLOW_DIR)/,platform.tcl top_place.tcl scan_stitch.tcl enable_tree.tcl report.tcl),$(VT_LIST) $(NUM_THREADS))
 
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.stamp
 	$(call run_stage,$(TOP_BUILD),place,$(TOP_ENV),$(OPENROAD_RUN) $(FLOW_DIR)/top_place.tcl)

@@ -76,6 +76,131 @@ set scan_max_length 250
 set scan_domain_chains {clk_reg 167}
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# End every chain near its scan_out pin
+# A chain is cut from one tour of the spine and ends on its own flop nearest the pin, so a chain of the
+# north end ended up to 425 um from the south edge. That flop is also timed in func against the pin's
+# output budget, and in T18 it gave flat timing's worst func path, scan_out[164] through ten repeaters.
+# Chains are served from the farthest end down, and each takes the free flop nearest its pin from any
+# chain of its clock domain, where no chain's last flop and no synchronizer's first stage is free.
+proc chain_flops {block chain} {
+  set flops {}
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  while {"scan_in\[$chain\]" ni [lmap bterm [$net getBTerms] {$bterm getName}]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match SDFH* [[$driver getMaster] getName]]} {
+      error "scan: chain $chain does not lead back to scan_in\[$chain\]"
+    }
+    set flops [linsert $flops 0 $driver]
+    set net [[$driver findITerm SI] getNet]
+  }
+  return $flops
+}
+proc pin_distance {flop pin} {
+  lassign [$flop getLocation] x y
+  set box [$pin getBBox]
+  return [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+}
+
+# Read back the chains that share a clock domain
+set shared_chains {}
+for {set chain $scan_first_chain} {$chain < $scan_first_chain + $scan_chain_count} {incr chain} {
+  if {$chain ni [dict values $scan_domain_chains]} {
+    lappend shared_chains $chain
+  }
+}
+set chain_of [dict create]
+set members [dict create]
+set free {}
+foreach chain $shared_chains {
+  set flops [chain_flops $block $chain]
+  dict set members $chain $flops
+  foreach flop [lrange $flops 0 end-1] {
+    dict set chain_of $flop $chain
+    if {![regexp {sync.*\.stage1} [$flop getName]]} {
+      lappend free $flop
+    }
+  }
+}
+
+# Give each far chain end the nearest free flop
+set order {}
+foreach chain $shared_chains {
+  set pin [$block findBTerm "scan_out\[$chain\]"]
+  lappend order [list $chain [pin_distance [lindex [dict get $members $chain] end] $pin]]
+}
+set before [tcl::mathfunc::max {*}[lmap item $order {lindex $item 1}]]
+set changed {}
+set moved 0
+foreach item [lsort -real -decreasing -index 1 $order] {
+  lassign $item chain distance
+  set pin [$block findBTerm "scan_out\[$chain\]"]
+  set nearest ""
+  foreach flop $free {
+    set candidate [pin_distance $flop $pin]
+    if {$candidate < $distance} {
+      set nearest $flop
+      set distance $candidate
+    }
+  }
+  if {$nearest eq "" || [llength [dict get $members $chain]] >= $scan_max_length} {
+    continue
+  }
+  set donor [dict get $chain_of $nearest]
+  set flops [dict get $members $donor]
+  set position [lsearch -exact $flops $nearest]
+  dict set members $donor [lreplace $flops $position $position]
+  dict set members $chain [linsert [dict get $members $chain] end $nearest]
+  set free [lsearch -all -inline -not -exact $free $nearest]
+  lappend changed $chain $donor
+  incr moved
+}
+set changed [lsort -unique -integer $changed]
+
+# Join the changed chains again
+foreach chain $changed {
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach flop [dict get $members $chain] {
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  $scan_out disconnect
+  $scan_out connect $previous
+}
+
+# Bring the chain report up to date
+set report_file $out_dir/reports/scan_chains.txt
+set channel [open $report_file r]
+set lines [split [string trimright [read $channel] "\n"] "\n"]
+close $channel
+set channel [open $report_file w]
+foreach line $lines {
+  if {[regexp {^chain ([0-9]+) clock (\S+) } $line -> chain source] && $chain in $changed} {
+    set flops [dict get $members $chain]
+    set changes 0
+    set gates [lmap flop $flops {lindex [clock_source [$flop findITerm CLK]] 1}]
+    for {set position 1} {$position < [llength $gates]} {incr position} {
+      if {[lindex $gates $position] ne [lindex $gates $position-1]} {
+        incr changes
+      }
+    }
+    set line "chain $chain clock $source flops [llength $flops] first [[lindex $flops 0] getName]\
+ last [[lindex $flops end] getName] gate_changes $changes"
+  }
+  puts $channel $line
+}
+close $channel
+set after [tcl::mathfunc::max {*}[lmap chain $shared_chains \
+  {pin_distance [lindex [dict get $members $chain] end] [$block findBTerm "scan_out\[$chain\]"]}]]
+puts [format "scan: %d chain ends moved, last flops of chains %d to %d up to %.1f um from their pins, %.1f um before" \
+  $moved [lindex $shared_chains 0] [lindex $shared_chains end] [expr {$after / double($dbu)}] \
+  [expr {$before / double($dbu)}]]
+
 # Buffer the ports
 buffer_ports
 
@@ -125,6 +250,19 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "place: $moved stream port buffers set beside their registers"
+
+# Build the scan enable tree
+# In shift the enable must reach the slices' scan_en pins within 3.0 ns of the top's pin, and the spine's
+# SE and TE pins within the period, so each slice pin is driven from the root through a buffer of its own.
+source $::env(FLOW_DIR)/enable_tree.tcl
+set slice_enables {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend slice_enables [$inst findITerm scan_en]
+  }
+}
+build_enable_tree [enable_root scan_en] [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R] \
+  [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] 24 12 enable $slice_enables
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1
