@@ -40,7 +40,7 @@ for tool in openroad python3 "$python_klayout" sha256sum; do
 done
 [ -d "$platform/lib/NLDM" ] || fail "no ASAP7 Liberty under $platform/lib/NLDM"
 for file in $top/final.{odb,v,spef} $top_gds $slice/final.{odb,v,spef,gds} $views/hre_slice.lef \
-    $slice/reports/scan_chains.txt $top/reports/scan_chains.txt doc/pins/hre_pins.csv doc/pins/hre_slice_pins.csv \
+    $slice/reports/scan_chains_cts.txt $top/reports/scan_chains.txt doc/pins/hre_pins.csv doc/pins/hre_slice_pins.csv \
     doc/pictures/hre_floorplan.svg constraints/hre.sdc constraints/hre_slice.sdc /opt/signoff/sdc.tcl; do
   [ -f "$file" ] || fail "missing input $file"
 done
@@ -153,11 +153,11 @@ progress "tracing the scan chains of both levels"
 cells=$platform/verilog/stdcell
 macros=(--macro-model sim/fakeram_256x64.v --macro-model sim/fakeram_256x128.v --macro-model sim/fakeram7_64x256.v)
 python3 handoff/scan_description.py --netlist $slice/final.v --top hre_slice --cells "$cells" "${macros[@]}" \
-  --report hre_slice=$slice/reports/scan_chains.txt --source "$slice/final.v (run $slice_run)" \
+  --report hre_slice=$slice/reports/scan_chains_cts.txt --source "$slice/final.v (run $slice_run)" \
   --out "$out/hre_slice/hre_slice_scan.txt" > "$work/scan_hre_slice.log" 2>&1 &
 first=$!
 python3 handoff/scan_description.py --netlist $top/final.v --netlist $slice/final.v --top hre --cells "$cells" \
-  "${macros[@]}" --report hre=$top/reports/scan_chains.txt --report hre_slice=$slice/reports/scan_chains.txt \
+  "${macros[@]}" --report hre=$top/reports/scan_chains.txt --report hre_slice=$slice/reports/scan_chains_cts.txt \
   --source "$top/final.v (run $top_run) with $slice/final.v (run $slice_run)" \
   --out "$out/hre/hre_scan.txt" > "$work/scan_hre.log" 2>&1 &
 second=$!

@@ -59,6 +59,8 @@ for design in "${databases[@]}"; do
   [ $design = hre ] && folder=${TOP_DIR:-$folder}
   database=$folder/$stage.odb
   report=$folder/reports/scan_chains.txt
+  # The slice's tree stage stitches its chains again and reports them apart
+  [ $design = hre_slice ] && [ "$stage" != place ] && report=$folder/reports/scan_chains_cts.txt
   [ -f "$database" ] || fail "no stitched database $database"
   [ -f "$report" ] || fail "no chain report $report"
   echo "scanshift: writing the $design netlist from $database"
