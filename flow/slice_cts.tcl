@@ -136,7 +136,6 @@ proc net_driver_inst {net} {
   }
   return ""
 }
-set sram_feeds [dict create]
 foreach entry $sram_gates {
   lassign $entry macro gate
   set iterm [$macro findITerm clk]
@@ -184,7 +183,6 @@ foreach entry $sram_gates {
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   [$gate findITerm CLK] connect $feed
-  dict set sram_feeds [$macro getName] [list $gate $feed]
   puts "cts: [$macro getName] fed from [$feed getName]"
 }
 global_connect
@@ -297,6 +295,7 @@ set mean [expr {$total / [dict size $arrivals]}]
 # onto one net and left it with 49.
 set moved {}
 set full 0
+set far 0
 dict for {name unused} $port_clocks {
   set arrival [dict get $arrivals $name]
   if {$arrival - $mean <= 25} {
@@ -334,8 +333,15 @@ dict for {name unused} $port_clocks {
       set best_offset $offset
     }
   }
+  # The net above must be driven from within 30 um, because in S10 u_rx_parser.message_class[0] moved
+  # onto a net driven from 68 um away and signed off with 65.1 ps of clock slew at TT, against 60 ps.
   if {$target eq ""} {
     set target [input_net $driver]
+    lassign [[net_driver_inst $target] getLocation] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) > 30 * $dbu} {
+      incr far
+      continue
+    }
     if {[llength [$target getITerms]] > 32} {
       incr full
       continue
@@ -347,7 +353,7 @@ dict for {name unused} $port_clocks {
   lappend moved [list $name $iterm $leaf]
   puts [format "cts: %s clocked from %s, was %.1f ps against a mean of %.1f" $name [$target getName] $arrival $mean]
 }
-puts "cts: [dict size $port_clocks] port registers, [llength $moved] moved, $full left where the net above was full"
+puts "cts: [dict size $port_clocks] port registers, [llength $moved] moved, $full left where the net above was full, $far where it was far"
 
 # Take back a move that leaves the clock pin with a slow edge
 # A register far from the net above gets a long wire: in S9, u_host_records.eng_rsp_key[0] signed off
