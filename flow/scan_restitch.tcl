@@ -333,8 +333,8 @@ foreach chain $chains pin $pins {
 
 # Pick the flop that ends each chain
 # The flops nearest the scan_out pins end the chains, matched to the pins in their order along the edge,
-# so that no end wire is longer than the placement forces. A synchronizer's first stage never ends a
-# chain, because it must feed one flop of its own clock and nothing else.
+# so that every end wire stays short. A synchronizer's first stage never ends a chain, because it must
+# feed one flop of its own clock and nothing else.
 set pin_low [tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 1}]]
 set pin_high [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 1}]]
 set pin_edge [lindex $pins 0 0]
@@ -413,7 +413,7 @@ foreach group $order {
 
 # Cut the sequence into chains and lead each to its end flop
 # Each part goes to the chain whose end flop is nearest one of its ends, the nearest pairs first, and
-# runs toward it. The link into the end flop can be long, but it is timed in shift only.
+# runs toward it. The link into the end flop can be long, but it carries shift data only.
 set total [expr {[llength $sequence] + $scan_chain_count}]
 set base [expr {$total / $scan_chain_count}]
 set extra [expr {$total % $scan_chain_count}]
