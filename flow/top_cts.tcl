@@ -103,6 +103,27 @@ foreach pin [concat [get_fanout -from $regular_inputs -endpoints_only -flat -tra
 }
 puts "cts: [dict size $port_registers] port registers"
 
+# Find the stream registers
+# The receive stages of every port and the registers that take tx*_tready are clocked ahead of the mean
+# arrival. Their input budgets count from a register near the mean with no common clock path, so the 5%
+# derates act on both whole clock paths, and every picosecond that the capture comes earlier saves the
+# same in hold delay at the pin. The receive stages move with their input registers, because a stage
+# one hop up the spine holds by as little as 8.5 ps at FF on a balanced tree.
+set stream_registers [dict create]
+foreach cell [all_registers -cells] {
+  set name [get_full_name $cell]
+  if {[regexp {^g_port\[[0-3]\]\.u_rx\.} $name] && ![string match ICG* [get_property $cell ref_name]]} {
+    dict set stream_registers $name 1
+  }
+}
+foreach pin [get_fanout -from [get_ports tx*_tready] -endpoints_only -flat -trace_arcs enabled] {
+  set cell [get_cells -of_objects $pin]
+  if {[dict exists $register_cells [get_full_name $cell]] && ![string match ICG* [get_property $cell ref_name]]} {
+    dict set stream_registers [get_full_name $cell] 1
+  }
+}
+puts "cts: [dict size $stream_registers] stream registers"
+
 # Add a clock buffer on a new net and return that net
 proc add_clock_buffer {master name input x y} {
   global block
@@ -120,9 +141,12 @@ proc add_clock_buffer {master name input x y} {
 # A group is what the tree balances as one: the registers behind a clock gate, or a cluster of ungated
 # registers within 30 um, which gets a leaf buffer of its own in the gate's place. Each clock gate is
 # moved to the centre of its registers where the placer left it more than 15 um away, so that the
-# gated branch stays short. The slices are taken off the clock net and fed later.
+# gated branch stays short. A gate whose registers are all stream registers makes a stream group, and
+# ungated stream registers are clustered apart from the others. The slices are taken off the clock net
+# and fed later.
 set leaf_square [expr {30 * $dbu}]
 set groups [dict create]
+set stream_groups [dict create]
 set slice_clocks {}
 foreach clock {clk_core clk_reg} {
   set root [[$block findBTerm $clock] getNet]
@@ -158,10 +182,20 @@ foreach clock {clk_core clk_reg} {
         incr moved
       }
       dict set groups [$inst getName] [list $clock $iterm $sinks]
+      set stream 1
+      foreach sink $sinks {
+        if {![dict exists $stream_registers [string map {\\ ""} [$sink getName]]]} {
+          set stream 0
+        }
+      }
+      if {$stream} {
+        dict set stream_groups [$inst getName] 1
+      }
       incr gates
     } else {
       lassign [$inst getLocation] x y
-      dict lappend loose [list [expr {$x / $leaf_square}] [expr {$y / $leaf_square}]] $iterm
+      set stream [dict exists $stream_registers [string map {\\ ""} [$inst getName]]]
+      dict lappend loose [list [expr {$x / $leaf_square}] [expr {$y / $leaf_square}] $stream] $iterm
     }
   }
   set leaf 0
@@ -181,10 +215,14 @@ foreach clock {clk_core clk_reg} {
       $iterm connect $net
     }
     dict set groups $name [list $clock [[$block findInst $name] findITerm A] [lmap iterm $iterms {$iterm getInst}]]
+    if {[lindex $square 2]} {
+      dict set stream_groups $name 1
+    }
     incr leaf
   }
   puts "cts: $clock has [expr {$gates + $leaf}] groups, $moved gates moved to their registers, $leaf leaves"
 }
+puts "cts: [dict size $stream_groups] stream groups"
 
 # Build the trunks
 # The core clock enters at the south edge and runs up the spine's west half, which clears the keep-out
@@ -237,16 +275,17 @@ proc nearest_stop {clock x y} {
 
 # Add the taps
 # A tap is a BUFx8 at the centre of the gates that its trunk stop serves, and the tree builder later
-# builds the tap's net out to them.
+# builds the tap's net out to them. Stream groups get taps of their own beside the others, so that
+# their branch leaves the trunk ahead of the other taps' delay chains.
 set taps [dict create]
 dict for {name entry} $groups {
   lassign $entry clock iterm
   lassign [[$iterm getInst] getLocation] x y
-  dict lappend taps [list $clock [nearest_stop $clock $x $y]] $name
+  dict lappend taps [list $clock [nearest_stop $clock $x $y] [dict exists $stream_groups $name]] $name
 }
 set tap_nets {}
 dict for {key names} $taps {
-  lassign $key clock stop
+  lassign $key clock stop stream
   set sum_x 0
   set sum_y 0
   foreach name $names {
@@ -255,7 +294,7 @@ dict for {key names} $taps {
     incr sum_y $y
   }
   set count [llength $names]
-  set tap clktap_${clock}_$stop
+  set tap clktap_${clock}_$stop[expr {$stream ? "_stream" : ""}]
   set net [add_clock_buffer BUFx8_ASAP7_75t_L $tap [lindex [dict get $trunk_nets $clock $stop] 0] \
     [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
   foreach name $names {
@@ -266,7 +305,10 @@ dict for {key names} $taps {
 }
 
 # Feed each slice from the trunk stop level with its clock pin
-# A buffer at the trunk starts the branch and a BUFx12 next to the slice's clock pin ends it.
+# A BUFx4 starts the branch and a BUFx12 ends it, both next to the slice's clock pin, so that the wire
+# from the trunk hangs on the trunk's own buffer as a tap's does. Driven by the BUFx4 from the trunk,
+# that wire of up to 55 um extracted at half its estimated capacitance, and the south slices came out
+# of routing 19 ps earlier against the top's registers than the tree had balanced them.
 set branches [dict create]
 foreach entry $slice_clocks {
   lassign $entry inst iterm
@@ -276,7 +318,7 @@ foreach entry $slice_clocks {
   set end_x [expr {$pin_x < [[$inst getBBox] xMax] - $dbu ? $pin_x - 4 * $dbu : $pin_x + 1 * $dbu}]
   set slice [$inst getName]
   lassign [dict get $trunk_nets clk_core [nearest_stop clk_core $pin_x $pin_y]] trunk_net stop_x stop_y
-  set start [add_clock_buffer BUFx4_ASAP7_75t_L clkbranch_${slice}_start $trunk_net $stop_x $stop_y]
+  set start [add_clock_buffer BUFx4_ASAP7_75t_L clkbranch_${slice}_start $trunk_net $end_x $pin_y]
   set end [add_clock_buffer BUFx12_ASAP7_75t_L clkbranch_${slice}_end $start $end_x $pin_y]
   $iterm connect $end
   dict set branches $slice [[$block findInst clkbranch_${slice}_end] findITerm A]
@@ -295,6 +337,43 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers -sink
   -repair_clock_nets -apply_ndr none -clk_nets [join $built_nets " "]
 puts "cts: tree built on [llength $built_nets] nets"
 
+# Put the stream branches on regular threshold buffers
+# Against its delay at the slow corner, a regular threshold buffer is faster at the fast corner than a
+# low threshold one (0.53 of it against 0.57 in a chain), so a stream branch that its chains bring to
+# the same slow arrival comes out further ahead of the mean at the fast corner, where hold binds. Every
+# buffer below a stream tap and in a stream group's tree changes, the gates excepted.
+proc slow_tree {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![$iterm isInputSignal] || ![string match BUF*_75t_L $master]} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster [string map {_75t_L _75t_R} $master]]
+    incr count [expr {1 + [slow_tree [[$inst findITerm Y] getNet]]}]
+  }
+  return $count
+}
+set slowed 0
+dict for {key names} $taps {
+  lassign $key clock stop stream
+  if {$stream} {
+    set tap [$block findInst clktap_${clock}_${stop}_stream]
+    $tap swapMaster [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+    incr slowed [expr {1 + [slow_tree [[$tap findITerm Y] getNet]]}]
+  }
+}
+foreach name [dict keys $stream_groups] {
+  set inst [[lindex [dict get $groups $name] 1] getInst]
+  if {[[$inst getMaster] getName] eq "BUFx4_ASAP7_75t_L"} {
+    $inst swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+    incr slowed
+  }
+  incr slowed [slow_tree [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]]
+}
+puts "cts: $slowed stream buffers on the regular threshold"
+
 # Collect the timer's clock pins of each group and clock
 set group_pins [dict create]
 set clock_pins [dict create clk_core {} clk_reg {}]
@@ -305,9 +384,11 @@ dict for {name entry} $groups {
 }
 
 # Put a chain of delay buffers in front of a pin, replacing the chain of that name
-# The chain's source is the net that fed the pin first.
+# The chain's source is the net that fed the pin first. The first slow stages of a chain are regular
+# threshold buffers, about a quarter slower than the low threshold ones, which trim a stream tap's
+# chain in steps of a few picoseconds.
 set chains [dict create]
-proc set_chain {name iterm count} {
+proc set_chain {name iterm count {slow 0}} {
   global block chains
   if {[dict exists $chains $name]} {
     lassign [dict get $chains $name] source old_count
@@ -325,15 +406,20 @@ proc set_chain {name iterm count} {
   lassign [[$iterm getInst] getLocation] x y
   set net $source
   for {set stage 0} {$stage < $count} {incr stage} {
-    set net [add_clock_buffer BUFx4_ASAP7_75t_L ${name}_$stage $net $x $y]
+    set master [expr {$stage < $slow ? "BUFx4_ASAP7_75t_R" : "BUFx4_ASAP7_75t_L"}]
+    set net [add_clock_buffer $master ${name}_$stage $net $x $y]
   }
   $iterm disconnect
   $iterm connect $net
-  dict set chains $name [list $source $count]
+  dict set chains $name [list $source $count $slow]
 }
 proc chain_length {name} {
   global chains
   return [expr {[dict exists $chains $name] ? [lindex [dict get $chains $name] 1] : 0}]
+}
+proc chain_slow {name} {
+  global chains
+  return [expr {[dict exists $chains $name] ? [lindex [dict get $chains $name] 2] : 0}]
 }
 
 # Measure the clock arrivals
@@ -404,10 +490,168 @@ proc correct_chain {name iterm late} {
   return [expr {$new != $count}]
 }
 
-# Start from 20 ps a stage, until a chain of the taps gives the slow corner's figure
+# Bring the groups of a tap to a target by whole chain stages
+# Groups whose arrivals without their chains lie within 6 ps of each other, over no more than half a
+# stage, take one chain length from their mean lateness. Rounded one by one, neighbouring stages of a
+# spine pipeline that arrive a few picoseconds apart on either side of a half stage got chains a stage
+# apart, and their register-to-register paths then needed hold cells.
+proc balance_tap_groups {names arrivals reference} {
+  global stage_delay groups
+  set bare {}
+  foreach name $names {
+    lappend bare [list $name [expr {[lateness [dict get $arrivals $name] $reference] \
+      - [chain_length clkdelay_$name] * $stage_delay}]]
+  }
+  set clusters {}
+  set cluster {}
+  foreach entry [lsort -real -index 1 $bare] {
+    set late [lindex $entry 1]
+    if {[llength $cluster] && ($late - [lindex $cluster end 1] > 6.0 || $late - [lindex $cluster 0 1] > $stage_delay / 2.0)} {
+      lappend clusters $cluster
+      set cluster {}
+    }
+    lappend cluster $entry
+  }
+  lappend clusters $cluster
+  set changed 0
+  foreach cluster $clusters {
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $cluster {lindex $entry 1}]] / [llength $cluster]}]
+    set count [expr {max(0, int(round(-$mean / $stage_delay)))}]
+    foreach entry $cluster {
+      set name [lindex $entry 0]
+      if {$count != [chain_length clkdelay_$name]} {
+        set_chain clkdelay_$name [lindex [dict get $groups $name] 1] $count
+        incr changed
+      }
+    }
+  }
+  return $changed
+}
+
+# Trim a chain to a delay of the slow corner
+# The chain takes the fewest stages that come within half a trim step of the delay, with as many slow
+# stages as that needs.
+proc trim_chain {name iterm delay} {
+  global stage_delay slow_step
+  set best {0 0}
+  set best_error [expr {abs($delay)}]
+  for {set count 1} {$count <= 24} {incr count} {
+    for {set slow 0} {$slow <= $count} {incr slow} {
+      set error [expr {abs($count * $stage_delay + $slow * $slow_step - $delay)}]
+      if {$error < $best_error - $slow_step / 2.0} {
+        set best [list $count $slow]
+        set best_error $error
+      }
+    }
+  }
+  lassign $best count slow
+  if {$count == [chain_length $name] && $slow == [chain_slow $name]} {
+    return 0
+  }
+  set_chain $name $iterm $count $slow
+  return 1
+}
+
+# Trim a slice's branch by its chain and the threshold voltage of its first buffer
+# A chain of one or two stages trims in whole stages only, so the branch's first buffer takes the
+# regular threshold where that brings the branch closer.
+proc trim_branch {slice iterm late} {
+  global block slow_step stage_delay
+  set start [$block findInst clkbranch_${slice}_start]
+  set slow_start [string match *_R [[$start getMaster] getName]]
+  set delay [expr {[chain_delay clkdelay_$slice] + $slow_start * $slow_step - $late}]
+  set changed [trim_chain clkdelay_$slice $iterm $delay]
+  set rest [expr {$delay - [chain_delay clkdelay_$slice]}]
+  set slow [expr {$rest > $slow_step / 2.0}]
+  if {$slow != $slow_start} {
+    $start swapMaster [[ord::get_db] findMaster [expr {$slow ? "BUFx4_ASAP7_75t_R" : "BUFx4_ASAP7_75t_L"}]]
+    set changed 1
+  }
+  return $changed
+}
+
+# Return the delay of a chain in the slow corner's figures
+proc chain_delay {name} {
+  global stage_delay slow_step
+  return [expr {[chain_length $name] * $stage_delay + [chain_slow $name] * $slow_step}]
+}
+
+# Return an arrival moved earlier by some picoseconds of the slow corner
+proc ahead_of {arrival lead} {
+  lassign $arrival slow fast
+  return [list [expr {$slow - $lead}] [expr {$fast - $lead * $fast / $slow}]]
+}
+
+# Derive the stream lead
+# Each stream group is aimed ahead of the core clock's mean by the port window less a safety margin,
+# less the spread of the group's port registers below its mean and half a trim step, so that the
+# earliest stream register stays inside the window. The window is sign-off's 5% of the period about
+# the mean, at the slow corner, where the same lead spans the most picoseconds. The margin covers the
+# change from this stage's wire estimates to the extracted layout, which moved the stream port
+# registers by up to 3 ps against the mean on this design.
+set stream_margin 10.0
+proc stream_lead {} {
+  global stream_groups group_pins port_registers slow_step stream_margin
+  set spread 0.0
+  foreach name [dict keys $stream_groups] {
+    set pins [dict get $group_pins $name]
+    set mean [mean_of $pins arrival_max_rise]
+    foreach pin $pins {
+      if {[dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} {
+        set spread [expr {max($spread, $mean - [get_property $pin arrival_max_rise])}]
+      }
+    }
+  }
+  set window [expr {0.05 * [get_property [get_clocks clk_core] period]}]
+  return [expr {max(0.0, 1.05 * ($window - $stream_margin) - $spread - $slow_step / 2.0)}]
+}
+
+# Measure the delays of a low and a regular threshold chain stage
+proc measure_stages {} {
+  global chains stage_delay slow_step
+  set fast_sum 0.0
+  set fast_count 0
+  set slow_sum 0.0
+  set slow_count 0
+  dict for {name entry} $chains {
+    lassign $entry source count slow
+    set name [string map {\\ ""} $name]
+    for {set stage 1} {$stage < $count} {incr stage} {
+      set delay [expr {[get_property [get_pins ${name}_$stage/Y] arrival_max_rise] \
+        - [get_property [get_pins ${name}_$stage/A] arrival_max_rise]}]
+      if {$stage < $slow} {
+        set slow_sum [expr {$slow_sum + $delay}]
+        incr slow_count
+      } else {
+        set fast_sum [expr {$fast_sum + $delay}]
+        incr fast_count
+      }
+    }
+  }
+  if {$fast_count} {
+    set stage_delay [expr {$fast_sum / $fast_count}]
+  }
+  if {$slow_count} {
+    set slow_step [expr {$slow_sum / $slow_count - $stage_delay}]
+  }
+}
+
+# Start from 20 ps a stage and 6 ps a slow stage, until the chains give the slow corner's figures
 set_propagated_clock [all_clocks]
 set stage_delay 20.0
+set slow_step 6.0
 set arrivals [measure]
+set stream_taps [dict create]
+dict for {key names} $taps {
+  if {[lindex $key 2]} {
+    dict set stream_taps $key $names
+  }
+}
+set stream_pins 0
+foreach name [dict keys $stream_groups] {
+  incr stream_pins [llength [dict get $group_pins $name]]
+}
+set stream_share [expr {double($stream_pins) / [llength [dict get $clock_pins clk_core]]}]
 
 # Balance the taps
 # Every group of a tap gets the same chain in front of the tap, which brings the tap's registers to the
@@ -415,15 +659,22 @@ set arrivals [measure]
 # clock's mean.
 set target [dict create]
 foreach clock {clk_core clk_reg} {
-  dict set target $clock [latest_of $arrivals [lsearch -all -inline -index 0 [dict keys $taps] $clock]]
+  set keys {}
+  foreach key [dict keys $taps] {
+    if {[lindex $key 0] eq $clock && ![lindex $key 2]} {
+      lappend keys $key
+    }
+  }
+  dict set target $clock [latest_of $arrivals $keys]
 }
 # Move the core clock's target later where a slice on its bare branch is not a stage ahead of it, so
-# that every branch keeps a chain to correct.
+# that every branch keeps a chain to correct. The stream registers draw the mean ahead of the others by
+# their share of the lead, and the slices follow the mean.
 set excess -1e9
 dict for {slice entry} $branches {
   set excess [expr {max($excess, [lateness [dict get $arrivals $slice] [dict get $target clk_core]])}]
 }
-set shift [expr {$excess + $stage_delay}]
+set shift [expr {$excess + $stage_delay + $stream_share * [stream_lead]}]
 if {$shift > 0.0} {
   lassign [dict get $target clk_core] slow fast
   dict set target clk_core [list [expr {$slow + $shift}] [expr {$fast + $shift * $fast / $slow}]]
@@ -431,9 +682,11 @@ if {$shift > 0.0} {
 }
 for {set round 0} {$round < 2} {incr round} {
   dict for {key names} $taps {
-    lassign $key clock stop
-    correct_chain clkdelay_tap_${clock}_$stop [[$block findInst clktap_${clock}_$stop] findITerm A] \
-      [lateness [dict get $arrivals $key] [dict get $target $clock]]
+    lassign $key clock stop stream
+    if {!$stream} {
+      correct_chain clkdelay_tap_${clock}_$stop [[$block findInst clktap_${clock}_$stop] findITerm A] \
+        [lateness [dict get $arrivals $key] [dict get $target $clock]]
+    }
   }
   dict for {slice entry} $branches {
     correct_chain clkdelay_$slice $entry [lateness [dict get $arrivals $slice] [dict get $arrivals mean_clk_core]]
@@ -441,49 +694,86 @@ for {set round 0} {$round < 2} {incr round} {
   set arrivals [measure]
 }
 
-# Measure the delay of a chain stage on the longest chain
-set longest ""
-dict for {name entry} $chains {
-  if {$longest eq "" || [lindex $entry 1] > [lindex [dict get $chains $longest] 1]} {
-    set longest $name
-  }
+# Place the stream taps
+# Each stream tap's chain brings its latest group a full window ahead of the mean, so that every stream
+# group stays ahead of the stream target once the other groups are balanced, and reaches it by a chain
+# of its own.
+set window [expr {0.05 * [get_property [get_clocks clk_core] period]}]
+set early [expr {[lindex [dict get $arrivals mean_clk_core] 0] - 1.05 * $window}]
+dict for {key names} $stream_taps {
+  lassign $key clock stop
+  set latest [tcl::mathfunc::max {*}[lmap name $names {lindex [dict get $arrivals $name] 0}]]
+  trim_chain clkdelay_tap_${clock}_${stop}_stream [[$block findInst clktap_${clock}_${stop}_stream] findITerm A] \
+    [expr {$early - $latest}]
 }
-set count [lindex [dict get $chains $longest] 1]
-if {$count > 1} {
-  set longest [string map {\\ ""} $longest]
-  set first [get_property [get_pins ${longest}_0/A] arrival_max_rise]
-  set last [get_property [get_pins ${longest}_[expr {$count - 1}]/Y] arrival_max_rise]
-  set stage_delay [expr {($last - $first) / $count}]
-}
-puts [format "cts: %.1f ps a chain stage at the slow corner" $stage_delay]
+set arrivals [measure]
+
+measure_stages
+puts [format "cts: %.1f ps a chain stage and %.1f ps more a slow stage at the slow corner" $stage_delay $slow_step]
 
 # Balance the groups
 # Each group then gets a chain in front of its gate or leaf that brings it to the latest group of its
-# clock, corrected twice on the measured arrivals.
+# clock, or a stream group to the latest group of its tap, while the stream taps are trimmed again as
+# the mean moves.
 foreach clock {clk_core clk_reg} {
   set names {}
   dict for {name entry} $groups {
-    if {[lindex $entry 0] eq $clock} {
+    if {[lindex $entry 0] eq $clock && ![dict exists $stream_groups $name]} {
       lappend names $name
     }
   }
   dict set target $clock [latest_of $arrivals $names]
 }
-for {set round 0} {$round < 3} {incr round} {
+# Once the chains settle, the stages that every group of a stream tap carries move into the tap's
+# chain, and the groups settle again.
+set stream_lead 1e9
+set factored 0
+for {set round 0} {$round < 8} {incr round} {
   set changed 0
-  dict for {name entry} $groups {
-    lassign $entry clock iterm
-    incr changed [correct_chain clkdelay_$name $iterm [lateness [dict get $arrivals $name] [dict get $target $clock]]]
+  # Keep the least lead found so far, so that the stream groups settle.
+  set stream_lead [expr {min($stream_lead, [stream_lead])}]
+  set stream_target [lindex [ahead_of [dict get $arrivals mean_clk_core] $stream_lead] 0]
+  dict for {key names} $taps {
+    if {[lindex $key 2]} {
+      foreach name $names {
+        set late [expr {[lindex [dict get $arrivals $name] 0] - $stream_target}]
+        incr changed [trim_chain clkdelay_$name [lindex [dict get $groups $name] 1] \
+          [expr {[chain_delay clkdelay_$name] - $late}]]
+      }
+    } else {
+      incr changed [balance_tap_groups $names $arrivals [dict get $target [lindex $key 0]]]
+    }
   }
   dict for {slice entry} $branches {
-    incr changed [correct_chain clkdelay_$slice $entry [lateness [dict get $arrivals $slice] \
-      [dict get $arrivals mean_clk_core]]]
+    incr changed [trim_branch $slice $entry [lateness [dict get $arrivals $slice] [dict get $arrivals mean_clk_core]]]
   }
   set arrivals [measure]
-  puts "cts: balance round [expr {$round + 1}] changed $changed chains"
-  if {!$changed} {
-    break
+  measure_stages
+  puts [format "cts: balance round %d changed %d chains, stream lead %.1f ps" [expr {$round + 1}] $changed $stream_lead]
+  if {($changed && $round < 5) || $factored} {
+    if {!$changed} {
+      break
+    }
+    continue
   }
+  set factored 1
+  dict for {key names} $stream_taps {
+    lassign $key clock stop
+    set common [tcl::mathfunc::min {*}[lmap name $names {
+      expr {[chain_length clkdelay_$name] - [chain_slow clkdelay_$name]}
+    }]]
+    if {$common > 0} {
+      set name clkdelay_tap_${clock}_${stop}_stream
+      set_chain $name [[$block findInst clktap_${clock}_${stop}_stream] findITerm A] \
+        [expr {[chain_length $name] + $common}] [chain_slow $name]
+      foreach name $names {
+        set_chain clkdelay_$name [lindex [dict get $groups $name] 1] [expr {[chain_length clkdelay_$name] - $common}] \
+          [chain_slow clkdelay_$name]
+      }
+      puts "cts: $common stages of every group of stream tap $stop moved into the tap's chain"
+    }
+  }
+  set arrivals [measure]
 }
 global_connect
 
@@ -501,30 +791,35 @@ dict for {slice entry} $branches {
     [chain_length clkdelay_$slice] [lateness [dict get $arrivals $slice] [dict get $arrivals mean_clk_core]]]
 }
 proc report_port_spread {} {
-  global port_registers clock_pins
+  global port_registers stream_registers clock_pins
   foreach clock {clk_core clk_reg} {
     set limit [expr {0.05 * [get_property [get_clocks $clock] period]}]
     foreach {property derate corner} {arrival_max_rise 1.05 SS arrival_min_rise 0.95 FF} {
       set all [dict get $clock_pins $clock]
       set mean [expr {[mean_of $all $property] / $derate}]
-      set low 1e9
-      set high -1e9
-      set count 0
-      set over 0
-      foreach pin $all {
-        if {![dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} {
-          continue
+      foreach kind {stream other} {
+        set low 1e9
+        set high -1e9
+        set count 0
+        set over 0
+        foreach pin $all {
+          set name [get_full_name [get_cells -of_objects $pin]]
+          if {![dict exists $port_registers $name] || [dict exists $stream_registers $name] != ($kind eq "stream")} {
+            continue
+          }
+          set value [expr {[get_property $pin $property] / $derate}]
+          set low [expr {min($low, $value)}]
+          set high [expr {max($high, $value)}]
+          incr count
+          if {abs($value - $mean) > $limit} {
+            incr over
+          }
         }
-        set value [expr {[get_property $pin $property] / $derate}]
-        set low [expr {min($low, $value)}]
-        set high [expr {max($high, $value)}]
-        incr count
-        if {abs($value - $mean) > $limit} {
-          incr over
+        if {$count} {
+          puts [format "cts: %s %s %s port registers %.1f to %.1f ps, mean of all registers %.1f ps, %d of %d more than %.1f ps off" \
+            $clock $corner $kind $low $high $mean $over $count $limit]
         }
       }
-      puts [format "cts: %s %s port registers %.1f to %.1f ps, mean of all registers %.1f ps, %d of %d more than %.1f ps off" \
-        $clock $corner $low $high $mean $over $count $limit]
     }
   }
 }
