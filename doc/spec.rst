@@ -866,15 +866,40 @@ Clock trees
 tree balances the spine flops against the four slices' ``clk_core`` pins, using
 the insertion delay that the slices' timing views give, so that the port
 registers on both sides of every slice boundary see the same mean clock
-arrival. ``clk_reg`` has a small tree of its own at the register crossing. Inside
-a slice the tree is built with the macros' clock pins detached, and they join
-the register tree afterwards. The top's tree is planned rather than left to the
-tree builder: a trunk of buffers from the south ``clk_core`` pin up the spine,
-a tap at each stop for the clock gates and clusters of free flops, delay
-chains that bring every group to the same arrival at the slow and fast
-corners, and one branch for each slice pin, set so that the pin's arrival plus
-the slice's register latency meets the top's mean. The slice's views write
-that latency for each corner.
+arrival. ``clk_reg`` has a small tree of its own at the register crossing. The
+top's tree is planned rather than left to the tree builder: a trunk of buffers
+from the south ``clk_core`` pin up the spine, a tap at each stop for the clock
+gates and clusters of free flops, delay chains that bring every group to the
+same arrival at the slow and fast corners, and one branch for each slice pin,
+set so that the pin's arrival plus the slice's register latency meets the top's
+mean. The slice's views write that latency for each corner.
+
+The receive registers of every port, and the registers that take
+``tx{p}_tready``, have taps of their own and are clocked ahead of the top's mean
+arrival, by sign-off's port window of 5% of the period (47.1 ps) less a safety
+margin of 10 ps and less the spread of the group's port registers. An input's
+budget counts from a register near the mean, with no clock path in common, so
+the 5% derates act on both whole clock paths and every picosecond that the
+capture comes earlier saves the same in hold delay at the pin. The receive
+stages up the spine move with their input registers.
+
+Inside a slice the tree builder puts the clock gates on a tree of their own
+and delays the ungated registers' tree to match their branches. The SRAM
+macros' clock gates are taken off the clock net first and each is fed, after
+the tree is built, from the net one level above the nearest ungated leaf
+buffer, or higher while its macro's inputs miss hold and keep 60 ps of setup
+at SS. In release 1.4 the banks are fed one or two levels up and the frame
+buffer three, about a buffer stage earlier for each level.
+
+Both levels repair hold to a margin above the constraints, and the slice's
+margin is derived from what routing took back in release 1.3. Between S9's
+global route and its final layout, 99% of the endpoints within 10 ps of the
+aim lost at most 2.6 ps at FF, 99.9% at most 5.9 ps, and one port path
+12.5 ps. The tree and global-route stages therefore aim 4 ps above hold, and
+the SRAM inputs 12 ps more, because their hold window comes from a typical
+view. The final stage, on the extracted wires, slows to RVT the cells of every
+path still under 10 ps whose own setup keeps 60 ps, which needs no new cell
+or wire.
 
 Tag compare
 -----------

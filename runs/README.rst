@@ -366,6 +366,26 @@ table.
      - 0
      - 30,739, 5,062.9
      - `Release 1.3`_
+   * - S10
+     - hre_slice
+     - release 1.3's RTL with the SRAM clock gates; 4 ps hold margin, delay cells on the inputs, SRAM gates hung by need, chains stitched again on the tree; sign-off FAIL (one clock pin at 65.1 ps of slew at TT)
+     - +15.0 (sign-off)
+     - 0
+     - +1.1 (sign-off)
+     - 0
+     - 0
+     - 38,124, 5,905.3
+     - `Release 1.4`_
+   * - T19a
+     - hre
+     - trial on S10's views and T18's floorplan with the clustered scan enable tree, chain ends near their pins and stream taps ahead of the mean; 1,769 hold cells, 835 on the stream inputs
+     - +18.7 (flow)
+     - 0
+     - +1.4 (flow)
+     - 0
+     - 0
+     - 30,110 before the post-route repair
+     - `Release 1.4`_
 
 .. _First placements: 2026-12-22-first-placements.rst
 .. _Slice back end: 2026-12-22-slice-back-end.rst
@@ -375,3 +395,4 @@ table.
 .. _Repeatable top: 2026-12-23-repeatable-top.rst
 .. _ECO echo_ttl: 2026-12-24-eco-echo-ttl.rst
 .. _Release 1.3: 2026-12-25-release-1.3.rst
+.. _Release 1.4: 2026-12-26-release-1.4.rst

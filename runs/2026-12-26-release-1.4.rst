@@ -1,0 +1,249 @@
+Release 1.4
+===========
+
+Release 1.4 is release 1.3's function with the hold cells, clock trees and power
+recovered at their causes. The slice run is S10 and the top run T19. This
+record gives the baseline of S9 and T18 that the fixes were chosen from, each
+fix with its cause and the trials behind it, the figures before and after, and
+what failed or went unchecked.
+
+Baseline of release 1.3
+-----------------------
+
+The figures come from S9's and T18's stage databases, from sign-off's
+per-instance power table of their ``--record`` runs, and from sessions of
+OpenSTA on their final layouts with sign-off's extracted parasitics, one corner
+a session. ``checks/hold_cells`` and ``checks/power_groups`` give the first two
+and fail on both levels of release 1.3::
+
+    hold-cells: hre_slice: FAIL, 3924 hold cells, over 2000
+    hold-cells: hre: FAIL, 2037 hold cells, over 1000; 1460 on the stream inputs, over 600
+    power-groups: hre_slice: table 30.850 mW, sign-off's internal + switching + leakage 30.850 mW; table + 19.000 mW = 49.850 mW against power_mw 49.850 mW
+    power-groups: hre: table 2.541 mW, sign-off's internal + switching + leakage 2.541 mW; table + 199.401 mW = 201.942 mW against power_mw 201.942 mW
+
+Release 1.3's record took its hold-cell split from the repair's ``RSZ-0032``
+lines, which count too few at the tree stage (``Inserted 1727`` and ``655``
+where the tree stage's database holds 3,472 new cells, ``Inserted 7`` where
+T18's holds 1,244). The databases give the split below, and T18 holds 2,037
+hold cells, not 2,036.
+
+.. list-table:: Hold cells by the stage that placed them
+   :header-rows: 1
+
+   * - level
+     - tree stage
+     - global route
+     - post-route repair
+     - final
+   * - S9
+     - 3,467
+     - 457
+     - none
+     - 3,924
+   * - T18
+     - 1,244
+     - 85
+     - 708
+     - 2,037
+
+.. list-table:: Hold cells by cause, from the start and end points that each cell reaches
+   :header-rows: 1
+
+   * - cause
+     - S9
+     - T18
+   * - scan shift link (a flop into SI pins only)
+     - 971
+     - 183
+   * - SRAM input
+     - 918
+     - none
+   * - port input (T18: the rx stream inputs)
+     - 906
+     - 1,462
+   * - functional path between flops
+     - 651
+     - 359
+   * - mixed, or another port
+     - 478
+     - 33
+
+Power at TT on the workload splits as follows (mW). Sign-off's ``power_mw`` is
+the table's sum plus the 19.0 mW of SRAM estimates of the locked limits for a
+slice, and the top counts each slice with the slice run's figure.
+
+.. list-table:: Power by group, S9
+   :header-rows: 1
+
+   * - group
+     - cells
+     - mW
+   * - SRAM macros, Liberty part (25.72 mW of it their clock pins)
+     - 9
+     - 26.889
+   * - clock tree buffers and inverters
+     - 1,025
+     - 1.897
+   * - clock tree dummy loads and delay buffers
+     - 659
+     - 0.489
+   * - clock gates
+     - 71
+     - 0.027
+   * - registers (98.5% of it their clock pins)
+     - 7,393
+     - 1.376
+   * - combinational logic, repeaters and port buffers
+     - 27,664
+     - 0.161
+   * - hold cells
+     - 3,924
+     - 0.012
+   * - leakage of all standard cells (LVT 0.032, RVT 0.003, SLVT 0.035)
+     -
+     - 0.071
+   * - SRAM estimates of the limits
+     -
+     - 19.000
+   * - ``power_mw``
+     -
+     - 49.850
+
+Every macro clock pin toggles in every cycle, at 1.345 pJ an edge in the kit's
+Liberty, while ``ce_in`` is high in 2.1% (banks), 2.7% (records) and 3.2%
+(frame buffer) of the cycles. Hold cells draw almost nothing, and all the
+standard cells of a slice leak 0.07 mW at TT, so hold-cell and threshold-voltage
+recovery save area and cells rather than power. The top's own 2.54 mW is 1.84
+mW of clock network, 0.53 mW of it in the 191 delay buffers of its tree, and
+0.52 mW of registers.
+
+The slice's registers sit 290 ps (SS) and 168 ps (FF) after its clock pin on
+average, 211 to 347 ps and 121 to 218 ps from first to last. The tree builder
+puts the 71 clock gates on a tree of their own and delays the ungated
+registers' tree by three BUFx12 (about 100 ps at SS) to match them. The top's
+own registers sit about 610 ps (SS) and 372 ps (FF) after its pin, balanced to
+the slices' registers, which the top's branches reach at 283 to 342 ps (SS)
+and which sit about 280 ps further inside. A stream input register's clock
+passes 20 cells, seven trunk buffers up the spine, five delay buffers at its
+tap and one ahead of its port group's gate among them, 416 ps at FF. On the
+worst stream-input hold path at FF (``rx0_tdata[104]``, +18.1 ps over two
+delay cells) the capture register stands 68.0 ps after the register that the
+input budget refers to, 38.2 ps of it from the 5% derates, which credit no
+common clock path to an input delay on a reference pin.
+
+Between S9's global route and its final layout, 99% of the 5,520 endpoints
+within 10 ps of the repair's aim lost at most 2.6 ps of hold at FF, and 99.9%
+at most 5.9 ps. The largest loss, 12.5 ps, is ``scan_in[5]`` into the first
+flop of its chain, sign-off's worst path (+0.5 ps), whose input wire the
+global-route estimate overstated. Larger losses elsewhere fall on endpoints
+with 80 to 220 ps of slack.
+
+SRAM clock gating
+-----------------
+
+The macros' clock pins were 25.7 mW of S9's 30.9 mW of Liberty power, so the
+largest saving lies there. Each SRAM wrapper now clocks its macro through a
+clock gate enabled by the macro's ``ce_in`` (*grenadine-hre specification*,
+section Memories). The function is unchanged: the bench passes its 13 runs,
+and sign-off's groups ``design``, ``bench``, ``coverage`` and ``mutants`` pass
+at both levels with release 1.3's survivors. The tree stage takes the nine
+gates off the clock net before the tree is built, as it took the macros' clock
+pins before, and hangs each gate in front of a BUFx8 beside its macro
+afterwards. The slice's table fell from 30.85 mW to 5.55 mW in S10's
+sign-off, its macros from 26.89 mW to 1.81 mW.
+
+Slice hold recovery
+-------------------
+
+Trials at the tree stage, all on S10's placement, decided the settings. Each
+row gives the hold cells in the tree stage's database and the stage's own setup
+report.
+
+.. list-table:: Tree-stage trials on S10's placement
+   :header-rows: 1
+
+   * - trial
+     - hold cells
+     - setup
+     - register median at SS
+   * - release 1.3's settings: 14 ps margin, input ports held out of the delay cells
+     - 3,331
+     - +1.8 ps
+     - 351.2 ps
+   * - 14 ps margin, delay cells on the input ports too
+     - 2,763
+     - +1.8 ps
+     - 351.2 ps
+   * - 4 ps margin, delay cells on the input ports (S10's setting)
+     - 1,066
+     - +11.8 ps
+     - 351.2 ps
+   * - as above, without the tree builder's dummy loads
+     - 1,258
+     - -11.6 ps
+     - 344.6 ps
+   * - as above with dummy loads, SRAM gates moved up to 20 ps of input setup
+     - 1,127
+     - -4.4 ps
+     - 351.2 ps
+   * - as S10, ``-no_insertion_delay``
+     - 1,132
+     - +15.7 ps
+     - 424.3 ps
+   * - as S10 with the restitch, clock gates clustered by 12 within 80 um
+     - 1,452
+     - -1.4 ps
+     - 356.0 ps
+   * - as above, register clusters of 24 within 60 um
+     - 1,410
+     - +2.3 ps
+     - 360.3 ps
+
+The margin is the main cause. The repair aimed 14 ps above hold, where S9's
+final layout shows that 99% of the endpoints near that aim lose at most 2.6 ps
+between global route and sign-off, and 99.9% at most 5.9 ps. S10 aims 4 ps
+above hold at the tree stage and at global route. The final stage, which runs
+on the extracted wires, now slows to RVT every cell on a path under 10 ps
+whose own setup keeps 60 ps, not only the launching flop, so no cell or wire
+is added after routing. In S10 the detailed route left the hold at -14.9 ps
+on the extracted wires, and the final stage moved 442 cells to RVT and ended
+at +1.0 ps::
+
+    report: route wns_ps 19.3 tns_ps 0.0 worst_hold_ps -14.9 cells 38124 ...
+    final: 442 cells on hold paths moved to RVT
+    report: final wns_ps 14.1 tns_ps 0.0 worst_hold_ps 1.0 ...
+
+With the delay cells allowed on the input ports, one delay cell replaces two or
+three BUFx2 on a port path, and the repair's second pass with buffers found
+almost nothing left. Moving a macro's gate one tree level up clocks it about
+one buffer stage earlier: the banks went up one or two levels, the frame
+buffer three and ``u_rec2`` one, while the three other record macros, whose
+address paths keep under 90 ps of setup, stay where they are. The tree builder's dummy loads stay, because the tree
+without them needed more hold cells and missed setup, and the register
+latency was not shortened by the clustering trials, which cost 400 more hold
+cells.
+
+``flow/scan_restitch.tcl`` stitches the slice's chains again once the tree is
+built (*grenadine-hre specification*, section Test and clock gating). On S10 it
+took the links between leaf groups from 2,557 to 847 and the farthest chain
+end from 177.3 um to 25.4 um of its pin. At the 4 ps margin it saves few hold
+cells (on S9's placement 25 of 2,019, all on shift links), where at 14 ps it
+saved 690; it is kept for the chain ends and for the shift links that the
+margin no longer covers::
+
+    cts: scan traced 32 chains of 7393 flops in 820 leaf groups
+    cts: scan 2557 links across leaf groups before and 847 after, longest chain 232 flops, last flops up to 25.4 um from their pins (177.3 before), 60 link buffers removed
+
+S10 reached global route with 1,146 hold cells (1,025 from the tree stage, 121
+from global route), setup +8.9 ps and hold +4.0 ps, and routed in 42 minutes
+with no violation. Its sign-off with ``--record`` failed one item only::
+
+    fail slew/func/TT: 65.076 ps (at most 60), u_rx_parser.message_class[0]$_SDFFE_PP0P_/CLK; 1 of 7393 pins over
+    SIGNOFF FAIL hre_slice: 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The register is a port register that the tree stage found 25 ps late and moved
+onto the net above its leaf, which is driven from 68 um away. Every other item
+passed, with setup +15.0 ps, hold +1.1 ps at FF, ``power_mw`` 24.55 mW and IR
+drop 0.696%. S10b leaves a late port register on its own leaf where the net
+above is driven from farther than 30 um (four registers), and is S10
+otherwise.
