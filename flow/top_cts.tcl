@@ -337,43 +337,6 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers -sink
   -repair_clock_nets -apply_ndr none -clk_nets [join $built_nets " "]
 puts "cts: tree built on [llength $built_nets] nets"
 
-# Put the stream branches on regular threshold buffers
-# Against its delay at the slow corner, a regular threshold buffer is faster at the fast corner than a
-# low threshold one (0.53 of it against 0.57 in a chain), so a stream branch that its chains bring to
-# the same slow arrival comes out further ahead of the mean at the fast corner, where hold binds. Every
-# buffer below a stream tap and in a stream group's tree changes, the gates excepted.
-proc slow_tree {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {![$iterm isInputSignal] || ![string match BUF*_75t_L $master]} {
-      continue
-    }
-    $inst swapMaster [[ord::get_db] findMaster [string map {_75t_L _75t_R} $master]]
-    incr count [expr {1 + [slow_tree [[$inst findITerm Y] getNet]]}]
-  }
-  return $count
-}
-set slowed 0
-dict for {key names} $taps {
-  lassign $key clock stop stream
-  if {$stream} {
-    set tap [$block findInst clktap_${clock}_${stop}_stream]
-    $tap swapMaster [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
-    incr slowed [expr {1 + [slow_tree [[$tap findITerm Y] getNet]]}]
-  }
-}
-foreach name [dict keys $stream_groups] {
-  set inst [[lindex [dict get $groups $name] 1] getInst]
-  if {[[$inst getMaster] getName] eq "BUFx4_ASAP7_75t_L"} {
-    $inst swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-    incr slowed
-  }
-  incr slowed [slow_tree [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]]
-}
-puts "cts: $slowed stream buffers on the regular threshold"
-
 # Collect the timer's clock pins of each group and clock
 set group_pins [dict create]
 set clock_pins [dict create clk_core {} clk_reg {}]
@@ -552,24 +515,6 @@ proc trim_chain {name iterm delay} {
   return 1
 }
 
-# Trim a slice's branch by its chain and the threshold voltage of its first buffer
-# A chain of one or two stages trims in whole stages only, so the branch's first buffer takes the
-# regular threshold where that brings the branch closer.
-proc trim_branch {slice iterm late} {
-  global block slow_step stage_delay
-  set start [$block findInst clkbranch_${slice}_start]
-  set slow_start [string match *_R [[$start getMaster] getName]]
-  set delay [expr {[chain_delay clkdelay_$slice] + $slow_start * $slow_step - $late}]
-  set changed [trim_chain clkdelay_$slice $iterm $delay]
-  set rest [expr {$delay - [chain_delay clkdelay_$slice]}]
-  set slow [expr {$rest > $slow_step / 2.0}]
-  if {$slow != $slow_start} {
-    $start swapMaster [[ord::get_db] findMaster [expr {$slow ? "BUFx4_ASAP7_75t_R" : "BUFx4_ASAP7_75t_L"}]]
-    set changed 1
-  }
-  return $changed
-}
-
 # Return the delay of a chain in the slow corner's figures
 proc chain_delay {name} {
   global stage_delay slow_step
@@ -745,7 +690,8 @@ for {set round 0} {$round < 8} {incr round} {
     }
   }
   dict for {slice entry} $branches {
-    incr changed [trim_branch $slice $entry [lateness [dict get $arrivals $slice] [dict get $arrivals mean_clk_core]]]
+    set late [lateness [dict get $arrivals $slice] [dict get $arrivals mean_clk_core]]
+    incr changed [trim_chain clkdelay_$slice $entry [expr {[chain_delay clkdelay_$slice] - $late}]]
   }
   set arrivals [measure]
   measure_stages
