@@ -187,6 +187,46 @@ foreach entry $sram_gates {
 }
 global_connect
 
+# Move a register off an upper tree net that reaches it over a long wire
+# The tree builder left u_rx_parser.message_class[0] on a net that also feeds leaf buffers, 68 um from
+# its driver, and S10 and S10b signed off with 65.6 ps of clock slew there at TT against 60 ps. Such a
+# register takes the net of the nearest ungated leaf buffer within 20 um instead.
+set rehung 0
+foreach net $ungated {
+  set driver [net_driver_inst $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    set flop [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDF* [[$flop getMaster] getName]]} {
+      continue
+    }
+    lassign [$flop getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= 30 * $dbu} {
+      continue
+    }
+    set best ""
+    set best_distance [expr {20 * $dbu}]
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance <= $best_distance && [llength [[[$leaf findITerm Y] getNet] getITerms]] <= 32} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best ne ""} {
+      $iterm disconnect
+      $iterm connect [[$best findITerm Y] getNet]
+      incr rehung
+      puts "cts: [$flop getName] moved from [$net getName] to [[[$best findITerm Y] getNet] getName]"
+    }
+  }
+}
+puts "cts: $rehung registers moved off upper tree nets"
+
 # Legalize the tree
 detailed_placement
 estimate_parasitics -placement
