@@ -19,6 +19,24 @@ sensor keep-out at the spine's center.
 
 ## Status
 
+Release 1.4 is in progress on `main` and is not signed off: it is release
+1.3's function with hold cells, clock trees and power recovered at their
+causes (run record *Release 1.4*). Each SRAM macro is now clocked through a
+clock gate enabled by its chip enable, which brings a slice's power on the
+workload from 49.85 mW (S9) to 24.55 mW (S10b) by sign-off's figure, the SRAM
+estimates included. The slice's hold repair aims 4 ps above hold instead of
+14 ps, derived from what S9 lost between global route and sign-off, the
+delay cells serve the input ports too, the SRAM gates are hung on the tree by
+the hold their inputs need, and the chains are stitched again on the built
+tree, so S10b carries 1,146 hold cells against S9's 3,924. The top's scan
+enable is a clustered tree, each top chain ends near its pin, and the stream
+registers are clocked ahead of the mean within the port window. Slice run
+S10b passes every sign-off check but one clock pin's slew at TT (65.6 ps
+against 60 ps), which run S10c mends at the tree stage; the top run T19 is
+built on S10b's views and misses the release's hold-cell targets. The pending
+list and the run record give the figures. Release 1.3 below is the signed-off
+release, rebuilt from its tag.
+
 Release 1.3 (tag `v1.3`) is release 1.1's design with the change `echo_ttl`
 in the RTL: echo replies leave with TTL and hop limit 64 and an updated IPv4
 header checksum (*grenadine-hre interface*, section Reply TTL and hop limit).
@@ -47,6 +65,7 @@ configuration. What stays open is listed under Limits and open points.
 | 1.1 | `v1.1` | frozen RTL | S8, T17 | SIGNOFF PASS at both levels (27 and 28 checks) | +15.10 ps, +6.83 ps | signed off |
 | 1.2 | `v1.2` | 1.1 with the ECO `echo_ttl` on S8's routed database | E4, T17 | SIGNOFF OPEN at both levels: the equivalence check leaves one register undecided, a tool fault for which an own proof stands in | +5.65 ps, +6.37 ps | not signed off |
 | 1.3 | `v1.3` | `echo_ttl` in the RTL | S9, T18 | SIGNOFF PASS at both levels (28 and 29 checks; 29 and 30 with `--release`) | +8.95 ps, +4.26 ps | signed off; rebuilt by `make signoff` in a clean checkout of `v1.3` with equal layouts, netlists, views and figures |
+| 1.4 | none yet | 1.3 with SRAM clock gates, hold, clock-tree and power recovery | S10b, T19 (S10c under way) | SIGNOFF FAIL at the slice on one clock pin's slew; the top not yet judged | not run | in progress on `main`, not signed off |
 
 Each release is rebuilt from its tag: check the tag out, put the locked limits
 beside the checkout, and run `make signoff`. At `v1.1` that builds S8 and T17,
@@ -71,7 +90,9 @@ record *Release 1.3*, section Clean rebuild, gives the details.
 
 The RTL is frozen at the merge of `echo_ttl`, commit `ed22e74` (`rtl/` and
 `sim/`): any later change to them needs a reason from a report, a review or a
-failing test. `signoff/pending` holds one row of the project's own,
+failing test. Release 1.4 changes the three SRAM wrappers only (commit
+`d1deeff`), because sign-off's power table of S9 gave the macros' clock pins
+25.7 of the slice's 30.9 mW of Liberty power. `signoff/pending` holds one row of the project's own,
 `bench_mutants`. The run records are under `runs/`, the hand-off is described
 in the *grenadine-hre integration notes*, and the limits and open points are
 listed below the targets.
