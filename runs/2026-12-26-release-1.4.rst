@@ -247,3 +247,81 @@ passed, with setup +15.0 ps, hold +1.1 ps at FF, ``power_mw`` 24.55 mW and IR
 drop 0.696%. S10b leaves a late port register on its own leaf where the net
 above is driven from farther than 30 um (four registers), and is S10
 otherwise.
+
+Top runs
+--------
+
+The top's place stage builds the scan enable as the slice does (BUFx6f over at
+most 24 loads under BUFx12f levels), with each slice's ``scan_en`` pin driven
+from the root through a buffer of its own, and gives each chain of
+``clk_core`` the free flop nearest its ``scan_out`` pin as its last flop. On
+T18's floorplan through global route with S9's views, the enable reached the
+SE pins 472.7 to 815.9 ps after the pin at SS (T18: 170.6 to 3,913.9 ps) and
+the slices' pins by 407.3 ps (1,870.9 ps), with shift setup +1,543.9 ps; the
+chain ends came within 150 um of their pins (425 um before) and
+``scan_out[164]`` gained setup from +33.2 to +279.3 ps. These figures are the
+global route's estimate; no routed top with the tree was extracted::
+
+    scan: 37 chain ends moved, last flops of chains 128 to 166 up to 148.2 um from their pins, 430.0 um before
+
+The tree stage gives the receive registers of every port and the
+``tx{p}_tready`` registers taps of their own and clocks them ahead of the
+mean, within the port window (*grenadine-hre specification*, section Clock
+trees). Trial T19a, on S10's views and T18's floorplan, went through every
+stage to the final database::
+
+    cts: balance round 8 changed 17 chains, stream lead 33.7 ps
+    cts: clk_core SS stream port registers 552.6 to 573.7 ps, mean of all registers 602.1 ps, 2 of 613 more than 47.1 ps off
+    cts: clk_core FF stream port registers 311.2 to 335.2 ps, mean of all registers 348.6 ps, 0 of 613 more than 47.1 ps off
+    route: detailed route done with 0 violations
+    eco: 633 new delay cells set beside their one load
+    report: final wns_ps 18.7 tns_ps 0.0 worst_hold_ps 1.4 ...
+    hold-cells: hre: FAIL, 1769 hold cells, over 1000; 835 on the stream inputs, over 600
+
+.. list-table:: Top hold cells by cause, T18 and trial T19a (tree stage, global route, post-route repair)
+   :header-rows: 1
+
+   * - cause
+     - T18
+     - T19a
+   * - stream input
+     - 1,462 (1,125, 2, 335)
+     - 835 (588, 0, 247)
+   * - functional path (T19a: 405 of them from a slice into a spine flop)
+     - 359 (50, 66, 243)
+     - 730 (249, 175, 306)
+   * - scan shift link
+     - 183
+     - 179
+   * - other
+     - 33
+     - 25
+   * - all
+     - 2,037
+     - 1,769
+
+The earlier capture cut the stream inputs' hold cells by 43%, but the targets
+of 1,000 hold cells and 600 on the stream inputs are missed. The stream
+registers still sit about 570 ps (SS) and 320 ps (FF) after the top's pin, so
+the 5% derates still ask about 30 ps at FF of every stream input, and the lead
+is held to the window less a margin. The paths from the slices into spine flops
+took 405 hold cells against T18's 83. Their cause was not traced. The slices'
+registers sit 260 ps after their pins at SS in S10's views against 277 ps in
+S9's, and the stream taps move the mean to which the slices' branches are
+balanced. Either can bring a slice's output register ahead of the spine flop
+that takes it. A later form of the tree stage, with every buffer under a
+stream tap on RVT, held 1,488 hold cells after global route against T19a's
+1,095 and was set aside.
+
+T19, on S10b's views with T19a's tree stage, held 1,110 hold cells after the
+tree stage and 1,300 after global route (setup +16.3 ps, hold +8.0 ps), and
+its detailed route stopped on one short at the edge of ``u_slice0``, where S10b's
+abstract differs from S10's::
+
+    violation type: Short
+        srcs: inst:u_slice0 net:slicebuf_net_35
+        bbox = (140.7890, 289.7920) - (140.8320, 289.8240) on Layer M6
+    route: detailed route done with 1 violations
+
+No top of release 1.4 has been signed off, and flat timing, the port budgets,
+the pin check and the scan enable check have not run on one.
