@@ -248,6 +248,67 @@ drop 0.696%. S10b leaves a late port register on its own leaf where the net
 above is driven from farther than 30 um (four registers), and is S10
 otherwise.
 
+S10b's sign-off with ``--record`` failed the same item at 65.6 ps and passed
+every other one::
+
+    fail slew/func/TT: 65.596 ps (at most 60), u_rx_parser.message_class[0]$_SDFFE_PP0P_/CLK; 1 of 7393 pins over
+    SIGNOFF FAIL hre_slice (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The tree builder itself, not the tree stage's moves, had left that register on
+``clknet_4_9__leaf_clk_core_regs``, a net that also feeds leaf buffers, 68 um
+from its driver. An SLVT driver brought it only to 64.3 ps on S10b's extracted
+wires. Run S10c moves a register on such a net more than 30 um from its driver
+onto the nearest ungated leaf's net, and moved that one register::
+
+    cts: u_rx_parser.message_class\[0\]$_SDFFE_PP0P_ moved from clknet_4_9__leaf_clk_core_regs to clknet_leaf_24_clk_core_regs
+    cts: 1 registers moved off upper tree nets
+
+.. list-table:: Slice, S9 (release 1.3) against S10b, sign-off's figures with ``--record`` unless a row says otherwise
+   :header-rows: 1
+
+   * - figure
+     - S9
+     - S10b
+   * - cells after synthesis, when routed
+     - 34,551, 41,327
+     - 34,354, 38,124
+   * - cell area
+     - 6,207.7 um2
+     - 5,905.3 um2
+   * - hold cells (``checks/hold_cells``): tree stage, global route
+     - 3,924: 3,467, 457
+     - 1,146: 1,025, 121
+   * - hold cells by cause: scan link, SRAM input, port input, functional, mixed
+     - 971, 918, 906, 651, 478
+     - 18, 723, 209, 137, 59
+   * - ``power_mw``, and the table without the SRAM estimates
+     - 49.85 mW, 30.85 mW
+     - 24.55 mW, 5.55 mW
+   * - macros' Liberty power, clock network, registers
+     - 26.89, 2.41, 1.38 mW
+     - 1.81, 2.21, 1.38 mW
+   * - clock tree delay buffers, dummy loads, clock gates
+     - 27, 632, 71
+     - 20, 641, 80
+   * - register latency of the views, SS / TT / FF (mean)
+     - 277.5 / 206.4 / 165.9 ps
+     - 260.3 / 193.4 / 155.3 ps
+   * - setup at SS, hold at FF
+     - +8.0 ps, +0.5 ps
+     - +13.8 ps, +1.4 ps
+   * - static IR drop, worst rail
+     - 0.557%
+     - 0.698%
+   * - wire length
+     - 342,800 um
+     - 330,913 um
+   * - clock-pin slew at TT
+     - 48.4 ps
+     - 65.6 ps (one pin, mended in S10c)
+
+The rise of the IR drop was not traced; it stays inside the slice's 1.0%. The
+SLVT share was not measured on S10b by ``checks/slvt``.
+
 Top runs
 --------
 

@@ -137,6 +137,25 @@ synthesis (planned 14,000) and 30,739 when routed. The reasons for the growth
 over the plan are in the run record *First synthesis and the context count*
 under `runs/`.
 
+### Release 1.4 so far
+
+These figures come from slice run S10b and top trial T19a (on S10's views and
+T18's floorplan), and from `signoff run --record` on S10b and
+`checks/hold_cells`, in the working build of commit `0f6eba0`. No top of
+release 1.4 has been signed off.
+
+| target of release 1.4 | limit | measured | from |
+|---|---|---|---|
+| slice power, `test=workload` at TT | at most 48.0 mW | 24.55 mW (S9 49.85) | sign-off of S10b |
+| top power with four slices | at most 194.5 mW | not measured; about 101 mW from S10b and T18's own 2.54 mW | |
+| hold cells in a slice | at most 2,000 | 1,146 (S9 3,924) | `checks/hold_cells` method on S10b |
+| hold cells in the top | at most 1,000 | 1,769 (T18 2,037), missed | T19a |
+| hold cells on the stream inputs | at most 600 | 835 (T18 1,460), missed | T19a |
+| slice hold at FF, alone | no worse than +0.5 ps | +1.4 ps | sign-off of S10b |
+| slice setup at SS | positive in every mode | +13.8 ps | sign-off of S10b |
+| slice sign-off | SIGNOFF PASS | FAIL on one clock pin's slew at TT, 65.6 ps of 60 | sign-off of S10b |
+| slice register latency, SS / TT / FF | shorter than release 1.3's | 260.3 / 193.4 / 155.3 ps (277.5 / 206.4 / 165.9) | S10b's views |
+
 ### Limits and open points
 
 - The SRAMs are the kit's fakeram macros: abstracts and timing views
