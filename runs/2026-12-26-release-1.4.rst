@@ -306,8 +306,13 @@ onto the nearest ungated leaf's net, and moved that one register::
      - 48.4 ps
      - 65.6 ps (one pin, mended in S10c)
 
-The rise of the IR drop was not traced; it stays inside the slice's 1.0%. The
+The rise of the IR drop was not traced. It stays inside the slice's 1.0%. The
 SLVT share was not measured on S10b by ``checks/slvt``.
+
+.. figure:: ../doc/pictures/hre_slice_S10b.png
+   :width: 40%
+
+   Routed slice of run S10b, spine edge to the east.
 
 Top runs
 --------
