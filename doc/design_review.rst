@@ -513,3 +513,94 @@ found.
        read an echo reply's TTL. The testbench expects TTL 64 in every echo
        reply.
      - test=frames (echo_ttl)
+
+Review of the clock plan of release 1.4
+---------------------------------------
+
+Release 1.4 changes the section Clock trees of the *grenadine-hre
+specification*: the top's stream receive registers and the registers that take
+``tx{p}_tready`` are clocked ahead of the mean arrival within the port window,
+and the slice's hold margin is derived from what routing took back. That
+section was reviewed against the requirements and the section Top port
+budgets alone, after trial T19a had run. The reviewer worked clock arrivals at
+SS and FF through it and found no timing failure that hold repair cannot mend,
+but the cases below, most of which move hold delay from one place to another.
+The figures recomputed and found sound are the 47.1 ps window, the 1.05 ps of
+input hold gained and 0.95 ps of input setup lost for each picosecond of lead,
+the input setup left after the lead, the SRAM inputs' 16 ps aim against the
+12.5 ps worst loss, and the footprint-equal threshold-voltage swaps. None of
+the findings is fixed yet, and the top of release 1.4 is not signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 29 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - CR-1
+     - The receive stages move with their early input registers, so the last
+       spine stage before a slice launches about 0.95 x 31 ps (SS) early
+       against the slice's input budget, which counts from the mean. Left at
+       the mean instead, the last spine hop loses the lead. Only a long hop,
+       as to the south slices, absorbs it.
+     - high
+     - Open. The plan must name the register where each port rejoins the
+       mean, on the long hop for the south slices.
+     - none yet; flat timing and the port budgets on a release 1.4 top
+   * - CR-2
+     - The registers that take ``tx{p}_tready`` hold the next beat of the
+       ``tx{p}`` output registers, so clocking them early launches the outputs
+       early against a minimum output delay of 0, and the saving at the rx
+       inputs is paid back at the tx outputs.
+     - medium
+     - Open. Keep the tx output registers at the mean.
+     - none yet; top hold on the ``tx{p}_*`` outputs and their hold cells
+   * - CR-3
+     - The lead is one figure in ps, but an early tap differs from the mean
+       path by buffer stages, so a lead set at FF grows to about twice at SS
+       and leaves the window, and one set at SS halves at FF, where hold binds.
+     - medium
+     - Partly met: the tree stage sets the lead at SS and prints the stream
+       registers' arrivals at SS and FF against the window (T19a: 2 of 613 more
+       than 47.1 ps off at SS). Open: stop the stage on a miss.
+     - T19a's tree stage log; sign-off's port-skew item on a release 1.4 top
+   * - CR-4
+     - The early group moves the mean to which the slices' branches are
+       balanced, so a slice's output registers launch ahead of the spine flops
+       that take them, and the reference register of the input budgets can be
+       an early one.
+     - medium
+     - Open. Balance the slices to the arrival of the registers that stay at
+       the mean, computed without the early group. T19a's 405 hold cells from
+       a slice into a spine flop (T18: 83) fit this case.
+     - ``checks/hold_cells`` on a release 1.4 top (slice->data)
+   * - CR-5
+     - The 4 ps aim leaves the endpoints between the 99% and 99.9% losses up
+       to 1.9 ps under hold, and the 12.5 ps port path 8.5 ps under, and the
+       final stage mends a path only through its non-RVT cells.
+     - medium
+     - The final stage mended every path in S10 and S10b (hold +1.1 and
+       +1.4 ps at sign-off). A higher aim for port paths is open.
+     - sign-off of S10b; the loss measured again on release 1.4
+   * - CR-6
+     - The losses were measured at FF only, and hold is signed off at SS too,
+       where the cell part of a loss roughly doubles.
+     - low
+     - Open. Measure the SS losses.
+     - sign-off of S10b passes hold at SS; no loss figure at SS yet
+   * - CR-7
+     - The final stage checks each swapped cell's setup on its own output pins,
+       which covers every path through the cell, but says so nowhere.
+     - low
+     - The stage reads the worst setup slack over every output pin of the cell,
+       so a shared branch is checked.
+     - sign-off of S10b (setup +13.8 ps)
+   * - CR-8
+     - A shift link from an early stream register to a register at the mean
+       loses the lead at FF.
+     - low
+     - Open. Stitch the early registers together.
+     - none yet; shift hold on a release 1.4 top
