@@ -158,6 +158,10 @@ release 1.4 has been signed off.
 
 ### Limits and open points
 
+These points describe release 1.3 as it was signed off. Release 1.4's state is
+given in the section above, in the run record *Release 1.4* and in
+`signoff/pending`.
+
 - The SRAMs are the kit's fakeram macros: abstracts and timing views
   without a layout, so they stand as empty cells in both GDS files, and their
   power in the IR-drop and power figures is an estimate.
@@ -233,6 +237,8 @@ package `rumur` and a C compiler, which `.ci/run` installs.
 | `make flat-timing` | flat timing of both final levels with extracted parasitics, both modes at SS, TT and FF, two sessions at a time, about 7 minutes; outside CI |
 | `make budgets` | the port budget table from the last flat-timing run and the top's layout; outside CI |
 | `make scan-enable` | the scan enable tree of both final levels in shift: its buffers, slew, capacitance, fanout, arrivals at SE and TE pins and slack; outside CI |
+| `make hold-cells` | the hold cells of both final levels by stage and cause against release 1.4's targets; outside CI |
+| `make power-groups` | the power of both levels by group, from the last sign-off runs' per-instance tables; outside CI |
 | `make handoff` | the pin tables, the pin check, and the hand-off folder `build/handoff/` with its manifest, from the final databases (`TOP_RUN`, `SLICE_RUN` name their runs); outside CI |
 
 ## Layout of the repository
@@ -246,7 +252,7 @@ package `rumur` and a C compiler, which `.ci/run` installs.
 | `tests/` | model tests and the generated cases |
 | `constraints/` | SDC of each level, by mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `flow/flow.mk` |
-| `checks/` | the project's own checks: four-state simulation, spine latency, scan shift, floorplan and scan targets, placed-design gate, flat timing, port budgets, pin assignment and pins against release 1.1, scan enable tree, SLVT share, IR-drop split |
+| `checks/` | the project's own checks: four-state simulation, spine latency, scan shift, floorplan and scan targets, placed-design gate, flat timing, port budgets, pin assignment and pins against release 1.1, scan enable tree, SLVT share, IR-drop split, hold cells by stage and cause, power by group |
 | `handoff/` | scripts of `make handoff`: pin tables, floorplan drawing, flat SDC, scan description and manifest |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review and model check |
