@@ -296,6 +296,9 @@ onto the nearest ungated leaf's net, and moved that one register::
    * - setup at SS, hold at FF
      - +8.0 ps, +0.5 ps
      - +13.8 ps, +1.4 ps
+   * - SLVT share (``checks/slvt``)
+     - 6.64%
+     - 7.61%
    * - static IR drop, worst rail
      - 0.557%
      - 0.698%
@@ -307,7 +310,9 @@ onto the nearest ungated leaf's net, and moved that one register::
      - 65.6 ps (one pin, mended in S10c)
 
 The rise of the IR drop was not traced. It stays inside the slice's 1.0%. The
-SLVT share was not measured on S10b by ``checks/slvt``.
+SLVT share rose by about 370 cells, and no threshold-voltage recovery was run:
+all the standard cells of a slice leak 0.07 mW at TT, so it would save cells'
+leakage of a few hundredths of a mW at most.
 
 .. figure:: ../doc/pictures/hre_slice_S10b.png
    :width: 40%
