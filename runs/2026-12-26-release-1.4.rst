@@ -310,7 +310,7 @@ onto the nearest ungated leaf's net, and moved that one register::
      - 65.6 ps (one pin, mended in S10c)
 
 The rise of the IR drop was not traced. It stays inside the slice's 1.0%. The
-SLVT share rose by about 370 cells, and no threshold-voltage recovery was run:
+SLVT cells rose from about 2,740 to 2,903, and no threshold-voltage recovery ran:
 all the standard cells of a slice leak 0.07 mW at TT, so it would save cells'
 leakage of a few hundredths of a mW at most.
 
