@@ -2,8 +2,8 @@ Release 1.4
 ===========
 
 Release 1.4 is release 1.3's function with the hold cells, clock trees and power
-recovered at their causes. The slice run is S10 and the top run T19. This
-record gives the baseline of S9 and T18 that the fixes were chosen from, each
+recovered at their causes. The slice runs are S10, S10b and S10c and the top
+runs T19a and T19, and none of them is signed off yet. This record gives the baseline of S9 and T18 that the fixes were chosen from, each
 fix with its cause and the trials behind it, the figures before and after, and
 what failed or went unchecked.
 
@@ -13,8 +13,8 @@ Baseline of release 1.3
 The figures come from S9's and T18's stage databases, from sign-off's
 per-instance power table of their ``--record`` runs, and from sessions of
 OpenSTA on their final layouts with sign-off's extracted parasitics, one corner
-a session. ``checks/hold_cells`` and ``checks/power_groups`` give the first two
-and fail on both levels of release 1.3::
+a session. ``checks/hold_cells`` fails on both levels of release 1.3, and
+``checks/power_groups`` reconciles sign-off's power figure with its table::
 
     hold-cells: hre_slice: FAIL, 3924 hold cells, over 2000
     hold-cells: hre: FAIL, 2037 hold cells, over 1000; 1460 on the stream inputs, over 600
@@ -228,7 +228,7 @@ built (*grenadine-hre specification*, section Test and clock gating). On S10 it
 took the links between leaf groups from 2,557 to 847 and the farthest chain
 end from 177.3 um to 25.4 um of its pin. At the 4 ps margin it saves few hold
 cells (on S9's placement 25 of 2,019, all on shift links), where at 14 ps it
-saved 690; it is kept for the chain ends and for the shift links that the
+saved 690. It is kept for the chain ends and for the shift links that the
 margin no longer covers::
 
     cts: scan traced 32 chains of 7393 flops in 820 leaf groups
@@ -328,10 +328,11 @@ from the root through a buffer of its own, and gives each chain of
 ``clk_core`` the free flop nearest its ``scan_out`` pin as its last flop. On
 T18's floorplan through global route with S9's views, the enable reached the
 SE pins 472.7 to 815.9 ps after the pin at SS (T18: 170.6 to 3,913.9 ps) and
-the slices' pins by 407.3 ps (1,870.9 ps), with shift setup +1,543.9 ps; the
+the slices' pins by 407.3 ps (1,870.9 ps), with shift setup +1,543.9 ps. The
 chain ends came within 150 um of their pins (425 um before) and
 ``scan_out[164]`` gained setup from +33.2 to +279.3 ps. These figures are the
-global route's estimate; no routed top with the tree was extracted::
+global route's estimate, since ``checks/scan_enable`` has not run on a routed
+top of release 1.4::
 
     scan: 37 chain ends moved, last flops of chains 128 to 166 up to 148.2 um from their pins, 430.0 um before
 
