@@ -609,16 +609,16 @@ Changes in release 1.4
 
 Release 1.4 is not released yet. The views and figures in these notes are still
 release 1.3's, and ``main`` builds release 1.4's work in progress (slice run
-S10b, top run T19). For the chip it will change the following:
+S10c, no top yet). For the chip it will change the following:
 
 - Each SRAM macro of a slice is clocked through a clock gate enabled by its
   chip enable (*grenadine-hre specification*, section Memories). The function
   and the register map are unchanged. A slice's power on the workload falls
   from 49.85 mW to 24.55 mW at TT by sign-off's figure, SRAM estimates
   included, so the block's from 201.9 mW to about 101 mW.
-- The slice's registers sit 260.3 ps (SS), 193.4 ps (TT) and 155.3 ps (FF)
-  after its ``clk_core`` pin on average in S10b's views, against 277.5, 206.4
-  and 165.9 ps in release 1.3, from 204.7 to 336.6 ps at SS.
+- The slice's registers sit 259.3 ps (SS), 192.6 ps (TT) and 154.6 ps (FF)
+  after its ``clk_core`` pin on average in S10c's views, against 277.5, 206.4
+  and 165.9 ps in release 1.3, from 203.2 to 340.4 ps at SS.
 - The slice's chains are stitched again on its clock tree. Each still runs
   from ``scan_in[i]`` to ``scan_out[i]``, now with 231 or 232 flops, and the
   scan description of the hand-off gives the new order.

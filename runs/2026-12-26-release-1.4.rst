@@ -263,6 +263,20 @@ onto the nearest ungated leaf's net, and moved that one register::
     cts: u_rx_parser.message_class\[0\]$_SDFFE_PP0P_ moved from clknet_4_9__leaf_clk_core_regs to clknet_leaf_24_clk_core_regs
     cts: 1 registers moved off upper tree nets
 
+S10c routed with no violation and ended at setup +10.3 ps and hold +1.4 ps in
+the flow's final report, with 1,164 hold cells (1,025 from the tree stage, 139
+from global route). Its views put the registers 259.3 ps (SS), 192.6 ps (TT)
+and 154.6 ps (FF) after the clock pin. Only sign-off's ``clocks`` and ``slack``
+groups ran on it, and every item of theirs passed, the clock-pin slew at TT at
+47.7 ps; the clocks group failed only on the pending row of S10b's slew, which
+then matched nothing and was removed::
+
+    PASS  slack        36 of 36 items passed, 127 s
+    FAIL  clocks       10 of 11 items passed, 238 s
+            fail pending/slew/*/TT: nothing fails under the pending row hre_slice:clocks:slew/*/TT: remove the row
+
+The full sign-off of S10c, and a top on its views, have not run.
+
 .. list-table:: Slice, S9 (release 1.3) against S10b, sign-off's figures with ``--record`` unless a row says otherwise
    :header-rows: 1
 
@@ -307,7 +321,7 @@ onto the nearest ungated leaf's net, and moved that one register::
      - 330,913 um
    * - clock-pin slew at TT
      - 48.4 ps
-     - 65.6 ps (one pin, mended in S10c)
+     - 65.6 ps (one pin; S10c 47.7 ps)
 
 The rise of the IR drop was not traced. It stays inside the slice's 1.0%. The
 SLVT cells rose from about 2,740 to 2,903, and no threshold-voltage recovery ran:

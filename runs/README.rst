@@ -386,6 +386,36 @@ table.
      - 0
      - 30,110 before the post-route repair
      - `Release 1.4`_
+   * - S10b
+     - hre_slice
+     - as S10 with no late port register moved onto a net driven from farther than 30 um; sign-off FAIL on the same clock pin (65.6 ps), every other check passes
+     - +13.8 (sign-off)
+     - 0
+     - +1.4 (sign-off)
+     - 0
+     - 0
+     - 38,124, 5,905.3
+     - `Release 1.4`_
+   * - T19
+     - hre
+     - on S10b's views with T19a's tree stage; stopped at detailed route on one short at u_slice0's edge
+     - +16.3 (flow, global route)
+     - 0
+     - +8.0 (flow, global route)
+     - 0
+     - 1
+     - 30,291 at global route
+     - `Release 1.4`_
+   * - S10c
+     - hre_slice
+     - as S10b with registers on upper tree nets moved to a nearby leaf; sign-off's clocks and slack groups pass (clock slew 47.7 ps), the full sign-off not run
+     - +10.3 (sign-off)
+     - 0
+     - +1.8 (sign-off)
+     - 0
+     - 0
+     - 38,136, 5,905.9
+     - `Release 1.4`_
 
 .. _First placements: 2026-12-22-first-placements.rst
 .. _Slice back end: 2026-12-22-slice-back-end.rst
