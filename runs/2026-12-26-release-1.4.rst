@@ -414,7 +414,7 @@ with S9's views (trial T19b). It adds the RVT stream branches, sets each
 slice branch's first buffer at the slice's pin and rounds the chains of
 neighbouring groups together, and it held 1,566 hold cells in its final netlist
 (1,028 from the tree stage), 587 of them on the stream inputs, with the
-post-route aim down from 19 to 8 ps. Flat timing of T19b with S9 passed every
+post-route aim down from T18's 14 ps to 8 ps. Flat timing of T19b with S9 passed every
 mode and corner (9,900 checks, setup +15.02 ps, hold +5.25 ps), but its worst
 port register stood 41.7 ps ahead of the mean at SS, 5.4 ps inside the window,
 and an earlier form of it stopped on an instance name with brackets on S10b's
