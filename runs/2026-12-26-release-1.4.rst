@@ -3,7 +3,8 @@ Release 1.4
 
 Release 1.4 is release 1.3's function with the hold cells, clock trees and power
 recovered at their causes. The slice runs are S10, S10b and S10c and the top
-runs T19a and T19, and none of them is signed off yet. This record gives the baseline of S9 and T18 that the fixes were chosen from, each
+runs T19a and T19. S10c gives SIGNOFF PASS, and no top is signed off yet. This
+record gives the baseline of S9 and T18 that the fixes were chosen from, each
 fix with its cause and the trials behind it, the figures before and after, and
 what failed or went unchecked.
 
@@ -275,7 +276,13 @@ then matched nothing and was removed::
     FAIL  clocks       10 of 11 items passed, 238 s
             fail pending/slew/*/TT: nothing fails under the pending row hre_slice:clocks:slew/*/TT: remove the row
 
-The full sign-off of S10c, and a top on its views, have not run.
+S10c's full sign-off with ``--record`` then passed, and ``runs/signoff.csv``
+holds its slice figures: power 24.55 mW, setup +10.3 ps, hold +1.8 ps, IR drop
+0.655%, 38,136 cells::
+
+    SIGNOFF PASS hre_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``--release`` and a top on S10c's views have not run.
 
 .. list-table:: Slice, S9 (release 1.3) against S10b, sign-off's figures with ``--record`` unless a row says otherwise
    :header-rows: 1

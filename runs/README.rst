@@ -408,7 +408,7 @@ table.
      - `Release 1.4`_
    * - S10c
      - hre_slice
-     - as S10b with registers on upper tree nets moved to a nearby leaf; sign-off's clocks and slack groups pass (clock slew 47.7 ps), the full sign-off not run
+     - as S10b with registers on upper tree nets moved to a nearby leaf; SIGNOFF PASS with ``--record`` (28 checks), clock slew 47.7 ps at TT
      - +10.3 (sign-off)
      - 0
      - +1.8 (sign-off)

@@ -67,18 +67,18 @@ hre_slice,bench_throttle_cycles_per_reply,7
 hre_slice,bench_throttle_drops_no_resource,0
 hre_slice,bench_traffic_end_ns,16188.8
 hre_slice,bench_traffic_start_ns,15175.1
-hre_slice,cell_area_um2,6207.74
+hre_slice,cell_area_um2,5905.95
 hre_slice,core_area_um2,28844.6
 hre_slice,die_area_um2,29811.3
 hre_slice,excepted_endpoints,0
 hre_slice,exceptions,2
-hre_slice,hold_slack_ns,0.000489
+hre_slice,hold_slack_ns,0.001772
 hre_slice,period_ns,0.94118
-hre_slice,power_mw,49.8502
-hre_slice,setup_slack_ns,0.008008
-hre_slice,synth_cells,34551
-hre_slice,timed_endpoints,39798
-hre_slice,wire_length_um,342800
+hre_slice,power_mw,24.5517
+hre_slice,setup_slack_ns,0.0103
+hre_slice,synth_cells,34354
+hre_slice,timed_endpoints,39825
+hre_slice,wire_length_um,330745
 hre_slice_echo_ttl,bench_cycles,21381
 hre_slice_echo_ttl,bench_cycles_per_reply,7
 hre_slice_echo_ttl,bench_drops_no_resource,0
