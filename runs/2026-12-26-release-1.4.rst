@@ -282,7 +282,11 @@ holds its slice figures: power 24.55 mW, setup +10.3 ps, hold +1.8 ps, IR drop
 
     SIGNOFF PASS hre_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-``--release`` and a top on S10c's views have not run.
+``signoff run --release`` on S10c, into a folder of its own, passed too::
+
+    SIGNOFF PASS hre_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A top on S10c's views has not run.
 
 .. list-table:: Slice, S9 (release 1.3) against S10b, sign-off's figures with ``--record`` unless a row says otherwise
    :header-rows: 1

@@ -33,7 +33,7 @@ enable is a clustered tree, each top chain ends near its pin, and the stream
 registers are clocked ahead of the mean within the port window. Slice run
 S10b passes every sign-off check but one clock pin's slew at TT (65.6 ps
 against 60 ps). Run S10c, which `main` builds, mends it at the tree stage and
-gives SIGNOFF PASS with `--record` (28 checks), whose slice figures
+gives SIGNOFF PASS with `--record` (28 checks) and with `--release` (29), whose slice figures
 `runs/signoff.csv` now holds. No top is built on S10c's views yet, so the
 release is not signed off. The top's trial T19a misses the release's hold-cell targets, and top run
 T19 on S10b's views stopped at detailed route. The pending list and the run
@@ -68,7 +68,7 @@ configuration. What stays open is listed under Limits and open points.
 | 1.1 | `v1.1` | frozen RTL | S8, T17 | SIGNOFF PASS at both levels (27 and 28 checks) | +15.10 ps, +6.83 ps | signed off |
 | 1.2 | `v1.2` | 1.1 with the ECO `echo_ttl` on S8's routed database | E4, T17 | SIGNOFF OPEN at both levels: the equivalence check leaves one register undecided, a tool fault for which an own proof stands in | +5.65 ps, +6.37 ps | not signed off |
 | 1.3 | `v1.3` | `echo_ttl` in the RTL | S9, T18 | SIGNOFF PASS at both levels (28 and 29 checks; 29 and 30 with `--release`) | +8.95 ps, +4.26 ps | signed off; rebuilt by `make signoff` in a clean checkout of `v1.3` with equal layouts, netlists, views and figures |
-| 1.4 | none yet | 1.3 with SRAM clock gates, hold, clock-tree and power recovery | S10c, no top yet | slice S10c: SIGNOFF PASS (28 checks); the top not judged | not run | in progress on `main`, not signed off |
+| 1.4 | none yet | 1.3 with SRAM clock gates, hold, clock-tree and power recovery | S10c, no top yet | slice S10c: SIGNOFF PASS (28 checks; 29 with `--release`); the top not judged | not run | in progress on `main`, not signed off |
 
 Each release is rebuilt from its tag: check the tag out, put the locked limits
 beside the checkout, and run `make signoff`. At `v1.1` that builds S8 and T17,
