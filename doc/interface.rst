@@ -32,7 +32,7 @@ Ports of hre
    * - ``clk_reg``
      - in
      -
-     - register-port clock, 200 MHz, asynchronous to ``clk_core``
+     - register-port clock, at most 200 MHz, asynchronous to ``clk_core``
    * - ``rst_reg_n``
      - in
      - async
@@ -52,7 +52,7 @@ Ports of hre
    * - ``rx{p}_tuser``
      - in
      - ``clk_core``
-     - on the last beat, the frame had a bad FCS
+     - on the last beat, the frame had a bad FCS, ignored on earlier beats
    * - ``rx{p}_tvalid``
      - in
      - ``clk_core``
@@ -235,14 +235,16 @@ The feed obeys two rules, which follow from the MAC's line rate:
 #. Count each frame as its length in bytes plus 24 (FCS, preamble and
    inter-frame gap). The frames that start in any window of n consecutive cycles
    count at most 11.76 n + 280 bytes. This is 100 Gb/s at 941.18 ps a cycle, with
-   room for one 256-byte frame more.
+   room for one 256-byte frame more. A frame longer than 256 bytes counts 280
+   bytes in the cycle of its first beat, and each of its later beats from beat
+   16 on counts its own bytes in its own cycle.
 
 Within these rules, and while ``tx{p}_tready`` stays high, the slice answers
-every request that a host verifies, whatever the mix of frames, as long as its
-lookups meet no long run of tag aliases (each alias costs a lookup one more
-record read). It also sustains one 64-byte request every 7 cycles for as long as
-the feed carries them, which is 7% above the second rule and is the rate of the
-throughput run.
+every request that a host verifies, whatever the mix of frames, as long as no
+lookup meets more than four tag aliases and at most one lookup in twelve meets
+any (each alias costs a lookup one more record read). It also sustains one
+64-byte request every 7 cycles for as long as the feed carries them, which is 7%
+above the second rule and is the rate of the throughput run.
 
 
 Requests
@@ -278,10 +280,10 @@ in network order.
      - IPv6 interface ID, destination bytes 50 to 57, with the prefix in bytes
        42 to 49
    * - DHCP offer or ack
-     - EtherType 0x0800, IHL 5, protocol 17, MF 0 and fragment offset 0, UDP
-       destination port 68 (bytes 40 to 41), BOOTP op 2, htype 1, hlen 6, magic
-       cookie 0x63825363 (bytes 282 to 285), option 53 equal to 2 (offer) or 5
-       (ack), option 51 present
+     - EtherType 0x0800, IP version 4, IHL 5, protocol 17, MF 0 and fragment
+       offset 0, UDP destination port 68 (bytes 40 to 41), BOOTP op 2, htype 1,
+       hlen 6, magic cookie 0x63825363 (bytes 282 to 285), option 53 equal to 2
+       (offer) or 5 (ack), option 51 present
      - MAC, the client hardware address (bytes 74 to 79)
 
 No checksum is checked on receive, and neither is any field not listed (IPv4
@@ -598,6 +600,8 @@ Timing
      - 32 ``clk_reg`` cycles
    * - ``TABLE_CMD`` write
      - 32 ``clk_reg`` cycles and 2,048 ``clk_core`` cycles
+   * - the access that waits after a register reset cut a ``TABLE_CMD`` write
+     - 32 ``clk_reg`` cycles and 2,048 ``clk_core`` cycles
 
 ``reg_ack`` falls at most 32 ``clk_reg`` cycles after ``reg_req`` falls. At a slice,
 ``mgmt_rsp_valid`` follows ``mgmt_req_valid`` within 64 ``clk_core`` cycles, or
@@ -645,7 +649,8 @@ Core reset
        cycles. Frames whose first beat reaches ``rx{p}`` less than 250
        ``clk_core`` cycles after ``rst_core_n`` rises are discarded and counted in
        ``DROP_BUSY``. Frames whose first beat arrives 300 or more cycles after it
-       are handled, and in between either can occur. The tail of a frame cut by
+       are handled, and in between either can occur. At a slice the same bounds
+       hold at ``rx_*`` from its own ``rst_core_n``. The tail of a frame cut by
        the reset counts as one discarded frame.
    * - slice registers
      - Every register and counter returns to its reset value, the records and
@@ -660,7 +665,10 @@ Core reset
      - An access that is pending when the core reset starts, or that starts
        before the register side has seen the core leave reset, ends with
        ``reg_err`` = 1 and no effect. This includes an access whose ``reg_req``
-       rises in the first ``clk_reg`` cycle after ``rst_core_n`` rises. The
+       rises in the first ``clk_reg`` cycle after ``rst_core_n`` rises. An access
+       that the core side had already answered can still end without
+       ``reg_err`` up to 4 ``clk_reg`` cycles after ``rst_core_n`` falls. The
+       reset then undoes its effect. The
        register side has seen the core leave reset at most 8 ``clk_reg`` cycles
        after ``rst_core_n`` rises. A ``reg_req`` held high across the core reset is
        never run. A core reset of any length, down to the minimum pulse, is seen.
@@ -683,6 +691,9 @@ Register reset
      - A ``reg_req`` that is high at every ``clk_reg`` edge while the
        synchronized reset is asserted is ignored until it has been low. Lower
        it and raise it again to run the access.
+   * - a request that rises during the reset
+     - A ``reg_req`` that rises while the synchronized reset is asserted runs
+       once after the reset or waits until it has been low. Either can occur.
    * - a request in the first cycle after
      - A ``reg_req`` that is low at some ``clk_reg`` edge since the synchronized
        reset was asserted arms the port. If it then rises in any cycle after
@@ -694,7 +705,7 @@ Register reset
      - A command that the core side had already started runs exactly once, and
        its answer is dropped. An access that the core side had not started never
        runs. ``WRITE_COUNT`` shows which happened. The next access waits until the
-       core side is idle.
+       core side is idle (section Timing).
    * - core side
      - Traffic, table, records and registers are not affected.
 
@@ -731,7 +742,8 @@ listed, ends with ``reg_err`` and has no effect.
      - ``WRITE_COUNT``
      - ro
      - writes that the core side has started, of every target and whatever
-       their result, wrapping at 32 bits, reset 0
+       their result, wrapping at 32 bits, reset 0. A write that a slice
+       refuses because it still clears its table after a core reset is counted.
 
 A slice has no status wire to the top. The core side finds the end of a slice's
 clear by reading that slice's ``STATUS`` over the management path, one slice
@@ -785,7 +797,7 @@ ends with an error and has no effect.
      - ``TABLE_STATUS``
      - ro
      - bits 3 to 0 the last command's status, bits 11 to 8 the moves made by
-       the last insert
+       the last insert, reset 0
    * - 0x00A
      - ``TABLE_ENTRIES``
      - ro
@@ -837,7 +849,8 @@ ends with an error and has no effect.
    * - 0x02A
      - ``REC_LEASE_STATE``
      - rw
-     - bits 1 to 0: 0 none, 1 offered, 2 bound
+     - bits 1 to 0: 0 none, 1 offered, 2 bound. 3 is stored and read back as
+       written.
    * - 0x02B
      - ``REC_REPLY_COUNT``
      - rw
@@ -858,8 +871,10 @@ Record window
 
 The ``REC_*`` registers read and write the fields of record ``REC_INDEX``, each
 access through the slice's record read-modify-write stage. A read returns the
-record with every update that reached that stage before it. After a core reset
-every field and flag is 0.
+record with every update that reached that stage before it. A read whose request
+comes 64 or more ``clk_core`` cycles after the last beat of a reply has left
+``tx{p}`` counts that reply in ``REC_REPLY_COUNT``. After a core reset every
+field and flag is 0.
 
 A write is refused with an error and no change while a present flag backs the
 field, whatever the value written:
@@ -934,10 +949,10 @@ Counters
 --------
 
 Every counter is 32 bits, read-only, wraps, and is reset to 0 by the core reset.
-A frame is counted once, a few cycles after its last beat, unless the table
-states otherwise or the port's replies are held back (section Where requests
-meet). Apart from ``DROP_BUSY``, the frame counters count only frames whose
-first beat arrives after the clear.
+A frame is counted once, within 64 ``clk_core`` cycles after its last beat
+reaches ``rx{p}``, unless the table states otherwise or the port's replies are
+held back (section Where requests meet). Apart from ``DROP_BUSY``, the frame
+counters count only frames whose first beat arrives after the clear.
 
 .. list-table::
    :header-rows: 1
@@ -1027,11 +1042,12 @@ and the testbench must accept both.
    * - request for a key that a displacement moves
      - Always answered. The key has at least one copy in the table in every
        cycle.
-   * - request for a key against a management write to its record
-     - The write is refused for a field that backs a present key. Otherwise
-       the request verifies against the record as it stands when its verify
-       reads it, either before or after the write, and each reply is
-       consistent with one of the two.
+   * - request for a key against a management write to its record or to
+       ``IPV6_PREFIX``
+     - A record write is refused for a field that backs a present key.
+       Otherwise the request verifies against the record and the prefix either
+       as before or as after the write, with the bounds of the insert case,
+       counted from the write, and each reply is consistent with one of the two.
    * - two requests for one host back to back
      - Both are answered, in order, and the reply count rises by two.
    * - reply count, lease update and management access on one record
@@ -1046,7 +1062,9 @@ and the testbench must accept both.
      - Dropped and counted in ``DROP_NO_RESOURCE``, lease unchanged.
    * - request with no free slot or context
      - Dropped and counted in ``DROP_NO_RESOURCE`` and in ``RX_REQUESTS``, with
-       no reply.
+       no reply. A frame that is not a request holds its slot until 6 cycles
+       after its last beat, so a request whose first beat comes 5 or fewer
+       cycles after that beat cannot take it.
    * - frames while ``tx{p}_tready`` holds replies back
      - A request keeps its frame-buffer slot until its reply has been read out,
        so requests that find all eight slots taken are dropped

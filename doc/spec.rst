@@ -161,10 +161,13 @@ Frame buffer
 
 The frame buffer has eight slots of eight 256-bit words in one single-port
 ``fakeram7_64x256``. A slot is taken at the first beat of a frame. It is freed
-at the end of a frame that is not a request, when a request is dropped or
-verifies against no host, or when the read of the last word of its reply is
-issued. Frame writes and reply reads share the port, each needing about one
-access every two cycles.
+when the parser has decided on a frame that is not a request, when a request is
+dropped or verifies against no host, or when the read of the last word of its
+reply is issued. The parser decides in the fourth cycle after the last beat and
+frees the slot in the next, so a frame that is not a request holds its slot
+until 6 cycles after its last beat. A frame whose first beat arrives 6 or more
+cycles after that beat can take the slot. Frame writes and reply reads share the
+port, each needing about one access every two cycles.
 
 Writes take priority and never wait. An even beat of a frame (beat 0, 2, ...)
 is held in a 128-bit register, and the odd beat that follows writes the whole
@@ -201,8 +204,11 @@ off that size, the planned size is corrected, and no logic is added or removed
 to reach it. The requirements accept 4 to 12 contexts. With D at 8 cycles the
 rule allows 4 to 8, and ``LOOKUP_CONTEXTS`` is 4, the count nearest the planned
 size (section Figures from the first synthesis). Each alias retry adds 4 cycles
-to D, so 7 x 4 = 28 cycles cover a lookup with up to five retries before the
-throughput falls.
+to D. The lookups behind a slow one wait for the serial verify and hold their
+contexts longer as well. At one 64-byte request every seven cycles and with
+``tx_tready`` high, 4 contexts therefore absorb an isolated lookup of up to four
+retries, and each lookup of five retries costs one request
+(``DROP_NO_RESOURCE``).
 
 
 Memories
