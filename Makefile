@@ -96,11 +96,11 @@ clean:
 	rm -rf build/*
 
 # Hand-off
-# The pin tables, the floorplan drawing and the manifest are generated and committed. TOP_RUN and
-# SLICE_RUN name the runs of the final databases, and BUDGET_TABLE is the port budget table that make
-# signoff writes. None of these targets builds a layout; make signoff does.
-TOP_RUN ?= T18
-SLICE_RUN ?= S9
+# The pin tables, the floorplan drawing and the manifest are generated and committed. The run of each
+# final database is the one that runs/final_databases.tsv records for its checksums, and a database that
+# it does not record is refused. TOP_RUN or SLICE_RUN given on the command line must agree with it.
+# BUDGET_TABLE is the port budget table that make signoff writes. None of these targets builds a
+# layout; make signoff does.
 BUDGET_TABLE ?= build/checks/budgets/budgets.tsv
 HANDOFF_ENV = TOP_RUN=$(TOP_RUN) SLICE_RUN=$(SLICE_RUN) BUDGET_TABLE=$(BUDGET_TABLE)
 

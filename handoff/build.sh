@@ -4,18 +4,17 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-top_run=${TOP_RUN:?set TOP_RUN to the run of the final top database}
-slice_run=${SLICE_RUN:?set SLICE_RUN to the run of the final slice database}
 budget_table=${BUDGET_TABLE:-}
 platform=${FLOW_HOME:-}/platforms/asap7
 python_klayout=${PYTHON_EXE:-python3}
-top=build/flow/hre
+top=${TOP_DIR:-build/flow/hre}
 slice=${SLICE_DIR:-build/flow/hre_slice}
 top_gds=${TOP_GDS:-$top/final.gds}
 manifest=${MANIFEST:-doc/handoff_manifest.txt}
+run_table=${RUN_TABLE:-runs/final_databases.tsv}
 views=$slice/abstract
-out=build/handoff
-work=build/handoff-work
+out=${HANDOFF_DIR:-build/handoff}
+work=$out-work
 sources=$work/sources.tsv
 start=$(date +%s)
 
@@ -66,12 +65,43 @@ done
 rm -rf "$out" "$work"
 mkdir -p "$out/hre" "$out/hre_slice" "$out/budgets" "$out/runs" "$work"
 : > "$sources"
-echo "handoff: top run $top_run, slice run $slice_run, commit $commit"
 
 # Record where a file came from: path in the folder, run, source
 record() {
   printf '%s\t%s\t%s\n' "$1" "$2" "$3" >> "$sources"
 }
+
+# Copy the layouts with their dates zeroed
+progress "copying the layout streams"
+for level in hre hre_slice; do
+  gds=$([ $level = hre ] && echo "$top_gds" || echo "$slice/final.gds")
+  "$python_klayout" handoff/gds_copy.py "$gds" "$out/$level/$level.gds" \
+    > "$work/gds_$level.log" 2>&1 || { cat "$work/gds_$level.log"; fail "could not copy $gds"; }
+  sed 's/^/    /' "$work/gds_$level.log"
+done
+
+# Name both databases from the run table
+# TOP_RUN and SLICE_RUN name nothing here. When set, they must agree with the table, so that a newer
+# database is never packed under an older run's name.
+runs=$(python3 handoff/run_table.py --table "$run_table" find --top-netlist $top/final.v --slice-netlist $slice/final.v \
+  --top-layout "$out/hre/hre.gds" --slice-layout "$out/hre_slice/hre_slice.gds" \
+  ${TOP_RUN:+--top-run "$TOP_RUN"} ${SLICE_RUN:+--slice-run "$SLICE_RUN"}) \
+  || fail "the run table refuses these databases"
+read -r top_run slice_run <<< "$runs"
+echo "handoff: top run $top_run, slice run $slice_run, commit $commit"
+record hre/hre.gds "$top_run" "$top_gds, dates zeroed"
+record hre_slice/hre_slice.gds "$slice_run" "$slice/final.gds, dates zeroed"
+
+# Refuse a budget table whose head names other runs
+if [ -n "$budget_table" ] && [ -f "$budget_table" ]; then
+  names=$(head -n 1 "$budget_table" | sed -n 's/.*(top \([^,]*\), slice \([^)]*\)).*/\1 \2/p')
+  read -r named_top named_slice <<< "$names"
+  for pair in "${named_top:-unnamed} $top_run" "${named_slice:-unnamed} $slice_run"; do
+    read -r named found <<< "$pair"
+    [ "$named" = unnamed ] || [ "$named" = "$found" ] \
+      || fail "the budget table $budget_table names run $named, but the database is run $found's"
+  done
+fi
 
 # Write the flat constraints of each level and mode, two sessions at a time
 sdc_session() {
@@ -108,17 +138,6 @@ for level in hre hre_slice; do
   done
   cp constraints/$level.sdc "$out/$level/$level.sdc"
   record "$level/$level.sdc" - "constraints/$level.sdc"
-done
-
-# Copy the layouts with their dates zeroed
-progress "copying the layout streams"
-for level in hre hre_slice; do
-  run=$([ $level = hre ] && echo "$top_run" || echo "$slice_run")
-  gds=$([ $level = hre ] && echo "$top_gds" || echo "$slice/final.gds")
-  "$python_klayout" handoff/gds_copy.py "$gds" "$out/$level/$level.gds" \
-    > "$work/gds_$level.log" 2>&1 || { cat "$work/gds_$level.log"; fail "could not copy $gds"; }
-  sed 's/^/    /' "$work/gds_$level.log"
-  record "$level/$level.gds" "$run" "$gds, dates zeroed"
 done
 
 # Copy the netlists

@@ -4,19 +4,24 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-top_run=${TOP_RUN:?set TOP_RUN to the run of the final top database}
-slice_run=${SLICE_RUN:?set SLICE_RUN to the run of the final slice database}
-out=build/pins
-mkdir -p "$out" doc/pins doc/pictures
-
 fail() {
   echo "pins: FAIL $*"
   exit 1
 }
 
-# Write the table and the geometry of each level
+# Name both databases from the run table before anything is written
+top_dir=${TOP_DIR:-build/flow/hre}
 slice_dir=${SLICE_DIR:-build/flow/hre_slice}
-for entry in "hre $top_run build/flow/hre" "hre_slice $slice_run $slice_dir"; do
+runs=$(python3 handoff/run_table.py --table "${RUN_TABLE:-runs/final_databases.tsv}" find \
+  --top-netlist $top_dir/final.v --slice-netlist $slice_dir/final.v \
+  ${TOP_RUN:+--top-run "$TOP_RUN"} ${SLICE_RUN:+--slice-run "$SLICE_RUN"}) \
+  || fail "the run table refuses these databases"
+read -r top_run slice_run <<< "$runs"
+
+# Write the table and the geometry of each level
+out=build/pins
+mkdir -p "$out" doc/pins doc/pictures
+for entry in "hre $top_run $top_dir" "hre_slice $slice_run $slice_dir"; do
   set -- $entry
   odb=$3/final.odb
   [ -f "$odb" ] || fail "$odb does not exist; build it with make signoff"

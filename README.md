@@ -87,9 +87,17 @@ passed on it at both levels. Its hand-off manifest first differed in two files,
 the slice's flat SDC files, whose library-cell derates `write_sdc` wrote in
 another order. Commit `67c24ef` sorts those lines, and the manifest that
 `make handoff` then wrote at `67c24ef` is the same on both builds, line for
-line. For the hand-off of release 1.3, run `make handoff` at `67c24ef` or
-later, which differs from `v1.3` only in that script and in documents. The run
-record *Release 1.3*, section Clean rebuild, gives the details.
+line. The run record *Release 1.3*, section Clean rebuild, gives the details.
+
+Release 1.3 is handed off from a checkout of `67c24ef`, which holds tag `v1.3`
+with the sorted hand-off script: there `make signoff` rebuilds S9 and T18, and
+`make handoff TOP_RUN=T18 SLICE_RUN=S9` writes `doc/handoff_manifest.txt`
+again, its commit line included. On `main` the flow builds newer databases, and
+`make handoff` names each final database by the checksums of its netlist and
+its zero-dated layout in `runs/final_databases.tsv`. It refuses a database that
+the table does not record, a top that is not recorded with that slice, and a
+`TOP_RUN` or `SLICE_RUN` that disagrees with the table. After a sign-off,
+`python3 handoff/run_table.py add --slice RUN --top RUN` records the new runs.
 
 The RTL is frozen at the merge of `echo_ttl`, commit `ed22e74` (`rtl/` and
 `sim/`): any later change to them needs a reason from a report, a review or a
@@ -242,7 +250,7 @@ package `rumur` and a C compiler, which `.ci/run` installs.
 | `make scan-enable` | the scan enable tree of both final levels in shift: its buffers, slew, capacitance, fanout, arrivals at SE and TE pins and slack; outside CI |
 | `make hold-cells` | the hold cells of both final levels by stage and cause against release 1.4's targets; outside CI |
 | `make power-groups` | the power of both levels by group, from the last sign-off runs' per-instance tables; outside CI |
-| `make handoff` | the pin tables, the pin check, and the hand-off folder `build/handoff/` with its manifest, from the final databases (`TOP_RUN`, `SLICE_RUN` name their runs); outside CI |
+| `make handoff` | the pin tables, the pin check, and the hand-off folder `build/handoff/` with its manifest, from the final databases, whose runs `runs/final_databases.tsv` names; outside CI |
 
 ## Layout of the repository
 
