@@ -567,9 +567,10 @@ Each ``tx{p}`` feed goes to the port's transmit mux, which appends the FCS. It
 follows AXI4-Stream, and the mux may hold ``tx{p}_tready`` low at any time. The
 mux must meet two requirements:
 
-- A core reset ends a reply in progress without ``tlast``, and ``tvalid`` falls
-  during the reset. The mux must take ``rst_core_n`` as an abort of the frame
-  that it is sending.
+- A core reset ends a reply in progress without ``tlast``. ``tvalid`` falls as
+  soon as ``rst_core_n`` falls, without waiting for a ``clk_core`` edge, and no
+  beat is offered after the reset until the reply to a new frame. The mux must
+  take ``rst_core_n`` as an abort of the frame that it is sending.
 - While ``tready`` holds replies back, the waiting replies keep their requests'
   frame-buffer slots, and a request that finds all eight slots taken is
   dropped. A mux that starves a port for long loses requests on it.

@@ -641,9 +641,14 @@ Core reset
      - Beats are ignored during the reset. Frames in flight in the spine or a
        slice are lost and never counted or answered.
    * - ``tx{p}``
-     - ``tvalid`` falls during the reset. A reply in progress ends without
-       ``tlast``, and the transmit mux must take the reset as an abort. No reply
-       is sent afterwards for a frame that arrived before the reset.
+     - ``tvalid`` falls as soon as ``rst_core_n`` falls, without waiting for a
+       ``clk_core`` edge, and is low at every edge that comes a full cycle or
+       more after the fall. It stays low until the reply to a frame that
+       arrived after the reset, so no beat is transferred after ``rst_core_n``
+       rises, for a reset of any length down to the minimum. A reply in
+       progress ends without ``tlast``, and the transmit mux must take the reset
+       as an abort. No reply is sent afterwards for a frame that arrived before
+       the reset.
    * - table clear
      - After the reset each slice clears its table and all 512 records in 256
        cycles. Frames whose first beat reaches ``rx{p}`` less than 250
@@ -668,10 +673,12 @@ Core reset
        rises in the first ``clk_reg`` cycle after ``rst_core_n`` rises. An access
        that the core side had already answered can still end without
        ``reg_err`` up to 4 ``clk_reg`` cycles after ``rst_core_n`` falls. The
-       reset then undoes its effect. The
-       register side has seen the core leave reset at most 8 ``clk_reg`` cycles
-       after ``rst_core_n`` rises. A ``reg_req`` held high across the core reset is
-       never run. A core reset of any length, down to the minimum pulse, is seen.
+       reset then undoes its effect. The register side has seen the core leave
+       reset at most 8 ``clk_reg`` cycles after ``rst_core_n`` rises, or at most 9
+       after a reset that starts before the register side has seen the core
+       leave the previous one. A ``reg_req`` held high across the core reset is
+       never run. A core reset of any length, down to the minimum pulse, is
+       seen, and so is each of several resets in a row.
 
 Register reset
 --------------

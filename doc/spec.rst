@@ -630,9 +630,17 @@ side through a synchronizer:
 
 - The core side holds a reset flag from its reset until the register side has
   acknowledged it. It starts no command and raises no acknowledge until it has
-  seen that acknowledge rise and fall again. A core reset of any length thus
-  reaches the register side, which ends with an error any access that is
-  pending while it sees the flag.
+  seen that acknowledge rise and fall again. A reset that comes while the
+  acknowledge of the previous one is still high keeps the flag low until that
+  acknowledge has fallen and then raises it, because a flag raised at once
+  would be taken as already acknowledged and could end before the register side
+  saw it. A core reset of any length thus reaches the register side, which ends
+  with an error any access that is pending while it sees the flag or its
+  acknowledge.
+- The core side of the register port is reset from the synchronizer's output,
+  so it stops as soon as the pin falls and leaves reset with the slices. A
+  command is therefore never run after ``rst_core_n`` has fallen, where the
+  reset pipeline alone would let one run and be answered in its first cycles.
 - The register side holds a flush request (``reg_flush``) from its own reset.
   It raises it again when it ends with an error, because of a core reset, an
   access whose request it had already sent. The core side answers the flush only
@@ -666,12 +674,33 @@ waits for a poll that is outstanding.
 Reset distribution
 ------------------
 
-``rst_core_n`` goes through a two-flop synchronizer in ``clk_core`` and then
-through a registered reset pipeline of three spine stages to each slice's
-``rst_core_n`` pin, where the slice's input port register takes it. The reset
-thus reaches every slice with the same latency as the receive data, and the
-first beat after reset lines up with the reset's release in every slice.
-``rst_reg_n`` goes through a two-flop synchronizer in ``clk_reg``. In
+``rst_core_n`` goes through a two-flop synchronizer in ``clk_core`` whose flops
+the pin clears directly. The synchronized core reset is therefore asserted as
+soon as the pin falls and released at the second clock edge after it rises. It
+then goes through a registered reset pipeline of three spine stages to each
+slice's ``rst_core_n`` pin. Each receive stage takes its reset from the pipeline
+stage at its own place: the north-edge register from the synchronizer and the
+three spine stages from the three pipeline stages. A beat and the reset's
+release thus move down the spine together, and the first beat taken at the
+north edge after the release reaches each slice in the first cycle in which the
+slice acts on its inputs. The slice clears its input port registers from its
+``rst_core_n`` pin, not from its own registered reset, so it takes an input in
+the first cycle in which the pin is high again.
+
+The reply pipelines and the control logic leave reset one cycle after the
+slices' pins, in the same cycle as the slices' own logic, so no reply beat shown
+by a slice before its reset can be taken after the spine's reset has ended.
+The pipeline's reset reaches them four cycles after the synchronizer's, so the
+top output register also takes the synchronized reset itself. It is cleared by it, and an AND gate holds ``tx{p}_tvalid`` low from the
+moment the pin falls, so no beat of an aborted reply is transferred after the
+release, even after the minimum reset of two cycles. A synchronous clear alone
+would act only at the second edge of the reset and let a beat go at the edge at
+which a two-cycle reset has already ended.
+
+The timer does not follow the pin through the clear pins, as that assertion is
+asynchronous by design, but it times their recovery and removal against the
+pin's input delay, and it times the release from the synchronizer's clock.
+``rst_reg_n`` goes through a plain two-flop synchronizer in ``clk_reg``. In
 ``test_mode`` each synchronizer is bypassed and the reset is taken from its pin,
 so that the tester controls it. The core reset still passes through the reset
 pipeline in ``test_mode``.
@@ -1104,7 +1133,9 @@ the groups follow each other by nearest centroid and the flops of a group by
 nearest neighbour. ``SDFH`` has only an inverting output, which feeds the next
 flop's scan input, so the data inverts at every flop of a chain. The top's
 chains 128 to 166 hold its ``clk_core`` flops and chain 167 its ``clk_reg``
-flops. No chain ends on the first stage of a synchronizer.
+flops. No chain ends on the first stage of a synchronizer. The two flops of
+the core reset synchronizer have an asynchronous clear, which no scan flop of
+the kit has, so they stay out of the chains (section Reset distribution).
 
 In a slice the tree stage stitches the chains again once the tree is built,
 because most flops are ungated and the placement knows nothing of the leaf

@@ -72,9 +72,11 @@ module hre (
 
   logic              core_reset;
   logic              reg_reset;
+  logic [3:0][3:0]   rx_stage_reset;
   logic [3:0]        slice_reset_n;
   logic [3:0]        port_reset;
   logic              control_reset;
+  logic              regs_reset;
 
   logic [3:0][127:0] rx_pin_tdata;
   logic [3:0][15:0]  rx_pin_tkeep;
@@ -128,7 +130,7 @@ module hre (
   logic [31:0]       mgmt_rsp_rdata;
 
   // Synchronize the resets
-  hre_reset_sync u_core_reset_sync (
+  hre_reset_sync #(.CLEAR_AT_PIN(1'b1)) u_core_reset_sync (
     .clk        (clk_core),
     .reset_n_pin(rst_core_n),
     .test_mode  (test_mode),
@@ -145,10 +147,11 @@ module hre (
   // Distribute the core reset
   hre_reset_pipeline u_reset_pipeline (
     .clk          (clk_core),
-    .reset        (core_reset),
-    .slice_reset_n(slice_reset_n),
-    .port_reset   (port_reset),
-    .control_reset(control_reset)
+    .reset         (core_reset),
+    .rx_stage_reset(rx_stage_reset),
+    .slice_reset_n (slice_reset_n),
+    .port_reset    (port_reset),
+    .control_reset (control_reset)
   );
 
   // Gather the stream pins by port
@@ -201,7 +204,7 @@ module hre (
   for (genvar p = 0; p < 4; p++) begin : g_port
     hre_rx_path u_rx (
       .clk         (clk_core),
-      .reset       (port_reset[p]),
+      .stage_reset (rx_stage_reset[p]),
       .scan_en     (scan_en),
       .pin_tdata   (rx_pin_tdata[p]),
       .pin_tkeep   (rx_pin_tkeep[p]),
@@ -218,6 +221,7 @@ module hre (
     hre_tx_path u_tx (
       .clk         (clk_core),
       .reset       (port_reset[p]),
+      .early_reset (core_reset),
       .scan_en     (scan_en),
       .slice_tdata (slice_tx_tdata[p]),
       .slice_tkeep (slice_tx_tkeep[p]),
@@ -231,6 +235,11 @@ module hre (
       .pin_tready  (tx_pin_tready[p])
     );
   end
+
+  // Stop the register port's core side as soon as the reset is asserted
+  // The pipeline's reset reaches it only some cycles after the pin falls, and a command run in those
+  // cycles would be answered without an error. It leaves reset with the slices.
+  assign regs_reset = control_reset | core_reset;
 
   // Cross the register port
   hre_reg_cdc u_reg_cdc (
@@ -259,7 +268,7 @@ module hre (
 
   hre_core_regs u_core_regs (
     .clk            (clk_core),
-    .reset          (control_reset),
+    .reset          (regs_reset),
     .scan_en        (scan_en),
     .request        (request),
     .command_write  (command_write),

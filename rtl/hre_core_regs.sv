@@ -42,6 +42,8 @@ module hre_core_regs (
   logic        reg_flush_sync;
   logic        core_reset_ack_sync;
   logic        core_reset_wait;
+  logic        core_reset_pending;
+  logic        core_reset_stale;
   logic        armed;
   logic        link_idle;
   logic        request_new;
@@ -94,10 +96,19 @@ module hre_core_regs (
   );
 
   // Report this side's reset until the register side answers
+  // A reset that comes while the acknowledge of the previous one is still high keeps the flag low until that
+  // acknowledge falls, and then raises it anew. Raised at once, the flag would be cleared by the old acknowledge
+  // and could be too short for the register side to see.
+  assign core_reset_stale = (core_reset_wait | core_reset_pending) & core_reset_ack_sync;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      core_reset_flag <= 1'b1;
+      core_reset_flag <= ~core_reset_stale;
+      core_reset_pending <= core_reset_stale;
       core_reset_wait <= 1'b0;
+    end else if (core_reset_pending & ~core_reset_ack_sync) begin
+      core_reset_flag <= 1'b1;
+      core_reset_pending <= 1'b0;
     end else if (core_reset_flag & core_reset_ack_sync) begin
       core_reset_flag <= 1'b0;
       core_reset_wait <= 1'b1;
@@ -119,7 +130,7 @@ module hre_core_regs (
 
   // Take a request only after seeing it low since reset
   // A request still high from before the reset is answered with an error and never run.
-  assign link_idle = ~core_reset_flag & ~core_reset_wait;
+  assign link_idle = ~core_reset_flag & ~core_reset_wait & ~core_reset_pending;
   assign request_new = request_sync & (state == IDLE) & ~acknowledge & link_idle;
   assign start = request_new & armed;
   assign refuse = request_new & ~armed;

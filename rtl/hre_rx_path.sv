@@ -2,7 +2,7 @@
 
 module hre_rx_path (
   input  logic         clk,
-  input  logic         reset,
+  input  logic [3:0]   stage_reset,
   input  logic         scan_en,
 
   input  logic [127:0] pin_tdata,
@@ -34,7 +34,7 @@ module hre_rx_path (
   // Capture at the north edge
   hre_rx_stage #(.WIDTH(WIDTH)) u_input (
     .clk      (clk),
-    .reset    (reset),
+    .reset    (stage_reset[0]),
     .scan_en  (scan_en),
     .in_valid (pin_tvalid),
     .in_data  (pin_beat),
@@ -45,7 +45,7 @@ module hre_rx_path (
   // Carry along the spine
   hre_rx_stage #(.WIDTH(WIDTH)) u_stage1 (
     .clk      (clk),
-    .reset    (reset),
+    .reset    (stage_reset[1]),
     .scan_en  (scan_en),
     .in_valid (input_valid),
     .in_data  (input_beat),
@@ -55,7 +55,7 @@ module hre_rx_path (
 
   hre_rx_stage #(.WIDTH(WIDTH)) u_stage2 (
     .clk      (clk),
-    .reset    (reset),
+    .reset    (stage_reset[2]),
     .scan_en  (scan_en),
     .in_valid (stage1_valid),
     .in_data  (stage1_beat),
@@ -65,7 +65,7 @@ module hre_rx_path (
 
   hre_rx_stage #(.WIDTH(WIDTH)) u_stage3 (
     .clk      (clk),
-    .reset    (reset),
+    .reset    (stage_reset[3]),
     .scan_en  (scan_en),
     .in_valid (stage2_valid),
     .in_data  (stage2_beat),

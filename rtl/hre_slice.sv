@@ -63,8 +63,11 @@ module hre_slice
   logic [31:0]  mgmt_wdata;
   logic         mgmt_in_clk;
 
+  // Clear the valid registers from the pin, not from rst
+  // rst is the pin one cycle late, so clearing from it would drop an input that arrives in the first
+  // cycle after the reset, while the logic behind it has already left reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (!rst_core_n) begin
       beat_valid <= 1'b0;
       tx_ready_q <= 1'b0;
       mgmt_valid <= 1'b0;

@@ -5,6 +5,7 @@ module hre_tx_output #(
 ) (
   input  logic             clk,
   input  logic             reset,
+  input  logic             early_reset,
   input  logic             scan_en,
 
   input  logic             in_valid,
@@ -17,6 +18,7 @@ module hre_tx_output #(
 );
 
   logic load;
+  logic valid;
   logic data_enable;
   logic data_clk;
 
@@ -38,11 +40,16 @@ module hre_tx_output #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      pin_valid <= 1'b0;
+    if (reset | early_reset) begin
+      valid <= 1'b0;
     end else if (load) begin
-      pin_valid <= in_valid;
+      valid <= in_valid;
     end
   end
+
+  // Drop tvalid as soon as the core reset is asserted
+  // The reset pipeline clears the register only some cycles later, and a beat taken in those cycles
+  // would reach the transmit mux after the reset has ended.
+  assign pin_valid = valid & ~early_reset;
 
 endmodule

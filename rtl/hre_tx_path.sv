@@ -3,6 +3,7 @@
 module hre_tx_path (
   input  logic         clk,
   input  logic         reset,
+  input  logic         early_reset,
   input  logic         scan_en,
 
   input  logic [127:0] slice_tdata,
@@ -74,15 +75,16 @@ module hre_tx_path (
 
   // Drive the north edge
   hre_tx_output #(.WIDTH(WIDTH)) u_output (
-    .clk      (clk),
-    .reset    (reset),
-    .scan_en  (scan_en),
-    .in_valid (skid2_valid),
-    .in_data  (skid2_beat),
-    .in_ready (skid2_ready),
-    .pin_valid(pin_tvalid),
-    .pin_data (pin_beat),
-    .pin_ready(pin_tready)
+    .clk        (clk),
+    .reset      (reset),
+    .early_reset(early_reset),
+    .scan_en    (scan_en),
+    .in_valid   (skid2_valid),
+    .in_data    (skid2_beat),
+    .in_ready   (skid2_ready),
+    .pin_valid  (pin_tvalid),
+    .pin_data   (pin_beat),
+    .pin_ready  (pin_tready)
   );
 
   assign pin_tdata = pin_beat[127:0];
