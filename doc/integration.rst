@@ -609,25 +609,36 @@ Changes in release 1.4
 ======================
 
 Release 1.4 is not released yet. The views and figures in these notes are still
-release 1.3's, and ``main`` builds release 1.4's work in progress (slice run
-S10c, no top yet). For the chip it will change the following:
+release 1.3's. ``main`` builds slice run S11 and top run T20, which both pass
+sign-off, and for the chip they change the following:
 
 - Each SRAM macro of a slice is clocked through a clock gate enabled by its
   chip enable (*grenadine-hre specification*, section Memories). The function
   and the register map are unchanged. A slice's power on the workload falls
-  from 49.85 mW to 24.55 mW at TT by sign-off's figure, SRAM estimates
-  included, so the block's from 201.9 mW to about 101 mW.
-- The slice's registers sit 259.3 ps (SS), 192.6 ps (TT) and 154.6 ps (FF)
-  after its ``clk_core`` pin on average in S10c's views, against 277.5, 206.4
-  and 165.9 ps in release 1.3, from 203.2 to 340.4 ps at SS.
+  from 49.85 mW to 24.57 mW at TT by sign-off's figure, SRAM estimates
+  included, and the block's from 201.9 mW to 101.0 mW.
+- The slice's registers sit 264.6 ps (SS), 196.8 ps (TT) and 158.1 ps (FF)
+  after its ``clk_core`` pin on average in S11's views, against 277.5, 206.4
+  and 165.9 ps in release 1.3, from 195.0 to 332.1 ps at SS.
 - The slice's chains are stitched again on its clock tree. Each still runs
   from ``scan_in[i]`` to ``scan_out[i]``, now with 231 or 232 flops, and the
   scan description of the hand-off gives the new order.
 - The top's stream registers are clocked ahead of the top's mean arrival, within
   sign-off's port window, and the top's ``scan_en`` reaches every slice pin
   through a buffer tree of its own.
+- ``tx{p}_tvalid`` falls as soon as ``rst_core_n`` falls, through the core reset
+  synchronizer's clear, at most 489.7 ps later at SS in T20, and no beat of an
+  aborted reply is offered after the reset (*grenadine-hre interface*, section
+  Core reset). The two flops of that synchronizer have an asynchronous clear
+  and are not on a scan chain, so the top's chains hold 37,874 flops.
+- A slice takes an input in the first cycle in which its ``rst_core_n`` is high
+  again, and the spine passes the beats that follow a core reset to the slices,
+  so frames that start right after the reset are counted in ``DROP_BUSY``.
+- The register side sees each of several core resets in a row. After a reset
+  that starts while the register side is still answering the previous one, it
+  can take up to 9 ``clk_reg`` cycles to see the core leave reset.
 - The pins, their order and shapes, and both outlines stay those of release
-  1.1. The pin check of release 1.4 has not run yet.
+  1.1, by the pin check on S11 and T20.
 
 
 Limits and open points

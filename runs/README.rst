@@ -416,6 +416,36 @@ table.
      - 0
      - 38,136, 5,905.9
      - `Release 1.4`_
+   * - S11
+     - hre_slice
+     - S10c's flow on the RTL with the core-reset mends; SIGNOFF PASS with ``--record`` (28 checks), 1,382 hold cells
+     - +7.0 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0
+     - 38,669, 5,956.6
+     - `Core reset`_
+   * - T20a
+     - hre
+     - trial on S11's views with the first three core-reset mends; routed with no violation, flat timing with S11 passes (+17.13, +6.72 ps)
+     - +16.3 (flow)
+     - 0
+     - +5.7 (flow)
+     - 0
+     - 0
+     - 31,044
+     - `Core reset`_
+   * - T20
+     - hre
+     - on S11's views with every core-reset mend; SIGNOFF PASS with ``--record`` (29 checks), flat timing with S11 passes (+51.69, +7.42 ps), 1,395 hold cells
+     - +30.3 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 0
+     - 0
+     - 30,700, 5,075.9
+     - `Core reset`_
 
 .. _First placements: 2026-12-22-first-placements.rst
 .. _Slice back end: 2026-12-22-slice-back-end.rst
@@ -426,3 +456,4 @@ table.
 .. _ECO echo_ttl: 2026-12-24-eco-echo-ttl.rst
 .. _Release 1.3: 2026-12-25-release-1.3.rst
 .. _Release 1.4: 2026-12-26-release-1.4.rst
+.. _Core reset: 2026-12-26-core-reset.rst

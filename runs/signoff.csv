@@ -13,19 +13,19 @@ hre,bench_throttle_cycles_per_reply,7
 hre,bench_throttle_drops_no_resource,0
 hre,bench_traffic_end_ns,16188.8
 hre,bench_traffic_start_ns,15175.1
-hre,cell_area_um2,5062.95
+hre,cell_area_um2,5075.87
 hre,core_area_um2,146139
 hre,die_area_um2,148358
 hre,excepted_endpoints,756
 hre,exceptions,8
-hre,hold_slack_ns,0.004262
+hre,hold_slack_ns,0.008144
 hre,max_delays_ns,8.94118
 hre,period_ns,0.94118
-hre,power_mw,201.942
-hre,setup_slack_ns,0.018722
-hre,synth_cells,21928
-hre,timed_endpoints,44983
-hre,wire_length_um,474731
+hre,power_mw,101.024
+hre,setup_slack_ns,0.030309
+hre,synth_cells,22134
+hre,timed_endpoints,44986
+hre,wire_length_um,478457
 hre_echo_ttl,bench_cycles,21381
 hre_echo_ttl,bench_cycles_per_reply,7
 hre_echo_ttl,bench_drops_no_resource,0
@@ -67,18 +67,18 @@ hre_slice,bench_throttle_cycles_per_reply,7
 hre_slice,bench_throttle_drops_no_resource,0
 hre_slice,bench_traffic_end_ns,16188.8
 hre_slice,bench_traffic_start_ns,15175.1
-hre_slice,cell_area_um2,5905.95
+hre_slice,cell_area_um2,5956.59
 hre_slice,core_area_um2,28844.6
 hre_slice,die_area_um2,29811.3
 hre_slice,excepted_endpoints,0
 hre_slice,exceptions,2
-hre_slice,hold_slack_ns,0.001772
+hre_slice,hold_slack_ns,0.010069
 hre_slice,period_ns,0.94118
-hre_slice,power_mw,24.5517
-hre_slice,setup_slack_ns,0.0103
-hre_slice,synth_cells,34354
+hre_slice,power_mw,24.5652
+hre_slice,setup_slack_ns,0.007013
+hre_slice,synth_cells,34698
 hre_slice,timed_endpoints,39825
-hre_slice,wire_length_um,330745
+hre_slice,wire_length_um,334244
 hre_slice_echo_ttl,bench_cycles,21381
 hre_slice_echo_ttl,bench_cycles_per_reply,7
 hre_slice_echo_ttl,bench_drops_no_resource,0

@@ -11,34 +11,36 @@ holds the register port with its clock-domain crossing. Each slice holds nine
 SRAM macros: four cuckoo-table banks, four host-record memories and a frame
 buffer.
 
-![Routed top level: four slices around the spine, with the sensor keep-out at its center](doc/pictures/hre_final.png)
+![Routed top level: four slices around the spine, with the sensor keep-out at its center](doc/pictures/hre_T20.png)
 
-The picture shows the routed top level of run T18 (release 1.3): the four
-slices west and east of the spine, the slices on the east turned MY, and the
-sensor keep-out at the spine's center.
+The picture shows the routed top level of run T20, which `main` builds: the
+four slices west and east of the spine, the slices on the east turned MY, and
+the sensor keep-out at the spine's center.
 
 ## Status
 
-Release 1.4 is in progress on `main` and is not signed off: it is release
-1.3's function with hold cells, clock trees and power recovered at their
-causes (run record *Release 1.4*). Each SRAM macro is now clocked through a
-clock gate enabled by its chip enable, which brings a slice's power on the
-workload from 49.85 mW (S9) to 24.55 mW (S10b) by sign-off's figure, the SRAM
-estimates included. The slice's hold repair aims 4 ps above hold instead of
-14 ps, derived from what S9 lost between global route and sign-off, the
-delay cells serve the input ports too, the SRAM gates are hung on the tree by
-the hold their inputs need, and the chains are stitched again on the built
-tree, so S10b carries 1,146 hold cells against S9's 3,924. The top's scan
-enable is a clustered tree, each top chain ends near its pin, and the stream
-registers are clocked ahead of the mean within the port window. Slice run
-S10b passes every sign-off check but one clock pin's slew at TT (65.6 ps
-against 60 ps). Run S10c, which `main` builds, mends it at the tree stage and
-gives SIGNOFF PASS with `--record` (28 checks) and with `--release` (29), whose slice figures
-`runs/signoff.csv` now holds. No top is built on S10c's views yet, so the
-release is not signed off. The top's trial T19a misses the release's hold-cell targets, and top run
-T19 on S10b's views stopped at detailed route. The pending list and the run
-record give the figures. Release 1.3 below is the signed-off
-release, rebuilt from its tag.
+`main` builds slice run S11 and top run T20. Both give SIGNOFF PASS with
+`--record` (28 checks at the slice, 29 at the top), and flat timing across
+both levels passes every mode and corner (setup +51.69 ps, hold +7.42 ps).
+They carry release 1.3's function with two groups of changes. The first is the
+release 1.4 work done so far (run record *Release 1.4*): each SRAM macro is
+clocked through a clock gate enabled by its chip enable, which halves a
+slice's power on the workload (49.85 mW in S9, 24.57 mW in S11, SRAM
+estimates included), the slice's hold repair aims 4 ps above hold with delay
+cells and chains stitched again on the built tree, and the top's scan enable
+is a clustered tree with the stream registers clocked ahead of the mean. The
+second mends five faults at the edges of a core reset (run record *Core reset
+at the ports*). A slice now takes an input in the first cycle after its
+reset, the spine releases its receive stages with the data so that frames
+right after a core reset are counted, `tx{p}_tvalid` falls as soon as
+`rst_core_n` falls, each of several core resets in a row reaches the register
+side, and `make handoff` names each database's run from its checksums.
+
+This state is not a release. Release 1.4's targets for the top's hold cells
+are missed (1,395 against 1,000, and 674 on the stream inputs against 600),
+and stay listed in `signoff/pending`. No `--release` run, hand-off, clean
+rebuild or tag has been made of S11 and T20. Release 1.3 below is the
+signed-off release, rebuilt from its tag.
 
 Release 1.3 (tag `v1.3`) is release 1.1's design with the change `echo_ttl`
 in the RTL: echo replies leave with TTL and hop limit 64 and an updated IPv4
@@ -68,7 +70,7 @@ configuration. What stays open is listed under Limits and open points.
 | 1.1 | `v1.1` | frozen RTL | S8, T17 | SIGNOFF PASS at both levels (27 and 28 checks) | +15.10 ps, +6.83 ps | signed off |
 | 1.2 | `v1.2` | 1.1 with the ECO `echo_ttl` on S8's routed database | E4, T17 | SIGNOFF OPEN at both levels: the equivalence check leaves one register undecided, a tool fault for which an own proof stands in | +5.65 ps, +6.37 ps | not signed off |
 | 1.3 | `v1.3` | `echo_ttl` in the RTL | S9, T18 | SIGNOFF PASS at both levels (28 and 29 checks; 29 and 30 with `--release`) | +8.95 ps, +4.26 ps | signed off; rebuilt by `make signoff` in a clean checkout of `v1.3` with equal layouts, netlists, views and figures |
-| 1.4 | none yet | 1.3 with SRAM clock gates, hold, clock-tree and power recovery | S10c, no top yet | slice S10c: SIGNOFF PASS (28 checks; 29 with `--release`); the top not judged | not run | in progress on `main`, not signed off |
+| 1.4 | none yet | 1.3 with SRAM clock gates, hold and clock-tree recovery so far, and the core-reset mends | S11, T20 | SIGNOFF PASS at both levels (28 and 29 checks); `--release` not run | +51.69 ps, +7.42 ps | in progress on `main`, not released: the top's hold-cell targets are missed |
 
 Each release is rebuilt from its tag: check the tag out, put the locked limits
 beside the checkout, and run `make signoff`. At `v1.1` that builds S8 and T17,
@@ -101,10 +103,14 @@ the table does not record, a top that is not recorded with that slice, and a
 
 The RTL is frozen at the merge of `echo_ttl`, commit `ed22e74` (`rtl/` and
 `sim/`): any later change to them needs a reason from a report, a review or a
-failing test. Release 1.4 changes the three SRAM wrappers only (commit
+failing test. Release 1.4 changes the three SRAM wrappers (commit
 `d1deeff`), because sign-off's power table of S9 gave the macros' clock pins
-25.7 of the slice's 30.9 mW of Liberty power. `signoff/pending` holds one row of the project's own,
-`bench_mutants`. The run records are under `runs/`, the hand-off is described
+25.7 of the slice's 30.9 mW of Liberty power. The core-reset mends (commit
+`0dbaefb`) change the slice's input port registers, the reset synchronizer and
+pipeline, the receive and reply paths of the spine and the register port's
+core side, each for a bench run that failed before it. `signoff/pending` holds
+three rows of the project's own: `bench_mutants`, `hold_cells_top` and
+`hold_cells_stream`. The run records are under `runs/`, the hand-off is described
 in the *grenadine-hre integration notes*, and the limits and open points are
 listed below the targets.
 
@@ -148,30 +154,43 @@ synthesis (planned 14,000) and 30,739 when routed. The reasons for the growth
 over the plan are in the run record *First synthesis and the context count*
 under `runs/`.
 
-### Release 1.4 so far
+### S11 and T20 on main
 
-These figures come from slice run S10b and top trial T19a (on S10's views and
-T18's floorplan), and from `signoff run --record` on S10b and
-`checks/hold_cells`, in the working build of commit `0f6eba0`. No top of
-release 1.4 has been signed off.
+These figures come from slice run S11 and top run T20, from `signoff run
+--record` on them and from the project's own checks on them, in the working
+build of commit `af7e516` with the records that followed it (run record *Core
+reset at the ports*).
 
-| target of release 1.4 | limit | measured | from |
+| target | limit | measured | from |
 |---|---|---|---|
-| slice power, `test=workload` at TT | at most 48.0 mW | 24.55 mW (S9 49.85) | sign-off of S10b |
-| top power with four slices | at most 194.5 mW | not measured; about 101 mW from S10b and T18's own 2.54 mW | |
-| hold cells in a slice | at most 2,000 | 1,146 (S9 3,924) | `checks/hold_cells` method on S10b |
-| hold cells in the top | at most 1,000 | 1,769 (T18 2,037), missed | T19a |
-| hold cells on the stream inputs | at most 600 | 835 (T18 1,460), missed | T19a |
-| slice hold at FF, alone | no worse than +0.5 ps | +1.4 ps | sign-off of S10b |
-| slice setup at SS | positive in every mode | +13.8 ps | sign-off of S10b |
-| slice sign-off | SIGNOFF PASS | S10c: SIGNOFF PASS, 28 checks (S10b failed on one clock pin's slew at TT, 65.6 ps of 60) | sign-off of S10b and S10c |
-| slice register latency, SS / TT / FF | shorter than release 1.3's | 260.3 / 193.4 / 155.3 ps (277.5 / 206.4 / 165.9) | S10b's views |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/hre_slice.toml --record`, S11 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff run signoff/hre.toml --record`, T20 |
+| slice setup at SS, hold at FF | no violation; hold no worse than +0.5 ps (release 1.4) | +7.0 ps, +10.1 ps | S11 |
+| top setup at SS, hold at FF | no violation; hold no worse than +4.3 ps (release 1.4) | +30.3 ps, +8.1 ps | T20 |
+| flat timing across both levels, func and shift, SS / TT / FF | no violation; hold no worse than +4.26 ps (release 1.4) | setup +51.69 ps (func SS), hold +7.42 ps (func FF), 9,905 checks pass | `make flat-timing` on T20 with S11 |
+| port budgets in flat timing | every port within its share | 2,039 of 2,039 ports; worst slice port `tx_tvalid`, 508.3 of 564.7 ps outside | `make budgets`, `runs/2026-12-26-budgets-T20-S11.tsv` |
+| top port-register skew, SS / TT / FF | at most 47.1 ps | 45.0 / 38.6 / 35.3 ps, 1,254 registers | T20 |
+| clock-pin slew at TT | at most 60 ps | slice 50.4 ps, top 26.3 ps | S11 and T20 |
+| static IR drop, worst rail | slice 1.0%, top 2.0%, 3.0% in all | 0.687%, 0.884%, 1.571% | `checks/ir_split` |
+| power on the workload at TT | at most 48.0 mW a slice, 194.5 mW in all (release 1.4) | 24.57 mW, 101.02 mW | S11 and T20, `checks/power_groups` |
+| hold cells | at most 2,000 a slice, 1,000 in the top, 600 on the stream inputs (release 1.4) | 1,382; 1,395, missed; 674, missed | `checks/hold_cells` |
+| SLVT share | at most 32% of cells | 8.02% (slice), 2.27% (top), 7.07% overall | `checks/slvt` |
+| slice pins, pin order and outline | those of release 1.1 | equal | `checks/pins/against_release.sh` with `RELEASE_TAG=b3d268f`, as this checkout holds no tags |
+| scan chains | at most 250 flops | 168 chains, longest 232, 37,874 flops, every chain shifts; the reset synchronizer's two flops stay out | `checks/scanshift`, `checks/floorplan` |
+| `scan_en` in shift | within its budget and design rules | slice tree 588 cells, top tree 595 cells, last slice pin 5,974.8 ps after the edge at SS, 2,835.8 ps to spare | `make scan-enable` |
+| `tvalid` low after `rst_core_n` falls | within one `clk_core` cycle | at most 489.7 ps at SS | a session of OpenSTA on T20, run record *Core reset at the ports* |
+| line and branch coverage, mutants | at least 90%; 85% and 70% | slice 98.4%, 97.4%, 93.3%, 95.0%; top 98.2%, 97.0%, 86.7%, 90.0% | S11 and T20 |
+| four-state reset check, spine latency | no unknown control output; 4 cycles | 224 checks pass; 4 and 4 on all ports | `checks/fourstate`, `checks/latency` |
 
 ### Limits and open points
 
-These points describe release 1.3 as it was signed off. Release 1.4's state is
-given in the section above, in the run record *Release 1.4* and in
-`signoff/pending`.
+These points describe release 1.3 as it was signed off. The state of `main`
+is given in the section above, in the run records *Release 1.4* and *Core
+reset at the ports* and in `signoff/pending`.
+
+- The new core-reset runs of the bench (`tb/run.sh`) are not in sign-off's
+  bench lists, which take at most 12 runs and are full. Sign-off's gatesim and
+  mutants groups therefore do not run them.
 
 - The SRAMs are the kit's fakeram macros: abstracts and timing views
   without a layout, so they stand as empty cells in both GDS files, and their
