@@ -57,6 +57,7 @@ step "pins and outline against release 1.1" bash checks/pins/against_release.sh
 step "scan enable in shift, slice" env LEVEL=hre_slice bash checks/scan_enable/run.sh
 step "scan enable in shift, top" env LEVEL=hre bash checks/scan_enable/run.sh
 step "flat timing" env INPUTS=final bash checks/flat_timing/run.sh
+step "tvalid after the core reset" bash checks/reset_assert/run.sh
 step "port budgets" env SOURCE="top ${TOP_RUN:-unnamed}, slice ${SLICE_RUN:-unnamed}" bash checks/budgets/run.sh
 step "SLVT share" env INPUTS=final bash checks/slvt/run.sh
 step "IR-drop split" env REPORT_SLICE=build/signoff/hre_slice/report.json REPORT_TOP=build/signoff/hre/report.json \

@@ -604,3 +604,88 @@ the findings is fixed yet, and the top of release 1.4 is not signed off.
      - low
      - Open. Stitch the early registers together.
      - none yet; shift hold on a release 1.4 top
+
+Review of the core reset plan
+-----------------------------
+
+The mends of five faults at the edges of a core reset change the section Reset
+distribution of the *grenadine-hre specification*: the core reset
+synchronizer is cleared by the pin, each receive stage takes the pipeline stage
+at its place, the top output register and ``tx{p}_tvalid`` take the
+synchronized reset, and the register port's core side is reset from the
+synchronizer too. That section, the sections Receive and reply pipelines,
+Management path and register crossing and Test and clock gating, and the
+interface's sections on resets were reviewed against the requirements alone,
+after runs S11 and T20. The reviewer worked the minimum reset at its worst
+phase, resets in a row, accesses in each phase of the handshake, scan and
+timing through them. The figures recomputed and found sound are the two-cycle
+pulse clearing both synchronizer flops, the receive stages' release in step
+with the data, the reply stages' release with the slices' logic, the clear
+within the 250 and 300 cycle bounds, the 4 ``clk_reg`` cycles for an answer in
+flight, the 8 and 9 cycle bounds for the register side, the register reset's
+three cycles and the chain capacities.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 29 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - RR-1
+     - As written, the top output register takes only the synchronized reset,
+       which is released at the second edge after the pin rises, four cycles
+       before the reply stage behind it. After a two-cycle reset it loads that
+       stage's beat of the aborted reply and sends it.
+     - high
+     - The register is cleared while either the synchronized or the
+       pipeline's reset is asserted, as in the RTL. They overlap, so it stays
+       clear until the reply stages are released. The plan now says so.
+     - bench run ``tx_reset_abort`` (resets of 2 to 7 cycles at four phases,
+       replies in flight on all ports); T20
+   * - RR-2
+     - The clock gate rule names one reset per domain, while the spine now has
+       five. A gate that ORs the wrong one keeps its group from seeing its own
+       reset.
+     - medium
+     - Each gate's enable is ORed with the reset of its unit: the receive
+       stages with their own stage's reset, the reply path with its own, the
+       register port's core side with its combined reset. The plan now says so.
+     - bench runs ``rx_after_reset``, ``tx_reset_abort``, ``reg_reset_twice``
+   * - RR-3
+     - As written, the reset flag could be acknowledged and fall during a long
+       core reset, so an access started later in the reset ends without an
+       error and waits for a core that never arms it.
+     - medium
+     - Through its reset the core side holds the flag high, or low and
+       pending while an old acknowledge is still high, and only an
+       acknowledge after the reset lowers it. The plan now says so.
+     - bench run ``reg_reset_twice`` (first resets of 2 to 20 cycles)
+   * - RR-4
+     - If the synchronized reset cleared the held read data and error, a read
+       answered just before the fall would be taken as zeros.
+     - medium
+     - No change. The held result has no reset and its gate leaves the reset
+       out (section Crossings, which the review did not get).
+     - bench runs ``reset_core`` and ``reg_reset_twice``
+   * - RR-5
+     - The promise that ``tvalid`` is low one cycle after the fall rests on a
+       path from the pin through the clear pins that the timer leaves out.
+     - medium
+     - ``checks/reset_assert`` times that path at SS, TT and FF with the clear
+       arcs enabled and the late derates, against one period, and fails on a
+       100 ps limit.
+     - ``checks/reset_assert`` on T20: at most 489.7 ps at SS
+   * - RR-6
+     - Wording: a command could still start at the first edge after a fall
+       just before it; the scan text said every flop maps to ``DFFHQN``; the
+       first beat after the release reaches a slice one cycle after the slice
+       starts acting on its inputs, not in that cycle.
+     - low
+     - The plan's sentences are corrected. The clear pins' recovery and
+       removal stay timed against the pin's input delay, and the release
+       through the AND gate as an output path, both with the reason given in
+       the plan.
+     - T20 sign-off and flat timing (group ``asynchronous`` +323.1 ps)

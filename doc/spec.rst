@@ -628,8 +628,8 @@ through a two-flop ``hre_sync``. The register side raises its request only while
 it sees the acknowledge low. Each side's reset state also crosses to the other
 side through a synchronizer:
 
-- The core side holds a reset flag from its reset until the register side has
-  acknowledged it. It starts no command and raises no acknowledge until it has
+- The core side holds a reset flag through its reset and until the register
+  side has acknowledged it after the reset has ended. It starts no command and raises no acknowledge until it has
   seen that acknowledge rise and fall again. A reset that comes while the
   acknowledge of the previous one is still high keeps the flag low until that
   acknowledge has fallen and then raises it, because a flag raised at once
@@ -638,9 +638,9 @@ side through a synchronizer:
   with an error any access that is pending while it sees the flag or its
   acknowledge.
 - The core side of the register port is reset from the synchronizer's output,
-  so it stops as soon as the pin falls and leaves reset with the slices. A
-  command is therefore never run after ``rst_core_n`` has fallen, where the
-  reset pipeline alone would let one run and be answered in its first cycles.
+  so it stops at the first clock edge after the pin falls and leaves reset with
+  the slices. The reset pipeline alone would let a command start and be
+  answered in its first cycles.
 - The register side holds a flush request (``reg_flush``) from its own reset.
   It raises it again when it ends with an error, because of a core reset, an
   access whose request it had already sent. The core side answers the flush only
@@ -681,32 +681,43 @@ then goes through a registered reset pipeline of three spine stages to each
 slice's ``rst_core_n`` pin. Each receive stage takes its reset from the pipeline
 stage at its own place: the north-edge register from the synchronizer and the
 three spine stages from the three pipeline stages. A beat and the reset's
-release thus move down the spine together, and the first beat taken at the
-north edge after the release reaches each slice in the first cycle in which the
-slice acts on its inputs. The slice clears its input port registers from its
-``rst_core_n`` pin, not from its own registered reset, so it takes an input in
-the first cycle in which the pin is high again.
+release thus move down the spine together. The slice's input port register is
+released one cycle before the first beat taken at the north edge after the
+release reaches it, so that beat is the second that the slice acts on, and no
+beat after the release is lost. The slice clears its input port registers from
+its ``rst_core_n`` pin, not from its own registered reset, so it takes an input
+in the first cycle in which the pin is high again.
 
 The reply pipelines and the control logic leave reset one cycle after the
 slices' pins, in the same cycle as the slices' own logic, so no reply beat shown
 by a slice before its reset can be taken after the spine's reset has ended.
 The pipeline's reset reaches them four cycles after the synchronizer's, so the
-top output register also takes the synchronized reset itself. It is cleared by it, and an AND gate holds ``tx{p}_tvalid`` low from the
-moment the pin falls, so no beat of an aborted reply is transferred after the
-release, even after the minimum reset of two cycles. A synchronous clear alone
-would act only at the second edge of the reset and let a beat go at the edge at
-which a two-cycle reset has already ended.
+top output register is cleared while either the synchronized reset or the
+pipeline's reset is asserted. The two overlap, so it stays clear from the
+pin's fall until the reply stages behind it are released. An AND gate also
+holds ``tx{p}_tvalid`` low from the moment the pin falls, so no beat of an
+aborted reply is transferred after the release, even after the minimum reset
+of two cycles. A synchronous clear alone would act only at the second edge of
+the reset and let a beat go at the edge at which a two-cycle reset has already
+ended. ``checks/reset_assert`` times the path from the pin's fall to ``tvalid``
+low on the final top, which sign-off's timer leaves out, against one
+``clk_core`` period.
 
 The timer does not follow the pin through the clear pins, as that assertion is
-asynchronous by design, but it times their recovery and removal against the
-pin's input delay, and it times the release from the synchronizer's clock.
+asynchronous by design. It times the clear pins' recovery and removal against
+the input delay that the SDC gives ``rst_core_n``, which models a release in
+step with ``clk_core``; at any other phase the first flop can go metastable at
+the release, which the second flop resolves, since its input is still low then.
+The release through the AND gate is timed as an output path. The register
+port's core side takes the synchronized reset too, so that no command is
+started after the first ``clk_core`` edge that follows the pin's fall.
 ``rst_reg_n`` goes through a plain two-flop synchronizer in ``clk_reg``. In
 ``test_mode`` each synchronizer is bypassed and the reset is taken from its pin,
 so that the tester controls it. The core reset still passes through the reset
 pipeline in ``test_mode``.
 
 A clock gate would keep a gated register from seeing a synchronous reset, so
-every gate's enable is ORed with the reset of its domain (section Test and clock
+every gate's enable is ORed with the reset of its unit (section Test and clock
 gating).
 
 
@@ -1125,9 +1136,9 @@ lockup latch is needed.
      - ``scan_in[167:128]`` and ``scan_out[167:128]``
 
 The scan ports stand in the RTL with their outputs tied low, so that the RTL and
-the LEF agree, and the flow connects them. Synthesis maps every flop to
-``DFFHQN``, and the flow swaps each for the ``SDFH`` of the same size and
-threshold voltage, then stitches the chains after global placement, at both
+the LEF agree, and the flow connects them. Synthesis maps every flop but the
+two of the core reset synchronizer to ``DFFHQN``, and the flow swaps each for
+the ``SDFH`` of the same size and threshold voltage, then stitches the chains after global placement, at both
 levels: each clock domain's flops are grouped by the clock gate behind them,
 the groups follow each other by nearest centroid and the flops of a group by
 nearest neighbour. ``SDFH`` has only an inverting output, which feeds the next
@@ -1164,7 +1175,7 @@ pins, and the worst setup and hold slack of the ``scan_en`` paths.
 
 Every register group with an enable and more than about 16 bits gets a clock
 gate through ``hre_clock_gate`` (``ICGx1_ASAP7_75t_R``). Its enable is the group's
-enable ORed with the domain's reset, because a gated register would otherwise
+enable ORed with the reset of its unit, because a gated register would otherwise
 miss a synchronous reset, and its test enable is ``scan_en``, so that every gate
 is open while shifting. The held data of the register crossing is the one
 exception (section Crossings). Each SRAM macro's clock has a gate of its own as

@@ -125,11 +125,12 @@ top with every mend.
      - +29.9, +7.8
      - 33 min
 
-The time from the fall of ``rst_core_n`` to ``tvalid`` low was read in a
-session of OpenSTA on T20 with ``sta_preset_clear_arcs_enabled`` set and 5%
-late derates, because the timer leaves that path out otherwise. It is at most
-489.7 ps at SS, 380.0 ps at TT and 319.3 ps at FF, over the four ports, so
-``tvalid`` is low at every edge a cycle or more after the fall::
+The time from the fall of ``rst_core_n`` to ``tvalid`` low is timed by
+``checks/reset_assert``, a session of OpenSTA a corner on T20 with
+``sta_preset_clear_arcs_enabled`` set and 5% late derates, because the timer
+leaves that path out otherwise. It is at most 489.7 ps at SS, 380.0 ps at TT
+and 319.3 ps at FF, over the four ports, so ``tvalid`` is low at every edge a
+cycle or more after the fall. The check fails on a 100 ps limit::
 
     Startpoint: rst_core_n (input port)
     Endpoint: tx3_tvalid (output port)
@@ -202,7 +203,12 @@ What failed or went unchecked
   ``RELEASE_TAG=b3d268f``, the commit that holds release 1.1's pin tables (runs
   T17 and S8). It passed: both pin tables and the slice outline are equal.
 - The 9-cycle bound for a reset inside the previous handshake rests on the
-  derivation and the sweep above, not on a formal proof. The time to
-  ``tvalid`` low rests on one session of OpenSTA, not on a check.
+  derivation and the sweep above, not on a formal proof.
+- A review of the changed reset plan against the requirements found six
+  points (*grenadine-hre design review*, section Review of the core reset
+  plan). The RTL already met the two that would have failed at the pins, the
+  top output register's release and the flag through a long reset, and the
+  plan's wording was corrected for them and for three more. The fifth point,
+  the untimed path to ``tvalid``, led to ``checks/reset_assert``.
 - ``signoff run --release``, ``make handoff`` and a clean ``make signoff`` were
   not run on S11 and T20.

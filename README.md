@@ -178,7 +178,7 @@ reset at the ports*).
 | slice pins, pin order and outline | those of release 1.1 | equal | `checks/pins/against_release.sh` with `RELEASE_TAG=b3d268f`, as this checkout holds no tags |
 | scan chains | at most 250 flops | 168 chains, longest 232, 37,874 flops, every chain shifts; the reset synchronizer's two flops stay out | `checks/scanshift`, `checks/floorplan` |
 | `scan_en` in shift | within its budget and design rules | slice tree 588 cells, top tree 595 cells, last slice pin 5,974.8 ps after the edge at SS, 2,835.8 ps to spare | `make scan-enable` |
-| `tvalid` low after `rst_core_n` falls | within one `clk_core` cycle | at most 489.7 ps at SS | a session of OpenSTA on T20, run record *Core reset at the ports* |
+| `tvalid` low after `rst_core_n` falls | within one `clk_core` cycle | at most 489.7 ps at SS | `checks/reset_assert` on T20 |
 | line and branch coverage, mutants | at least 90%; 85% and 70% | slice 98.4%, 97.4%, 93.3%, 95.0%; top 98.2%, 97.0%, 86.7%, 90.0% | S11 and T20 |
 | four-state reset check, spine latency | no unknown control output; 4 cycles | 224 checks pass; 4 and 4 on all ports | `checks/fourstate`, `checks/latency` |
 
@@ -282,7 +282,7 @@ package `rumur` and a C compiler, which `.ci/run` installs.
 | `tests/` | model tests and the generated cases |
 | `constraints/` | SDC of each level, by mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `flow/flow.mk` |
-| `checks/` | the project's own checks: four-state simulation, spine latency, scan shift, floorplan and scan targets, placed-design gate, flat timing, port budgets, pin assignment and pins against release 1.1, scan enable tree, SLVT share, IR-drop split, hold cells by stage and cause, power by group |
+| `checks/` | the project's own checks: four-state simulation, spine latency, scan shift, floorplan and scan targets, placed-design gate, flat timing, port budgets, pin assignment and pins against release 1.1, scan enable tree, SLVT share, IR-drop split, hold cells by stage and cause, power by group, time from the core reset to `tvalid` low |
 | `handoff/` | scripts of `make handoff`: pin tables, floorplan drawing, flat SDC, scan description and manifest |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review and model check |
