@@ -5,7 +5,7 @@ Five faults at the edges of a core reset were seen at the pins of ``hre`` and
 ``hre_slice`` in RTL simulation. Their mends change the RTL of both levels, so
 both were synthesized and laid out again: slice run S11 and top run T20, with
 trial T20a before the last mend. Both levels give SIGNOFF PASS with
-``--record``, and flat timing passes. This record gives each fault with its
+``--record`` and with ``--release``, and flat timing passes. This record gives each fault with its
 cause and mend, the tests that show it, the runs and what went unchecked.
 
 Faults and mends
@@ -210,5 +210,7 @@ What failed or went unchecked
   top output register's release and the flag through a long reset, and the
   plan's wording was corrected for them and for three more. The fifth point,
   the untimed path to ``tvalid``, led to ``checks/reset_assert``.
-- ``signoff run --release``, ``make handoff`` and a clean ``make signoff`` were
-  not run on S11 and T20.
+- ``signoff run --release`` passed on S11 (29 checks) and T20 (30 checks).
+  ``make handoff`` ran on them into a scratch folder only, where the run table
+  named T20 and S11 and refused ``TOP_RUN=T18``, so ``doc/handoff_manifest.txt``
+  stays release 1.3's. A clean ``make signoff`` was not run.

@@ -38,9 +38,10 @@ side, and `make handoff` names each database's run from its checksums.
 
 This state is not a release. Release 1.4's targets for the top's hold cells
 are missed (1,395 against 1,000, and 674 on the stream inputs against 600),
-and stay listed in `signoff/pending`. No `--release` run, hand-off, clean
-rebuild or tag has been made of S11 and T20. Release 1.3 below is the
-signed-off release, rebuilt from its tag.
+and stay listed in `signoff/pending`. `signoff run --release` passes on S11
+and T20 (29 and 30 checks), but no hand-off, clean rebuild or tag has been
+made of them. Release 1.3 below is the signed-off release, rebuilt from its
+tag.
 
 Release 1.3 (tag `v1.3`) is release 1.1's design with the change `echo_ttl`
 in the RTL: echo replies leave with TTL and hop limit 64 and an updated IPv4
@@ -70,7 +71,7 @@ configuration. What stays open is listed under Limits and open points.
 | 1.1 | `v1.1` | frozen RTL | S8, T17 | SIGNOFF PASS at both levels (27 and 28 checks) | +15.10 ps, +6.83 ps | signed off |
 | 1.2 | `v1.2` | 1.1 with the ECO `echo_ttl` on S8's routed database | E4, T17 | SIGNOFF OPEN at both levels: the equivalence check leaves one register undecided, a tool fault for which an own proof stands in | +5.65 ps, +6.37 ps | not signed off |
 | 1.3 | `v1.3` | `echo_ttl` in the RTL | S9, T18 | SIGNOFF PASS at both levels (28 and 29 checks; 29 and 30 with `--release`) | +8.95 ps, +4.26 ps | signed off; rebuilt by `make signoff` in a clean checkout of `v1.3` with equal layouts, netlists, views and figures |
-| 1.4 | none yet | 1.3 with SRAM clock gates, hold and clock-tree recovery so far, and the core-reset mends | S11, T20 | SIGNOFF PASS at both levels (28 and 29 checks); `--release` not run | +51.69 ps, +7.42 ps | in progress on `main`, not released: the top's hold-cell targets are missed |
+| 1.4 | none yet | 1.3 with SRAM clock gates, hold and clock-tree recovery so far, and the core-reset mends | S11, T20 | SIGNOFF PASS at both levels (28 and 29 checks; 29 and 30 with `--release`) | +51.69 ps, +7.42 ps | in progress on `main`, not released: the top's hold-cell targets are missed |
 
 Each release is rebuilt from its tag: check the tag out, put the locked limits
 beside the checkout, and run `make signoff`. At `v1.1` that builds S8 and T17,
@@ -163,8 +164,8 @@ reset at the ports*).
 
 | target | limit | measured | from |
 |---|---|---|---|
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/hre_slice.toml --record`, S11 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff run signoff/hre.toml --record`, T20 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; 29 with `--release` | `signoff run signoff/hre_slice.toml --record`, S11 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with `--release` | `signoff run signoff/hre.toml --record`, T20 |
 | slice setup at SS, hold at FF | no violation; hold no worse than +0.5 ps (release 1.4) | +7.0 ps, +10.1 ps | S11 |
 | top setup at SS, hold at FF | no violation; hold no worse than +4.3 ps (release 1.4) | +30.3 ps, +8.1 ps | T20 |
 | flat timing across both levels, func and shift, SS / TT / FF | no violation; hold no worse than +4.26 ps (release 1.4) | setup +51.69 ps (func SS), hold +7.42 ps (func FF), 9,905 checks pass | `make flat-timing` on T20 with S11 |
