@@ -636,7 +636,9 @@ sign-off, and for the chip they change the following:
   so frames that start right after the reset are counted in ``DROP_BUSY``.
 - The register side sees each of several core resets in a row. After a reset
   that starts while the register side is still answering the previous one, it
-  can take up to 9 ``clk_reg`` cycles to see the core leave reset.
+  can take up to 9 ``clk_reg`` cycles to see the core leave reset. When
+  ``rst_reg_n`` is low within those cycles, it can take up to 8 cycles after
+  ``rst_reg_n`` rises (*grenadine-hre interface*, section Core reset).
 - The pins, their order and shapes, and both outlines stay those of release
   1.1, by the pin check on S11 and T20.
 

@@ -676,9 +676,10 @@ Core reset
        reset then undoes its effect. The register side has seen the core leave
        reset at most 8 ``clk_reg`` cycles after ``rst_core_n`` rises, or at most 9
        after a reset that starts before the register side has seen the core
-       leave the previous one. A ``reg_req`` held high across the core reset is
-       never run. A core reset of any length, down to the minimum pulse, is
-       seen, and so is each of several resets in a row.
+       leave the previous one, or, if ``rst_reg_n`` is low at some time within
+       those cycles, at most 8 after ``rst_reg_n`` rises. A ``reg_req`` held high
+       across the core reset is never run. A core reset of any length, down to
+       the minimum pulse, is seen, and so is each of several resets in a row.
 
 Register reset
 --------------
@@ -704,10 +705,12 @@ Register reset
    * - a request in the first cycle after
      - A ``reg_req`` that is low at some ``clk_reg`` edge since the synchronized
        reset was asserted arms the port. If it then rises in any cycle after
-       ``rst_reg_n`` rises, the first one included, it is run. Its ``reg_ack``
-       comes once the register side has left its reset and the core side has
-       closed any command of the previous access. Keep ``reg_req`` low through
-       the whole reset to be sure that the next access runs.
+       ``rst_reg_n`` rises, the first one included, it is run, unless the
+       register side has not yet seen the core leave a core reset (section Core
+       reset), in which case it ends with ``reg_err`` = 1 and no effect. Its
+       ``reg_ack`` comes once the register side has left its reset and the core
+       side has closed any command of the previous access. Keep ``reg_req`` low
+       through the whole reset to be sure that the next access runs.
    * - an access in progress
      - A command that the core side had already started runs exactly once, and
        its answer is dropped. An access that the core side had not started never

@@ -656,7 +656,8 @@ rules differ:
   held high through the whole synchronized reset stays unarmed. One that was
   low during it and rises in the first cycle after ``rst_reg_n`` rises is
   taken, although the synchronized reset lasts two cycles longer, and it starts
-  when the reset and the flush have ended.
+  when the reset and the flush have ended, unless the register side still sees
+  the core's reset flag or its acknowledge, which ends it with an error.
 - The core side arms only on a request level that it has seen low after its own
   reset has ended. A request still high from before a core reset is answered
   with an error and never run.
