@@ -63,10 +63,13 @@ for {set chain 0} {$chain < 167} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-# In shift the scan enable is left out here and given its own budget below.
-set core_input_names [concat {rx*_t* tx*_tready rst_core_n test_mode} $core_scan_in]
+# In shift the scan enable is left out here and given its own budget below. In func rst_core_n is
+# asynchronous and bounded below.
+set core_input_names [concat {rx*_t* tx*_tready test_mode} $core_scan_in]
 if {$mode eq "func"} {
   lappend core_input_names scan_en
+} else {
+  lappend core_input_names rst_core_n
 }
 set core_inputs [get_ports $core_input_names]
 set core_outputs [get_ports [concat {tx*_tdata[*] tx*_tkeep[*] tx*_tlast tx*_tvalid} $core_scan_out]]
@@ -74,6 +77,18 @@ set_input_delay {*}$core_outside -max $core_budget $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max $core_budget $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# Core reset pin
+# The pin's fall asserts the core reset at once, through a gate, so it reaches the registers behind that
+# gate and tx{p}_tvalid at any phase of clk_core. A register that sees the fall within its setup window
+# takes either value and is reset at the next edge, with the pin still low. Bound every path from the
+# pin to one period without clock latency, so that each register sees the fall by the second edge after
+# it, and tvalid, whose output delay comes off the bound, is low at the first edge a full period after
+# the fall. The pin's rise never opens the gate at an edge, because the synchronizer holds the reset by
+# then (bench assertion core_reset_release). With no input delay, the pin has no hold check here.
+if {$mode eq "func"} {
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
+}
 
 # Register port budgets
 set reg_outside [at_mean_arrival clk_reg]

@@ -320,11 +320,15 @@ Clocks and resets
 
 The two resets may be applied alone or together, in any order and at any phase
 (*grenadine-hre interface*, section Resets, gives what you see at the ports).
-Each is synchronized inside the block by a two-flop synchronizer in its own
-clock, and the core reset then reaches the spine and every slice through a
-registered pipeline, with equal delay to all four slices. No flop in the block
-has an asynchronous reset. The reset pins are timed as inputs of their clock
-(section Port budgets) into their synchronizers.
+Each is released inside the block through a two-flop synchronizer in its own
+clock. The core reset is also asserted straight from ``rst_core_n`` through a
+gate, so ``tx{p}_tvalid`` falls and the spine stops as soon as the pin falls.
+The core reset then reaches the spine and every slice through a registered
+pipeline, with equal delay to all four slices. No flop in the block has an
+asynchronous reset, and every flop is on a scan chain. ``rst_reg_n`` is timed
+as an input of ``clk_reg``. ``rst_core_n`` is asynchronous in ``func``, where
+every path from it is bounded to one ``clk_core`` period, and an input of
+``clk_core`` in ``shift`` (section Port budgets).
 
 While ``test_mode`` is 1, each synchronizer is bypassed and the reset is taken
 straight from its pin, so the tester controls it. The core reset still passes
@@ -448,9 +452,11 @@ share of its own in ``shift``.
 
    * - ports
      - input and output delay, max
-   * - ``rx{p}_*``, ``tx{p}_*``, ``rst_core_n``, ``test_mode``,
-       ``scan_in[166:0]``, ``scan_out[166:0]``
+   * - ``rx{p}_*``, ``tx{p}_*``, ``test_mode``, ``scan_in[166:0]``,
+       ``scan_out[166:0]``, and ``rst_core_n`` in ``shift``
      - 40% of the ``clk_core`` period
+   * - ``rst_core_n`` in ``func``
+     - asynchronous, every path at most one ``clk_core`` period from the pin
    * - ``scan_en``, in ``shift``
      - 50% of the ``clk_core`` period (5.0 ns)
    * - ``reg_*``, ``rst_reg_n``, ``scan_in[167]``, ``scan_out[167]``
@@ -459,7 +465,10 @@ share of its own in ``shift``.
 The block takes the rest of each period for its own side. Every stream and
 register output leaves a flop, and every input reaches a flop next to its pin,
 through at most a little logic (``tx{p}_tready`` enables the output register,
-``reg_req`` starts the register side). The stream budgets assume that the MAC
+``reg_req`` starts the register side). The exception is ``rst_core_n``, whose
+fall asserts the core reset at once: it reaches the spine's registers and
+clears ``tx{p}_tvalid`` through a gate, so ``tvalid`` is low at the first
+``clk_core`` edge a full period after the fall. The stream budgets assume that the MAC
 sits next to the north edge. ``scan_en`` has no register at either end: its
 tree inside the block reaches the slices' pins within 30% of the shift period
 and every SE and TE pin within the rest, and its path into the ``clk_reg``
@@ -609,7 +618,7 @@ Changes in release 1.4
 ======================
 
 Release 1.4 is not released yet. The views and figures in these notes are still
-release 1.3's. ``main`` builds slice run S11 and top run T20, which both pass
+release 1.3's. ``main`` builds slice run S11 and top run T21, which both pass
 sign-off, and for the chip they change the following:
 
 - Each SRAM macro of a slice is clocked through a clock gate enabled by its
@@ -626,11 +635,15 @@ sign-off, and for the chip they change the following:
 - The top's stream registers are clocked ahead of the top's mean arrival, within
   sign-off's port window, and the top's ``scan_en`` reaches every slice pin
   through a buffer tree of its own.
-- ``tx{p}_tvalid`` falls as soon as ``rst_core_n`` falls, through the core reset
-  synchronizer's clear, at most 489.7 ps later at SS in T20, and no beat of an
-  aborted reply is offered after the reset (*grenadine-hre interface*, section
-  Core reset). The two flops of that synchronizer have an asynchronous clear
-  and are not on a scan chain, so the top's chains hold 37,874 flops.
+- ``tx{p}_tvalid`` falls as soon as ``rst_core_n`` falls, through the gate that
+  asserts the core reset, at most 521.9 ps later at SS in T21, and no beat of
+  an aborted reply is offered after the reset (*grenadine-hre interface*,
+  section Core reset). In ``func``, ``rst_core_n`` is asynchronous and every
+  path from it is bounded to one ``clk_core`` period (section Port budgets).
+- Every flop of both levels is on a scan chain, the two of the core reset
+  synchronizer included. The top's chains 128 to 166 hold 38 chains of 212
+  flops and one of 149, chain 167 holds 99, and all 168 chains hold 37,876
+  flops in T21 with S11.
 - A slice takes an input in the first cycle in which its ``rst_core_n`` is high
   again, and the spine passes the beats that follow a core reset to the slices,
   so frames that start right after the reset are counted in ``DROP_BUSY``.
@@ -640,7 +653,7 @@ sign-off, and for the chip they change the following:
   ``rst_reg_n`` is low within those cycles, it can take up to 8 cycles after
   ``rst_reg_n`` rises (*grenadine-hre interface*, section Core reset).
 - The pins, their order and shapes, and both outlines stay those of release
-  1.1, by the pin check on S11 and T20.
+  1.1, by the pin check on S11 and T21.
 
 
 Limits and open points
@@ -655,6 +668,11 @@ points:
   figures of both levels no longer hold.
 - The source SDC files depend on a procedure file of the sign-off
   installation. The hand-off folder holds flat SDC files that do not.
+- Hold ``rst_core_n`` low for a little more than two ``clk_core`` cycles. At
+  exactly two, a fall in the setup window of the synchronizer's first flop
+  can leave the core reset low at one edge before the synchronizer asserts it
+  (*grenadine-hre specification*, section Reset distribution). ``tvalid`` stays
+  low there, but the spine can act for that cycle as if out of reset.
 - The block is larger than planned because each slice holds about 34,000 cells
   rather than 25,000 (*grenadine-hre specification*, section Figures from the
   first synthesis).

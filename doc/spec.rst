@@ -675,47 +675,62 @@ waits for a poll that is outstanding.
 Reset distribution
 ------------------
 
-``rst_core_n`` goes through a two-flop synchronizer in ``clk_core`` whose flops
-the pin clears directly. The synchronized core reset is therefore asserted as
-soon as the pin falls and released at the second clock edge after it rises. It
-then goes through a registered reset pipeline of three spine stages to each
-slice's ``rst_core_n`` pin. Each receive stage takes its reset from the pipeline
-stage at its own place: the north-edge register from the synchronizer and the
-three spine stages from the three pipeline stages. A beat and the reset's
-release thus move down the spine together. The slice's input port register is
-released one cycle before the first beat taken at the north edge after the
-release reaches it, so that beat is the second that the slice acts on, and no
-beat after the release is lost. The slice clears its input port registers from
-its ``rst_core_n`` pin, not from its own registered reset, so it takes an input
-in the first cycle in which the pin is high again.
+Both reset pins go through a plain two-flop synchronizer in their own clock.
+The core reset is asserted as soon as ``rst_core_n`` falls, through a gate from
+the pin, and released at the second ``clk_core`` edge after the pin rises,
+through the synchronizer. The pin stays low for at least two cycles, so the
+synchronizer is asserted before the pin rises again and only the pin's fall
+passes the gate. The core reset then goes through a registered reset pipeline
+of three spine stages to each slice's ``rst_core_n`` pin. Each receive stage
+takes its reset from the pipeline stage at its own place: the north-edge
+register from the core reset and the three spine stages from the three
+pipeline stages. A beat and the reset's release thus move down the spine
+together. The slice's input port register is released one cycle before the
+first beat taken at the north edge after the release reaches it, so that beat
+is the second that the slice acts on, and no beat after the release is lost.
+The slice clears its input port registers from its ``rst_core_n`` pin, not from
+its own registered reset, so it takes an input in the first cycle in which the
+pin is high again.
 
 The reply pipelines and the control logic leave reset one cycle after the
 slices' pins, in the same cycle as the slices' own logic, so no reply beat shown
 by a slice before its reset can be taken after the spine's reset has ended.
-The pipeline's reset reaches them four cycles after the synchronizer's, so the
-top output register is cleared while either the synchronized reset or the
-pipeline's reset is asserted. The two overlap, so it stays clear from the
-pin's fall until the reply stages behind it are released. An AND gate also
-holds ``tx{p}_tvalid`` low from the moment the pin falls, so no beat of an
-aborted reply is transferred after the release, even after the minimum reset
-of two cycles. A synchronous clear alone would act only at the second edge of
-the reset and let a beat go at the edge at which a two-cycle reset has already
-ended. ``checks/reset_assert`` times the path from the pin's fall to ``tvalid``
-low on the final top, which sign-off's timer leaves out, against one
-``clk_core`` period.
+The pipeline's reset reaches them four cycles after the core reset, so the top
+output register is cleared while either the core reset or the pipeline's reset
+is asserted. The two overlap, so it stays clear from the pin's fall until the
+reply stages behind it are released. An AND gate also holds ``tx{p}_tvalid`` low
+from the moment the pin falls, so no beat of an aborted reply is transferred
+after the release, even after the minimum reset of two cycles. A synchronous
+clear alone would act only at the second edge of the reset and let a beat go
+at the edge at which a two-cycle reset has already ended. The register port's
+core side takes the core reset too, so that no command is started after the
+first ``clk_core`` edge that follows the pin's fall.
 
-The timer does not follow the pin through the clear pins, as that assertion is
-asynchronous by design. It times the clear pins' recovery and removal against
-the input delay that the SDC gives ``rst_core_n``, which models a release in
-step with ``clk_core``; at any other phase the first flop can go metastable at
-the release, which the second flop resolves, since its input is still low then.
-The release through the AND gate is timed as an output path. The register
-port's core side takes the synchronized reset too, so that no command is
-started after the first ``clk_core`` edge that follows the pin's fall.
-``rst_reg_n`` goes through a plain two-flop synchronizer in ``clk_reg``. In
-``test_mode`` each synchronizer is bypassed and the reset is taken from its pin,
-so that the tester controls it. The core reset still passes through the reset
-pipeline in ``test_mode``.
+The pin's fall reaches these registers and the AND gates without a
+synchronizer, because the assertion is asynchronous by design. A register that
+sees the fall within its setup window can take either value at that edge, and
+it is reset at the next one, with the pin still low. In ``func`` the pin
+therefore has no input delay, and every path from it is bounded to one
+``clk_core`` period without clock latency (section Top port budgets). Each
+register then sees the fall by the second edge after it, and ``tx{p}_tvalid``,
+whose output delay counts against that period, is low at the first edge a full
+period after the fall. ``checks/reset_assert`` times the path to ``tvalid`` on
+the final top at SS, TT and FF. The pin's rise never opens the gate at a clock
+edge, because the synchronizer is asserted by then, so these paths have no
+hold check. The bench assertion ``core_reset_release`` checks at every rise in
+the project's runs that the synchronizer is asserted, or is asserted at an
+edge in the same picosecond.
+
+The gate covers the reset without a gap only if the synchronizer's first flop
+resolves the fall at the first edge, or the pin stays low longer than the
+minimum by a flop's setup window. A fall that lands in that flop's setup
+window and resolves late, followed by a rise exactly two cycles later, leaves
+the core reset low at one edge before the synchronizer asserts it. At that
+edge the logic can act as if out of reset for one cycle, and ``tvalid`` is
+still low there because the output register was cleared at the edge before.
+In ``test_mode`` each synchronizer is bypassed and the reset is taken from its
+pin, so that the tester controls it. The core reset still passes through the
+reset pipeline in ``test_mode``.
 
 A clock gate would keep a gated register from seeing a synchronous reset, so
 every gate's enable is ORed with the reset of its unit (section Test and clock
@@ -976,10 +991,13 @@ Top port budgets
    * - ``reg_*``
      - 50% of the ``clk_reg`` period
      - 0
-   * - ``rst_core_n``, ``test_mode``, ``scan_in[166:0]``, ``scan_out[166:0]``,
-       and ``scan_en`` in ``func``
+   * - ``test_mode``, ``scan_in[166:0]``, ``scan_out[166:0]``, ``rst_core_n``
+       in ``shift`` and ``scan_en`` in ``func``
      - 40% of the ``clk_core`` period
      - 0
+   * - ``rst_core_n`` in ``func``
+     - asynchronous, every path at most one ``clk_core`` period from the pin
+     - no hold check
    * - ``scan_en`` in ``shift``
      - 50% of the ``clk_core`` period (5.0 ns)
      - 0
@@ -1137,17 +1155,15 @@ lockup latch is needed.
      - ``scan_in[167:128]`` and ``scan_out[167:128]``
 
 The scan ports stand in the RTL with their outputs tied low, so that the RTL and
-the LEF agree, and the flow connects them. Synthesis maps every flop but the
-two of the core reset synchronizer to ``DFFHQN``, and the flow swaps each for
+the LEF agree, and the flow connects them. Synthesis maps every flop to
+``DFFHQN``, and the flow swaps each for
 the ``SDFH`` of the same size and threshold voltage, then stitches the chains after global placement, at both
 levels: each clock domain's flops are grouped by the clock gate behind them,
 the groups follow each other by nearest centroid and the flops of a group by
 nearest neighbour. ``SDFH`` has only an inverting output, which feeds the next
 flop's scan input, so the data inverts at every flop of a chain. The top's
 chains 128 to 166 hold its ``clk_core`` flops and chain 167 its ``clk_reg``
-flops. No chain ends on the first stage of a synchronizer. The two flops of
-the core reset synchronizer have an asynchronous clear, which no scan flop of
-the kit has, so they stay out of the chains (section Reset distribution).
+flops. No chain ends on the first stage of a synchronizer.
 
 In a slice the tree stage stitches the chains again once the tree is built,
 because most flops are ungated and the placement knows nothing of the leaf

@@ -25,17 +25,10 @@ foreach inst [$block getInsts] {
 }
 
 # Refuse flops that have no scan twin
-# The core reset synchronizer's two flops have an asynchronous clear, which no scan flop of the kit has.
-# They stay out of the chains.
-set unscanned 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match DFFASRHQN* $master] && [string match u_core_reset_sync.* [$inst getName]]} {
-    incr unscanned
-    continue
-  }
   if {[regexp {^(DFF|DHL|DLL)} $master]} {
     error "scan: $master [$inst getName] has no scan replacement"
   }
 }
-puts "scan: replaced $replaced flops by SDFH, left $unscanned reset synchronizer flops unscanned"
+puts "scan: replaced $replaced flops by SDFH"

@@ -130,7 +130,7 @@ module hre (
   logic [31:0]       mgmt_rsp_rdata;
 
   // Synchronize the resets
-  hre_reset_sync #(.CLEAR_AT_PIN(1'b1)) u_core_reset_sync (
+  hre_reset_sync #(.ASSERT_AT_PIN(1'b1)) u_core_reset_sync (
     .clk        (clk_core),
     .reset_n_pin(rst_core_n),
     .test_mode  (test_mode),

@@ -1,7 +1,7 @@
 // Reset synchronizer with test bypass
 
 module hre_reset_sync #(
-  parameter bit CLEAR_AT_PIN = 1'b0
+  parameter bit ASSERT_AT_PIN = 1'b0
 ) (
   input  logic clk,
   input  logic reset_n_pin,
@@ -10,31 +10,25 @@ module hre_reset_sync #(
 );
 
   logic reset_n_sync;
+  logic released_reset;
 
-  if (CLEAR_AT_PIN) begin : g_clear
-    logic stage1;
-
-    // Assert through the clear pins at once, release through both stages
-    // Logic that must stop within the reset's first cycle reads this output, so the assertion cannot
-    // wait for two clock edges. These two flops stay out of the scan chains.
-    always_ff @(posedge clk or negedge reset_n_pin) begin
-      if (!reset_n_pin) begin
-        stage1 <= 1'b0;
-        reset_n_sync <= 1'b0;
-      end else begin
-        stage1 <= reset_n_pin;
-        reset_n_sync <= stage1;
-      end
-    end
-  end else begin : g_plain
-    hre_sync u_sync (
-      .clk(clk),
-      .d  (reset_n_pin),
-      .q  (reset_n_sync)
-    );
-  end
+  hre_sync u_sync (
+    .clk(clk),
+    .d  (reset_n_pin),
+    .q  (reset_n_sync)
+  );
 
   // Hand the reset to the tester in test mode
-  assign reset = test_mode ? ~reset_n_pin : ~reset_n_sync;
+  assign released_reset = test_mode ? ~reset_n_pin : ~reset_n_sync;
+
+  // Assert from the pin at once, release through the synchronizer
+  // Logic that must stop within the reset's first cycle reads this output, so the assertion cannot
+  // wait for two clock edges. The synchronizer is asserted before the pin can rise again, so only the
+  // pin's fall reaches that logic, and a register that sees the fall at an edge is reset at the next.
+  if (ASSERT_AT_PIN) begin : g_assert_at_pin
+    assign reset = released_reset | ~reset_n_pin;
+  end else begin : g_released
+    assign reset = released_reset;
+  end
 
 endmodule

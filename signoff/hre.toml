@@ -415,6 +415,25 @@ modes = ["shift"]
 reason = "the held command, timed in shift because scan_en is free there, sampled only after the synchronized request rises"
 
 # Resets
+# The core reset is asserted from rst_core_n at once, so the pin's fall reaches these registers and
+# clock gate enables without a synchronizer. Its release reaches them only through the synchronizer.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = [
+  "g_port*.u_rx.u_input.out_valid", "g_port*.u_rx.u_input.u_clock_gate.u_icg.ENA",
+  "g_port*.u_tx.u_output.valid", "g_port*.u_tx.u_output.u_clock_gate.u_icg.ENA",
+  "g_port*.u_tx.u_skid2.main_valid", "g_port*.u_tx.u_skid2.skid_valid",
+  "g_port*.u_tx.u_skid2.u_main_gate.u_icg.ENA", "g_port*.u_tx.u_skid2.u_skid_gate.u_icg.ENA",
+  "u_reset_pipeline.stage1_n",
+  "u_core_regs.acknowledge", "u_core_regs.armed", "u_core_regs.clear_busy", "u_core_regs.core_reset_flag",
+  "u_core_regs.core_reset_pending", "u_core_regs.core_reset_wait", "u_core_regs.poll_busy",
+  "u_core_regs.poll_index", "u_core_regs.reg_flush_ack", "u_core_regs.scratch", "u_core_regs.state",
+  "u_core_regs.write_count", "u_core_regs.u_count_gate.u_icg.ENA", "u_core_regs.u_scratch_gate.u_icg.ENA",
+]
+modes = ["func"]
+reason = "asynchronous assertion of the core reset: a register that sees the pin fall at an edge takes either value and is reset at the next edge, with the pin still low, and the pin stays low until the synchronizer holds the reset (specification, section Reset distribution)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]

@@ -177,7 +177,6 @@ set cell_area 0.0
 set macro_area 0.0
 set flops 0
 set scan_flops 0
-set reset_sync_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   # Skip fillers, so that a filled database reads as its placement did
@@ -193,10 +192,7 @@ foreach inst [$block getInsts] {
   if {[string match SDF* [$master getName]]} {
     incr scan_flops
   }
-  # Count the core reset synchronizer's flops apart, as they have a clear and no scan twin
-  if {[string match DFFASRHQN* [$master getName]] && [string match u_core_reset_sync.* [$inst getName]]} {
-    incr reset_sync_flops
-  } elseif {[string match DFF* [$master getName]]} {
+  if {[string match DFF* [$master getName]]} {
     incr flops
   }
 }
@@ -210,9 +206,7 @@ check routing_layer [expr {[dict exists $settings MAX_ROUTING_LAYER] && [dict ge
 
 # Check scan replacement and chain capacity
 set chains [dict get {hre_slice 32 hre 40} $level]
-set expected_reset_sync_flops [dict get {hre_slice 0 hre 2} $level]
-check scan_flops [expr {$flops == 0 && $reset_sync_flops == $expected_reset_sync_flops}] \
-  "$scan_flops scan flops, $flops plain flops left, $reset_sync_flops reset synchronizer flops out of the chains (expected $expected_reset_sync_flops)"
+check scan_flops [expr {$flops == 0}] "$scan_flops scan flops, $flops plain flops left"
 check chain_length [expr {$scan_flops <= $chains * 250}] \
   [format "%d scan flops over %d chains, %.1f a chain at most 250" $scan_flops $chains [expr {double($scan_flops) / $chains}]]
 

@@ -21,9 +21,9 @@ link_design hre
 read_spef $::env(SPEF_TOP)
 puts "reset-assert: $corner: read $::env(NETLIST_TOP) with $::env(SPEF_TOP)"
 
-# Follow the pin through the synchronizer's clear pins
-# The timer leaves clear arcs out of its paths by default, which is right for sign-off, where the
-# assertion is asynchronous by design. Here they are the path under test, with the late derates.
+# Follow the pin to tvalid with the late derates
+# Clear arcs, which the timer leaves out by default, are enabled too, so that a path through a clear
+# pin would be followed as well.
 set sta_preset_clear_arcs_enabled 1
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
