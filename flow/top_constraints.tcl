@@ -63,8 +63,9 @@ proc flat_mean_offset {} {
 # (T17 at FF: means 7.75 ps apart, hold at tx1_tready 6.26 ps lower). The repair aims the largest
 # offset of the corners above the SDC's figures. The scan enable and test mode, with thousands of loads,
 # keep the SDC's figure. tx*_tready is aimed too, because left at the SDC's figure it read -0.15 ps of
-# hold at FF in flat timing, into g_port[1].u_tx.u_skid2.skid_valid. The sign-off constraints are
-# unchanged.
+# hold at FF in flat timing, into g_port[1].u_tx.u_skid2.skid_valid. rst_core_n is left out, as it has
+# no input delay in func: a minimum delay there led the hold repair of T21d to put 113 ps at the pin,
+# ahead of the gate that asserts the core reset. The sign-off constraints are unchanged.
 proc aim_ports {} {
   set aim 0.0
   dict for {corner offset} [flat_mean_offset] {
@@ -74,7 +75,7 @@ proc aim_ports {} {
   set aim [expr {ceil($aim)}]
   puts [format "constraints: stream inputs and core outputs aimed %.0f ps above the SDC" $aim]
   set_input_delay {*}$::core_outside -min [expr {-$aim}] \
-    [get_ports [concat {rx*_t* tx*_tready rst_core_n} $::core_scan_in]]
+    [get_ports [concat {rx*_t* tx*_tready} $::core_scan_in]]
   set_output_delay {*}$::core_outside -max [expr {$::core_budget + $aim}] $::core_outputs
 }
 

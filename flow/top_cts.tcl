@@ -83,9 +83,10 @@ proc net_driver {net} {
 # A port register starts or ends a timed path at a data port. The scan enable and test mode are constants
 # in the functional mode and are left out, and so are the arcs that their case analysis disables. On run
 # T8 this gives the 1,226 core and 87 register-clock port registers that sign-off's clocks check counts.
+# rst_core_n is asynchronous in the functional mode, with no input delay, so its loads are left out too.
 set regular_inputs {}
 foreach port [all_inputs -no_clocks] {
-  if {[get_full_name $port] ni {scan_en test_mode}} {
+  if {[get_full_name $port] ni {scan_en test_mode rst_core_n}} {
     lappend regular_inputs $port
   }
 }

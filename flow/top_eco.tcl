@@ -150,6 +150,89 @@ proc restitch_chain_ends {report_file} {
   }
 }
 
+# Put delay buffers in front of the clock pins of clk_core port registers that lead the mean too far
+# Leads are read at the slow corner from the late arrival, scaled back by its derate, against the mean of
+# every clk_core register of the top, as sign-off's clocks check reads them.
+proc delay_early_port_registers {limit} {
+  set block [ord::get_db_block]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set clock_pins [dict create]
+  foreach cell [all_registers -clock clk_core -cells] {
+    if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      dict set clock_pins [get_full_name $cell] [get_pins -of_objects $cell -filter "direction == input && is_clock"]
+    }
+  }
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {scan_en test_mode rst_core_n}} {
+      lappend inputs $port
+    }
+  }
+  set port_registers [dict create]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat -trace_arcs enabled] \
+    [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled]] {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $clock_pins $name]} {
+      dict set port_registers $name 1
+    }
+  }
+  set added 0
+  set index 0
+  foreach name [lsort [dict keys $port_registers]] {
+    set pin [dict get $clock_pins $name]
+    for {set count 0} {$count < 3} {incr count} {
+      set sum 0.0
+      dict for {other other_pin} $clock_pins {
+        set sum [expr {$sum + [get_property $other_pin arrival_max_rise]}]
+      }
+      set lead [expr {($sum / [dict size $clock_pins] - [get_property $pin arrival_max_rise]) / 1.05}]
+      if {$lead <= $limit} {
+        break
+      }
+      if {$count == 0} {
+        puts [format "eco: %s leads the mean by %.1f ps" $name $lead]
+      }
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+      set buffer clkdelay_port_${index}
+      # The command appends a number to both names and returns the new instance.
+      set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+        -buffer_name $buffer -net_name $buffer -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]]
+      [[$inst findITerm Y] getNet] setSigType CLOCK
+      incr index
+      incr added
+    }
+    if {$count} {
+      set sum 0.0
+      dict for {other other_pin} $clock_pins {
+        set sum [expr {$sum + [get_property $other_pin arrival_max_rise]}]
+      }
+      set lead [expr {($sum / [dict size $clock_pins] - [get_property $pin arrival_max_rise]) / 1.05}]
+      puts [format "eco: %s now leads by %.1f ps after %d delay buffers" $name $lead $count]
+    }
+  }
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  puts "eco: [dict size $port_registers] clk_core port registers, $added delay buffers added"
+}
+
+# Drive a pin of each slice from a buffer beside it
+proc buffer_slice_pins {pin_name} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "hre_slice"} {
+      continue
+    }
+    set box [[$inst findITerm $pin_name] getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set name [$inst getName]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/$pin_name] \
+      -buffer_name ${name}_${pin_name}_buffer -net_name ${name}_${pin_name} -location [list $x $y]
+    incr added
+  }
+  puts "eco: $added buffers set at the slices' $pin_name pins"
+}
+
 if {$step eq "repair"} {
   # Time and repair on the extracted wires
   # The resizer times the nets that it changes without their wires (EST-0027), because its estimate from
@@ -187,6 +270,32 @@ if {$step eq "repair"} {
   # last flop of the chain that is no first stage moves to the chain's end; the repair below times the
   # new shift paths, and the changed nets are routed again with the rest.
   restitch_chain_ends $out_dir/reports/scan_chains.txt
+
+  # Bring early port registers into the port window
+  # A chain's first flop is a port register in func, where scan_in has an input delay, and a receive stage
+  # there is clocked ahead of the mean with its stream group. The stream lead leaves no room for that
+  # flop's own place in its group: in T21 two such flops led the mean by 53.2 ps at SS in sign-off,
+  # against a 47.1 ps window. Each port register that leads by more than the window less 6 ps, which
+  # covers the new route, gets a delay buffer in front of its clock pin, up to three. The repair below
+  # times the moved flop's paths.
+  delay_early_port_registers [expr {0.05 * [get_property [get_clocks clk_core] period] - 6.0}]
+
+  # Drive each slice's rst_core_n from a buffer beside the pin
+  # The slice takes its reset pin into hold cells at its edge and leaves little of its 40% share of the
+  # period spare. In flat timing of T21 the slow edge of a long top wire at u_slice1's pin took that
+  # slice's part of the path to 381.3 ps, against 376.5. With a buffer at the pin the wire and its slow
+  # edge stay on the top's side, which uses 338.7 of its 564.7 ps there.
+  buffer_slice_pins rst_core_n
+
+  # Delay rst_core_n into the core reset synchronizer's first flop
+  # The pin has no input delay in func, so the repair sees no hold there, but it is an input of clk_core
+  # in shift, where flat timing of T21c read -3.63 ps of hold at SS into this flop. A delay cell beside
+  # the flop covers it and leaves the gate that asserts the core reset as fast as before.
+  set sync_pin [get_pins {u_core_reset_sync.u_sync.stage1$_DFF_P_/D}]
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $sync_pin]] getLocation] x y
+  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $sync_pin -buffer_name sync_delay \
+    -net_name sync_delay -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  puts "eco: delay cell set in front of u_core_reset_sync.u_sync.stage1"
 
   # Repair slew, capacitance and timing on the extracted wires
   # Existing buffers are kept, because removing one reroutes every net around it. The kit's delay cells

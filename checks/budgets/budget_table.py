@@ -54,6 +54,9 @@ def sdc_shares(slice_sdc, top_sdc):
         "core_scan_enable": number(r"set_input_delay \{\*\}\$core_outside -max \[expr \{([0-9.]+) \* \$core_period\}\] "
                                    r"\[get_ports scan_en\]", top_text, top_sdc),
     }
+    # Inputs that func bounds by a maximum delay of one period, with no input delay, are asynchronous there
+    shares["asynchronous"] = set(re.findall(
+        r"set_max_delay \$core_period -ignore_clock_latency -from \[get_ports (\w+)\]", top_text))
     periods = {}
     for mode in MODES:
         block = re.search(mode + r"\s*\{([^}]*)\}", top_text)
@@ -379,8 +382,10 @@ def main():
             measured[corner]["raw_hold"] = top.get("hold")
         setup_slack = measured["SS"]["setup"]
         holds = {corner: measured[corner]["hold"] for corner in ("SS", "FF")}
+        # An asynchronous input has no outside share and no hold check, only its bound
+        asynchronous = mode == "func" and name in shares["asynchronous"]
         passed = (setup_slack is not None and setup_slack >= 0
-                  and all(value is not None and value >= 0 for value in holds.values()))
+                  and (asynchronous or all(value is not None and value >= 0 for value in holds.values())))
         if not passed:
             failures.append(f"top {name}: setup slack {setup_slack} ps at SS, hold {holds['SS']} ps at SS and "
                             f"{holds['FF']} ps at FF ({mode})")
@@ -390,8 +395,9 @@ def main():
             used_outside = share * period
             used_inside = period - setup_slack - used_outside
         top_rows.append({"port": name, "direction": any_session["top"][name]["direction"], "interface": interface,
-                         "clock": clock, "mode": mode, "outside_ps": share * period,
-                         "inside_ps": period - share * period, "used_outside_ps": used_outside,
+                         "clock": clock, "mode": mode, "outside_ps": None if asynchronous else share * period,
+                         "inside_ps": period if asynchronous else period - share * period,
+                         "used_outside_ps": used_outside,
                          "used_inside_ps": used_inside, "setup_ss_ps": setup_slack,
                          "hold_ss_ps": holds["SS"], "hold_ff_ps": holds["FF"],
                          "raw": (measured["SS"]["raw_setup"], measured["SS"]["raw_hold"], measured["FF"]["raw_hold"]),

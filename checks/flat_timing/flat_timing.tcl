@@ -216,14 +216,24 @@ proc record {report_file paths_file} {
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 2 >> $paths_file
 
   # Count the endpoints that no clock times
+  # An endpoint that only an asynchronous input reaches, the first flop of the core reset synchronizer in
+  # func, has no clock to time it. It counts as bounded, not unconstrained, where the SDC's maximum delay
+  # from that input times a path to it.
   with_output_to_variable setup_check { check_setup -verbose -unconstrained_endpoints }
   set unconstrained 0
+  set bounded {}
   foreach line [split $setup_check "\n"] {
-    if {[regexp {^\s+(\S+)$} $line]} {
-      incr unconstrained
+    if {[regexp {^\s+(\S+)$} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin ne "" && [llength [find_timing_paths -to $pin -path_delay max]]} {
+        lappend bounded $name
+      } else {
+        incr unconstrained
+      }
     }
   }
   puts $report "unconstrained $unconstrained"
+  puts $report "bounded_asynchronous [llength $bounded] [join $bounded " "]"
 
   # Take the mean clock arrival at each slice's flops
   # The reference of a slice's port budgets is the mean arrival at its own flops, midway between the

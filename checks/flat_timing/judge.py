@@ -89,6 +89,8 @@ def read_session(path):
             session[words[0]] = (float(words[2]), float(words[4]))
         elif words[0] == "unconstrained":
             session["unconstrained"] = int(words[1])
+        elif words[0] == "bounded_asynchronous":
+            session["bounded"] = words[2:]
         elif words[0] == "case":
             session["case"][(words[1], words[2])] = words[3]
         elif words[0] == "fanout":
@@ -198,6 +200,9 @@ def main():
                          "each SE held at 0")
         verdict.judge(session["unconstrained"] == 0,
                       f"{label}: {session['unconstrained']} unconstrained endpoints")
+        if session.get("bounded"):
+            notes.append(f"{label}: {len(session['bounded'])} endpoints reached only from an asynchronous input, "
+                         f"each within its maximum delay: {', '.join(session['bounded'])}")
         setup_wns, setup_tns = session["setup"]
         hold_wns, hold_tns = session["hold"]
         verdict.judge(setup_wns >= 0.0, f"{label}: setup WNS {setup_wns:.2f} ps, TNS {setup_tns:.2f} ps")
