@@ -717,9 +717,11 @@ whose output delay counts against that period, is low at the first edge a full
 period after the fall. ``checks/reset_assert`` times the path to ``tvalid`` on
 the final top at SS, TT and FF. The pin's rise never opens the gate at a clock
 edge, because the synchronizer is asserted by then, so these paths have no
-hold check. The bench assertion ``core_reset_release`` checks at every rise in
-the project's runs that the synchronizer is asserted, or is asserted at an
-edge in the same picosecond.
+hold check in ``func``. The bench assertion ``core_reset_release`` checks at
+every rise in the project's runs that the synchronizer is asserted, or is
+asserted at an edge in the same picosecond. In ``shift`` the pin is an input
+of ``clk_core``, and a delay cell in front of the synchronizer's first flop
+keeps its hold there.
 
 The gate covers the reset without a gap only if the synchronizer's first flop
 resolves the fall at the first edge, or the pin stays low longer than the
@@ -728,6 +730,7 @@ window and resolves late, followed by a rise exactly two cycles later, leaves
 the core reset low at one edge before the synchronizer asserts it. At that
 edge the logic can act as if out of reset for one cycle, and ``tvalid`` is
 still low there because the output register was cleared at the edge before.
+
 In ``test_mode`` each synchronizer is bypassed and the reset is taken from its
 pin, so that the tester controls it. The core reset still passes through the
 reset pipeline in ``test_mode``.

@@ -446,6 +446,56 @@ table.
      - 0
      - 30,700, 5,075.9
      - `Core reset`_
+   * - T21a
+     - hre
+     - plain core reset synchronizer; ``rst_core_n`` to ``tx*_tvalid`` bounded from an input delay at the mean arrival; stopped at global route
+     - -487.9 (flow, tree)
+     - -4,041.7
+     - +8.0 (flow)
+     - not reached
+     - not reached
+     - 29,928
+     - `Full scan`_
+   * - T21b
+     - hre
+     - as T21a with ``-ignore_clock_latency``; stopped at global route
+     - -443.3 (flow, tree)
+     - -9,567.5
+     - +8.0 (flow)
+     - not reached
+     - not reached
+     - 30,005
+     - `Full scan`_
+   * - T21c
+     - hre
+     - ``rst_core_n`` asynchronous in func, bounded to one period; SIGNOFF FAIL on port skew (53.2 of 47.1 ps), flat timing fails 4 checks
+     - +14.2 (sign-off)
+     - 0
+     - +3.1 (sign-off)
+     - 0
+     - 0
+     - 30,687, 5,080.2
+     - `Full scan`_
+   * - T21d
+     - hre
+     - T21c's route with the post-route fixes and ``rst_core_n`` aimed for hold; the repair put 113 ps at the pin
+     - -85.2 (flow)
+     - -318.2
+     - +8.5 (flow)
+     - 0
+     - 0
+     - 30,695
+     - `Full scan`_
+   * - T21
+     - hre
+     - T21c's route with the post-route fixes; SIGNOFF PASS with ``--record``, flat timing with S11 passes (+16.05, +7.51 ps), 1,643 hold cells
+     - +16.1 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - 0
+     - 0
+     - 30,695, 5,080.9
+     - `Full scan`_
 
 .. _First placements: 2026-12-22-first-placements.rst
 .. _Slice back end: 2026-12-22-slice-back-end.rst
@@ -457,3 +507,4 @@ table.
 .. _Release 1.3: 2026-12-25-release-1.3.rst
 .. _Release 1.4: 2026-12-26-release-1.4.rst
 .. _Core reset: 2026-12-26-core-reset.rst
+.. _Full scan: 2026-12-26-full-scan.rst

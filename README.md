@@ -11,18 +11,18 @@ holds the register port with its clock-domain crossing. Each slice holds nine
 SRAM macros: four cuckoo-table banks, four host-record memories and a frame
 buffer.
 
-![Routed top level: four slices around the spine, with the sensor keep-out at its center](doc/pictures/hre_T20.png)
+![Routed top level: four slices around the spine, with the sensor keep-out at its center](doc/pictures/hre_T21.png)
 
-The picture shows the routed top level of run T20, which `main` builds: the
+The picture shows the routed top level of run T21, which `main` builds: the
 four slices west and east of the spine, the slices on the east turned MY, and
 the sensor keep-out at the spine's center.
 
 ## Status
 
-`main` builds slice run S11 and top run T20. Both give SIGNOFF PASS with
+`main` builds slice run S11 and top run T21. Both give SIGNOFF PASS with
 `--record` (28 checks at the slice, 29 at the top), and flat timing across
-both levels passes every mode and corner (setup +51.69 ps, hold +7.42 ps).
-They carry release 1.3's function with two groups of changes. The first is the
+both levels passes every mode and corner (setup +16.05 ps, hold +7.51 ps).
+They carry release 1.3's function with three groups of changes. The first is the
 release 1.4 work done so far (run record *Release 1.4*): each SRAM macro is
 clocked through a clock gate enabled by its chip enable, which halves a
 slice's power on the workload (49.85 mW in S9, 24.57 mW in S11, SRAM
@@ -34,12 +34,16 @@ at the ports*). A slice now takes an input in the first cycle after its
 reset, the spine releases its receive stages with the data so that frames
 right after a core reset are counted, `tx{p}_tvalid` falls as soon as
 `rst_core_n` falls, each of several core resets in a row reaches the register
-side, and `make handoff` names each database's run from its checksums.
+side, and `make handoff` names each database's run from its checksums. The
+third restores full scan at the top (run record *Full scan at the top*): the
+core reset synchronizer is a plain two-flop synchronizer on the scan chains,
+and the pin asserts the core reset through a gate, with the same behaviour at
+the pins.
 
 This state is not a release. Release 1.4's targets for the top's hold cells
-are missed (1,395 against 1,000, and 674 on the stream inputs against 600),
+are missed (1,643 against 1,000, and 893 on the stream inputs against 600),
 and stay listed in `signoff/pending`. `signoff run --release` passes on S11
-and T20 (29 and 30 checks), but no hand-off, clean rebuild or tag has been
+and T21 (29 and 30 checks), but no hand-off, clean rebuild or tag has been
 made of them. Release 1.3 below is the signed-off release, rebuilt from its
 tag.
 
@@ -71,7 +75,7 @@ configuration. What stays open is listed under Limits and open points.
 | 1.1 | `v1.1` | frozen RTL | S8, T17 | SIGNOFF PASS at both levels (27 and 28 checks) | +15.10 ps, +6.83 ps | signed off |
 | 1.2 | `v1.2` | 1.1 with the ECO `echo_ttl` on S8's routed database | E4, T17 | SIGNOFF OPEN at both levels: the equivalence check leaves one register undecided, a tool fault for which an own proof stands in | +5.65 ps, +6.37 ps | not signed off |
 | 1.3 | `v1.3` | `echo_ttl` in the RTL | S9, T18 | SIGNOFF PASS at both levels (28 and 29 checks; 29 and 30 with `--release`) | +8.95 ps, +4.26 ps | signed off; rebuilt by `make signoff` in a clean checkout of `v1.3` with equal layouts, netlists, views and figures |
-| 1.4 | none yet | 1.3 with SRAM clock gates, hold and clock-tree recovery so far, and the core-reset mends | S11, T20 | SIGNOFF PASS at both levels (28 and 29 checks; 29 and 30 with `--release`) | +51.69 ps, +7.42 ps | in progress on `main`, not released: the top's hold-cell targets are missed |
+| 1.4 | none yet | 1.3 with SRAM clock gates, hold and clock-tree recovery so far, the core-reset mends and full scan at the top | S11, T21 | SIGNOFF PASS at both levels (28 and 29 checks; 29 and 30 with `--release`) | +16.05 ps, +7.51 ps | in progress on `main`, not released: the top's hold-cell targets are missed |
 
 Each release is rebuilt from its tag: check the tag out, put the locked limits
 beside the checkout, and run `make signoff`. At `v1.1` that builds S8 and T17,
@@ -109,7 +113,10 @@ failing test. Release 1.4 changes the three SRAM wrappers (commit
 25.7 of the slice's 30.9 mW of Liberty power. The core-reset mends (commit
 `0dbaefb`) change the slice's input port registers, the reset synchronizer and
 pipeline, the receive and reply paths of the spine and the register port's
-core side, each for a bench run that failed before it. `signoff/pending` holds
+core side, each for a bench run that failed before it. Full scan at the top
+(commit `1f49115`) replaces the core reset synchronizer's cleared flops by a
+plain synchronizer and a gate from the pin, with the same behaviour at the
+pins. `signoff/pending` holds
 three rows of the project's own: `bench_mutants`, `hold_cells_top` and
 `hold_cells_stream`. The run records are under `runs/`, the hand-off is described
 in the *grenadine-hre integration notes*, and the limits and open points are
@@ -155,32 +162,32 @@ synthesis (planned 14,000) and 30,739 when routed. The reasons for the growth
 over the plan are in the run record *First synthesis and the context count*
 under `runs/`.
 
-### S11 and T20 on main
+### S11 and T21 on main
 
-These figures come from slice run S11 and top run T20, from `signoff run
+These figures come from slice run S11 and top run T21, from `signoff run
 --record` on them and from the project's own checks on them, in the working
-build of commit `af7e516` with the records that followed it (run record *Core
-reset at the ports*).
+build of commit `19cf799` with the records that followed it (run records *Core
+reset at the ports* and *Full scan at the top*).
 
 | target | limit | measured | from |
 |---|---|---|---|
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; 29 with `--release` | `signoff run signoff/hre_slice.toml --record`, S11 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with `--release` | `signoff run signoff/hre.toml --record`, T20 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with `--release` | `signoff run signoff/hre.toml --record`, T21 |
 | slice setup at SS, hold at FF | no violation; hold no worse than +0.5 ps (release 1.4) | +7.0 ps, +10.1 ps | S11 |
-| top setup at SS, hold at FF | no violation; hold no worse than +4.3 ps (release 1.4) | +30.3 ps, +8.1 ps | T20 |
-| flat timing across both levels, func and shift, SS / TT / FF | no violation; hold no worse than +4.26 ps (release 1.4) | setup +51.69 ps (func SS), hold +7.42 ps (func FF), 9,905 checks pass | `make flat-timing` on T20 with S11 |
-| port budgets in flat timing | every port within its share | 2,039 of 2,039 ports; worst slice port `tx_tvalid`, 508.3 of 564.7 ps outside | `make budgets`, `runs/2026-12-26-budgets-T20-S11.tsv` |
-| top port-register skew, SS / TT / FF | at most 47.1 ps | 45.0 / 38.6 / 35.3 ps, 1,254 registers | T20 |
-| clock-pin slew at TT | at most 60 ps | slice 50.4 ps, top 26.3 ps | S11 and T20 |
+| top setup at SS, hold at FF | no violation; hold no worse than +4.3 ps (release 1.4) | +16.1 ps (`rst_core_n` to `tx3_tvalid`), +7.5 ps | T21 |
+| flat timing across both levels, func and shift, SS / TT / FF | no violation; hold no worse than +4.26 ps (release 1.4) | setup +16.05 ps (func SS), hold +7.51 ps (func FF), 9,905 checks pass | `make flat-timing` on T21 with S11 |
+| port budgets in flat timing | every port within its share | 2,039 of 2,039 ports; worst slice port `tx_tvalid`, 462.4 of 564.7 ps outside | `make budgets`, `runs/2026-12-26-budgets-T21-S11.tsv` |
+| top port-register skew, SS / TT / FF | at most 47.1 ps | 40.6 / 31.7 / 30.0 ps, 1,253 registers | T21 |
+| clock-pin slew at TT | at most 60 ps | slice 50.4 ps, top 25.2 ps | S11 and T21 |
 | static IR drop, worst rail | slice 1.0%, top 2.0%, 3.0% in all | 0.687%, 0.884%, 1.571% | `checks/ir_split` |
-| power on the workload at TT | at most 48.0 mW a slice, 194.5 mW in all (release 1.4) | 24.57 mW, 101.02 mW | S11 and T20, `checks/power_groups` |
-| hold cells | at most 2,000 a slice, 1,000 in the top, 600 on the stream inputs (release 1.4) | 1,382; 1,395, missed; 674, missed | `checks/hold_cells` |
-| SLVT share | at most 32% of cells | 8.02% (slice), 2.27% (top), 7.07% overall | `checks/slvt` |
+| power on the workload at TT | at most 48.0 mW a slice, 194.5 mW in all (release 1.4) | 24.57 mW, 100.94 mW | S11 and T21, `checks/power_groups` |
+| hold cells | at most 2,000 a slice, 1,000 in the top, 600 on the stream inputs (release 1.4) | 1,382; 1,643, missed; 893, missed | `checks/hold_cells` |
+| SLVT share | at most 32% of cells | 8.02% (slice), 2.10% (top), 7.04% overall | `checks/slvt` |
 | slice pins, pin order and outline | those of release 1.1 | equal | `checks/pins/against_release.sh` with `RELEASE_TAG=b3d268f`, as this checkout holds no tags |
-| scan chains | at most 250 flops | 168 chains, longest 232, 37,874 flops, every chain shifts; the reset synchronizer's two flops stay out | `checks/scanshift`, `checks/floorplan` |
-| `scan_en` in shift | within its budget and design rules | slice tree 588 cells, top tree 595 cells, last slice pin 5,974.8 ps after the edge at SS, 2,835.8 ps to spare | `make scan-enable` |
-| `tvalid` low after `rst_core_n` falls | within one `clk_core` cycle | at most 489.7 ps at SS | `checks/reset_assert` on T20 |
-| line and branch coverage, mutants | at least 90%; 85% and 70% | slice 98.4%, 97.4%, 93.3%, 95.0%; top 98.2%, 97.0%, 86.7%, 90.0% | S11 and T20 |
+| scan chains | full scan, at most 250 flops | every flop on a chain: 168 chains, longest 232, 37,876 flops, every chain shifts | `checks/scanshift`, `checks/floorplan` |
+| `scan_en` in shift | within its budget and design rules | slice tree 588 cells, top tree 595 cells, last slice pin 5,954.5 ps after the edge at SS, 2,621.7 ps to spare | `make scan-enable` |
+| `tvalid` low after `rst_core_n` falls | within one `clk_core` cycle | at most 521.9 ps at SS | `checks/reset_assert` on T21, and sign-off's bound of one period |
+| line and branch coverage, mutants | at least 90%; 85% and 70% | slice 98.4%, 97.4%, 93.3%, 95.0%; top 98.2%, 96.9%, 86.7%, 90.0% | S11 and T21 |
 | four-state reset check, spine latency | no unknown control output; 4 cycles | 224 checks pass; 4 and 4 on all ports | `checks/fourstate`, `checks/latency` |
 
 ### Limits and open points
@@ -192,6 +199,17 @@ reset at the ports* and in `signoff/pending`.
 - The new core-reset runs of the bench (`tb/run.sh`) are not in sign-off's
   bench lists, which take at most 12 runs and are full. Sign-off's gatesim and
   mutants groups therefore do not run them.
+- `rst_core_n` reaches 117 register inputs and clock-gate enables of the top
+  through the gate that asserts the core reset, without a synchronizer.
+  Sign-off's crossings check takes them on the written reason and does not
+  verify them. The bench assertion `core_reset_release` checks the release
+  side in RTL. A fall in the setup window of the synchronizer's first flop,
+  followed by a rise exactly two cycles later, can leave the core reset low
+  at one edge (*grenadine-hre specification*, section Reset distribution).
+- T21's post-route stage delays three receive-stage flops that head scan chains
+  by about 19 ps each, because the tree stage aims their groups ahead of the
+  mean without room for a chain head's own place; without it T21c failed
+  sign-off's port skew (53.2 ps against 47.1).
 
 - The SRAMs are the kit's fakeram macros: abstracts and timing views
   without a layout, so they stand as empty cells in both GDS files, and their
@@ -257,8 +275,8 @@ package `rumur` and a C compiler, which `.ci/run` installs.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of CI: model tests, generated cases, the Murphi model check in full, the thirteen testbench runs with the slice probe, the own checks on the RTL, `signoff run --only lock,design,bench,coverage,mutants` for both levels, the slice flow through global placement with its gates, and `signoff run --early` on both levels |
-| `make bench` | the thirteen testbench runs with Verilator, one of them (`test=table +sram_seed=1`) from random SRAM contents |
+| `make test` | the test command of CI: model tests, generated cases, the Murphi model check in full, the 19 testbench runs (17 of the top bench with the slice probe and its `core_reset_release` check, 2 of the slice reset bench), the own checks on the RTL, `signoff run --only lock,design,bench,coverage,mutants` for both levels, the slice flow through global placement with its gates, and `signoff run --early` on both levels |
+| `make bench` | the 19 testbench runs with Verilator, one of them (`test=table +sram_seed=1`) from random SRAM contents |
 | `make bench-mutants` | the bench on RTL copies with each mutant that sign-off left alive and each of the 20 mutants of the `echo_ttl` logic, 23 of 27 caught; outside CI |
 | `make bench-no-clear` | full_table and chain_reset on RTL copies without the clear after reset, which must fail from random SRAM contents; outside CI |
 | `make model` | the Murphi model check, 95 to 110 s on two threads |
