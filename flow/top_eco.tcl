@@ -214,6 +214,175 @@ proc delay_early_port_registers {limit} {
   puts "eco: [dict size $port_registers] clk_core port registers, $added delay buffers added"
 }
 
+# Return how late each slice's registers are against the top's mean, in ps, per corner
+# A slice's registers count at its clock pin's arrival plus the mean latency that its view gives, as the
+# flat reference offset counts them.
+proc slice_lateness {} {
+  lassign [::clock_arrival::measure clk_core] name pins means
+  set lateness [dict create]
+  dict for {corner top_mean} $means {
+    set file [open $::env(SLICE_VIEWS)/hre_slice_$corner.latency r]
+    set line [gets $file]
+    close $file
+    if {![regexp {^mean_ps ([0-9.]+) } $line -> latency]} {
+      error "eco: no mean latency in hre_slice_$corner.latency: $line"
+    }
+    foreach slice [get_cells u_slice*] {
+      set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin [get_full_name $slice]/clk_core] vertices] 0] rise 1]
+      if {![dict exists $arrivals clk_core $corner]} {
+        error "eco: no clk_core arrival at [get_full_name $slice]/clk_core at $corner"
+      }
+      dict set lateness [get_full_name $slice] $corner \
+        [expr {([dict get $arrivals clk_core $corner] - $top_mean) * 1e12 + $latency}]
+    }
+  }
+  return $lateness
+}
+
+# Return the delay from a cell's input A to its output Y, in ps, per corner
+proc stage_delays {name} {
+  sta::worst_slack_cmd max
+  set delays [dict create]
+  set in [::clock_arrival::at_vertex [lindex [[sta::find_pin $name/A] vertices] 0] rise 1]
+  set out [::clock_arrival::at_vertex [lindex [[sta::find_pin $name/Y] vertices] 0] rise 1]
+  dict for {corner time} [dict get $out clk_core] {
+    dict set delays $corner [expr {($time - [dict get $in clk_core $corner]) * 1e12}]
+  }
+  return $delays
+}
+
+# Bring each slice's registers back to the top's mean on the extracted wires
+# The tree stage balances each slice's branch against the mean of the top's registers on wire estimates,
+# and the routed branches came out earlier than the top's registers: in T21 by 2.5 to 14.9 ps at SS and
+# by up to 17.2 ps at FF, so the flat reference sat 6.8 ps ahead of the top's mean and the repair below
+# aimed every stream input that far above the constraints. Each branch's delay chain, a string of BUFx4
+# between the branch's start and end buffers, now gets up to two more stages and its stages' thresholds
+# set, so that the worse of the two corners' lateness is least. The thresholds scale the two corners
+# unlike each other, which lets the chain meet both: on T21's u_slice2 a stage took 24.2 ps at SS and
+# 14.1 ps at FF at low threshold, 6.6 and 2.1 ps more at regular and 3.5 and 1.0 ps less at super-low.
+# Each threshold's step is measured on the chain's last stage, swapped in place. A branch that comes out
+# late can lose time only by thresholds; no stage is taken out.
+proc rebalance_slice_branches {} {
+  set before [slice_lateness]
+  for {set round 1} {$round <= 3} {incr round} {
+    set changed [rebalance_round]
+    puts "eco: slice branch round $round changed $changed chains"
+    if {!$changed} {
+      break
+    }
+  }
+  dict for {slice corners} [slice_lateness] {
+    puts [format "eco: %s registers late by %.1f ps at SS and %.1f ps at FF, were %.1f and %.1f" $slice \
+      [dict get $corners SS] [dict get $corners FF] [dict get $before $slice SS] [dict get $before $slice FF]]
+  }
+}
+
+# Bring each slice's chain to its best thresholds and length once, and return how many chains changed
+proc rebalance_round {} {
+  set block [ord::get_db_block]
+  set thresholds {SL L R}
+  set before [slice_lateness]
+  set changed 0
+  foreach slice [lsort [lmap cell [get_cells u_slice*] {get_full_name $cell}]] {
+    # Find the chain's stages in order, from the start buffer to the end buffer
+    set stages {}
+    set iterm [[$block findInst clkbranch_${slice}_end] findITerm A]
+    while 1 {
+      set driver ""
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "" || ![string match clkdelay_${slice}_* [$driver getName]]} {
+        break
+      }
+      set stages [linsert $stages 0 $driver]
+      set iterm [$driver findITerm A]
+    }
+    if {![llength $stages]} {
+      error "eco: $slice has no delay chain on its clock branch"
+    }
+    set counts [dict create SL 0 L 0 R 0]
+    foreach inst $stages {
+      if {![regexp {^BUFx4_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> threshold]} {
+        error "eco: [$inst getName] is a [[$inst getMaster] getName], no BUFx4 chain stage"
+      }
+      dict incr counts $threshold
+    }
+
+    # Measure the last stage at each threshold
+    set probe [lindex $stages end]
+    set original [[$probe getMaster] getName]
+    set delays [dict create]
+    foreach threshold $thresholds {
+      replace_cell [$probe getName] BUFx4_ASAP7_75t_$threshold
+      dict set delays $threshold [stage_delays [$probe getName]]
+    }
+    replace_cell [$probe getName] $original
+
+    # Choose the added stages and the count of each threshold
+    set best {}
+    set best_error 1e9
+    set best_changes 0
+    set count [llength $stages]
+    for {set added 0} {$added <= 4} {incr added} {
+      for {set fast 0} {$fast <= $count + $added} {incr fast} {
+        for {set slow 0} {$fast + $slow <= $count + $added} {incr slow} {
+          set error 0.0
+          foreach corner {SS FF} {
+            set low [dict get $delays L $corner]
+            set late [expr {[dict get $before $slice $corner] + $added * $low \
+              + ($fast - [dict get $counts SL]) * ([dict get $delays SL $corner] - $low) \
+              + ($slow - [dict get $counts R]) * ([dict get $delays R $corner] - $low)}]
+            set error [expr {max($error, abs($late))}]
+          }
+          set changes [expr {$added + abs($fast - [dict get $counts SL]) + abs($slow - [dict get $counts R])}]
+          if {$error < $best_error - 0.25 || ($error < $best_error + 0.25 && $changes < $best_changes)} {
+            set best [list $added $fast $slow]
+            set best_error $error
+            set best_changes $changes
+          }
+        }
+      }
+    }
+    lassign $best added fast slow
+
+    # Add the stages in front of the end buffer, then swap the fewest thresholds to the chosen counts
+    set end [[$block findInst clkbranch_${slice}_end] findITerm A]
+    lassign [[$end getInst] getLocation] x y
+    for {set stage 0} {$stage < $added} {incr stage} {
+      set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+        -load_pins [get_pins clkbranch_${slice}_end/A] -buffer_name clkdelay_${slice}_eco \
+        -net_name clkdelay_${slice}_eco -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]]
+      [[$inst findITerm Y] getNet] setSigType CLOCK
+      lappend stages $inst
+      dict incr counts L
+    }
+    set target [dict create SL $fast R $slow L [expr {[llength $stages] - $fast - $slow}]]
+    foreach inst $stages {
+      regexp {_(SL|L|R)$} [[$inst getMaster] getName] -> threshold
+      if {[dict get $counts $threshold] <= [dict get $target $threshold]} {
+        continue
+      }
+      foreach other $thresholds {
+        if {[dict get $counts $other] < [dict get $target $other]} {
+          replace_cell [$inst getName] BUFx4_ASAP7_75t_$other
+          dict incr counts $threshold -1
+          dict incr counts $other
+          break
+        }
+      }
+    }
+    if {$best_changes} {
+      incr changed
+      puts [format "eco: %s branch of %d delay buffers, %d super-low and %d regular threshold, %d added" \
+        $slice [llength $stages] $fast $slow $added]
+    }
+  }
+  return $changed
+}
+
 # Drive a pin of each slice from a buffer beside it
 proc buffer_slice_pins {pin_name} {
   set block [ord::get_db_block]
@@ -238,7 +407,7 @@ if {$step eq "repair"} {
   # The resizer times the nets that it changes without their wires (EST-0027), because its estimate from
   # the global routes stops at guides that the detailed route left short of some pins (RSZ-0074). The
   # second session extracts the new wires and reports on them.
-  read_extracted eco_route 1
+  read_extracted eco_route
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/eco_drv_before.txt
@@ -270,6 +439,11 @@ if {$step eq "repair"} {
   # last flop of the chain that is no first stage moves to the chain's end; the repair below times the
   # new shift paths, and the changed nets are routed again with the rest.
   restitch_chain_ends $out_dir/reports/scan_chains.txt
+
+  # Bring the slices back to the top's mean, then aim the stream inputs and core outputs by what is left
+  # of the flat reference offset
+  rebalance_slice_branches
+  read_constraints 1
 
   # Bring early port registers into the port window
   # A chain's first flop is a port register in func, where scan_in has an input delay, and a receive stage
