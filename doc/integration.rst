@@ -668,11 +668,6 @@ points:
   figures of both levels no longer hold.
 - The source SDC files depend on a procedure file of the sign-off
   installation. The hand-off folder holds flat SDC files that do not.
-- Hold ``rst_core_n`` low for a little more than two ``clk_core`` cycles. At
-  exactly two, a fall in the setup window of the synchronizer's first flop
-  can leave the core reset low at one edge before the synchronizer asserts it
-  (*grenadine-hre specification*, section Reset distribution). ``tvalid`` stays
-  low there, but the spine can act for that cycle as if out of reset.
 - The block is larger than planned because each slice holds about 34,000 cells
   rather than 25,000 (*grenadine-hre specification*, section Figures from the
   first synthesis).

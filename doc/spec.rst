@@ -678,10 +678,11 @@ Reset distribution
 Both reset pins go through a plain two-flop synchronizer in their own clock.
 The core reset is asserted as soon as ``rst_core_n`` falls, through a gate from
 the pin, and released at the second ``clk_core`` edge after the pin rises,
-through the synchronizer. The pin stays low for at least two cycles, so the
-synchronizer is asserted before the pin rises again and only the pin's fall
-passes the gate. The core reset then goes through a registered reset pipeline
-of three spine stages to each slice's ``rst_core_n`` pin. Each receive stage
+through the synchronizer. The pin stays low for at least two cycles, so,
+except in the case below, the synchronizer is asserted before the pin rises
+again and only the pin's fall passes the gate. The core reset then goes
+through a registered reset pipeline of three spine stages to each slice's
+``rst_core_n`` pin. Each receive stage
 takes its reset from the pipeline stage at its own place: the north-edge
 register from the core reset and the three spine stages from the three
 pipeline stages. A beat and the reset's release thus move down the spine
@@ -715,11 +716,11 @@ therefore has no input delay, and every path from it is bounded to one
 register then sees the fall by the second edge after it, and ``tx{p}_tvalid``,
 whose output delay counts against that period, is low at the first edge a full
 period after the fall. ``checks/reset_assert`` times the path to ``tvalid`` on
-the final top at SS, TT and FF. The pin's rise never opens the gate at a clock
-edge, because the synchronizer is asserted by then, so these paths have no
-hold check in ``func``. The bench assertion ``core_reset_release`` checks at
-every rise in the project's runs that the synchronizer is asserted, or is
-asserted at an edge in the same picosecond. In ``shift`` the pin is an input
+the final top at SS, TT and FF. The pin's rise opens the gate at a clock edge
+only in the case below, so these paths have no hold check in ``func``. The
+bench assertion ``core_reset_release`` checks at every rise in the project's
+runs that the synchronizer is asserted, or is asserted at an edge in the same
+picosecond. In ``shift`` the pin is an input
 of ``clk_core``, and a delay cell in front of the synchronizer's first flop
 keeps its hold there.
 
@@ -730,6 +731,9 @@ window and resolves late, followed by a rise exactly two cycles later, leaves
 the core reset low at one edge before the synchronizer asserts it. At that
 edge the logic can act as if out of reset for one cycle, and ``tvalid`` is
 still low there because the output register was cleared at the edge before.
+The synchronizer asserts the core reset at that same edge, so every register
+is reset again at the next edge, and the release still comes at the second
+edge after the pin's rise.
 
 In ``test_mode`` each synchronizer is bypassed and the reset is taken from its
 pin, so that the tester controls it. The core reset still passes through the

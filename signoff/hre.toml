@@ -432,7 +432,7 @@ to = [
   "u_core_regs.write_count", "u_core_regs.u_count_gate.u_icg.ENA", "u_core_regs.u_scratch_gate.u_icg.ENA",
 ]
 modes = ["func"]
-reason = "asynchronous assertion of the core reset: a register that sees the pin fall at an edge takes either value and is reset at the next edge, with the pin still low, and the pin stays low until the synchronizer holds the reset (specification, section Reset distribution)"
+reason = "asynchronous assertion of the core reset: a register that sees the pin fall at an edge takes either value and is reset at the next edge, with the pin still low, and, except in the one case that the specification gives (section Reset distribution), the pin stays low until the synchronizer holds the reset; in that case every register is reset again at the next edge"
 
 [[crossing]]
 scheme = "reset"

@@ -205,7 +205,8 @@ reset at the ports* and in `signoff/pending`.
   verify them. The bench assertion `core_reset_release` checks the release
   side in RTL. A fall in the setup window of the synchronizer's first flop,
   followed by a rise exactly two cycles later, can leave the core reset low
-  at one edge (*grenadine-hre specification*, section Reset distribution).
+  at one edge, and every register is reset again at the next edge
+  (*grenadine-hre specification*, section Reset distribution).
 - T21's post-route stage delays three receive-stage flops that head scan chains
   by about 19 ps each, because the tree stage aims their groups ahead of the
   mean without room for a chain head's own place; without it T21c failed
