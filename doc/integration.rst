@@ -618,7 +618,7 @@ Changes in release 1.4
 ======================
 
 Release 1.4 is not released yet. The views and figures in these notes are still
-release 1.3's. ``main`` builds slice run S11 and top run T21, which both pass
+release 1.3's. ``main`` builds slice run S11 and top run T22, which both pass
 sign-off, and for the chip they change the following:
 
 - Each SRAM macro of a slice is clocked through a clock gate enabled by its
@@ -636,14 +636,14 @@ sign-off, and for the chip they change the following:
   sign-off's port window, and the top's ``scan_en`` reaches every slice pin
   through a buffer tree of its own.
 - ``tx{p}_tvalid`` falls as soon as ``rst_core_n`` falls, through the gate that
-  asserts the core reset, at most 521.9 ps later at SS in T21, and no beat of
+  asserts the core reset, at most 513.0 ps later at SS in T22, and no beat of
   an aborted reply is offered after the reset (*grenadine-hre interface*,
   section Core reset). In ``func``, ``rst_core_n`` is asynchronous and every
   path from it is bounded to one ``clk_core`` period (section Port budgets).
 - Every flop of both levels is on a scan chain, the two of the core reset
   synchronizer included. The top's chains 128 to 166 hold 38 chains of 212
   flops and one of 149, chain 167 holds 99, and all 168 chains hold 37,876
-  flops in T21 with S11.
+  flops in T22 with S11.
 - A slice takes an input in the first cycle in which its ``rst_core_n`` is high
   again, and the spine passes the beats that follow a core reset to the slices,
   so frames that start right after the reset are counted in ``DROP_BUSY``.
@@ -653,7 +653,7 @@ sign-off, and for the chip they change the following:
   ``rst_reg_n`` is low within those cycles, it can take up to 8 cycles after
   ``rst_reg_n`` rises (*grenadine-hre interface*, section Core reset).
 - The pins, their order and shapes, and both outlines stay those of release
-  1.1, by the pin check on S11 and T21.
+  1.1, by the pin check on S11 and T22.
 
 
 Limits and open points

@@ -941,7 +941,9 @@ from the south ``clk_core`` pin up the spine, a tap at each stop for the clock
 gates and clusters of free flops, delay chains that bring every group to the
 same arrival at the slow and fast corners, and one branch for each slice pin,
 set so that the pin's arrival plus the slice's register latency meets the top's
-mean. The slice's views write that latency for each corner.
+mean. The slice's views write that latency for each corner. Each branch's delay
+chain is set again on the extracted wires of the routed top, at the slow and
+fast corners, before the post-route repair.
 
 The receive registers of every port, and the registers that take
 ``tx{p}_tready``, have taps of their own and are clocked ahead of the top's mean

@@ -496,6 +496,26 @@ table.
      - 0
      - 30,695, 5,080.9
      - `Full scan`_
+   * - T22a
+     - hre
+     - T21's route with a first post-route balance of the slices' clock branches, at low and regular threshold only; aim 3 ps, 343 hold cells added; not used, its stage stopped after the detailed route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 0 router
+     - not recorded
+     - `Slice branches`_
+   * - T22
+     - hre
+     - T21's route with the post-route balance of the slices' clock branches; SIGNOFF PASS with ``--record`` and ``--release``, flat timing with S11 passes (+25.02, +7.51 ps), 1,315 hold cells, 588 on the stream inputs
+     - +22.8 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - 0
+     - 0
+     - 30,371, 5,047.7
+     - `Slice branches`_
 
 .. _First placements: 2026-12-22-first-placements.rst
 .. _Slice back end: 2026-12-22-slice-back-end.rst
@@ -508,3 +528,4 @@ table.
 .. _Release 1.4: 2026-12-26-release-1.4.rst
 .. _Core reset: 2026-12-26-core-reset.rst
 .. _Full scan: 2026-12-26-full-scan.rst
+.. _Slice branches: 2026-12-27-slice-branches.rst

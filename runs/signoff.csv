@@ -13,19 +13,19 @@ hre,bench_throttle_cycles_per_reply,7
 hre,bench_throttle_drops_no_resource,0
 hre,bench_traffic_end_ns,16188.8
 hre,bench_traffic_start_ns,15175.1
-hre,cell_area_um2,5080.9
+hre,cell_area_um2,5047.73
 hre,core_area_um2,146139
 hre,die_area_um2,148358
 hre,excepted_endpoints,878
 hre,exceptions,9
-hre,hold_slack_ns,0.007511
+hre,hold_slack_ns,0.007507
 hre,max_delays_ns,8.94118
 hre,period_ns,0.94118
-hre,power_mw,100.942
-hre,setup_slack_ns,0.016052
+hre,power_mw,100.962
+hre,setup_slack_ns,0.022763
 hre,synth_cells,21998
 hre,timed_endpoints,44988
-hre,wire_length_um,477245
+hre,wire_length_um,476571
 hre_echo_ttl,bench_cycles,21381
 hre_echo_ttl,bench_cycles_per_reply,7
 hre_echo_ttl,bench_drops_no_resource,0

@@ -11,17 +11,17 @@ holds the register port with its clock-domain crossing. Each slice holds nine
 SRAM macros: four cuckoo-table banks, four host-record memories and a frame
 buffer.
 
-![Routed top level: four slices around the spine, with the sensor keep-out at its center](doc/pictures/hre_T21.png)
+![Routed top level: four slices around the spine, with the sensor keep-out at its center](doc/pictures/hre_T22.png)
 
-The picture shows the routed top level of run T21, which `main` builds: the
+The picture shows the routed top level of run T22, which `main` builds: the
 four slices west and east of the spine, the slices on the east turned MY, and
 the sensor keep-out at the spine's center.
 
 ## Status
 
-`main` builds slice run S11 and top run T21. Both give SIGNOFF PASS with
+`main` builds slice run S11 and top run T22. Both give SIGNOFF PASS with
 `--record` (28 checks at the slice, 29 at the top), and flat timing across
-both levels passes every mode and corner (setup +16.05 ps, hold +7.51 ps).
+both levels passes every mode and corner (setup +25.02 ps, hold +7.51 ps).
 They carry release 1.3's function with three groups of changes. The first is the
 release 1.4 work done so far (run record *Release 1.4*): each SRAM macro is
 clocked through a clock gate enabled by its chip enable, which halves a
@@ -38,13 +38,15 @@ side, and `make handoff` names each database's run from its checksums. The
 third restores full scan at the top (run record *Full scan at the top*): the
 core reset synchronizer is a plain two-flop synchronizer on the scan chains,
 and the pin asserts the core reset through a gate, with the same behaviour at
-the pins.
+the pins. T22 is T21's route with a post-route stage that brings each slice's
+clock branch back to the top's mean before the hold repair (run record *Slice
+branches on the routed top*).
 
-This state is not a release. Release 1.4's targets for the top's hold cells
-are missed (1,643 against 1,000, and 893 on the stream inputs against 600),
-and stay listed in `signoff/pending`. `signoff run --release` passes on S11
-and T21 (29 and 30 checks), but no hand-off, clean rebuild or tag has been
-made of them. Release 1.3 below is the signed-off release, rebuilt from its
+This state is not a release. Release 1.4's target for the top's hold cells
+is missed (1,315 against 1,000) and stays listed in `signoff/pending`; its
+target for the stream inputs is met (588 against 600). `signoff run
+--release` passes on S11 and T22 (29 and 30 checks), but no hand-off, clean
+rebuild or tag has been made of them. Release 1.3 below is the signed-off release, rebuilt from its
 tag.
 
 Release 1.3 (tag `v1.3`) is release 1.1's design with the change `echo_ttl`
@@ -75,7 +77,7 @@ configuration. What stays open is listed under Limits and open points.
 | 1.1 | `v1.1` | frozen RTL | S8, T17 | SIGNOFF PASS at both levels (27 and 28 checks) | +15.10 ps, +6.83 ps | signed off |
 | 1.2 | `v1.2` | 1.1 with the ECO `echo_ttl` on S8's routed database | E4, T17 | SIGNOFF OPEN at both levels: the equivalence check leaves one register undecided, a tool fault for which an own proof stands in | +5.65 ps, +6.37 ps | not signed off |
 | 1.3 | `v1.3` | `echo_ttl` in the RTL | S9, T18 | SIGNOFF PASS at both levels (28 and 29 checks; 29 and 30 with `--release`) | +8.95 ps, +4.26 ps | signed off; rebuilt by `make signoff` in a clean checkout of `v1.3` with equal layouts, netlists, views and figures |
-| 1.4 | none yet | 1.3 with SRAM clock gates, hold and clock-tree recovery so far, the core-reset mends and full scan at the top | S11, T21 | SIGNOFF PASS at both levels (28 and 29 checks; 29 and 30 with `--release`) | +16.05 ps, +7.51 ps | in progress on `main`, not released: the top's hold-cell targets are missed |
+| 1.4 | none yet | 1.3 with SRAM clock gates, hold and clock-tree recovery so far, the core-reset mends and full scan at the top | S11, T22 | SIGNOFF PASS at both levels (28 and 29 checks; 29 and 30 with `--release`) | +25.02 ps, +7.51 ps | in progress on `main`, not released: the top's hold-cell target is missed |
 
 Each release is rebuilt from its tag: check the tag out, put the locked limits
 beside the checkout, and run `make signoff`. At `v1.1` that builds S8 and T17,
@@ -117,8 +119,7 @@ core side, each for a bench run that failed before it. Full scan at the top
 (commit `1f49115`) replaces the core reset synchronizer's cleared flops by a
 plain synchronizer and a gate from the pin, with the same behaviour at the
 pins. `signoff/pending` holds
-three rows of the project's own: `bench_mutants`, `hold_cells_top` and
-`hold_cells_stream`. The run records are under `runs/`, the hand-off is described
+two rows of the project's own: `bench_mutants` and `hold_cells_top`. The run records are under `runs/`, the hand-off is described
 in the *grenadine-hre integration notes*, and the limits and open points are
 listed below the targets.
 
@@ -162,32 +163,35 @@ synthesis (planned 14,000) and 30,739 when routed. The reasons for the growth
 over the plan are in the run record *First synthesis and the context count*
 under `runs/`.
 
-### S11 and T21 on main
+### S11 and T22 on main
 
-These figures come from slice run S11 and top run T21, from `signoff run
+These figures come from slice run S11 and top run T22, from `signoff run
 --record` on them and from the project's own checks on them, in the working
-build of commit `19cf799` with the records that followed it (run records *Core
-reset at the ports* and *Full scan at the top*).
+build of commit `63d1e30` with the records that followed it (run records *Core
+reset at the ports*, *Full scan at the top* and *Slice branches on the routed
+top*). Against T21, the top's power rose by 0.02 mW and its SLVT share from
+2.10% to 2.16%: the slices' clock branches carry four more stages, eleven of
+them at super-low threshold, and the top has 324 fewer cells.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; 29 with `--release` | `signoff run signoff/hre_slice.toml --record`, S11 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with `--release` | `signoff run signoff/hre.toml --record`, T21 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with `--release` | `signoff run signoff/hre.toml --record`, T22 |
 | slice setup at SS, hold at FF | no violation; hold no worse than +0.5 ps (release 1.4) | +7.0 ps, +10.1 ps | S11 |
-| top setup at SS, hold at FF | no violation; hold no worse than +4.3 ps (release 1.4) | +16.1 ps (`rst_core_n` to `tx3_tvalid`), +7.5 ps | T21 |
-| flat timing across both levels, func and shift, SS / TT / FF | no violation; hold no worse than +4.26 ps (release 1.4) | setup +16.05 ps (func SS), hold +7.51 ps (func FF), 9,905 checks pass | `make flat-timing` on T21 with S11 |
-| port budgets in flat timing | every port within its share | 2,039 of 2,039 ports; worst slice port `tx_tvalid`, 462.4 of 564.7 ps outside | `make budgets`, `runs/2026-12-26-budgets-T21-S11.tsv` |
-| top port-register skew, SS / TT / FF | at most 47.1 ps | 40.6 / 31.7 / 30.0 ps, 1,253 registers | T21 |
-| clock-pin slew at TT | at most 60 ps | slice 50.4 ps, top 25.2 ps | S11 and T21 |
+| top setup at SS, hold at FF | no violation; hold no worse than +4.3 ps (release 1.4) | +22.8 ps (`scan_in[150]` into the head of its chain; `rst_core_n` to `tx3_tvalid` +25.0 ps), +7.5 ps | T22 |
+| flat timing across both levels, func and shift, SS / TT / FF | no violation; hold no worse than +4.26 ps (release 1.4) | setup +25.02 ps (func SS), hold +7.51 ps (func FF), 9,905 checks pass | `make flat-timing` on T22 with S11 |
+| port budgets in flat timing | every port within its share | 2,039 of 2,039 ports; worst slice port `tx_tvalid`, 474.3 of 564.7 ps outside | `make budgets`, `runs/2026-12-27-budgets-T22-S11.tsv` |
+| top port-register skew, SS / TT / FF | at most 47.1 ps | 39.8 / 31.7 / 30.0 ps, 1,253 registers | T22 |
+| clock-pin slew at TT | at most 60 ps | slice 50.4 ps, top 24.1 ps | S11 and T22 |
 | static IR drop, worst rail | slice 1.0%, top 2.0%, 3.0% in all | 0.687%, 0.884%, 1.571% | `checks/ir_split` |
-| power on the workload at TT | at most 48.0 mW a slice, 194.5 mW in all (release 1.4) | 24.57 mW, 100.94 mW | S11 and T21, `checks/power_groups` |
-| hold cells | at most 2,000 a slice, 1,000 in the top, 600 on the stream inputs (release 1.4) | 1,382; 1,643, missed; 893, missed | `checks/hold_cells` |
-| SLVT share | at most 32% of cells | 8.02% (slice), 2.10% (top), 7.04% overall | `checks/slvt` |
+| power on the workload at TT | at most 48.0 mW a slice, 194.5 mW in all (release 1.4) | 24.57 mW, 100.96 mW | S11 and T22, `checks/power_groups` |
+| hold cells | at most 2,000 a slice, 1,000 in the top, 600 on the stream inputs (release 1.4) | 1,382; 1,315, missed; 588 | `checks/hold_cells` |
+| SLVT share | at most 32% of cells | 8.02% (slice), 2.16% (top), 7.06% overall | `checks/slvt` |
 | slice pins, pin order and outline | those of release 1.1 | equal | `checks/pins/against_release.sh` with `RELEASE_TAG=b3d268f`, as this checkout holds no tags |
 | scan chains | full scan, at most 250 flops | every flop on a chain: 168 chains, longest 232, 37,876 flops, every chain shifts | `checks/scanshift`, `checks/floorplan` |
-| `scan_en` in shift | within its budget and design rules | slice tree 588 cells, top tree 595 cells, last slice pin 5,954.5 ps after the edge at SS, 2,621.7 ps to spare | `make scan-enable` |
-| `tvalid` low after `rst_core_n` falls | within one `clk_core` cycle | at most 521.9 ps at SS | `checks/reset_assert` on T21, and sign-off's bound of one period |
-| line and branch coverage, mutants | at least 90%; 85% and 70% | slice 98.4%, 97.4%, 93.3%, 95.0%; top 98.2%, 96.9%, 86.7%, 90.0% | S11 and T21 |
+| `scan_en` in shift | within its budget and design rules | slice tree 588 cells, top tree 595 cells, last slice pin 5,958.4 ps after the edge at SS, 2,625.7 ps to spare | `make scan-enable` |
+| `tvalid` low after `rst_core_n` falls | within one `clk_core` cycle | at most 513.0 ps at SS | `checks/reset_assert` on T22, and sign-off's bound of one period |
+| line and branch coverage, mutants | at least 90%; 85% and 70% | slice 98.4%, 97.4%, 93.3%, 95.0%; top 98.2%, 96.9%, 86.7%, 90.0% | S11 and T22 |
 | four-state reset check, spine latency | no unknown control output; 4 cycles | 224 checks pass; 4 and 4 on all ports | `checks/fourstate`, `checks/latency` |
 
 ### Limits and open points
@@ -207,10 +211,15 @@ reset at the ports* and in `signoff/pending`.
   followed by a rise exactly two cycles later, can leave the core reset low
   at one edge, and every register is reset again at the next edge
   (*grenadine-hre specification*, section Reset distribution).
-- T21's post-route stage delays three receive-stage flops that head scan chains
-  by about 19 ps each, because the tree stage aims their groups ahead of the
-  mean without room for a chain head's own place; without it T21c failed
-  sign-off's port skew (53.2 ps against 47.1).
+- T22's post-route stage delays three receive-stage flops that head scan
+  chains by about 19 ps each, because the tree stage aims their groups ahead
+  of the mean without room for a chain head's own place; without it T21c
+  failed sign-off's port skew (53.2 ps against 47.1).
+- The tree stage balances the slices' clock branches on wire estimates, and
+  routing moved them by up to 17 ps against the top's registers in T21. The
+  post-route stage now sets each branch's delay chain again on the extracted
+  wires, with up to four more stages and super-low threshold stages, which
+  cost T22 0.02 mW. The tree stage's estimate itself is unchanged.
 
 - The SRAMs are the kit's fakeram macros: abstracts and timing views
   without a layout, so they stand as empty cells in both GDS files, and their
