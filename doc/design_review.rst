@@ -609,21 +609,26 @@ Review of the core reset plan
 -----------------------------
 
 The mends of five faults at the edges of a core reset change the section Reset
-distribution of the *grenadine-hre specification*: the core reset
-synchronizer is cleared by the pin, each receive stage takes the pipeline stage
-at its place, the top output register and ``tx{p}_tvalid`` take the
-synchronized reset, and the register port's core side is reset from the
-synchronizer too. That section, the sections Receive and reply pipelines,
-Management path and register crossing and Test and clock gating, and the
-interface's sections on resets were reviewed against the requirements alone,
-after runs S11 and T20. The reviewer worked the minimum reset at its worst
-phase, resets in a row, accesses in each phase of the handshake, scan and
-timing through them. The figures recomputed and found sound are the two-cycle
-pulse clearing both synchronizer flops, the receive stages' release in step
-with the data, the reply stages' release with the slices' logic, the clear
-within the 250 and 300 cycle bounds, the 4 ``clk_reg`` cycles for an answer in
-flight, the 8 and 9 cycle bounds for the register side, the register reset's
-three cycles and the chain capacities.
+distribution of the *grenadine-hre specification*: the core reset is asserted
+from the pin through a gate and released through a plain two-flop
+synchronizer, each receive stage takes the pipeline stage at its place, the top
+output register and ``tx{p}_tvalid`` take the core reset, and the register
+port's core side takes the core reset too. In ``func`` every path from the pin
+through the gate is bounded to one ``clk_core`` period. That section, the
+sections Receive and reply pipelines, Management path and register crossing
+and Test and clock gating, and the interface's sections on resets were
+reviewed against the requirements alone, after runs S11 and T20. The review
+worked the minimum reset at its worst phase, resets in a row, accesses in each
+phase of the handshake, scan and timing through them. The figures recomputed
+and found sound are the receive stages' release in step with the data, the
+reply stages' release with the slices' logic, the clear within the 250 and 300
+cycle bounds, the 4 ``clk_reg`` cycles for an answer in flight, the 8 and 9
+cycle bounds for the register side, the register reset's three cycles and the
+chain capacities. The gate and the bound on its paths were not part of that
+review. The minimum reset of two cycles against the gate is checked by the
+bench assertion ``core_reset_release`` at every rise of the pin in the runs of
+``tb/run.sh``, and the one case that it leaves is given in section Reset
+distribution. The table names the test or run that covers each point.
 
 .. list-table::
    :header-rows: 1
@@ -671,21 +676,27 @@ three cycles and the chain capacities.
        out (section Crossings, which the review did not get).
      - bench runs ``reset_core`` and ``reg_reset_twice``
    * - RR-5
-     - The promise that ``tvalid`` is low one cycle after the fall rests on a
-       path from the pin through the clear pins that the timer leaves out.
+     - The promise that ``tvalid`` is low one cycle after the fall rests on an
+       asynchronous path from the pin that the timer leaves out.
      - medium
-     - ``checks/reset_assert`` times that path at SS, TT and FF with the clear
-       arcs enabled and the late derates, against one period, and fails on a
-       100 ps limit.
-     - ``checks/reset_assert`` on T20: at most 489.7 ps at SS
+     - In ``func`` the top's constraints bound every path from the pin, through
+       the gate to ``tvalid`` and to the registers, to one period without
+       clock latency, and sign-off times the bound. ``checks/reset_assert``
+       times the path to each ``tx{p}_tvalid`` at SS, TT and FF with the late
+       derates, against one period, and fails on a 100 ps limit.
+     - ``checks/reset_assert`` on T22: at most 513.0 ps at SS; T22 sign-off
+       (the bound to ``tx3_tvalid`` +25.0 ps at SS)
    * - RR-6
      - Wording: a command could still start at the first edge after a fall
        just before it; the scan text said every flop maps to ``DFFHQN``; the
        first beat after the release reaches a slice one cycle after the slice
        starts acting on its inputs, not in that cycle.
      - low
-     - The plan's sentences are corrected. The clear pins' recovery and
-       removal stay timed against the pin's input delay, and the release
-       through the AND gate as an output path, both with the reason given in
-       the plan.
-     - T20 sign-off and flat timing (group ``asynchronous`` +323.1 ps)
+     - The plan's sentences are corrected. In ``func`` the paths from the pin
+       through the gate are bounded to one period and have no hold check,
+       because the pin's rise opens the gate at a clock edge only in the case
+       that the plan gives, where every register is reset again at the next
+       edge. In ``shift`` the pin is an input of ``clk_core``, timed for setup
+       and hold.
+     - T22 sign-off and flat timing with S11 (the bound +25.02 ps at SS);
+       bench assertion ``core_reset_release``
